@@ -1,0 +1,285 @@
+Interface
+=========
+
+This page gives what you see at the ports of ``prach``: the sample input,
+the reports, the register ring, the resets and the test ports, with the
+outcome wherever two requests meet on one resource. The processing itself is
+in :doc:`specification`.
+
+Ports
+-----
+
+=================  =====  ===  ==========  ==================================================
+Port               Width  Dir  Clock       Function
+=================  =====  ===  ==========  ==================================================
+``core_clk``       1      in               1228.8 MHz core clock (south edge)
+``core_rst_n``     1      in               Core reset, active low, asynchronous assertion
+``smp_i``          16     in   core_clk    Sample I, two's complement
+``smp_q``          16     in   core_clk    Sample Q, two's complement
+``smp_stream``     2      in   core_clk    Antenna stream of the sample
+``smp_valid``      1      in   core_clk    A sample is present
+``smp_occasion``   1      in   core_clk    Occasion strobe
+``rpt_data``       64     out  core_clk    Report
+``rpt_valid``      1      out  core_clk    ``rpt_data`` holds a report
+``rpt_ready``      1      in   core_clk    The packetizer takes the report
+``ring_clk``       1      in               100 MHz ring clock (north edge)
+``ring_rst_n``     1      in               Ring reset, active low, asynchronous assertion
+``ring_in_data``   8      in   ring_clk    Ring byte from the previous node
+``ring_in_frame``  1      in   ring_clk    ``ring_in_data`` is part of a frame
+``ring_out_data``  8      out  ring_clk    Ring byte to the next node
+``ring_out_frame`` 1      out  ring_clk    ``ring_out_data`` is part of a frame
+``scan_clk``       1      in               Tester clock, shift mode only
+``test_mode``      1      in               0 in function, 1 in test
+``scan_en``        1      in               Scan shift enable
+``scan_in``        16     in   scan_clk    Scan chain inputs
+``scan_out``       16     out  scan_clk    Scan chain outputs, 0 while ``scan_en`` is 0
+=================  =====  ===  ==========  ==================================================
+
+Every data input is registered next to its pin, except ``rpt_ready``, which
+loads the report output stage directly. Every data output comes from a
+register. In function mode hold ``test_mode`` and ``scan_en`` at 0.
+
+Samples
+-------
+
+A sample is taken in each ``core_clk`` cycle in which ``smp_valid`` is 1.
+The four streams may come in any order and any mix, at most one sample per
+cycle, including runs of one stream on consecutive cycles. There is no
+backpressure, so you must deliver each stream at its 245.76 Msps average;
+within that, the spacing is free.
+
+``smp_occasion`` is sampled in every cycle, with or without a sample. A
+cycle with ``smp_occasion`` at 1 is a strobe. The strobe belongs to the
+sample presented in the same cycle, which is the first sample of the new
+occasion for its stream.
+
+A strobe is accepted when all of these hold:
+
+* the core is out of reset and has received its configuration after the
+  reset (see *Resets*);
+* no capture is in progress;
+* a capture buffer is free, that is, not being processed and not waiting for
+  the engine.
+
+A strobe during a capture, including a second strobe in the cycle after an
+accepted one, is ignored: it counts in ``IGNORED_STROBES`` and sets report
+flag 60. A strobe that finds no free buffer drops its occasion: it counts in
+``DROPPED_OCCASIONS`` and sets report flag 61. A strobe before the first
+configuration transfer after a core reset is ignored in the same way.
+Accepted occasions count in ``OCCASIONS``, and the first accepted occasion
+after a core reset has number 0 (report bits 57:52, modulo 64).
+
+The capture ends when every enabled antenna holds its 1024 samples. A stream
+that stops delivering samples holds the capture open, and strobes are then
+ignored until it resumes or the core is reset.
+
+Reports
+-------
+
+A report is transferred in a cycle in which ``rpt_valid`` and ``rpt_ready``
+are both 1. ``rpt_valid`` is 0 during a core reset and until a report is
+ready. ``rpt_data`` and ``rpt_valid`` keep their values until the transfer,
+and the next report, if one is queued, appears in the cycle after it. Each
+report is delivered exactly once.
+
+Detection report (bits 63:62 = 01):
+
+=======  =============================================================
+Bits     Field
+=======  =============================================================
+63:62    01
+61       An occasion was dropped since the previous queued report
+60       A strobe was ignored since the previous queued report
+59       A report was lost since the previous queued report
+58       A transform of this occasion has saturated, up to this root
+57:52    Occasion number, modulo 64
+51:48    Root slot
+47:42    Preamble index (cyclic-shift window)
+41:32    Delay, in bins of 1/1.28 MHz * 839/1024
+31:0     Peak power P[b]
+=======  =============================================================
+
+Occasion-end report (bits 63:62 = 10), after the occasion's last detection
+report:
+
+=======  =============================================================
+Bits     Field
+=======  =============================================================
+63:62    10
+61:59    Event flags, as above
+58       A transform of this occasion has saturated
+57:52    Occasion number, modulo 64
+51:48    0
+47:32    Detections of the occasion, queued or lost
+31:0     0
+=======  =============================================================
+
+An occasion with no enabled antenna, or with ``ROOT_COUNT`` 0, sends only its
+occasion-end report, with a count of 0.
+
+The report queue holds 8 reports, including the one presented on
+``rpt_data``. A report that arrives while 8 are held is lost, whether or not a
+transfer happens in the same cycle: it counts in ``LOST_REPORTS`` and sets
+flag 59 in the next report that is queued. The engine never waits for the
+queue. Flags 61 to 59 are set by events and cleared when a report that
+carries them enters the queue, so each event is flagged in exactly one
+report; its detection fields say nothing about which occasion the event hit.
+
+Register ring
+-------------
+
+The ring carries frames of exactly 7 bytes, one byte a ``ring_clk`` cycle with
+``ring_in_frame`` at 1, separated by at least one cycle with
+``ring_in_frame`` at 0:
+
+====  ==========================================================
+Byte  Content
+====  ==========================================================
+0     Hop count
+1     Command: bit 0 is 1 for a write, bit 7 is 1 in a response
+2     Register address
+3-6   Data, least significant byte first
+====  ==========================================================
+
+Each node forwards every byte to ``ring_out`` exactly 2 ``ring_clk`` cycles
+after it arrives at ``ring_in``, so frames keep their shape. Outside frames
+``ring_out_data`` is 0. A node forwards each frame with its hop count
+decremented by one (modulo 256). The node that receives a frame with hop
+count 0 and command bit 7 at 0 executes it and forwards it as a response with
+bit 7 set:
+
+* A read replaces the four data bytes with the register's value.
+* A write forwards its data unchanged and takes effect in the cycle after the
+  seventh byte, once ``ring_in_frame`` has returned to 0.
+
+Nodes are therefore addressed by position: a frame for the ``k``-th node
+after the controller starts with hop count ``k - 1``. A response keeps
+travelling with its hop count counting down from 255, and no node executes it.
+A frame that is shorter or longer than 7 bytes is forwarded as it is (hop
+count decremented) and not executed. Bits 6 to 1 of the command are forwarded
+unchanged.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits; unused bits read 0. Configuration registers are
+written into a staging copy and read back from it. Writing 1 to bit 0 of
+``CONTROL`` commits: the staging copy becomes the pending set as a whole, and
+the core fetches it (see *Configuration transfer*). Unlisted addresses read 0
+and ignore writes; so do writes to read-only registers.
+
+=========  ======================  ======  ===============  ===========================================
+Address    Name                    Access  Reset            Content
+=========  ======================  ======  ===============  ===========================================
+0x00       ``ID``                  RO      0x50524143       Block identifier
+0x01       ``CONTROL``             WO                       Bit 0: commit (reads 0)
+0x02       ``STATUS``              RO      0                Bit 0: a committed set awaits the core
+0x03       ``CAPABILITY``          RO      P                Bits 2:0: transform points per cycle
+0x04-0x07  ``NCO_WORD0``-``3``     RW      0                NCO phase step of stream 0 to 3
+0x08       ``ANTENNA_MASK``        RW      0xF              Bits 3:0, 1 enables the antenna
+0x09       ``START_OFFSET``        RW      132              Bits 15:0, first captured decimated sample
+0x0A       ``ROOT_COUNT``          RW      1                Bits 4:0, roots used; values over 16 mean 16
+0x0B       ``CYCLIC_SHIFT``        RW      13               Bits 9:0, N_cs in samples of 839
+0x0C       ``THRESHOLD``           RW      0x0A00           Bits 15:0, unsigned Q8.8 power ratio
+0x0D       ``SCALE``               RW      0                Bits 4:0 FFT passes, 9:5 IFFT passes
+0x10-0x1F  ``ROOT0``-``15``        RW      1, then 0        Bits 9:0, Zadoff-Chu root of slot 0 to 15
+0x20       ``OCCASIONS``           RO      0                Bits 15:0, accepted occasions
+0x21       ``DROPPED_OCCASIONS``   RO      0                Bits 15:0
+0x22       ``IGNORED_STROBES``     RO      0                Bits 15:0
+0x23       ``LOST_REPORTS``        RO      0                Bits 15:0
+=========  ======================  ======  ===============  ===========================================
+
+The four counters are kept in the core domain, wrap at 65536 and are cleared
+by a core reset. They reach the ring as Gray code through synchronizers, so a
+read returns a value that the counter held at most 4 ``ring_clk`` cycles
+before. For 4 ``ring_clk`` cycles after a core reset ends, a read may return
+any value.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core holds an armed copy of the configuration, and each accepted strobe
+takes the armed copy. After each commit, and after each core reset, the core
+fetches the pending set through a four-phase request and acknowledge pair:
+
+1. The core raises its request, once it sees the acknowledge low.
+2. The ring node copies the pending set into a hold register and raises the
+   acknowledge.
+3. The core loads the armed copy from the hold register in one cycle and
+   drops its request.
+4. The ring node drops the acknowledge.
+
+A commit is therefore armed no later than 20 ``ring_clk`` cycles after the
+seventh byte of the commit frame arrives at ``ring_in``, allowing for a
+transfer that was already under way. A strobe that comes
+later uses the new set; one that comes earlier uses the old set or the new
+one, always whole. Until the transfer after a core reset has ended, strobes
+are ignored.
+
+The order in which requests meet is as follows:
+
+* A ring write to the staging copy during a capture or during processing
+  changes nothing in the core until it is committed and fetched.
+* A commit during a transfer is fetched by the next transfer, which follows at
+  once. Two commits before one fetch deliver the later set.
+* A strobe during a transfer takes the armed copy as it was before the load.
+* Capture fields of the set apply to the capture of the occasion that the
+  strobe starts; engine fields stay with the captured buffer until its last
+  report, so a new set never reaches the roots of an occasion in progress.
+
+Buffers
+~~~~~~~
+
+The capture fills the lowest-numbered free buffer. A full buffer waits for
+the engine, which processes buffers in the order that they filled. The
+engine releases a buffer after the occasion-end report has entered the queue
+(or been lost). Profile words are reused by root ``r+2`` only after the
+detector has finished with root ``r``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Hold ``core_rst_n`` low for at least 4
+``core_clk`` cycles and ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles,
+with both clocks running. The length is set by the clock-gate enables, which
+must pass one clock edge to the registers behind them, and by the reset
+synchronizer; the transfer handshake does not add to it, because the core
+waits for the acknowledge to fall before it requests again.
+
+While ``core_rst_n`` is low, or within 2 ``core_clk`` cycles after it rises,
+samples and strobes are not taken and ``rpt_valid`` is 0.
+
+A core reset alone:
+
+* abandons the occasion in progress, frees both buffers and empties the report
+  queue (the reports in it are lost and not counted);
+* clears the NCO phases, the decimation counters, the event flags and the
+  four counters, and sets the armed copy to the reset values;
+* then fetches the pending set from the ring node, so the next accepted
+  occasion uses the set that was last committed.
+
+The filter histories, CIC integrators and memories are not cleared; the
+first occasion after reset does not depend on them (see ``START_OFFSET``).
+
+A ring reset alone:
+
+* stops the ring output (``ring_out_frame`` 0) for the reset and a frame in
+  flight is lost, in both directions;
+* returns the staging copy, the pending set and the hold register to their
+  reset values;
+* leaves the core's armed copy, its occasions and its reports as they were. A
+  transfer that is in flight when the ring reset ends delivers the reset
+  values.
+
+With both resets, the block starts with the reset values everywhere.
+
+Test ports
+----------
+
+In shift mode (``test_mode`` and ``scan_en`` at 1) ``scan_clk`` clocks every
+flip-flop and each of the 16 chains shifts from ``scan_in[i]`` to
+``scan_out[i]``; 15 chains hold ``core_clk`` flip-flops and one holds the
+``ring_clk`` flip-flops. The reset synchronizers are off the chains, and in
+test mode each domain's reset follows its reset pin directly. Each
+``scan_out`` is gated by ``scan_en``, so it is 0 in function mode.

@@ -1,0 +1,24 @@
+// Reset synchronizer
+
+module prach_reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic [1:0] stages;
+
+  // Assert at once, release on the second clock edge
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], 1'b1};
+    end
+  end
+
+  // Let the tester drive the reset directly in test mode
+  assign reset = test_mode ? ~reset_n : ~stages[1];
+
+endmodule
