@@ -9,31 +9,31 @@ in :doc:`specification`.
 Ports
 -----
 
-=================  =====  ===  ==========  ==================================================
-Port               Width  Dir  Clock       Function
-=================  =====  ===  ==========  ==================================================
-``core_clk``       1      in               1228.8 MHz core clock (south edge)
-``core_rst_n``     1      in               Core reset, active low, asynchronous assertion
-``smp_i``          16     in   core_clk    Sample I, two's complement
-``smp_q``          16     in   core_clk    Sample Q, two's complement
-``smp_stream``     2      in   core_clk    Antenna stream of the sample
-``smp_valid``      1      in   core_clk    A sample is present
-``smp_occasion``   1      in   core_clk    Occasion strobe
-``rpt_data``       64     out  core_clk    Report
-``rpt_valid``      1      out  core_clk    ``rpt_data`` holds a report
-``rpt_ready``      1      in   core_clk    The packetizer takes the report
-``ring_clk``       1      in               100 MHz ring clock (north edge)
-``ring_rst_n``     1      in               Ring reset, active low, asynchronous assertion
-``ring_in_data``   8      in   ring_clk    Ring byte from the previous node
-``ring_in_frame``  1      in   ring_clk    ``ring_in_data`` is part of a frame
-``ring_out_data``  8      out  ring_clk    Ring byte to the next node
-``ring_out_frame`` 1      out  ring_clk    ``ring_out_data`` is part of a frame
-``scan_clk``       1      in               Tester clock, shift mode only
-``test_mode``      1      in               0 in function, 1 in test
-``scan_en``        1      in               Scan shift enable
-``scan_in``        16     in   scan_clk    Scan chain inputs
-``scan_out``       16     out  scan_clk    Scan chain outputs, 0 while ``scan_en`` is 0
-=================  =====  ===  ==========  ==================================================
+==================  =====  ===  ==========  ==================================================
+Port                Width  Dir  Clock       Function
+==================  =====  ===  ==========  ==================================================
+``core_clk``        1      in               1228.8 MHz core clock (south edge)
+``core_rst_n``      1      in               Core reset, active low, asynchronous assertion
+``smp_i``           16     in   core_clk    Sample I, two's complement
+``smp_q``           16     in   core_clk    Sample Q, two's complement
+``smp_stream``      2      in   core_clk    Antenna stream of the sample
+``smp_valid``       1      in   core_clk    A sample is present
+``smp_occasion``    1      in   core_clk    Occasion strobe
+``rpt_data``        64     out  core_clk    Report
+``rpt_valid``       1      out  core_clk    ``rpt_data`` holds a report
+``rpt_ready``       1      in   core_clk    The packetizer takes the report
+``ring_clk``        1      in               100 MHz ring clock (north edge)
+``ring_rst_n``      1      in               Ring reset, active low, asynchronous assertion
+``ring_in_data``    8      in   ring_clk    Ring byte from the previous node
+``ring_in_frame``   1      in   ring_clk    ``ring_in_data`` is part of a frame
+``ring_out_data``   8      out  ring_clk    Ring byte to the next node
+``ring_out_frame``  1      out  ring_clk    ``ring_out_data`` is part of a frame
+``scan_clk``        1      in               Tester clock, shift mode only
+``test_mode``       1      in               0 in function, 1 in test
+``scan_en``         1      in               Scan shift enable
+``scan_in``         16     in   scan_clk    Scan chain inputs
+``scan_out``        16     out  scan_clk    Scan chain outputs, 0 while ``scan_en`` is 0
+==================  =====  ===  ==========  ==================================================
 
 Every data input is registered next to its pin, except ``rpt_ready``, which
 loads the report output stage directly. Every data output comes from a
@@ -123,7 +123,8 @@ transfer happens in the same cycle: it counts in ``LOST_REPORTS`` and sets
 flag 59 in the next report that is queued. The engine never waits for the
 queue. Flags 61 to 59 are set by events and cleared when a report that
 carries them enters the queue, so each event is flagged in exactly one
-report; its detection fields say nothing about which occasion the event hit.
+report (an event in the same cycle as a report entering the queue is carried
+by that report); its detection fields say nothing about which occasion the event hit.
 
 Register ring
 -------------
@@ -155,9 +156,11 @@ bit 7 set:
 Nodes are therefore addressed by position: a frame for the ``k``-th node
 after the controller starts with hop count ``k - 1``. A response keeps
 travelling with its hop count counting down from 255, and no node executes it.
-A frame that is shorter or longer than 7 bytes is forwarded as it is (hop
-count decremented) and not executed. Bits 6 to 1 of the command are forwarded
-unchanged.
+A node cannot know a frame's length before its bytes leave, so a frame that
+is shorter or longer than 7 bytes is forwarded like any other (hop count
+decremented and, at the addressed node, command bit 7 set and read data
+replaced), but a write in it does not take effect. Bits 6 to 1 of the command
+are forwarded unchanged.
 
 Registers
 ~~~~~~~~~
@@ -264,8 +267,9 @@ first occasion after reset does not depend on them (see ``START_OFFSET``).
 
 A ring reset alone:
 
-* stops the ring output (``ring_out_frame`` 0) for the reset and a frame in
-  flight is lost, in both directions;
+* stops the ring output (``ring_out_frame`` 0) for the reset; a frame in
+  flight is lost, and so is the rest of a frame that is under way on
+  ``ring_in`` when the reset ends;
 * returns the staging copy, the pending set and the hold register to their
   reset values;
 * leaves the core's armed copy, its occasions and its reports as they were. A

@@ -1,0 +1,245 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Each finding below
+gives the failing case, its severity, the fix that the specification now
+carries (or the reason for none), and the testbench run or flow run that
+covers it. Testbench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last IFFT pass writes bins ``q*256 + rev4(j)``. Updating a profile
+       word one bin at a time costs a read and a write per bin, 2,048 cycles
+       a pass instead of 512, or 268,700 cycles an occasion at P = 4 against
+       a budget of 240,000.
+     - serious
+     - Pass 5 reads ``prod_mem`` words j, j+64, j+128 and j+192 together, so
+       its 16 outputs form 4 whole profile words, each read and written once.
+       No same-word forwarding on the one-cycle add path.
+     - ``workload`` (``FIGURE occasion_cycles`` against the budget); the
+       combiner's assertion that no profile word is accessed twice within
+       the read-modify-write latency.
+   * - R2
+     - Occasion n+1's strobe can come 119,000 cycles after n's last sample,
+       while n is in root 9 of 16. A single configuration snapshot would
+       give n's later roots the roots and thresholds of n+1.
+     - serious
+     - Capture fields apply at the strobe; engine fields travel with the
+       captured buffer until its last report.
+     - ``back_to_back``: occasions with different roots, thresholds and NCO
+       words, each checked against its own configuration.
+   * - R3
+     - A strobe between two frames of a multi-frame update takes new roots
+       with the old cyclic shift. A core reset alone leaves the core on
+       defaults while the ring holds the DU's set.
+     - serious
+     - Staging copy, commit, pending set fetched by the core through a
+       request and acknowledge pair into an armed copy, which each accepted
+       strobe takes whole. After a core reset the core fetches the pending
+       set and ignores strobes until it has it.
+     - ``ring_straddle``; the core reset runs.
+   * - R4
+     - With ``rpt_ready`` low for two occasions the engine would keep buffer
+       A while strobe n+2 refills it, and n's last roots would use n+2's
+       samples. Early or repeated strobes reach the same point.
+     - serious
+     - A strobe during a capture is ignored, an occasion that finds no free
+       buffer is dropped, and a full report queue drops and counts reports
+       without stalling the engine. Each is flagged in the next report and
+       counted in a register.
+     - ``ready_low`` (three occasions, an early and a repeated strobe).
+   * - R5
+     - A register behind a clock gate whose enable is 0 during reset never
+       sees its synchronous reset, so ``rpt_valid`` can leave reset at 1 (X
+       in a four-state simulation).
+     - serious
+     - Every clock-gate wrapper ORs the synchronized reset into its enable;
+       ``rpt_valid`` is 0 in reset; the minimum reset length counts these
+       edges.
+     - The reset runs from a random start state; the four-state reset
+       simulation in the simulator.
+   * - R6
+     - A registered ``rpt_ready`` reaches the output stage one cycle late, so
+       with ready held high every report is taken twice.
+     - serious
+     - ``rpt_ready`` is the one data input without a port register and
+       drives the output stage's load enable directly.
+     - ``report_once`` (ready high and toggling every cycle); placed timing
+       of ``rpt_ready`` against its 360 ps budget.
+   * - R7
+     - Under a hand-built trunk the tree builder does not balance gated
+       branches (84 ps of skew with 72 gates seen on this kit), over the
+       80 ps limit.
+     - serious
+     - A post-tree step measures each gated subtree and pads the early ones;
+       skew is planned at 60 ps or less.
+     - The skew script on the clock-tree and routed databases at SS and FF.
+   * - R8
+     - An offset made of buffers shrinks to about 0.57 at the fast corner,
+       so one value cannot be met within 15 ps at both corners, and a 60 ps
+       SRAM offset leaves 0 to 10 ps of hold at FF.
+     - serious
+     - SRAM offsets are scheduled at 80 to 85 ps at SS, and the schedule
+       states each offset at each corner.
+     - The offset script at SS and FF on the routed database; hold at FF in
+       sign-off.
+   * - R9
+     - In ``func`` each ``scan_out`` would be driven by a chain's last
+       flip-flop with no output delay, which fails the constrained check.
+     - minor
+     - Each ``scan_out`` leaves through an AND with ``scan_en``.
+     - ``signoff run --early`` and the flow's unconstrained-endpoint check in
+       both modes.
+   * - R10
+     - ``core_clk`` at the south edge in the middle of the channel lands in
+       front of ``prod_mem``, with no room for the port buffer, the test
+       clock multiplexer and the first trunk buffer.
+     - minor
+     - ``prod_mem`` stands at the north edge of the channel.
+     - The floorplan check in CI (pin sides, macro places).
+   * - R11
+     - Two stacked 84 um macros with halos need a core 172 um high, which is
+       at least 5,450 um2 of standard cells.
+     - minor
+     - The plan states the minimum and a fallback row along the south edge.
+     - The first placed floorplan's record in ``runs/``, with the measured
+       cell area.
+   * - R12
+     - Registering only the two selected samples re-reads each capture word
+       four times, so a pass takes 640 cycles instead of 512.
+     - minor
+     - The whole word from the one selected macro is registered, then the
+       samples are selected.
+     - ``workload`` cycle figure; placed timing of the capture read path.
+   * - R13
+     - With ping-pong profiles, root r's first antenna adds onto root r-2's
+       finished profile, or unknown data after reset.
+     - minor
+     - The first enabled antenna of each root writes without reading.
+     - ``back_to_back`` and ``masked_antenna`` against the model.
+   * - R14
+     - The plan called the shipped ``fakeram7_256x256`` model an empty stub;
+       the ``.v`` is a full model that ORs writes, and only the ``.sv`` is
+       the stub.
+     - minor
+     - The project writes its own models of all three macros.
+     - Every testbench run uses them; sign-off's macros check.
+   * - R15
+     - The limits' planned size of 100,000 cells lets sign-off accept up to
+       150,000.
+     - minor
+     - None. The count is an estimate, not a target. P is still chosen to
+       come nearest 50,000 instances and the count is recorded.
+     - The first synthesis record in ``runs/``.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found six more cases.
+Each was turned into a test and settled in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A third occasion reuses buffer 0 with antenna 0 masked. The mask was
+       a capture field only, so the engine would transform antenna 0's
+       leftover spectrum, and if it skipped antenna 0, antenna 1 would add
+       onto the profile of the root two before.
+     - serious
+     - The mask travels with the engine fields, the engine skips masked
+       antennas, and the first enabled antenna of each root writes without
+       reading.
+     - ``masked_antenna`` case (masks 0x3, 0x3, 0x2).
+   * - S2
+     - One strong preamble 0 at zero delay puts a sidelobe 13.6 dB down into
+       bin 1023, the window of preamble 1, which then clears any threshold
+       low enough for weak preambles.
+     - serious
+     - A window's peak within two bins of a bin with more than four times
+       its power is not reported (the specification's detector).
+     - ``sidelobe`` case; the model shows that it would be reported without
+       the rule.
+   * - S3
+     - No scaling rule for the 16-bit transforms: unscaled, a preamble of
+       amplitude 1,500 overflows the FFT; at a quarter per pass a weak
+       preamble drowns in rounding; block exponents would weight antennas
+       differently in the combiner.
+     - serious
+     - Every pass halves by default and ``SCALE`` adds a halving per pass,
+       one schedule for all antennas, so their powers add aligned; a clamp
+       sets the occasion's saturation flag (report bit 58). Block exponents
+       were not taken, because the front end's gain control fixes the input
+       level and a common schedule needs no alignment.
+     - ``scaling`` case (saturation with and without ``SCALE``, and a weak
+       preamble).
+   * - S4
+     - Two copies of the block on one ring cannot be addressed apart, since
+       a node would compare the frame's address with a constant.
+     - serious
+     - Nodes are addressed by position: byte 0 of a frame is a hop count,
+       decremented by each node; the node that receives 0 executes.
+     - The ring-pair test (two blocks in series).
+   * - S5
+     - The decimators run freely, so a strobe between two streams' group
+       boundaries captures one stream a decimated sample later than
+       another, and the delay moves with the time since reset.
+     - serious
+     - An accepted strobe restarts every stream's decimation counters at its
+       first sample from the strobe on.
+     - ``random_order`` with different sample counts per stream before the
+       strobe.
+   * - S6
+     - A short core reset could let the core's request fall and rise between
+       two ``ring_clk`` edges, so the ring node never sees it low and the
+       core takes an old acknowledge.
+     - serious
+     - The core raises its request only after it has seen the acknowledge
+       low, so the handshake is cleared by the protocol, not by the reset's
+       length.
+     - The reset run that sweeps a minimum-length core reset across every
+       cycle of a transfer.
+
+Changes made during design
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan fetched the pending set at each accepted strobe. The NCO words
+       and the decimator restart must apply to the strobe's own sample, but
+       the fetch takes 5 to 10 ``ring_clk`` cycles, so the first samples of
+       every occasion would be mixed with the old words at a phase that
+       depends on the clocks' relation.
+     - serious
+     - The core fetches the pending set after each commit and after reset
+       into an armed copy, and each accepted strobe takes the armed copy in
+       its own cycle. A commit is armed within 20 ``ring_clk`` cycles.
+     - ``ring_straddle``; every case's bit-exact comparison with the model.
