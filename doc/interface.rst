@@ -95,7 +95,7 @@ Bits     Field
 57:52    Occasion number, modulo 64
 51:48    Root slot
 47:42    Preamble index (cyclic-shift window)
-41:32    Delay, in bins of 1/1.28 MHz * 839/1024
+41:32    Delay, in samples at 1.28 Msps (781.25 ns)
 31:0     Peak power P[b]
 =======  =============================================================
 

@@ -1,0 +1,345 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import dataclasses
+import pathlib
+import sys
+import time
+
+import numpy as np
+
+import prach_model as model
+
+CASES_FOLDER = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
+CYCLIC_PREFIX = 132
+WAVE_LENGTH = CYCLIC_PREFIX + model.POINTS
+WAVE_RMS = 8192
+
+# The decimator delays a held waveform by 1630.5 input samples (8.49
+# decimated samples). With this offset a UE that starts at the strobe puts its
+# sequence 0.49 bins into the capture, which keeps its peak in its own window.
+ALIGNED_START_OFFSET = 140
+CAPTURE_LAG = 1630.5 / model.DECIMATION - 8
+
+
+@dataclasses.dataclass
+class Terminal:
+    root: int
+    preamble: int
+    delay: int
+    gains: tuple
+
+
+@dataclasses.dataclass
+class Plan:
+    terminals: list
+    roots: list
+
+    # Least offset whose capture does not depend on samples before the strobe
+    start_offset: int = 18
+    antenna_mask: int = 0x1
+    root_count: int = None
+    cyclic_shift: int = 13
+    threshold: int = 0x0A00
+    scale: int = 0
+    rotation: int = 0
+    seed: int = 1
+    noise_shift: int = 16
+
+
+def preamble(root, shift):
+    n = np.arange(model.SUBCARRIERS)
+    sequence = np.exp(-1j * np.pi * root * n * (n + 1) / model.SUBCARRIERS)
+    bins = np.zeros(model.POINTS, complex)
+    bins[model.SUBCARRIER_BINS] = np.fft.fft(sequence[(n + shift) % model.SUBCARRIERS])
+    samples = np.fft.ifft(bins)
+    samples *= WAVE_RMS / np.sqrt(np.mean(np.abs(samples) ** 2))
+    samples = np.concatenate([samples[-CYCLIC_PREFIX:], samples])
+    real = np.round(samples.real).astype(np.int64)
+    imag = np.round(samples.imag).astype(np.int64)
+    return [int(((q & 0xFFFF) << 16) | (i & 0xFFFF)) for i, q in zip(real, imag)]
+
+
+def placement(start_offset, delay):
+    # Skip the part of the cyclic prefix that a short offset would leave
+    # ahead of the strobe
+    skip = max(0, ALIGNED_START_OFFSET - start_offset - delay)
+    if skip > CYCLIC_PREFIX:
+        raise ValueError(f"delay {delay} is beyond the cyclic prefix at START_OFFSET {start_offset}")
+    return skip, model.DECIMATION * (start_offset - ALIGNED_START_OFFSET + skip + delay)
+
+
+def same_root(slot_value, root):
+    return model.root_inverse(slot_value) == model.root_inverse(root) != 0
+
+
+def peak_position(plan, terminal):
+    shift = terminal.preamble * plan.cyclic_shift
+    rounding = model.rounded_shift(shift) - shift * model.POINTS / model.SUBCARRIERS
+    return terminal.delay + CAPTURE_LAG + rounding
+
+
+def planned_detections(plan, root_count):
+    planned = []
+    for terminal in plan.terminals:
+        slots = [slot for slot in range(root_count) if same_root(plan.roots[slot], terminal.root)]
+        heard = any(terminal.gains[antenna] for antenna in range(4) if plan.antenna_mask >> antenna & 1)
+        if slots and heard and plan.cyclic_shift <= model.SUBCARRIERS:
+            position = peak_position(plan, terminal)
+            planned.append((slots[0], terminal.preamble, int(np.floor(position)), int(np.ceil(position))))
+    return planned
+
+
+def matches(planned, found):
+    if len(planned) != len(found):
+        return False
+    return all(any(slot == plan[0] and window == plan[1] and plan[2] <= delay <= plan[3] for plan in planned)
+               for slot, window, delay in found)
+
+
+class Builder:
+    def __init__(self):
+        self.wave = []
+        self.offsets = {}
+
+    def waveform(self, root, shift):
+        key = (root, shift)
+        if key not in self.offsets:
+            self.offsets[key] = len(self.wave)
+            self.wave += preamble(root, shift)
+        return self.offsets[key]
+
+    def occasion(self, plan):
+        length = model.DECIMATION * (plan.start_offset + model.POINTS)
+        ues = []
+        for terminal in plan.terminals:
+            first = self.waveform(terminal.root, terminal.preamble * plan.cyclic_shift)
+            skip, start = placement(plan.start_offset, terminal.delay)
+            ues.append(model.UE(first + skip, WAVE_LENGTH - skip, start, list(terminal.gains)))
+        return model.Occasion(
+            nco_words=[plan.rotation] * 4,
+            start_offset=plan.start_offset,
+            antenna_mask=plan.antenna_mask,
+            root_count=len(plan.roots) if plan.root_count is None else plan.root_count,
+            cyclic_shift=plan.cyclic_shift,
+            threshold=plan.threshold,
+            scale=plan.scale,
+            roots=list(plan.roots),
+            seed=plan.seed,
+            noise_shift=plan.noise_shift,
+            rotation=plan.rotation,
+            length=length,
+            ues=ues,
+        )
+
+
+# Case checks
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+    print(f"    ok: {message}")
+
+
+def saturation_bits(result):
+    return [report >> 58 & 1 for report in result.reports]
+
+
+def check_sidelobe(run):
+    occasion = run.occasions[0]
+    plain = model.process(occasion, dict(run.captures[0]), 0, sidelobe_rule=False)
+    extra = [detection for _, detection in plain.detections if detection.window != 0]
+    for detection in extra:
+        print(f"    without the sidelobe rule: preamble {detection.window} delay {detection.delay}"
+              f" power {detection.power}, {decibels(detection.power / detection.floor):.1f} dB over the floor")
+    require(any(detection.window == 1 for detection in extra), "preamble 1 is reported without the sidelobe rule")
+    signal = capture_power(dataclasses.replace(occasion, noise_shift=16), run.wave)
+    noise = capture_power(dataclasses.replace(occasion, ues=[]), run.wave)
+    print(f"    SNR at the capture {decibels(signal / noise):.1f} dB")
+
+
+def check_masked(run):
+    leftover = run.buffers[0][0]
+    buffer = {0: leftover, 1: run.captures[2][1]}
+    occasion = dataclasses.replace(run.occasions[2], antenna_mask=0x3)
+    result = model.process(occasion, buffer, 2)
+    for slot, detection in result.detections:
+        print(f"    with antenna 0's leftover transformed: slot {slot} preamble {detection.window}"
+              f" delay {detection.delay} power {detection.power}")
+    require(result.reports != run.results[2].reports, "the leftover spectrum would change occasion 2's reports")
+
+
+def check_scaling(run):
+    strong, scaled, weak = run.results
+    bits = saturation_bits(strong)
+    slots = [slot for slot, _ in strong.detections]
+    require(slots.count(0) >= 1 and slots.count(1) >= 1, "occasion 0 reports both roots")
+    require(all(bit == 0 for bit, slot in zip(bits, slots) if slot == 0), "root slot 0 reports clear bit 58")
+    require(all(bit == 1 for bit, slot in zip(bits, slots) if slot == 1), "root slot 1 reports set bit 58")
+    require(bits[-1] == 1, "occasion 0's end report sets bit 58")
+    require(strong.clamped_bins > 0, f"the combiner clamps {strong.clamped_bins} bins of occasion 0")
+    require(not any(saturation_bits(scaled)), "occasion 1 does not saturate")
+    require(not any(saturation_bits(weak)) and weak.detections, "occasion 2 detects the weak preamble")
+    signal = capture_power(dataclasses.replace(run.occasions[2], noise_shift=16), run.wave)
+    noise = capture_power(dataclasses.replace(run.occasions[2], ues=[]), run.wave)
+    print(f"    occasion 2: SNR at the capture {decibels(signal / noise):.1f} dB")
+
+
+def decibels(ratio):
+    return 10 * np.log10(ratio)
+
+
+def capture_power(occasion, wave):
+    samples = model.capture(occasion, wave)
+    return np.mean([np.mean(real.astype(float) ** 2 + imag.astype(float) ** 2) for real, imag in samples.values()])
+
+
+# Cases
+
+ROOTS_16 = [129, 710, 1, 838, 22, 817, 25, 814, 34, 805, 64, 775, 120, 719, 139, 700]
+
+CASES = {
+    "workload": [
+        Plan(terminals=[Terminal(129, 0, 0, (24, 20, 16, 28)),
+                        Terminal(838, 17, 6, (12, 26, 18, 10)),
+                        Terminal(22, 40, 1, (20, 8, 30, 16)),
+                        Terminal(700, 63, 3, (16, 22, 12, 24))],
+             roots=ROOTS_16, antenna_mask=0xF, start_offset=ALIGNED_START_OFFSET,
+             rotation=0x0B5A1C3F, seed=0x2468ACE1, noise_shift=3),
+    ],
+    "back_to_back": [
+        Plan(terminals=[Terminal(710, 5, 8, (20, 0, 0, 0))],
+             roots=[129, 710], rotation=0x01234567, seed=11, noise_shift=2),
+        Plan(terminals=[Terminal(161, 0, 40, (0, 24, 12, 0))],
+             roots=[1000], antenna_mask=0x6, cyclic_shift=0, threshold=0x0C00, scale=0x003,
+             rotation=0xF0F0F0F1, seed=22, noise_shift=5),
+        Plan(terminals=[Terminal(805, 10, 4, (0, 0, 0, 20)), Terminal(34, 31, 0, (0, 0, 0, 16))],
+             roots=[34, 805], antenna_mask=0x8, cyclic_shift=26, scale=0x060, seed=33, noise_shift=4),
+    ],
+    "short": [
+        Plan(terminals=[Terminal(710, 3, 2, (20, 0, 0, 0))],
+             roots=[129, 710], rotation=0x00C49BA6, seed=5, noise_shift=4),
+    ],
+    "sidelobe": [
+        Plan(terminals=[Terminal(129, 0, 0, (24, 0, 0, 0))],
+             roots=[129], seed=7, noise_shift=5),
+    ],
+    "masked_antenna": [
+        Plan(terminals=[Terminal(129, 2, 1, (28, 0, 0, 0)), Terminal(710, 20, 3, (12, 18, 0, 0))],
+             roots=[129, 710], antenna_mask=0x3, seed=41, noise_shift=4),
+        Plan(terminals=[Terminal(710, 20, 5, (16, 16, 0, 0))],
+             roots=[129, 710], antenna_mask=0x3, seed=42, noise_shift=4),
+        Plan(terminals=[Terminal(710, 45, 2, (20, 20, 0, 0))],
+             roots=[129, 710], antenna_mask=0x2, seed=43, noise_shift=4),
+    ],
+    "scaling": [
+        Plan(terminals=[Terminal(129, 4, 0, (18, 18, 0, 0)), Terminal(20, 9, 1, (108, 108, 0, 0))],
+             roots=[129, 20], antenna_mask=0x3, seed=51, noise_shift=4),
+        Plan(terminals=[Terminal(129, 4, 0, (18, 18, 0, 0)), Terminal(20, 9, 1, (108, 108, 0, 0))],
+             roots=[129, 20], antenna_mask=0x3, scale=0x300, seed=51, noise_shift=4),
+        Plan(terminals=[Terminal(129, 4, 2, (1, 0, 0, 0))],
+             roots=[129, 20], seed=53, noise_shift=4),
+    ],
+    "config_limits": [
+        Plan(terminals=[Terminal(129, 0, 0, (20, 0, 0, 0))],
+             roots=[129], root_count=0, seed=61, noise_shift=4),
+        Plan(terminals=[], roots=[129, 710], antenna_mask=0x0),
+        Plan(terminals=[Terminal(129, 0, 0, (20, 0, 0, 0))],
+             roots=[129], cyclic_shift=900, seed=63, noise_shift=4),
+        Plan(terminals=[Terminal(184, 9, 1, (20, 0, 0, 0))],
+             roots=[129, 710, 1, 838, 22, 817, 25, 814, 34, 805, 64, 775, 120, 839, 0, 1023],
+             root_count=20, seed=64, noise_shift=4),
+    ],
+}
+
+CHECKS = {
+    "sidelobe": check_sidelobe,
+    "masked_antenna": check_masked,
+    "scaling": check_scaling,
+}
+
+
+@dataclasses.dataclass
+class Run:
+    wave: list
+    occasions: list
+    captures: list
+    buffers: list
+    results: list
+
+
+def build(name, plans):
+    builder = Builder()
+    occasions = [builder.occasion(plan) for plan in plans]
+    run = Run(builder.wave, occasions, [], [], [])
+    for number, (plan, occasion) in enumerate(zip(plans, occasions)):
+        samples = model.capture(occasion, run.wave)
+        buffer = dict(samples)
+        result = model.process(occasion, buffer, number)
+        run.captures.append(samples)
+        run.buffers.append(buffer)
+        run.results.append(result)
+
+        # Compare the detections with the plan
+        found = sorted((slot, detection.window, detection.delay) for slot, detection in result.detections)
+        print(f"  occasion {number}: mask 0x{occasion.antenna_mask:x}, {occasion.roots_used} roots,"
+              f" {len(result.reports)} reports")
+        for slot, detection in result.detections:
+            print(f"    slot {slot} preamble {detection.window} delay {detection.delay}"
+                  f" power {detection.power}, {decibels(detection.power / detection.floor):.1f} dB over the floor")
+        planned = planned_detections(plan, occasion.roots_used)
+        require(matches(planned, found), f"occasion {number} detects {found}, planned {planned}")
+    if name in CHECKS:
+        CHECKS[name](run)
+    return run
+
+
+def write(folder, run):
+    folder.mkdir(parents=True, exist_ok=True)
+    case_words = [len(run.occasions)]
+    for occasion in run.occasions:
+        case_words += model.encode_occasion(occasion)
+    reports = [report for result in run.results for report in result.reports]
+
+    # Write the files and read them back through the model
+    (folder / "case.hex").write_text("".join(f"{word:08x}\n" for word in case_words))
+    (folder / "wave.hex").write_text("".join(f"{word:08x}\n" for word in run.wave))
+    (folder / "expected.hex").write_text("".join(f"{word:016x}\n" for word in [len(reports)] + reports))
+    rerun = model.run_case(model.read_hex(folder / "case.hex"), model.read_hex(folder / "wave.hex"))
+    require(rerun == reports, f"the model reads back {folder.name} with the same {len(reports)} reports")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases and their expected reports.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--output", type=pathlib.Path, default=CASES_FOLDER, help="folder of the cases")
+    arguments = parser.parse_args()
+
+    names = arguments.names or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        print(f"unknown case: {' '.join(unknown)}")
+        return 2
+
+    failures = 0
+    for name in names:
+        started = time.monotonic()
+        print(f"case {name}")
+        try:
+            run = build(name, CASES[name])
+            write(arguments.output / name, run)
+        except CaseError as error:
+            print(f"    FAIL: {error}")
+            failures += 1
+        print(f"  {name}: {time.monotonic() - started:.1f} s")
+    print("all cases written" if not failures else f"{failures} cases failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
