@@ -262,8 +262,9 @@ A core reset alone:
 * then fetches the pending set from the ring node, so the next accepted
   occasion uses the set that was last committed.
 
-The filter histories, CIC integrators and memories are not cleared; the
-first occasion after reset does not depend on them (see ``START_OFFSET``).
+The CIC integrators are cleared, so that a four-state simulation leaves no
+unknown state behind. The filter histories and the memories are not cleared.
+The first occasion after reset depends on neither (see ``START_OFFSET``).
 
 A ring reset alone:
 
