@@ -32,11 +32,12 @@ module prach_report_queue
   logic        bypass;
   logic        buffer_write;
   logic        output_clk;
+  logic        output_valid;
 
   // Admission and output stage control
-  assign queue_full    = rpt_valid && (buffer_count == 3'(BUFFER_DEPTH));
+  assign queue_full    = output_valid && (buffer_count == 3'(BUFFER_DEPTH));
   assign accept        = report_valid && !queue_full;
-  assign load          = !rpt_valid || rpt_ready;
+  assign load          = !output_valid || rpt_ready;
   assign has_report    = (buffer_count != 3'd0) || report_valid;
   assign take_buffered = load && (buffer_count != 3'd0);
   assign bypass        = load && (buffer_count == 3'd0) && accept;
@@ -106,11 +107,14 @@ module prach_report_queue
   // Output stage
   always_ff @(posedge clk) begin
     if (reset) begin
-      rpt_valid <= 1'b0;
+      output_valid <= 1'b0;
     end else if (load) begin
-      rpt_valid <= take_buffered || bypass;
+      output_valid <= take_buffered || bypass;
     end
   end
+
+  // Force valid low from the moment the reset is asserted, so that no report leaves during it
+  assign rpt_valid = output_valid && !reset;
 
   prach_clock_gate u_output_gate (
     .clk         (clk),
