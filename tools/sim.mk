@@ -1,0 +1,84 @@
+# Simulator commands of the ring pair and reset tests
+
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_BUILD := build/extras
+SIM_FAULTS := $(SIM_BUILD)/faults
+
+.PHONY: test-ring-pair test-reset-x test-faults-own sim-fault-ring-verilator sim-fault-ring-poppy sim-fault-reset
+
+# List the sources of a tree, package first
+define sim_sources
+mkdir -p $(2)
+{ echo $(1)/rtl/prach_pkg.sv; ls $(1)/rtl/*.sv | grep -v '/prach_pkg\.sv$$'; ls $(1)/sim/*.sv; } > $(2)/files.f
+endef
+
+# Run the ring pair in Verilator, then in Poppy
+define ring_pair_verilator
+@echo "ring pair: Verilator build in $(2)"
+verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module ring_pair_tb \
+  --Mdir $(2)/verilator -f $(2)/files.f $(1)/tests/ring_pair_tb.sv > $(2)/verilator_build.log 2>&1 \
+  || { tail -20 $(2)/verilator_build.log; exit 1; }
+$(2)/verilator/Vring_pair_tb > $(2)/verilator.log 2>&1 || { cat $(2)/verilator.log; exit 1; }
+cat $(2)/verilator.log
+grep -q '^RING PAIR PASS' $(2)/verilator.log
+endef
+
+define ring_pair_poppy
+@echo "ring pair: Poppy, seed $(SIM_SEED)"
+poppy sim -f $(2)/files.f $(1)/tests/ring_pair_tb.sv --top ring_pair_tb --timescale 1ns/1ps \
+  --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(2)/poppy.log 2>&1 || { cat $(2)/poppy.log; exit 1; }
+cat $(2)/poppy.log
+grep -q '^RING PAIR PASS' $(2)/poppy.log
+endef
+
+# Run the reset test in four states from unknown
+define reset_x_poppy
+@echo "reset x: Poppy four-state, seed $(SIM_SEED)"
+poppy sim -f $(2)/files.f $(1)/tests/reset_x_tb.sv --top reset_x_tb --timescale 1ns/1ps \
+  --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(2)/poppy.log 2>&1 || { cat $(2)/poppy.log; exit 1; }
+cat $(2)/poppy.log
+grep -q '^RESET X PASS' $(2)/poppy.log
+endef
+
+test-ring-pair:
+	$(call sim_sources,.,$(SIM_BUILD)/ring_pair)
+	$(call ring_pair_verilator,.,$(SIM_BUILD)/ring_pair)
+	$(call ring_pair_poppy,.,$(SIM_BUILD)/ring_pair)
+
+test-reset-x:
+	$(call sim_sources,.,$(SIM_BUILD)/reset_x)
+	$(call reset_x_poppy,.,$(SIM_BUILD)/reset_x)
+
+# Copy the tree and apply one deliberate bug
+define faulty_tree
+@echo "fault $(1): patching a copy in $(SIM_FAULTS)/$(1)"
+rm -rf $(SIM_FAULTS)/$(1)
+mkdir -p $(SIM_FAULTS)/$(1)/tree
+cp -r rtl sim tests $(SIM_FAULTS)/$(1)/tree/
+patch -d $(SIM_FAULTS)/$(1)/tree -p1 --quiet --no-backup-if-mismatch < tests/faults/$(1).patch
+$(call sim_sources,$(SIM_FAULTS)/$(1)/tree,$(SIM_FAULTS)/$(1))
+endef
+
+# Expect a run to fail on its own check, not on a build error
+define expect_failure
+if $(MAKE) --no-print-directory -f tools/sim.mk $(2) > $(SIM_FAULTS)/$(1)/run.log 2>&1; then \
+  cat $(SIM_FAULTS)/$(1)/run.log; echo "fault $(1): the test passed"; exit 1; fi
+grep '$(3)' $(SIM_FAULTS)/$(1)/run.log || { tail -30 $(SIM_FAULTS)/$(1)/run.log; echo "fault $(1): no test failure seen"; exit 1; }
+grep -m 4 -E '$(4)' $(SIM_FAULTS)/$(1)/run.log || { echo "fault $(1): failed for another reason"; exit 1; }
+@echo "fault $(1): caught"
+endef
+
+sim-fault-ring-verilator:
+	$(call ring_pair_verilator,$(SIM_FAULTS)/ring_any_hop_count/tree,$(SIM_FAULTS)/ring_any_hop_count)
+sim-fault-ring-poppy:
+	$(call ring_pair_poppy,$(SIM_FAULTS)/ring_any_hop_count/tree,$(SIM_FAULTS)/ring_any_hop_count)
+sim-fault-reset:
+	$(call reset_x_poppy,$(SIM_FAULTS)/report_valid_no_reset/tree,$(SIM_FAULTS)/report_valid_no_reset)
+
+test-faults-own:
+	$(call faulty_tree,ring_any_hop_count)
+	$(call expect_failure,ring_any_hop_count,sim-fault-ring-verilator,^RING PAIR FAIL,^ERROR.*link: frame)
+	$(call expect_failure,ring_any_hop_count,sim-fault-ring-poppy,^RING PAIR FAIL,^ERROR.*link: frame)
+	$(call faulty_tree,report_valid_no_reset)
+	$(call expect_failure,report_valid_no_reset,sim-fault-reset,^RESET X FAIL,ns: rpt_valid is)
