@@ -150,17 +150,33 @@ def saturation_bits(result):
     return [report >> 58 & 1 for report in result.reports]
 
 
+def peak_bin(occasion, detection):
+    start, _ = model.windows(occasion.cyclic_shift)[detection.window]
+    return (start + detection.delay) % model.POINTS
+
+
 def check_sidelobe(run):
-    occasion = run.occasions[0]
-    plain = model.process(occasion, dict(run.captures[0]), 0, sidelobe_rule=False)
-    extra = [detection for _, detection in plain.detections if detection.window != 0]
-    for detection in extra:
-        print(f"    without the sidelobe rule: preamble {detection.window} delay {detection.delay}"
-              f" power {detection.power}, {decibels(detection.power / detection.floor):.1f} dB over the floor")
-    require(any(detection.window == 1 for detection in extra), "preamble 1 is reported without the sidelobe rule")
-    signal = capture_power(dataclasses.replace(occasion, noise_shift=16), run.wave)
-    noise = capture_power(dataclasses.replace(occasion, ues=[]), run.wave)
-    print(f"    SNR at the capture {decibels(signal / noise):.1f} dB")
+    # Occasion 0 leaves a sidelobe 1 or 2 bins from its peak, occasion 1 one 3 or 4 bins away
+    for number, distances in enumerate([(1, 2), (3, 4)]):
+        occasion = run.occasions[number]
+        kept = [detection for _, detection in run.results[number].detections]
+        plain = model.process(occasion, dict(run.captures[number]), number, sidelobe_rule=False)
+        extra = [detection for _, detection in plain.detections if detection not in kept]
+        gaps = []
+        for detection in extra:
+            peak = max(kept, key=lambda item: item.power)
+            offset = (peak_bin(occasion, detection) - peak_bin(occasion, peak)) % model.POINTS
+            gaps.append(min(offset, model.POINTS - offset))
+            print(f"    occasion {number} without the sidelobe rule: preamble {detection.window}"
+                  f" delay {detection.delay} power {detection.power},"
+                  f" {decibels(detection.power / detection.floor):.1f} dB over the floor,"
+                  f" {gaps[-1]} bins from preamble {peak.window} and {decibels(peak.power / detection.power):.1f} dB"
+                  f" under it")
+        require(len(extra) == 1 and gaps[0] in distances,
+                f"occasion {number} adds one sidelobe {distances[0]} or {distances[1]} bins away without the rule")
+        signal = capture_power(dataclasses.replace(occasion, noise_shift=16), run.wave)
+        noise = capture_power(dataclasses.replace(occasion, ues=[]), run.wave)
+        print(f"    occasion {number}: SNR at the capture {decibels(signal / noise):.1f} dB")
 
 
 def check_masked(run):
@@ -228,6 +244,8 @@ CASES = {
     "sidelobe": [
         Plan(terminals=[Terminal(129, 0, 0, (24, 0, 0, 0))],
              roots=[129], seed=7, noise_shift=5),
+        Plan(terminals=[Terminal(129, 5, 2, (24, 0, 0, 0))],
+             roots=[129], seed=8, noise_shift=5),
     ],
     "masked_antenna": [
         Plan(terminals=[Terminal(129, 2, 1, (28, 0, 0, 0)), Terminal(710, 20, 3, (12, 18, 0, 0))],

@@ -383,6 +383,16 @@ class Detection:
     floor: float
 
 
+# Bound on a neighbour's power, as a multiple of the peak's, by cyclic distance
+SIDELOBE_FACTORS = {1: 4, 2: 4, 3: 16, 4: 16}
+
+
+def sidelobe(profile, peak):
+    power = int(profile[peak])
+    return any(int(profile[(peak + sign * distance) % POINTS]) > factor * power
+               for distance, factor in SIDELOBE_FACTORS.items() for sign in (-1, 1))
+
+
 def detect(profile, cyclic_shift, threshold, sidelobe_rule=True):
     layout = windows(cyclic_shift)
     peaks = []
@@ -397,8 +407,7 @@ def detect(profile, cyclic_shift, threshold, sidelobe_rule=True):
     found = []
     for window, start, peak in sorted(peaks, key=lambda item: (item[0] != 0, -item[0])):
         power = int(profile[peak])
-        neighbours = [int(profile[(peak + distance) % POINTS]) for distance in (-2, -1, 1, 2)]
-        if sidelobe_rule and max(neighbours) > 4 * power:
+        if sidelobe_rule and sidelobe(profile, peak):
             continue
         if 256 * noise_bins * power > threshold * noise:
             found.append(Detection(window, peak - start, power, noise / noise_bins))

@@ -129,6 +129,23 @@ def test_windows():
           "N_cs 13 gives 64 windows, 0 gives one, 900 none")
 
 
+def test_sidelobe_rule():
+    # Set a strong bin in window 1 against window 0's peak, at each bound and one over it
+    wrong = []
+    for peak, distance, factor in [(0, 1, 4), (1, 2, 4), (2, 3, 16), (3, 4, 16), (4, 5, None)]:
+        for over in (0, 1):
+            profile = np.ones(model.POINTS, np.int64)
+            profile[peak] = 1000
+            profile[1023] = 1000 * (factor or 1000) + over
+            found = [detection.window for detection in model.detect(profile, 13, 0x0A00)]
+            held = factor is not None and over == 1
+            if (0 in found) == held or 1 not in found:
+                wrong.append((distance, over))
+    plain = model.detect(profile, 13, 0x0A00, sidelobe_rule=False)
+    detail = f"wrong at distance and excess {wrong}" if wrong else "4x at distance 1 and 2, 16x at 3 and 4, none at 5"
+    check("sidelobe rule", not wrong and len(plain) == 2, detail)
+
+
 def test_planted_preamble():
     plan = generate_cases.Plan(terminals=[generate_cases.Terminal(139, 7, 3, (20, 0, 0, 0))],
                                roots=[129, 139], seed=3, noise_shift=4)
@@ -159,7 +176,7 @@ def test_cases():
 def main():
     started = time.monotonic()
     for test in [test_root_spectrum, test_transforms, test_noise, test_cic, test_windows,
-                 test_planted_preamble, test_cases]:
+                 test_sidelobe_rule, test_planted_preamble, test_cases]:
         test()
     print(f"{len(failures)} failures in {time.monotonic() - started:.1f} s")
     return 1 if failures else 0

@@ -21,8 +21,8 @@ module prach_detector
   output logic [63:0]  report_data
 );
 
-  // Two wrap bins lead and trail the 1024 bins of a sweep
-  localparam logic [10:0] LAST_FEED = 11'd1027;
+  // Four wrap bins lead and trail the 1024 bins of a sweep
+  localparam logic [10:0] LAST_FEED = 11'd1031;
   localparam logic [3:0] DRAIN_CYCLES = 4'd15;
   localparam logic [20:0] ROUNDING = 21'd512;
   localparam logic [10:0] SHIFT_LIMIT = 11'd839;
@@ -233,14 +233,14 @@ module prach_detector
   end
 
   // Profile reads, one word per four bins
-  // The feed starts two bins early and ends two bins late, so that bins 1022, 1023, 0 and 1 have
-  // their cyclic neighbours in the shift register.
+  // The feed starts four bins early and ends four bins late, so that bins 0 to 3 and 1020 to 1023
+  // have their cyclic neighbours in the shift register.
   logic [9:0]  feed_bin;
   logic        read_valid;
   logic [1:0]  read_slot;
   logic [10:0] read_index;
 
-  assign feed_bin = 10'(feed_index - 11'd2);
+  assign feed_bin = 10'(feed_index - 11'd4);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -250,7 +250,7 @@ module prach_detector
       read_slot   <= '0;
       read_index  <= '0;
     end else begin
-      det_rd_ce   <= feeding && ((feed_bin[1:0] == 2'd0) || (feed_index == 11'd0));
+      det_rd_ce   <= feeding && (feed_bin[1:0] == 2'd0);
       det_rd_addr <= feed_bin[9:2];
       read_valid  <= feeding;
       read_slot   <= feed_bin[1:0];
@@ -296,11 +296,11 @@ module prach_detector
     end
   end
 
-  // Shift the bins through a five-bin neighbourhood
+  // Shift the bins through a nine-bin neighbourhood
   logic              hold_valid;
   logic [1:0]        hold_slot;
   logic [10:0]       hold_index;
-  logic [4:0][31:0]  neighbourhood;
+  logic [8:0][31:0]  neighbourhood;
   logic              shift_valid;
   logic [10:0]       shift_index;
 
@@ -325,7 +325,7 @@ module prach_detector
       shift_valid <= hold_valid;
       shift_index <= hold_index;
       if (hold_valid) begin
-        neighbourhood <= {neighbourhood[3:0], word[32 * hold_slot +: 32]};
+        neighbourhood <= {neighbourhood[7:0], word[32 * hold_slot +: 32]};
       end
     end
   end
@@ -334,7 +334,10 @@ module prach_detector
   logic        center_valid;
   logic [9:0]  center_bin;
   logic [31:0] center_power;
-  logic [33:0] center_bound;
+  logic [33:0] near_bound;
+  logic [35:0] far_bound;
+  logic        near_clear;
+  logic        far_clear;
   logic        side_clear;
   logic        in_window0;
   logic [10:0] next_reach;
@@ -347,14 +350,22 @@ module prach_detector
   logic [9:0]  current_start;
   logic [9:0]  open_start;
 
-  assign center_valid = shift_valid && (shift_index >= 11'd4);
-  assign center_bin   = 10'(shift_index - 11'd4);
-  assign center_power = neighbourhood[2];
-  assign center_bound = {center_power, 2'b00};
-  assign side_clear   = ({2'b00, neighbourhood[0]} <= center_bound)
-                     && ({2'b00, neighbourhood[1]} <= center_bound)
-                     && ({2'b00, neighbourhood[3]} <= center_bound)
-                     && ({2'b00, neighbourhood[4]} <= center_bound);
+  assign center_valid = shift_valid && (shift_index >= 11'd8);
+  assign center_bin   = 10'(shift_index - 11'd8);
+  assign center_power = neighbourhood[4];
+
+  // Bound bins 1 and 2 away by four times the centre, bins 3 and 4 away by sixteen times
+  assign near_bound = {center_power, 2'b00};
+  assign far_bound  = {center_power, 4'b0000};
+  assign near_clear = ({2'b00, neighbourhood[2]} <= near_bound)
+                   && ({2'b00, neighbourhood[3]} <= near_bound)
+                   && ({2'b00, neighbourhood[5]} <= near_bound)
+                   && ({2'b00, neighbourhood[6]} <= near_bound);
+  assign far_clear  = ({4'b0000, neighbourhood[0]} <= far_bound)
+                   && ({4'b0000, neighbourhood[1]} <= far_bound)
+                   && ({4'b0000, neighbourhood[7]} <= far_bound)
+                   && ({4'b0000, neighbourhood[8]} <= far_bound);
+  assign side_clear = near_clear && far_clear;
 
   // Window v opens at bin 1024 - R(v * N), tested as bin + R(v * N) >= 1024
   assign in_window0 = {1'b0, center_bin} < window0_end;
