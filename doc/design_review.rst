@@ -51,7 +51,8 @@ First review
        request and acknowledge pair into an armed copy, which each accepted
        strobe takes whole. After a core reset the core fetches the pending
        set and ignores strobes until it has it.
-     - ``ring_straddle``; the core reset runs.
+     - ``back_to_back`` (a multi-frame update with the strobe between two
+       frames and the commit after it); ``reset_core``.
    * - R4
      - With ``rpt_ready`` low for two occasions the engine would keep buffer
        A while strobe n+2 refills it, and n's last roots would use n+2's
@@ -70,16 +71,18 @@ First review
      - Every clock-gate wrapper ORs the synchronized reset into its enable;
        ``rpt_valid`` is 0 in reset; the minimum reset length counts these
        edges.
-     - The reset runs from a random start state; the four-state reset
-       simulation in the simulator.
+     - ``reset_core`` and ``reset_sweep``; sign-off's gate-level runs from
+       random start states; the four-state reset test
+       (``tests/reset_x_tb.sv``).
    * - R6
      - A registered ``rpt_ready`` reaches the output stage one cycle late, so
        with ready held high every report is taken twice.
      - serious
      - ``rpt_ready`` is the one data input without a port register and
        drives the output stage's load enable directly.
-     - ``report_once`` (ready high and toggling every cycle); placed timing
-       of ``rpt_ready`` against its 360 ps budget.
+     - ``report_once`` (ready high, toggling every cycle and random) and
+       ``random_order``; placed timing of ``rpt_ready`` against its 360 ps
+       budget.
    * - R7
      - Under a hand-built trunk the tree builder does not balance gated
        branches (84 ps of skew with 72 gates seen on this kit), over the
@@ -199,7 +202,7 @@ Each was turned into a test and settled in the specification.
      - serious
      - Nodes are addressed by position: byte 0 of a frame is a hop count,
        decremented by each node; the node that receives 0 executes.
-     - The ring-pair test (two blocks in series).
+     - The ring-pair test (``tests/ring_pair_tb.sv``, two blocks in series).
    * - S5
      - The decimators run freely, so a strobe between two streams' group
        boundaries captures one stream a decimated sample later than
@@ -217,8 +220,8 @@ Each was turned into a test and settled in the specification.
      - The core raises its request only after it has seen the acknowledge
        low, so the handshake is cleared by the protocol, not by the reset's
        length.
-     - The reset run that sweeps a minimum-length core reset across every
-       cycle of a transfer.
+     - ``reset_sweep``, which sweeps minimum-length core and ring resets
+       across every cycle of a transfer.
 
 Changes made during design
 --------------------------
@@ -242,4 +245,4 @@ Changes made during design
      - The core fetches the pending set after each commit and after reset
        into an armed copy, and each accepted strobe takes the armed copy in
        its own cycle. A commit is armed within 20 ``ring_clk`` cycles.
-     - ``ring_straddle``; every case's bit-exact comparison with the model.
+     - ``back_to_back``; every case's bit-exact comparison with the model.

@@ -43,10 +43,10 @@ Samples
 -------
 
 A sample is taken in each ``core_clk`` cycle in which ``smp_valid`` is 1.
-The four streams may come in any order and any mix, at most one sample per
-cycle, including runs of one stream on consecutive cycles. There is no
-backpressure, so you must deliver each stream at its 245.76 Msps average;
-within that, the spacing is free.
+The block accepts one sample in every cycle, in any order and mix of
+streams, including runs of one stream on consecutive cycles. In operation
+each stream arrives at 245.76 Msps on average, four samples in five cycles
+for all four. There is no backpressure.
 
 ``smp_occasion`` is sampled in every cycle, with or without a sample. A
 cycle with ``smp_occasion`` at 1 is a strobe. The strobe belongs to the
@@ -69,9 +69,12 @@ configuration transfer after a core reset is ignored in the same way.
 Accepted occasions count in ``OCCASIONS``, and the first accepted occasion
 after a core reset has number 0 (report bits 57:52, modulo 64).
 
-The capture ends when every enabled antenna holds its 1024 samples. A stream
-that stops delivering samples holds the capture open, and strobes are then
-ignored until it resumes or the core is reset.
+The capture ends when every enabled antenna holds its 1024 samples, at most
+320 cycles after the last input sample that it needs (sample ``192 *
+(START_OFFSET + 1024) - 1`` of each enabled stream, counted from the
+strobe). A strobe before then is ignored. A stream that stops delivering
+samples holds the capture open, and strobes are then ignored until it
+resumes or the core is reset.
 
 Reports
 -------
@@ -250,8 +253,12 @@ must pass one clock edge to the registers behind them, and by the reset
 synchronizer; the transfer handshake does not add to it, because the core
 waits for the acknowledge to fall before it requests again.
 
-While ``core_rst_n`` is low, or within 2 ``core_clk`` cycles after it rises,
-samples and strobes are not taken and ``rpt_valid`` is 0.
+While ``core_rst_n`` is low, and at the first two ``core_clk`` edges after
+it rises, samples and strobes are not taken and ``rpt_valid`` is 0; a sample
+or strobe at the third edge is taken. While ``ring_rst_n`` is low, and at the
+first three ``ring_clk`` edges after it rises, ring bytes are not taken; a
+frame whose first byte arrives at the fourth edge is taken. The extra ring
+edge is the node's input register, which leaves reset with the node.
 
 A core reset alone:
 
