@@ -37,4 +37,164 @@ module prach_processor
   output logic [127:0] det_rd_data
 );
 
+  localparam int P = POINTS_PER_CYCLE;
+
+  // Occasions, buffers and loops
+  logic [1:0]   filling;
+  logic         fill_buffer;
+  logic         processing_buffer;
+  logic         engine_start;
+  logic         engine_inverse;
+  logic [1:0]   engine_antenna;
+  logic [4:0]   engine_scale;
+  logic         engine_busy;
+  logic         engine_saturated;
+  logic         root_prepare;
+  logic [9:0]   root_value;
+  logic         root_ready;
+  logic         root_activate;
+  logic         correlator_saturated;
+  logic         profile;
+  logic         first_antenna;
+  logic         combiner_busy;
+
+  prach_sequencer u_sequencer (
+    .clk                  (clk),
+    .reset                (reset),
+    .scan_en              (scan_en),
+    .strobe               (strobe),
+    .armed                (armed),
+    .config_ready         (config_ready),
+    .occasion_start       (occasion_start),
+    .accepted_occasion    (accepted_occasion),
+    .dropped_occasion     (dropped_occasion),
+    .ignored_strobe       (ignored_strobe),
+    .capture_busy         (capture_busy),
+    .capture_done         (capture_done),
+    .filling              (filling),
+    .fill_buffer          (fill_buffer),
+    .processing_buffer    (processing_buffer),
+    .engine_start         (engine_start),
+    .engine_inverse       (engine_inverse),
+    .engine_antenna       (engine_antenna),
+    .engine_scale         (engine_scale),
+    .engine_busy          (engine_busy),
+    .engine_saturated     (engine_saturated),
+    .root_prepare         (root_prepare),
+    .root_value           (root_value),
+    .root_ready           (root_ready),
+    .root_activate        (root_activate),
+    .correlator_saturated (correlator_saturated),
+    .profile              (profile),
+    .first_antenna        (first_antenna),
+    .combiner_busy        (combiner_busy),
+    .det_start            (det_start),
+    .det_root_slot        (det_root_slot),
+    .det_occasion         (det_occasion),
+    .det_cyclic_shift     (det_cyclic_shift),
+    .det_threshold        (det_threshold),
+    .det_saturated        (det_saturated),
+    .det_last             (det_last),
+    .det_end_only         (det_end_only),
+    .det_busy             (det_busy)
+  );
+
+  // Capture macros
+  logic         engine_ce;
+  logic         engine_we;
+  logic         engine_pair;
+  logic [7:0]   engine_address;
+  logic [255:0] engine_wdata;
+  logic [255:0] engine_rdata;
+
+  prach_cap_switch u_cap_switch (
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .filling           (filling),
+    .fill_buffer       (fill_buffer),
+    .processing_buffer (processing_buffer),
+    .cap_ce            (cap_ce),
+    .cap_we            (cap_we),
+    .cap_pair          (cap_pair),
+    .cap_addr          (cap_addr),
+    .cap_wdata         (cap_wdata),
+    .cap_rdata         (cap_rdata),
+    .engine_ce         (engine_ce),
+    .engine_we         (engine_we),
+    .engine_pair       (engine_pair),
+    .engine_address    (engine_address),
+    .engine_wdata      (engine_wdata),
+    .engine_rdata      (engine_rdata)
+  );
+
+  // Transforms
+  logic              correlator_restart;
+  logic              correlator_issue;
+  logic [P-1:0][31:0] correlator_samples;
+  logic [P-1:0][31:0] correlator_products;
+  logic              row_valid;
+  logic [7:0]        row_address;
+  logic [3:0][31:0]  row_data;
+
+  prach_engine #(
+    .POINTS_PER_CYCLE (P)
+  ) u_engine (
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .start               (engine_start),
+    .inverse             (engine_inverse),
+    .antenna             (engine_antenna),
+    .scale               (engine_scale),
+    .busy                (engine_busy),
+    .saturated           (engine_saturated),
+    .capture_ce          (engine_ce),
+    .capture_we          (engine_we),
+    .capture_pair        (engine_pair),
+    .capture_address     (engine_address),
+    .capture_wdata       (engine_wdata),
+    .capture_rdata       (engine_rdata),
+    .correlator_restart  (correlator_restart),
+    .correlator_issue    (correlator_issue),
+    .correlator_samples  (correlator_samples),
+    .correlator_products (correlator_products),
+    .row_valid           (row_valid),
+    .row_address         (row_address),
+    .row_data            (row_data)
+  );
+
+  prach_correlator #(
+    .POINTS_PER_CYCLE (P)
+  ) u_correlator (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .root_prepare  (root_prepare),
+    .root_value    (root_value),
+    .root_ready    (root_ready),
+    .root_activate (root_activate),
+    .restart       (correlator_restart),
+    .issue         (correlator_issue),
+    .samples       (correlator_samples),
+    .products      (correlator_products),
+    .saturated     (correlator_saturated)
+  );
+
+  // Profiles
+  prach_combiner u_combiner (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .profile     (profile),
+    .first       (first_antenna),
+    .row_valid   (row_valid),
+    .row_address (row_address),
+    .row_data    (row_data),
+    .busy        (combiner_busy),
+    .det_rd_ce   (det_rd_ce),
+    .det_rd_addr (det_rd_addr),
+    .det_rd_data (det_rd_data)
+  );
+
 endmodule
