@@ -236,7 +236,9 @@ The order in which requests meet is as follows:
 Buffers
 ~~~~~~~
 
-The capture fills the lowest-numbered free buffer. A full buffer waits for
+The capture fills the lowest-numbered free buffer and owns its macros from
+the accepted strobe until the capture ends; at all other times the engine
+owns them. A full buffer waits for
 the engine, which processes buffers in the order that they filled. The
 engine releases a buffer after the occasion-end report has entered the queue
 (or been lost). Profile words are reused by root ``r+2`` only after the
