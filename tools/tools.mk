@@ -1,0 +1,23 @@
+# Tool commands of the flow
+
+FLOW_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_THREADS FLOW_HOME
+
+# Synthesis
+SYNTH = timeout 1800 gatesyn tools/synth.tcl
+SYNTH_REF_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# Layout, one script a stage
+PNR = timeout 1800 laypnr -threads $(FLOW_THREADS) -exit
+
+# Stop a stage whose log shows a constraint that matched nothing
+LOG_CHECK = tools/check_log.sh
+
+# Equivalence against the RTL
+EQUIV = tools/eqcheck/run.sh
+
+# Pictures and sign-off
+PICTURE = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -threads $(FLOW_THREADS) -exit
+SIGNOFF = timeout 3600 signoff
