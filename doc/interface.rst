@@ -295,5 +295,5 @@ In shift mode (``test_mode`` and ``scan_en`` at 1) ``scan_clk`` clocks every
 flip-flop and each of the 16 chains shifts from ``scan_in[i]`` to
 ``scan_out[i]``; 15 chains hold ``core_clk`` flip-flops and one holds the
 ``ring_clk`` flip-flops. The reset synchronizers are off the chains, and in
-test mode each domain's reset follows its reset pin directly. Each
+test mode each reset pin also asserts its domain's reset directly. Each
 ``scan_out`` is gated by ``scan_en``, so it is 0 in function mode.

@@ -18,7 +18,9 @@ module prach_reset_sync (
     end
   end
 
-  // Let the tester drive the reset directly in test mode
-  assign reset = test_mode ? ~reset_n : ~stages[1];
+  // Let the tester assert the reset directly in test mode
+  // Written as one AND so that synthesis adds no consensus term that would join the pin to the
+  // reset in function mode, where the crossing check must see only the synchronizer.
+  assign reset = ~(stages[1] & (reset_n | ~test_mode));
 
 endmodule

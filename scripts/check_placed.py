@@ -1,0 +1,329 @@
+#!/usr/bin/env python3
+"""Placed design against the floorplan and scan targets."""
+import argparse
+import os
+import re
+import sys
+
+LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+UTILIZATION = 56.0
+UTILIZATION_TOLERANCE = 1.0
+HALO = 2.0
+CHAINS = 16
+RING_CHAIN = 15
+
+# Expected orientation of each macro, by instance name
+ORIENTATION = {
+    "fir_mem": "FN",
+    "cap_mem_b0p0": "FN",
+    "cap_mem_b0p1": "FN",
+    "prod_mem": "N",
+    "cap_mem_b1p0": "N",
+    "cap_mem_b1p1": "N",
+    "pdp_mem0": "FN",
+    "pdp_mem1": "FN",
+}
+
+# Edge of each port group
+SIDES = [
+    (r"smp_", "west"),
+    (r"rpt_", "east"),
+    (r"ring_", "north"),
+    (r"(core_clk|core_rst_n|scan_clk|test_mode|scan_en|scan_in|scan_out)\b", "south"),
+]
+
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def check(self, condition, text):
+        if not condition:
+            self.items.append(text)
+        return condition
+
+
+def read_lef_sizes():
+    sizes = {}
+    for name in os.listdir(LEF_DIR):
+        if not name.endswith(".lef"):
+            continue
+        macro = None
+        with open(os.path.join(LEF_DIR, name)) as lef:
+            for line in lef:
+                fields = line.split()
+                if fields[:1] == ["MACRO"]:
+                    macro = fields[1]
+                elif fields[:1] == ["SIZE"] and macro:
+                    sizes[macro] = (float(fields[1]), float(fields[3]))
+    if not sizes:
+        sys.exit(f"check_placed: no cell sizes in {LEF_DIR}")
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, _ = (int(v) for v in match.groups())
+        rows.append((x / units, y / units, (x + count_x * step_x) / units, y / units + 0.27 * count_y))
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            components[name] = (master, int(x) / units, int(y) / units, orient)
+        elif entry.strip():
+            match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if match:
+                components[match.group(1)] = (match.group(2), None, None, None)
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+).*?LAYER\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if match:
+            name, _, layer, x, y = match.groups()
+            use = re.search(r"\+\s+USE\s+(\S+)", entry)
+            pins[name] = (layer, int(x) / units, int(y) / units, use.group(1) if use else "SIGNAL")
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if not match:
+            continue
+        nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+    return die, rows, components, pins, nets
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def check_floorplan(failures, floorplan_def, sizes):
+    print(f"check_placed: floorplan {floorplan_def}")
+    die, rows, components, _, _ = read_def(floorplan_def)
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for name, (master, *_rest) in components.items():
+        if master not in sizes:
+            failures.check(False, f"no size for {master} of {name}")
+            continue
+        width, height = sizes[master]
+        used += width * height
+    utilization = 100.0 * used / core_area
+    print(f"  utilization {utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
+    failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                   f"utilization {utilization:.2f}% is not {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    print(f"  aspect {aspect:.3f}")
+    failures.check(abs(aspect - 1.3) <= 0.02, f"aspect {aspect:.3f} is not 1.3")
+
+
+def check_placed(failures, placed_def, sizes):
+    print(f"check_placed: placed design {placed_def}")
+    die, rows, components, pins, nets = read_def(placed_def)
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+
+    # Macros: orientation, place, halo
+    macros = {}
+    for name, (master, x, y, orient) in components.items():
+        if master.startswith("fakeram"):
+            width, height = sizes[master]
+            macros[name] = (x, y, x + width, y + height, orient)
+    failures.check(len(macros) == 8, f"{len(macros)} macros placed, expected 8")
+    for key, expected in ORIENTATION.items():
+        found = [name for name in macros if key in unescape(name)]
+        if not failures.check(len(found) == 1, f"{len(found)} macros named like {key}"):
+            continue
+        orient = macros[found[0]][4]
+        print(f"  macro {key}: {orient}")
+        failures.check(orient == expected, f"macro {key} is {orient}, expected {expected}")
+
+    # Keep standard cells out of the halos
+    intruders = 0
+    for name, (master, x, y, _) in components.items():
+        if x is None or master.startswith(("fakeram", "TAPCELL")) or master not in sizes:
+            continue
+        width, height = sizes[master]
+        for box in macros.values():
+            if x < box[2] + HALO and x + width > box[0] - HALO and y < box[3] + HALO and y + height > box[1] - HALO:
+                intruders += 1
+                break
+    print(f"  cells inside a macro halo: {intruders}")
+    failures.check(intruders == 0, f"{intruders} cells inside a {HALO} um macro halo")
+
+    # Pins on the edges of their interfaces
+    core_clk_x = None
+    for name, (layer, x, y, use) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        bare = unescape(name)
+        side = {0.0: "west"}.get(round(x, 3))
+        if abs(x - die_width) < 0.5:
+            side = "east"
+        elif abs(x) < 0.5:
+            side = "west"
+        elif abs(y - die_height) < 0.5:
+            side = "north"
+        elif abs(y) < 0.5:
+            side = "south"
+        for pattern, expected in SIDES:
+            if re.match(pattern, bare):
+                failures.check(side == expected, f"pin {bare} is on the {side} edge, expected {expected}")
+                break
+        else:
+            failures.check(False, f"pin {bare} belongs to no interface")
+        if bare == "core_clk":
+            core_clk_x = x
+    west = [box for name, box in macros.items() if "cap_mem_b0" in unescape(name)]
+    east = [box for name, box in macros.items() if "cap_mem_b1" in unescape(name)]
+    if west and east and failures.check(core_clk_x is not None, "no core_clk pin"):
+        inside = west[0][2] < core_clk_x < east[0][0]
+        print(f"  core_clk at x = {core_clk_x:.2f} um")
+        failures.check(inside, f"core_clk at x = {core_clk_x:.2f} um is not below the transform channel")
+
+    # Supply pins on M9
+    supply_layers = {layer for layer, _, _, use in pins.values() if use in ("POWER", "GROUND")}
+    print(f"  supply pin layers: {sorted(supply_layers)}")
+    failures.check(supply_layers == {"M9"}, f"supply pins on {sorted(supply_layers)}, expected M9 alone")
+    return components, nets
+
+
+def check_chains(failures, components, nets):
+    print("check_placed: scan chains")
+    net_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+    drivers = {}
+    loads = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                continue
+            if pin in OUTPUT_PINS:
+                drivers[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [pin for i, pin in nets.get(net, []) if i == "PIN"]
+            for port in ports:
+                if port in ("core_clk", "ring_clk", "scan_clk"):
+                    return port
+            driver = drivers.get(net)
+            if driver is None:
+                return None
+            cell, _ = driver
+            master = components[cell][0]
+            if master.startswith("ICG"):
+                net = net_of.get((cell, "CLK"))
+                continue
+            inputs = [net_of.get((cell, pin)) for pin in ("A", "A1", "A2", "B", "B1", "B2", "C")]
+            functional = [n for n in inputs if n and any(i == "PIN" and p in ("core_clk", "ring_clk") for i, p in nets.get(n, []))]
+            if functional:
+                return [p for i, p in nets[functional[0]] if i == "PIN"][0]
+            net = next((n for n in inputs if n), None)
+        return None
+
+    def is_buffer(inst):
+        return components.get(inst, ("",))[0].startswith(("BUF", "HB", "INV", "CKINV"))
+
+    def sinks(net, depth=0):
+        found = []
+        for inst, pin in loads.get(net, []):
+            if is_buffer(inst) and depth < 32:
+                found += sinks(net_of.get((inst, "Y")), depth + 1)
+            else:
+                found.append((inst, pin))
+        return found
+
+    def source_port(net):
+        for _ in range(32):
+            ports = [unescape(p) for i, p in nets.get(net, []) if i == "PIN"]
+            if ports:
+                return ports[0]
+            driver = drivers.get(net)
+            if driver is None or not is_buffer(driver[0]):
+                return None
+            net = net_of.get((driver[0], "A"))
+        return None
+
+    for index in range(CHAINS):
+        net = next((n for n, conns in nets.items() if any(i == "PIN" and unescape(p) == f"scan_in[{index}]" for i, p in conns)), None)
+        length = 0
+        clocks = set()
+        last = None
+        gated = False
+        while net is not None:
+            reached = sinks(net)
+            scan_loads = [(i, p) for i, p in reached if p == "SI"]
+            gates = [i for i, p in reached if components.get(i, ("",))[0].startswith("AND2")]
+            if len(scan_loads) != 1:
+                for inst in gates:
+                    out = net_of.get((inst, "Y"))
+                    drives_port = any(unescape(p) == f"scan_out[{index}]" for i, p in sinks(out) if i == "PIN") or \
+                        any(i == "PIN" and unescape(p) == f"scan_out[{index}]" for i, p in nets.get(out, []))
+                    enabled = "scan_en" in (source_port(net_of.get((inst, "A"))), source_port(net_of.get((inst, "B"))))
+                    gated = gated or (drives_port and enabled)
+                break
+            last = scan_loads[0][0]
+            clocks.add(clock_of(last))
+            length += 1
+            net = net_of.get((last, "QN"))
+        expected = {"ring_clk"} if index == RING_CHAIN else {"core_clk"}
+        print(f"  chain {index}: {length} flip-flops, clocks {sorted(c or 'none' for c in clocks)}, scan_out gated {gated}")
+        failures.check(length > 0, f"chain {index} is empty")
+        failures.check(clocks == expected, f"chain {index} is clocked by {sorted(c or 'none' for c in clocks)}, expected {sorted(expected)}")
+        failures.check(gated, f"chain {index} does not leave through an AND with scan_en")
+        failures.check(last is None or "first_stage" not in last, f"chain {index} ends on a synchronizer first stage")
+    plain = [name for name, (master, *_rest) in components.items() if master.startswith("DFF") and "reset_sync" not in name]
+    failures.check(not plain, f"{len(plain)} flip-flops outside the chains, first {plain[:1]}")
+
+
+def check_settings(failures, flow_dir):
+    print("check_placed: routing layers")
+    for script in ("global_place.tcl", "detail_place.tcl"):
+        text = open(os.path.join(flow_dir, script)).read()
+        match = re.search(r"set_routing_layers -signal M(\d)-M(\d)", text)
+        if failures.check(match is not None, f"{script} sets no signal layers"):
+            low, high = int(match.group(1)), int(match.group(2))
+            print(f"  {script}: M{low} to M{high}")
+            failures.check(low >= 1 and high <= 7, f"{script} routes signals on M{low} to M{high}, outside M1 to M7")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--flow", default="flow")
+    args = parser.parse_args()
+    for path in (args.floorplan, args.placed):
+        if not os.path.exists(path):
+            sys.exit(f"check_placed: {path} is missing")
+    failures = Failures()
+    sizes = read_lef_sizes()
+    check_floorplan(failures, args.floorplan, sizes)
+    components, nets = check_placed(failures, args.placed, sizes)
+    check_chains(failures, components, nets)
+    check_settings(failures, args.flow)
+    for item in failures.items:
+        print(f"FAIL {item}")
+    if failures.items:
+        print(f"check_placed: {len(failures.items)} failures")
+        sys.exit(1)
+    print("check_placed: PASS")
+
+
+if __name__ == "__main__":
+    main()
