@@ -6,3 +6,4 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 05_early_constraints,early sign-off,80091,83699,,,,,,11620,55.98,early sign-off passing after three constraint fixes
 06_current,detailed placement,85534,90215,24.6,0,not run,not run,not run,12645,55.99,placed netlist equivalent to the RTL and CI passing
 07_reset_crossing,crossing check,85534,,,,,,,,,reset/core_rst_n fails; dont_touch on the reset nets taken back
+08_committed_flow,detailed placement,85765,90612,28.6,0,not run,not run,not run,,55.93,whole RTL at commit 8f18b9e with the AND-form reset bypass
