@@ -37,5 +37,15 @@ the processing side alone gave 50,873 cells at P = 2 and 75,140 at P = 4,
 so the block at P = 2 (85,765) is the nearest to the 50,000-instance
 estimate of the requirements.
 
-Not run here: the crossing check on this netlist, the clock tree, routing,
-hold and shift-mode timing.
+Sign-off's crossing and structure checks were then run on the placed
+netlist from a scratch configuration that names ``placed.def`` as the
+layout, and both passed, so the AND form cured run 07's failure:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 38 s
+   PASS  crossings    7 of 7 items passed, 77 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: listed with a reason, and not verified: other/core_rst_n
+
+Not run here: the clock tree, routing, hold and shift-mode timing.
