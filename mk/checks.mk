@@ -1,0 +1,71 @@
+# Project checks beyond sign-off
+
+include tools/checks.mk
+
+CHECK_FLOW ?= build/flow
+CHECK_DIR ?= build/measure
+
+# Latest stage of each input, or the last name when none exists
+latest = $(or $(firstword $(wildcard $(foreach stage,$(1),$(CHECK_FLOW)/$(stage)))),$(CHECK_FLOW)/$(lastword $(1)))
+CHECK_TREE_DB ?= $(call latest,final.odb eco.odb detail_route.odb global_route.odb post_tree.odb clock_tree.odb)
+CHECK_LAYOUT_DEF ?= $(call latest,final.def placed.def)
+CHECK_FLOORPLAN_DEF ?= $(CHECK_FLOW)/floorplan.def
+CHECK_NETLIST ?= $(call latest,final.v placed.v)
+CHECK_SCHEDULE ?= $(or $(firstword $(wildcard constraints/*offset*)),constraints/clock_offsets.rst)
+
+# Checks for make signoff to run after the sign-off command
+PROJECT_CHECKS := check-clocks check-cells check-scan
+PROJECT_CHECK_FAILURES := check-clocks-fails check-cells-fails check-scan-fails
+
+.PHONY: checks checks-fail $(PROJECT_CHECKS) $(PROJECT_CHECK_FAILURES)
+
+checks: $(PROJECT_CHECKS)
+checks-fail: $(PROJECT_CHECK_FAILURES)
+
+# Expect exit 1 from a check and a given line in its log
+# Exit 2 means that the check could not run, which is no proof that it catches the fault.
+define expect_miss
+status=0; $(1) > $(2) 2>&1 || status=$$?; \
+if [ $$status -ne 1 ]; then cat $(2); echo "$(3): exit $$status where 1 was expected"; exit 1; fi; \
+grep -qE '$(4)' $(2) || { cat $(2); echo "$(3): failed for another reason"; exit 1; }; \
+grep -m 5 -E '$(4)' $(2); \
+echo "$(3): caught"
+endef
+
+# Clock tree at SS and FF
+check-clocks:
+	CLOCK_TIMER='$(CLOCK_TIMER)' python3 scripts/check_clocks.py --database $(CHECK_TREE_DB) \
+	  --schedule $(CHECK_SCHEDULE) --work $(CHECK_DIR)/clocks
+
+# Ask for an offset over the limit, which no tree can meet
+check-clocks-fails:
+	@mkdir -p $(CHECK_DIR)/bad
+	@printf '%s\n' '======  =======  =======  ======' 'Pins    SS (ps)  FF (ps)  Reason' \
+	  '======  =======  =======  ======' '*_mem*  130      130      none' '======  =======  =======  ======' \
+	  > $(CHECK_DIR)/bad/offsets.rst
+	@$(call expect_miss,CLOCK_TIMER='$(CLOCK_TIMER)' python3 scripts/check_clocks.py --database $(CHECK_TREE_DB) \
+	  --schedule $(CHECK_DIR)/bad/offsets.rst --work $(CHECK_DIR)/bad/clocks,$(CHECK_DIR)/bad/clocks.log,check_clocks,^FAIL SS: .*_mem.* offset)
+
+# Hold buffers, SLVT share and starting utilization
+check-cells:
+	HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' python3 scripts/check_cells.py --floorplan $(CHECK_FLOORPLAN_DEF) \
+	  --layout $(CHECK_LAYOUT_DEF)
+
+# Turn every LVT cell into its SLVT twin
+check-cells-fails:
+	@mkdir -p $(CHECK_DIR)/bad
+	sed -E 's/^( *- \S+ \w+_ASAP7_75t_)L /\1SL /' $(CHECK_LAYOUT_DEF) > $(CHECK_DIR)/bad/all_slvt.def
+	@$(call expect_miss,HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' python3 scripts/check_cells.py \
+	  --floorplan $(CHECK_FLOORPLAN_DEF) --layout $(CHECK_DIR)/bad/all_slvt.def,$(CHECK_DIR)/bad/cells.log,check_cells,^FAIL SLVT share)
+
+# Shift through all 16 chains
+check-scan:
+	SCAN_SIM='$(SCAN_SIM)' python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/scan
+
+# Cut chain 7 from its scan input
+check-scan-fails:
+	@mkdir -p $(CHECK_DIR)/bad
+	@test "$$(grep -c '\.SI(scan_in\[7\])' $(CHECK_NETLIST))" -eq 1 || { echo "check_scan: scan_in[7] feeds no single scan input"; exit 1; }
+	sed 's/\.SI(scan_in\[7\])/.SI(1'"'"'b0)/' $(CHECK_NETLIST) > $(CHECK_DIR)/bad/cut_chain.v
+	@$(call expect_miss,SCAN_SIM='$(SCAN_SIM)' python3 scripts/scan_shift.py --netlist $(CHECK_DIR)/bad/cut_chain.v \
+	  --work $(CHECK_DIR)/bad/scan,$(CHECK_DIR)/bad/scan.log,scan_shift,^  ERROR chain 7 )
