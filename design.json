@@ -85,7 +85,8 @@
       "+test=reset_core +seed=6",
       "+test=reset_sweep +seed=7",
       "+test=sidelobe +seed=8",
-      "+test=masked_antenna +seed=9"
+      "+test=masked_antenna +seed=9",
+      "+test=root_values +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -47,6 +47,9 @@ class Plan:
     seed: int = 1
     noise_shift: int = 16
 
+    # Expect reports from noise in every root slot instead of the planned UEs
+    noise_reports: bool = False
+
 
 def preamble(root, shift):
     n = np.arange(model.SUBCARRIERS)
@@ -190,6 +193,35 @@ def check_masked(run):
     require(result.reports != run.results[2].reports, "the leftover spectrum would change occasion 2's reports")
 
 
+def slot_reports(occasion, capture, value):
+    single = dataclasses.replace(occasion, roots=[value], root_count=1)
+    return [(detection.window, detection.delay, detection.power)
+            for _, detection in model.process(single, dict(capture), 0).detections]
+
+
+def check_root_values(run):
+    # Every single-bit change of a slot's root value must change that slot's reports
+    for number, occasion in enumerate(run.occasions):
+        unchanged = []
+        for slot in range(occasion.roots_used):
+            value = occasion.roots[slot]
+            reports = slot_reports(occasion, run.captures[number], value)
+            for bit in range(10):
+                if slot_reports(occasion, run.captures[number], value ^ (1 << bit)) == reports:
+                    unchanged.append((slot, bit))
+        print(f"    occasion {number}: {occasion.roots_used * 10 - len(unchanged)} of"
+              f" {occasion.roots_used * 10} root bits change their slot's reports")
+        for slot, bit in unchanged:
+            print(f"    occasion {number}: bit {bit} of slot {slot} leaves its reports as they are")
+        require(not unchanged, f"occasion {number} shows every bit of every root value in its reports")
+
+    # Each slot must see each bit at 0 and at 1, so that a bit stuck either way shows
+    levels = {(slot, bit, occasion.roots[slot] >> bit & 1)
+              for occasion in run.occasions for slot in range(occasion.roots_used) for bit in range(10)}
+    require(len(levels) == 2 * 10 * model.ROOT_SLOTS,
+            "every bit of every root slot is 0 in one occasion and 1 in the other")
+
+
 def check_scaling(run):
     strong, scaled, weak = run.results
     bits = saturation_bits(strong)
@@ -218,6 +250,7 @@ def capture_power(occasion, wave):
 # Cases
 
 ROOTS_16 = [129, 710, 1, 838, 22, 817, 25, 814, 34, 805, 64, 775, 120, 719, 139, 700]
+ROOTS_16_COMPLEMENT = [1023 - value for value in ROOTS_16]
 
 CASES = {
     "workload": [
@@ -249,9 +282,8 @@ CASES = {
     ],
     "masked_antenna": [
         Plan(terminals=[Terminal(129, 2, 1, (28, 0, 0, 0)), Terminal(710, 20, 3, (12, 18, 0, 0))],
-             roots=[129, 710], antenna_mask=0x3, seed=41, noise_shift=4),
-        Plan(terminals=[Terminal(710, 20, 5, (16, 16, 0, 0))],
-             roots=[129, 710], antenna_mask=0x3, seed=42, noise_shift=4),
+             roots=[129, 710], antenna_mask=0x1, seed=41, noise_shift=4),
+        Plan(terminals=[], roots=[129, 710], antenna_mask=0x0),
         Plan(terminals=[Terminal(710, 45, 2, (20, 20, 0, 0))],
              roots=[129, 710], antenna_mask=0x2, seed=43, noise_shift=4),
     ],
@@ -273,12 +305,19 @@ CASES = {
              roots=[129, 710, 1, 838, 22, 817, 25, 814, 34, 805, 64, 775, 120, 839, 0, 1023],
              root_count=20, seed=64, noise_shift=4),
     ],
+    "root_values": [
+        Plan(terminals=[], roots=ROOTS_16, root_count=20, threshold=0x0700, seed=71, noise_shift=4,
+             noise_reports=True),
+        Plan(terminals=[], roots=ROOTS_16_COMPLEMENT, threshold=0x0700, seed=73, noise_shift=4,
+             noise_reports=True),
+    ],
 }
 
 CHECKS = {
     "sidelobe": check_sidelobe,
     "masked_antenna": check_masked,
     "scaling": check_scaling,
+    "root_values": check_root_values,
 }
 
 
@@ -310,8 +349,12 @@ def build(name, plans):
         for slot, detection in result.detections:
             print(f"    slot {slot} preamble {detection.window} delay {detection.delay}"
                   f" power {detection.power}, {decibels(detection.power / detection.floor):.1f} dB over the floor")
-        planned = planned_detections(plan, occasion.roots_used)
-        require(matches(planned, found), f"occasion {number} detects {found}, planned {planned}")
+        if plan.noise_reports:
+            slots = sorted({slot for slot, _ in result.detections})
+            require(slots == list(range(occasion.roots_used)), f"occasion {number} reports noise in every root slot")
+        else:
+            planned = planned_detections(plan, occasion.roots_used)
+            require(matches(planned, found), f"occasion {number} detects {found}, planned {planned}")
     if name in CHECKS:
         CHECKS[name](run)
     return run

@@ -1101,6 +1101,11 @@ module prach_tb;
           wait_armed();
         end
       join
+
+      // An empty occasion's buffer waits behind the occasion in process, so
+      // drain it first, or the next strobe finds no free buffer.
+      if ((case_field(k, 5) & 32'hf) == 0)
+        wait_reports(OCCASION_BUDGET + 20000);
     end
     wait_reports(OCCASION_BUDGET + 20000);
   endtask
@@ -1142,11 +1147,13 @@ module prach_tb;
 
   // The first new set is written in frames on both sides of a strobe and
   // committed after it, so its occasion must still run on the old set whole.
+  // Occasion 1 fills buffer 1, and an empty occasion strobed while the engine
+  // processes it fills buffer 0, which must wait and then go next.
   task automatic test_back_to_back();
     watchdog_cycles = 2000000;
     start_run("back_to_back", 8);
-    if (case_occasions < 2)
-      fatal("back_to_back needs two occasions or more");
+    if (case_occasions < 3)
+      fatal("back_to_back needs three occasions or more");
     read_capability(1'b0);
     ready_mode = READY_RANDOM;
     configure(0);
@@ -1163,12 +1170,34 @@ module prach_tb;
           check_registers();
           commit();
           wait_armed();
+        end else if (k == 1) begin
+
+          // Arm the next set with no antenna for the empty occasion
+          wait_core(2000);
+          write_configuration(2, 0);
+          ring_write(ADDR_ANTENNA_MASK, 32'h0);
+          check_registers();
+          commit();
+          wait_armed();
         end else if (k + 1 < case_occasions) begin
           wait_core(2000);
           configure(k + 1);
           wait_armed();
         end
       join
+
+      // Queue an empty occasion behind occasion 1
+      if (k == 1) begin
+        wait_until_cycle(next_strobe_cycle);
+        note("empty occasion while occasion 1 is processed");
+        strobe_alone();
+        expect_empty_occasion();
+        wait_reports(processing_budget(1));
+        ring_write(ADDR_ANTENNA_MASK, case_field(2, 5));
+        commit();
+        wait_armed();
+        next_strobe_cycle = core_cycle;
+      end
     end
     wait_reports(OCCASION_BUDGET + 20000);
     check_counters();
