@@ -1,6 +1,7 @@
 # Sinhalite-PRACH build
 
 include tools/tools.mk
+include tools/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -10,10 +11,13 @@ BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/prach_func.sdc
+SDC_SHIFT := constraints/prach_shift.sdc
 KIT := flow/kit.tcl
+CORNERS := flow/corners.tcl flow/reports.tcl
 
 export FLOW_DIR := $(BUILD)
 export FLOW_SDC := $(SDC_FUNC)
+export FLOW_SHIFT_SDC := $(SDC_SHIFT)
 export FLOW_NETLIST := $(BUILD)/synth/prach.v
 
 # Core width and height in um once the outline is frozen; empty sizes it from the netlist
@@ -21,7 +25,7 @@ CORE_SIZE ?=
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
 .PHONY: all synth floorplan place picture equiv-synth equiv-placed early check-placed check-placed-fails \
-	check-design-files ci-flow ci clean-flow FORCE
+	check-design-files ci-flow ci clean-flow clock-tree route final gds own-checks signoff FORCE
 
 all: place picture
 
@@ -49,6 +53,22 @@ $(STAMPS)/global.sha: $(BUILD)/grid.odb flow/global_place.tcl $(KIT) $(SDC_FUNC)
 $(STAMPS)/stitched.sha: $(BUILD)/global.odb flow/scan_stitch.tcl $(KIT) $(SDC_FUNC) FORCE
 	$(stamp)
 $(STAMPS)/placed.sha: $(BUILD)/stitched.odb flow/detail_place.tcl $(KIT) $(SDC_FUNC) FORCE
+	$(stamp)
+$(STAMPS)/clock_tree.sha: $(BUILD)/placed.odb flow/clock_tree.tcl flow/clock_balance.tcl $(CORNERS) $(SDC_FUNC) FORCE
+	$(stamp)
+$(STAMPS)/post_tree.sha: $(BUILD)/clock_tree.odb flow/post_tree.tcl $(CORNERS) $(SDC_FUNC) FORCE
+	$(stamp)
+$(STAMPS)/shift_hold.sha: $(BUILD)/post_tree.odb flow/shift_hold.tcl $(CORNERS) $(SDC_SHIFT) FORCE
+	$(stamp)
+$(STAMPS)/global_route.sha: $(BUILD)/shift_hold.odb flow/global_route.tcl $(CORNERS) $(SDC_FUNC) FORCE
+	$(stamp)
+$(STAMPS)/detail_route.sha: $(BUILD)/global_route.odb flow/detail_route.tcl $(CORNERS) $(SDC_FUNC) FORCE
+	$(stamp)
+$(STAMPS)/eco.sha: $(BUILD)/detail_route.odb flow/eco.tcl flow/clock_balance.tcl $(CORNERS) $(SDC_FUNC) FORCE
+	$(stamp)
+$(STAMPS)/shift_eco.sha: $(BUILD)/eco.odb flow/shift_eco.tcl $(CORNERS) $(SDC_SHIFT) FORCE
+	$(stamp)
+$(STAMPS)/final.sha: $(BUILD)/shift_eco.odb flow/final.tcl $(CORNERS) $(SDC_FUNC) FORCE
 	$(stamp)
 
 # Check that design.json lists every RTL file
@@ -81,11 +101,42 @@ $(eval $(call layout_stage,grid,flow/grid.tcl))
 $(eval $(call layout_stage,global,flow/global_place.tcl))
 $(eval $(call layout_stage,stitched,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,placed,flow/detail_place.tcl))
+$(eval $(call layout_stage,clock_tree,flow/clock_tree.tcl))
+$(eval $(call layout_stage,post_tree,flow/post_tree.tcl))
+$(eval $(call layout_stage,shift_hold,flow/shift_hold.tcl))
+$(eval $(call layout_stage,global_route,flow/global_route.tcl))
+$(eval $(call layout_stage,detail_route,flow/detail_route.tcl))
+$(eval $(call layout_stage,eco,flow/eco.tcl))
+$(eval $(call layout_stage,shift_eco,flow/shift_eco.tcl))
+$(eval $(call layout_stage,final,flow/final.tcl))
 $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/placed.odb
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 floorplan: $(BUILD)/grid.odb
 place: $(BUILD)/placed.odb
 	@cat $(BUILD)/reports/placed_wns.rpt $(BUILD)/reports/placed_cells.rpt
+
+clock-tree: $(BUILD)/shift_hold.odb
+	@cat $(BUILD)/reports/clock_tree_groups.rpt $(BUILD)/reports/post_tree_summary.rpt $(BUILD)/reports/shift_hold_summary.rpt
+route: $(BUILD)/shift_eco.odb
+	@cat $(BUILD)/reports/global_route_summary.rpt $(BUILD)/reports/eco_summary.rpt $(BUILD)/reports/shift_eco_summary.rpt
+final: $(BUILD)/final.odb $(BUILD)/final.png
+	@cat $(BUILD)/reports/final_summary.rpt
+
+# GDS with the kit's cell layouts; the macros have none and stay as their LEF pins
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(ASAP7)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def scripts/merge_gds.py
+	$(GDS_MERGE) --def $(BUILD)/final.def --lyt $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --gds ,$(GDS_CELLS)) --top prach --allow-empty 'fakeram.*' --out $@ > $(BUILD)/gds.log 2>&1 || { cat $(BUILD)/gds.log; exit 1; }
+	@cat $(BUILD)/gds.log
+
+# Picture of the routed layout
+$(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/final.def flow/picture.tcl
+	FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$(abspath $@) $(PICTURE) flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
 
 # Picture of the placed layout
 picture: $(BUILD)/placed.png
@@ -117,14 +168,35 @@ check-placed-fails: $(BUILD)/placed.def
 # Everything that CI runs on the flow
 ci-flow: check-design-files synth place equiv-placed early check-placed check-placed-fails
 
-# The whole CI run; add mutants to the sign-off checks once the testbench passes
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+# The whole CI run: sign-off's function checks with mutants, the model's and the project's own tests, and the flow
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CORES ?= 8
 ci:
-	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS)
+	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES)
 	python3 model/test_model.py
+	$(MAKE) -f tools/sim.mk test-ring-pair test-reset-x test-faults-own
 	$(MAKE) ci-flow
+	$(MAKE) -f mk/checks.mk check-cells check-scan check-cells-fails check-scan-fails CHECK_LAYOUT_DEF=$(BUILD)/placed.def CHECK_NETLIST=$(BUILD)/placed.v
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# The project's own checks of what sign-off does not measure, run on the final layout
+SIGNOFF_SCRIPTS ?= scripts/check_clocks.py scripts/check_cells.py scripts/scan_shift.py
+OWN_CHECKS := $(BUILD)/checks
+own-checks: $(BUILD)/final.odb
+	@mkdir -p $(OWN_CHECKS)
+	CLOCK_TIMER="$(CLOCK_TIMER)" python3 scripts/check_clocks.py --database $(BUILD)/final.odb \
+	  --schedule constraints/clock_offsets.rst --work $(OWN_CHECKS)/clocks
+	HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' python3 scripts/check_cells.py --floorplan $(BUILD)/floorplan.def --layout $(BUILD)/final.def
+	SCAN_SIM="$(SCAN_SIM)" python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --work $(OWN_CHECKS)/scan
+
+# Rebuild from synthesis to GDS, then run the whole sign-off and the own checks
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds final
+	$(SIGNOFF) run signoff/prach.toml
+	@for script in $(SIGNOFF_SCRIPTS); do test -f $$script || { echo "own check $$script is missing"; exit 1; }; done
+	$(MAKE) own-checks
 
 FORCE:

@@ -7,3 +7,7 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 06_current,detailed placement,85534,90215,24.6,0,not run,not run,not run,12645,55.99,placed netlist equivalent to the RTL and CI passing
 07_reset_crossing,crossing check,85534,,,,,,,,,reset/core_rst_n fails; dont_touch on the reset nets taken back
 08_committed_flow,detailed placement,85765,90612,28.6,0,not run,not run,not run,,55.93,whole RTL at commit 8f18b9e with the AND-form reset bypass
+09_clock_tree,clock tree,85765,90612,7.9,0,11.3,,,15536.1,61.48,skew 28.0 ps and macro offsets 84 to 86 ps on estimates; insertion 342.5 ps estimated and about 365 ps routed
+10_first_route,sign-off slack,85765,90612,24.9,0,-130.9,0,0,15562.1,61.53,functional timing met at all corners; shift-mode hold and port buffers failed
+11_hold_cells,global route,85765,90612,5.5,0,7.5,0,,15491.8,61.40,hold buffers from 9.55% to 5.77% of cell area with the RVT delay cells
+12_shift_crossings,final,85765,90612,27.1,0,4.3,0,0,15639.9,61.68,sign-off slack passing in both modes at all corners; slew on the inverted test_mode net and insertion delay 380.7 ps still open

@@ -1,0 +1,93 @@
+Clocking
+========
+
+``core_clk`` clocks every unit but the ring node, and ``ring_clk`` clocks the
+ring node. Each enters at its own pin and passes one test clock multiplexer
+(``u_core_clock_mux``, ``u_ring_clock_mux``), which selects ``scan_clk`` in
+test mode. The decimated rates are clock enables; no clock is generated
+inside the block.
+
+core_clk tree
+-------------
+
+``core_clk`` enters in the middle of the south edge, below the transform
+channel. Beside the multiplexer stand two roots: one drives the trunk to the
+flip-flop taps and one the trunk to the clock gates, so each trunk carries
+half of the load. Both trunks route on M6 and M7 under a non-default rule of
+double width and spacing. The core is divided into a 4 by 4 grid; each cell
+of the grid has a flip-flop tap and a gate tap, and the tree builder builds
+the leaves under each tap. A gate that drives more than 200 flip-flops hangs
+straight on a trunk. The 91 clock gates are ``ICGx4_ASAP7_75t_L`` cells,
+placed in the middle of their flip-flops.
+
+The tree builder balances each tap's subtree but not the subtrees against
+each other, so gated flip-flops would arrive one gate later than free ones.
+A step after the tree (``flow/clock_balance.tcl``) measures the arrival of
+every group of flip-flops, then pads each early group with buffers to within
+20 ps of the latest. It runs again on extracted wires after routing.
+
+ring_clk tree
+-------------
+
+The ring node's 1,278 flip-flops stand at the north-east corner and get a
+small tree of their own from the ``ring_clk`` pin.
+
+Scheduled offsets
+-----------------
+
+The eight SRAM clock pins hang on a branch that leaves at the multiplexer
+and is padded at its tap, so that all eight move together. They are clocked
+early to give the read paths time and to meet hold at the SRAM inputs with
+few buffers. An offset made of buffer delay shrinks to about 0.57 of its
+slow value at the fast corner, so the schedule states each offset at both
+corners. The schedule and its reasons are in ``constraints/clock_offsets.rst``
+beside the constraints:
+
+==================================  =======  =======
+Clock pins                          SS (ps)  FF (ps)
+==================================  =======  =======
+``cap_mem`` b0p0, b0p1, b1p0, b1p1  82       55
+``prod_mem``                        82       55
+``pdp_mem`` 0 and 1                 82       55
+``fir_mem``                         82       55
+==================================  =======  =======
+
+Each offset must be met within 15 ps of its scheduled value at its corner and
+must be at most 100 ps. No loop register group has an offset: no placed
+timing report showed the need.
+
+Limits
+------
+
+=====================================================  =========  ==========
+Figure                                                 Limit      Plan
+=====================================================  =========  ==========
+Insertion delay of ``core_clk`` at SS                  350 ps     250 to 300
+Skew among flip-flops with no scheduled offset         80 ps      60 or less
+Scheduled offset, at its corner                        100 ps     82 at SS
+Clock-pin slew at the typical corner (sign-off)        60 ps
+=====================================================  =========  ==========
+
+``scripts/check_clocks.py`` measures the insertion delay, the skew and each
+offset at SS and FF, each corner in a session of its own, on the extracted
+parasitics of the routed layout. The measured figures are in the README's
+table and in ``runs/``.
+
+Threshold voltages
+------------------
+
+Flip-flops and clock buffers are LVT; logic is RVT and LVT, and SLVT is used
+only where timing needs it, at most 25% of instances (the radio unit's
+leakage budget). Hold repair uses the RVT delay cells ``HB1xp67`` to
+``HB4xp67``, which the platform bars by default with every other ``*xp*``
+cell; the layout stages free them, because they take less area than buffers
+for the same delay.
+
+Minimum reset length
+--------------------
+
+A synchronous reset needs clock edges, so every clock-gate wrapper ORs its
+domain's synchronized reset into the gate's enable. The reset synchronizer
+asserts its output at once and holds it for two edges after the pin rises,
+so each register behind a gate sees at least two edges in reset. Hold each
+reset pin low for at least 4 cycles of its clock (see :doc:`interface`).

@@ -1,0 +1,15 @@
+# prach detailed route
+
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/reports.tcl
+set ::clock_tree_built 1
+load_stage $::env(FLOW_DIR)/global_route.odb
+set_propagated_clock [all_clocks]
+set reports $::env(FLOW_DIR)/reports
+
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Route on the stored guides up to M7
+detailed_route -output_drc $reports/detail_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+
+save_stage detail_route

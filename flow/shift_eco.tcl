@@ -1,0 +1,91 @@
+# prach routed hold repair in scan shift
+
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/reports.tcl
+set ::clock_tree_built 1
+read_db $::env(FLOW_DIR)/eco.odb
+read_sdc $::env(FLOW_SHIFT_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set reports $::env(FLOW_DIR)/reports
+
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Time the routed wires in shift mode
+# The core trunks are slower on routed wires than estimated and the ring tree is not, so the crossings lose hold after routing.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_stage shift_eco_before
+set worst {}
+foreach corner {slow fast} {
+  lappend worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_corner $corner] min]]
+}
+
+# Pad each failing crossing at its launching register, and route the nets that changed
+# Hold repair at the capture pins slowed functional paths that share those pins, so a crossing gets its delay on the
+# output of the launching register, which feeds only crossings, scan links and ring paths of 10 ns. A scan link or a
+# port path is padded at its capture pin, which no functional path of the core shares. A delay cell adds about 15 ps at FF.
+if {[tcl::mathfunc::min {*}$worst] < 0} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set launches [dict create]
+  set captures [dict create]
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+      set deficit [expr {-[sta::time_sta_ui [$path slack]]}]
+      set start [get_full_name [$path startpoint]]
+      set end [get_full_name [$path endpoint]]
+      set name [string range $start 0 [expr {[string last / $start] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$name eq "" || $inst eq "NULL" || [string match */SI $end]} {
+        if {![dict exists $captures $end] || [dict get $captures $end] < $deficit} {
+          dict set captures $end $deficit
+        }
+      } elseif {![dict exists $launches [$inst getName]] || [dict get $launches [$inst getName]] < $deficit} {
+        dict set launches [$inst getName] $deficit
+      }
+    }
+  }
+  global_route -start_incremental
+  set added 0
+  dict for {name deficit} $launches {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [[$iterm getNet] getName]
+      }
+    }
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < int(ceil(($deficit + 10.0) / 15.0))} {incr i} {
+      insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -net $output -buffer_name hold -net_name hold_net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr added
+    }
+  }
+  dict for {pin deficit} $captures {
+    for {set i 0} {$i < int(ceil(($deficit + 10.0) / 15.0))} {incr i} {
+      insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name hold -net_name hold_net
+      incr added
+    }
+  }
+  puts "shift eco: [dict size $launches] launching registers and [dict size $captures] capture pins padded with $added delay cells"
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $reports/shift_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+
+  # Route once more where markers are left, since an incremental route can stop after a few rounds
+  if {[file size $reports/shift_eco_drc.rpt] > 0} {
+    detailed_route -output_drc $reports/shift_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  puts "shift eco: routed hold met at both corners ($worst ps), nothing to repair"
+}
+
+report_stage shift_eco
+report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1 > $reports/shift_eco_paths.rpt
+
+save_stage shift_eco
