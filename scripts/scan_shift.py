@@ -75,8 +75,11 @@ def trace_chain(index, instances, driver, aliases):
     """Walk back from scan_out[index]; return flip-flops, inverting stages and the start net."""
     net = aliases.get(f"scan_out[{index}]", f"scan_out[{index}]")
     flops = 0
-    inversions = 0
     seen = set()
+
+    # Step back over the port buffer to the scan enable gate
+    net, port_inverted = buffered_source(net, instances, driver)
+    inversions = int(port_inverted)
     gate = driver.get(net)
     if gate is None:
         return 0, 0, f"undriven {net}"
