@@ -20,8 +20,8 @@ export FLOW_SDC := $(SDC_FUNC)
 export FLOW_SHIFT_SDC := $(SDC_SHIFT)
 export FLOW_NETLIST := $(BUILD)/synth/prach.v
 
-# Core width and height in um once the outline is frozen; empty sizes it from the netlist
-CORE_SIZE ?=
+# Core width and height in um, frozen at RTL freeze (run 14); empty sizes it from the netlist
+CORE_SIZE ?= 259.308 199.530
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
 .PHONY: all synth floorplan place picture equiv-synth equiv-placed early check-placed check-placed-fails \
@@ -169,7 +169,7 @@ check-placed-fails: $(BUILD)/placed.def
 ci-flow: check-design-files synth place equiv-placed early check-placed check-placed-fails
 
 # The whole CI run: sign-off's function checks with mutants, the model's and the project's own tests, and the flow
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_CORES ?= 8
 ci:
 	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES)
