@@ -24,7 +24,7 @@ export FLOW_NETLIST := $(BUILD)/synth/prach.v
 CORE_SIZE ?= 259.308 199.530
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
-.PHONY: all synth floorplan place picture equiv-synth equiv-placed early check-placed check-placed-fails \
+.PHONY: all synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
 	check-design-files ci-flow ci clean-flow clock-tree route final gds own-checks signoff FORCE
 
 all: place picture
@@ -148,6 +148,8 @@ equiv-synth: $(FLOW_NETLIST)
 	@RTL_FILES="$(RTL)" LIBERTY="$(SYNTH_REF_LIBS)" $(EQUIV) $(BUILD)/equiv/synth $(FLOW_NETLIST) $(BUILD)/synth
 equiv-placed: $(BUILD)/placed.v
 	@RTL_FILES="$(RTL)" LIBERTY="$(SYNTH_REF_LIBS)" $(EQUIV) $(BUILD)/equiv/placed $(BUILD)/placed.v $(BUILD)/synth scan
+equiv-final: $(BUILD)/final.v
+	@RTL_FILES="$(RTL)" LIBERTY="$(SYNTH_REF_LIBS)" $(EQUIV) $(BUILD)/equiv/final $(BUILD)/final.v $(BUILD)/synth scan
 
 # Sign-off's early check of constraints and taps on the placed design
 early: $(BUILD)/placed.def
