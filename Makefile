@@ -24,7 +24,7 @@ export FLOW_NETLIST := $(BUILD)/synth/prach.v
 CORE_SIZE ?= 259.308 199.530
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
-.PHONY: all synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
+.PHONY: all readme-picture synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
 	check-design-files ci-flow ci clean-flow clock-tree route final gds own-checks signoff FORCE
 
 all: place picture
@@ -137,6 +137,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def scripts/merge_gds.py
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/final.def flow/picture.tcl
 	FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$(abspath $@) $(PICTURE) flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
+
+# README picture, reduced from the routed layout's
+readme-picture: doc/images/prach_routed.png
+doc/images/prach_routed.png: $(BUILD)/final.png
+	convert $< -resize 640x -colors 64 $@
 
 # Picture of the placed layout
 picture: $(BUILD)/placed.png

@@ -11,3 +11,5 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 10_first_route,sign-off slack,85765,90612,24.9,0,-130.9,0,0,15562.1,61.53,functional timing met at all corners; shift-mode hold and port buffers failed
 11_hold_cells,global route,85765,90612,5.5,0,7.5,0,,15491.8,61.40,hold buffers from 9.55% to 5.77% of cell area with the RVT delay cells
 12_shift_crossings,final,85765,90612,27.1,0,4.3,0,0,15639.9,61.68,sign-off slack passing in both modes at all corners; slew on the inverted test_mode net and insertion delay 380.7 ps still open
+13_first_signoff,whole sign-off,85765,108290,27.1,0,4.3,0,0,15643.2,61.68,SIGNOFF FAIL: ir 3.38%, drc 104 markers, slew on the test_mode select net, record not yet written
+14_rtl_freeze,rtl freeze,85765,,,,,,,12665.5,55.93,RTL frozen; core 259.308 x 199.530 um
