@@ -25,7 +25,7 @@ CORE_SIZE ?= 259.308 199.530
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
 .PHONY: all readme-picture synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
-	check-design-files ci-flow ci clean-flow clock-tree route final gds own-checks signoff FORCE
+	handoff check-design-files ci-flow ci ci-steps ci-signoff ci-model ci-sim ci-checks clean-flow clock-tree route final gds own-checks signoff FORCE
 
 all: place picture
 
@@ -134,6 +134,23 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def scripts/merge_gds.py
 	  $(addprefix --gds ,$(GDS_CELLS)) --top prach --allow-empty 'fakeram.*' --out $@ > $(BUILD)/gds.log 2>&1 || { cat $(BUILD)/gds.log; exit 1; }
 	@cat $(BUILD)/gds.log
 
+# Hand-off views for the top level: GDS, abstract, Liberty at each corner, netlist, parasitics and constraints
+HANDOFF := build/handoff
+VIEW_CORNERS := SS TT FF
+handoff: $(BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/prach_$(corner).lib)
+	cp $(BUILD)/final.gds $(HANDOFF)/prach.gds
+	cp $(BUILD)/final.spef $(HANDOFF)/prach.spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) constraints/clock_offsets.rst $(HANDOFF)/
+	@ls -l $(HANDOFF)
+$(HANDOFF)/views.sdc: $(SDC_FUNC)
+	@mkdir -p $(HANDOFF)
+	sed '/^set_driving_cell/d' $< > $@
+	@! grep -q set_driving_cell $@
+$(HANDOFF)/prach_%.lib: $(BUILD)/final.odb $(HANDOFF)/views.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF)/views.sdc $(PNR) flow/views.tcl > $(HANDOFF)/views_$*.log 2>&1 || { tail -20 $(HANDOFF)/views_$*.log; exit 1; }
+	$(LOG_CHECK) $(HANDOFF)/views_$*.log
+	@test -s $@
+
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/final.def flow/picture.tcl
 	FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$(abspath $@) $(PICTURE) flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
@@ -176,34 +193,39 @@ check-placed-fails: $(BUILD)/placed.def
 ci-flow: check-design-files synth place equiv-placed early check-placed check-placed-fails
 
 # The whole CI run: sign-off's function checks with mutants, the model's and the project's own tests, and the flow
+# .ci/run calls the steps one by one and counts them.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_CORES ?= 8
-ci:
+CI_STEPS := ci-signoff ci-model ci-sim ci-flow ci-checks
+ci: $(CI_STEPS)
+ci-steps:
+	@echo $(CI_STEPS)
+ci-signoff:
 	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES)
+ci-model:
 	python3 model/test_model.py
+ci-sim:
 	$(MAKE) -f tools/sim.mk test-ring-pair test-reset-x test-faults-own
-	$(MAKE) ci-flow
+ci-checks: ci-flow
 	$(MAKE) -f mk/checks.mk check-cells check-scan check-cells-fails check-scan-fails CHECK_LAYOUT_DEF=$(BUILD)/placed.def CHECK_NETLIST=$(BUILD)/placed.v
 
 clean-flow:
 	rm -rf $(BUILD)
 
-# The project's own checks of what sign-off does not measure, run on the final layout
-SIGNOFF_SCRIPTS ?= scripts/check_clocks.py scripts/check_cells.py scripts/scan_shift.py
-OWN_CHECKS := $(BUILD)/checks
-own-checks: $(BUILD)/final.odb
-	@mkdir -p $(OWN_CHECKS)
-	CLOCK_TIMER="$(CLOCK_TIMER)" python3 scripts/check_clocks.py --database $(BUILD)/final.odb \
-	  --schedule constraints/clock_offsets.rst --work $(OWN_CHECKS)/clocks
-	HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' python3 scripts/check_cells.py --floorplan $(BUILD)/floorplan.def --layout $(BUILD)/final.def
-	SCAN_SIM="$(SCAN_SIM)" python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --work $(OWN_CHECKS)/scan
+# The project's own checks of what sign-off does not measure, on the final layout, each also on a bad input
+own-checks: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
+	$(MAKE) -f mk/checks.mk checks checks-fail CHECK_TREE_DB=$(BUILD)/final.odb CHECK_LAYOUT_DEF=$(BUILD)/final.def \
+	  CHECK_NETLIST=$(BUILD)/final.v CHECK_DIR=$(BUILD)/checks
+	$(MAKE) -f tools/sim.mk test-reset-x
 
 # Rebuild from synthesis to GDS, then run the whole sign-off and the own checks
+# The own checks run whatever the verdict, and the target fails when either fails. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds final
-	$(SIGNOFF) run signoff/prach.toml
-	@for script in $(SIGNOFF_SCRIPTS); do test -f $$script || { echo "own check $$script is missing"; exit 1; }; done
-	$(MAKE) own-checks
+	status=0; $(SIGNOFF) run signoff/prach.toml $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 FORCE:
