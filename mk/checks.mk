@@ -14,8 +14,8 @@ CHECK_NETLIST ?= $(call latest,final.v placed.v)
 CHECK_SCHEDULE ?= $(or $(firstword $(wildcard constraints/*offset*)),constraints/clock_offsets.rst)
 
 # Checks for make signoff to run after the sign-off command
-PROJECT_CHECKS := check-clocks check-cells check-scan
-PROJECT_CHECK_FAILURES := check-clocks-fails check-cells-fails check-scan-fails
+PROJECT_CHECKS := check-clocks check-cells check-scan check-macro-pins
+PROJECT_CHECK_FAILURES := check-clocks-fails check-cells-fails check-scan-fails check-macro-pins-fails
 
 .PHONY: checks checks-fail $(PROJECT_CHECKS) $(PROJECT_CHECK_FAILURES)
 
@@ -69,3 +69,18 @@ check-scan-fails:
 	sed 's/\.SI(scan_in\[7\])/.SI(1'"'"'b0)/' $(CHECK_NETLIST) > $(CHECK_DIR)/bad/cut_chain.v
 	@$(call expect_miss,SCAN_SIM='$(SCAN_SIM)' python3 scripts/scan_shift.py --netlist $(CHECK_DIR)/bad/cut_chain.v \
 	  --work $(CHECK_DIR)/bad/scan,$(CHECK_DIR)/bad/scan.log,scan_shift,^  ERROR chain 7 )
+
+# M4 spacing markers of the sign-off deck at the macros' pins
+CHECK_VIOLATIONS ?= build/signoff/prach/drc/violations.txt
+MACRO_LEFS := $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+check-macro-pins:
+	python3 scripts/check_macro_pins.py --violations $(CHECK_VIOLATIONS) --def $(CHECK_LAYOUT_DEF) \
+	  $(addprefix --lef ,$(MACRO_LEFS))
+
+# Add a marker in the middle of the core, away from every macro
+check-macro-pins-fails:
+	@mkdir -p $(CHECK_DIR)/bad
+	cat $(CHECK_VIOLATIONS) > $(CHECK_DIR)/bad/violations.txt
+	echo 'M4.S.2 140.0 100.0 140.0 100.024' >> $(CHECK_DIR)/bad/violations.txt
+	@$(call expect_miss,python3 scripts/check_macro_pins.py --violations $(CHECK_DIR)/bad/violations.txt \
+	  --def $(CHECK_LAYOUT_DEF) $(addprefix --lef ,$(MACRO_LEFS)),$(CHECK_DIR)/bad/macro_pins.log,check_macro_pins,^FAIL M4.S.2 marker at 140.000)
