@@ -11,14 +11,22 @@ core_clk tree
 -------------
 
 ``core_clk`` enters in the middle of the south edge, below the transform
-channel. Beside the multiplexer stand two roots: one drives the trunk to the
-flip-flop taps and one the trunk to the clock gates, so each trunk carries
-half of the load. Both trunks route on M6 and M7 under a non-default rule of
-double width and spacing. The core is divided into a 4 by 4 grid; each cell
-of the grid has a flip-flop tap and a gate tap, and the tree builder builds
-the leaves under each tap. A gate that drives more than 200 flip-flops hangs
-straight on a trunk. The 91 clock gates are ``ICGx4_ASAP7_75t_L`` cells,
-placed in the middle of their flip-flops.
+channel. The port buffer, the multiplexer and one large driver stand beside
+the pin, and the driver's wire takes the clock to a row of eight roots at the
+centre of the core. Each quadrant of the core gets two roots there: one
+drives a trunk to the quadrant's flip-flop tap, and one drives a trunk to a
+hub at the middle of the quadrant's clock gates. Each trunk is a single wire
+on M6 and M7 under a non-default rule of double width and spacing. The hubs
+drive a gate tap for each cell of a 4 by 4 grid, and every gate that drives
+more than 200 flip-flops hangs straight on its hub. The tree builder builds
+the leaves under each tap and gate. The 91 clock gates are
+``ICGx4_ASAP7_75t_SL`` cells, placed in the middle of their flip-flops.
+
+A single trunk from the pin to all four flip-flop taps carried 68 fF of wire,
+and its far tap saw the clock 74 ps after the root with a 225 ps slew. Roots
+at the centre split every path into two buffered wires of about 100 um, which
+brought the insertion delay under the limit and the skew at SS from 44 to
+31 ps (``runs/15_clock_and_grid.rst``).
 
 The tree builder balances each tap's subtree but not the subtrees against
 each other, so gated flip-flops would arrive one gate later than free ones.
@@ -36,7 +44,11 @@ Scheduled offsets
 -----------------
 
 The eight SRAM clock pins hang on a branch that leaves at the multiplexer
-and is padded at its tap, so that all eight move together. They are clocked
+and is padded at its tap, so that all eight move together. After routing the
+branch is padded again on extracted wires, with SLVT pads of about 15 ps, and
+the count chosen is the one that leaves the macro farthest from the schedule
+nearest to it, because the routed arrivals of the eight spread by about
+10 ps. They are clocked
 early to give the read paths time and to meet hold at the SRAM inputs with
 few buffers. An offset made of buffer delay shrinks to about 0.57 of its
 slow value at the fast corner, so the schedule states each offset at both
@@ -76,9 +88,10 @@ table and in ``runs/``.
 Threshold voltages
 ------------------
 
-Flip-flops and clock buffers are LVT; logic is RVT and LVT, and SLVT is used
-only where timing needs it, at most 25% of instances (the radio unit's
-leakage budget). Hold repair uses the RVT delay cells ``HB1xp67`` to
+Flip-flops are LVT, and the clock buffers and clock gates of the ``core_clk``
+tree are SLVT, which they need to stay within the insertion delay. Logic is
+RVT and LVT, and SLVT is used only where timing needs it. The SLVT share stays
+at most 25% of instances (the radio unit's leakage budget). Hold repair uses the RVT delay cells ``HB1xp67`` to
 ``HB4xp67``, which the platform bars by default with every other ``*xp*``
 cell; the layout stages free them, because they take less area than buffers
 for the same delay.

@@ -64,7 +64,7 @@ proc balance_groups {} {
   return $groups
 }
 
-proc pad_pin {head count} {
+proc pad_pin {head count {cell BUFx2_ASAP7_75t_L}} {
   global pad_count
   if {![info exists pad_count]} {
     set pad_count [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clock_pad_*]]
@@ -77,14 +77,16 @@ proc pad_pin {head count} {
   set dbu [$block getDefUnits]
   for {set i 0} {$i < $count} {incr i} {
     incr pad_count
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $head] \
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $head] \
       -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }
 
-# Return the pads that bring the macro branch to its scheduled offset
-# A pad buffer adds about 16 ps at SS on placement estimates and 20 ps on routed wires. The offset is taken against the mean of the flip-flop groups, each weighted by its size.
+# Return the pads that bring the macro branch nearest to its scheduled offset
+# Every macro must meet the schedule within 15 ps, and the routed arrivals of the eight spread by about 10 ps, so the
+# count is the one that leaves the macro farthest from the schedule closest to it. The offsets are taken against the
+# mean of the flip-flop groups, each weighted by its size. A BUFx2 pad adds about 16 ps at SS on placement estimates.
 set pad_step 16.0
 set sram_offset 82.0
 proc sram_pads {groups corner} {
@@ -99,17 +101,31 @@ proc sram_pads {groups corner} {
     incr flop_count [llength $pins]
   }
   set flop_mean [expr {$flop_sum / $flop_count}]
-  set sram_pins [lmap iterm [tree_sinks [[ord::get_db_block] findNet clock_sram]] {pin_name $iterm}]
-  set sram_mean [group_arrival $sram_pins $corner]
-  puts [format "clock balance: macros %.1f ps before the flip-flop mean of %.1f ps at %s" [expr {$flop_mean - $sram_mean}] $flop_mean $corner]
-  expr {int(round(($flop_mean - $::sram_offset - $sram_mean) / $::pad_step))}
+  set offsets [lmap iterm [tree_sinks [[ord::get_db_block] findNet clock_sram]] {
+    expr {$flop_mean - [arrival [pin_name $iterm] $corner]}
+  }]
+  set best 0
+  set best_error inf
+  for {set count 0} {$count <= 10} {incr count} {
+    set error 0.0
+    foreach offset $offsets {
+      set error [expr {max($error, abs($offset - $count * $::pad_step - $::sram_offset))}]
+    }
+    if {$error < $best_error} {
+      set best $count
+      set best_error $error
+    }
+  }
+  puts [format "clock balance: macros %.1f to %.1f ps before the flip-flop mean of %.1f ps at %s, %d pads" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $flop_mean $corner $best]
+  return $best
 }
 
 # Return the pads that bring the ring tree to the mean of the core tree
 # In shift mode scan_clk drives both trees, so a ring tree that runs early costs hold buffers on every crossing.
-# A ring pad is a BUFx8, which drives the whole ring tree and adds 9 to 16 ps at SS on routed wires. The count is taken
-# with the lower figure, so the ring tree lands after the core tree, which suits the ring-to-core crossings, the most numerous.
-set ring_pad_step 9.0
+# A ring pad is a BUFx8. Eight of them in a row moved the routed ring tree by 184 ps at SS, so a pad is taken as 22 ps,
+# and the count is rounded, which leaves the ring tree within half a pad of the core tree.
+set ring_pad_step 22.0
 proc ring_pads {groups corner} {
   set sums [dict create core_clk 0.0 ring_clk 0.0]
   set counts [dict create core_clk 0 ring_clk 0]

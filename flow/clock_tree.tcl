@@ -52,7 +52,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set held_ports [concat {core_clk ring_clk scan_clk test_mode scan_en} [lmap port [get_ports {scan_in[*] scan_out[*]}] {get_full_name $port}]]
 foreach port $held_ports {
   set net [[$block findBTerm $port] getNet]
-  set cell [expr {[string match *_clk $port] ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set cell [expr {[string match *_clk $port] ? "BUFx12f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_L"}]
   set name [regsub -all {[][]} $port _]
   insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_$name -net_name ${name}_buffered
 }
@@ -134,7 +134,7 @@ proc make_tap {name master_name driver_net pins {place {}}} {
   return $net
 }
 
-# Give the clock gates the fast LVT cell, and hang the large ones straight on the trunk
+# Give the clock gates the strong SLVT cell, and hang the large ones straight on the trunk
 # A gate with several hundred flip-flops has the deepest subtree, so its gate must see the clock first.
 # The other gates get a tap for each cell of a 4 by 4 grid, which keeps their unbuffered nets short.
 set large_gate 200
@@ -142,7 +142,7 @@ set gate_grid {4 4}
 set flop_grid {2 2}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
   }
 }
 
@@ -177,20 +177,29 @@ if {[llength [dict get $core_groups sram]] != 8} {
   error "clock tree: expected the eight macro clock pins on [$core_clock getName]"
 }
 
-# Build the trunks from the multiplexer: one to the flip-flop taps and one to the clock gates of each quadrant
-# Every root stands beside the multiplexer, so each trunk starts at the pin. One gate trunk across the core slewed at 450 ps.
-set flop_trunk [odb::dbNet_create $block clock_trunk]
-$flop_trunk setSigType CLOCK
-make_buffer clock_root BUFx24_ASAP7_75t_L [expr {$pin_x + 2.0}] [expr {$core_bottom + 0.27}] $core_clock $flop_trunk
-set trunk_nets [list [$core_clock getName] clock_trunk]
-set offset 4.0
+# Drive the roots from one large buffer beside the multiplexer
+# The multiplexer is a small complex gate. With the roots on its output it took 67 ps at SS and passed on an 82 ps slew.
+set root_net [odb::dbNet_create $block clock_roots]
+$root_net setSigType CLOCK
+make_buffer clock_driver BUFx24_ASAP7_75t_SL [expr {$pin_x + 2.0}] [expr {$core_bottom + 0.27}] $core_clock $root_net
+set trunk_nets [list [$core_clock getName] clock_roots]
+
+# Build two trunks for each quadrant from the middle of the core, one to its flip-flop tap and one to its clock gates
+# The driver's wire takes the clock to the roots, which stand in a row at the centre, and each root's trunk is a single
+# wire to its quadrant. One trunk from the pin shared by the four flip-flop taps carried 68 fF of wire, and its far tap
+# saw the clock 74 ps after the root with a 225 ps slew.
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set offset -8.0
 foreach quadrant {0_0 1_0 0_1 1_1} {
-  set net [odb::dbNet_create $block clock_gate_trunk_$quadrant]
-  $net setSigType CLOCK
-  make_buffer clock_gate_root_$quadrant BUFx24_ASAP7_75t_L [expr {$pin_x + $offset}] [expr {$core_bottom + 0.27}] $core_clock $net
-  dict set gate_trunks $quadrant $net
-  lappend trunk_nets [$net getName]
-  set offset [expr {$offset + 2.0}]
+  foreach kind {flop gate} {
+    set net [odb::dbNet_create $block clock_${kind}_trunk_$quadrant]
+    $net setSigType CLOCK
+    make_buffer clock_${kind}_root_$quadrant BUFx24_ASAP7_75t_SL [expr {$centre_x + $offset}] $centre_y $root_net $net
+    dict set trunks $kind $quadrant $net
+    lappend trunk_nets [$net getName]
+    set offset [expr {$offset + 2.0}]
+  }
 }
 
 # Give the flip-flops of each region a tap, and the clock gates taps of their own
@@ -199,21 +208,31 @@ set tree_nets {}
 foreach iterm [dict get $core_groups gates_trunk] {
   set quadrant [region [$iterm getInst] 2 2]
   $iterm disconnect
-  $iterm connect [dict get $gate_trunks $quadrant]
+  $iterm connect [dict get $trunks gate $quadrant]
 }
 dict for {group pins} $core_groups {
   if {$group in {sram gates_trunk}} {
     continue
   }
   if {[string match flops_* $group]} {
-    set net [make_tap clock_$group BUFx16f_ASAP7_75t_L $flop_trunk $pins]
+    set net [make_tap clock_$group BUFx16f_ASAP7_75t_SL [dict get $trunks flop [string range $group 6 end]] $pins]
     lappend tree_nets [$net getName]
   } else {
     lassign [split [string range $group 6 end] _] column row
     set quadrant [expr {$column / 2}]_[expr {$row / 2}]
-    set net [make_tap clock_$group BUFx12f_ASAP7_75t_L [dict get $gate_trunks $quadrant] $pins]
+    set net [make_tap clock_$group BUFx12f_ASAP7_75t_SL [dict get $trunks gate $quadrant] $pins]
     lappend trunk_nets [$net getName]
   }
+}
+
+# Give each gate trunk a hub at the middle of its loads
+# The gate taps and large gates of a quadrant spread over 100 um, and a trunk that reached them all from the pin carried
+# 62 fF, so the first pad ahead of its latest gate took 118 ps at SS. The hub keeps that spread on a short net of its own.
+foreach quadrant {0_0 1_0 0_1 1_1} {
+  set trunk [dict get $trunks gate $quadrant]
+  set loads [lsearch -all -inline -not -exact [$trunk getITerms] [[$block findInst clock_gate_root_$quadrant] findITerm Y]]
+  set hub [make_tap clock_gate_hub_$quadrant BUFx24_ASAP7_75t_SL $trunk $loads]
+  lappend trunk_nets [$hub getName]
 }
 
 # Hang the macros on their own branch ahead of the trunk
@@ -256,11 +275,13 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $tree_nets] nets get a tree"
 
-# Build the leaves in LVT under the taps
+# Build the leaves in SLVT under the taps
+# The tree in LVT reached 381 ps of insertion at SS against the 350 ps of the sibling block, and its thousand-odd
+# buffers are about 1% of the instances, well inside the SLVT share.
 # The platform prices clock wires at about three times the resistance of M5, so they are estimated on M5.
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
   -apply_ndr none -max_slew 60 -max_skew 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

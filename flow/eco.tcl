@@ -17,7 +17,9 @@ report_stage eco_before
 
 # Measure the macro offset, the ring tree and the slack on the routed wires
 # The placement estimate prices the long trunk nets low, so the macro offset and the ring tree are set again here on extracted wires.
-set pad_step 20.0
+# Here the branch takes SLVT BUFx3 pads of about 15 ps each on routed wires, a finer step than the tree's, so that the
+# eight macros land inside the 15 ps window.
+set pad_step 15.0
 set groups [balance_groups]
 set sram_pads [sram_pads $groups slow]
 set ring_pads [ring_pads $groups slow]
@@ -25,13 +27,14 @@ set worst {}
 foreach {corner check} {slow max fast min slow min} {
   lappend worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_corner $corner] $check]]
 }
+set slew_misses [sta::max_slew_violation_count]
 
 # Pad the macro branch and the ring tree, repair where needed, and route the nets that changed
-if {$sram_pads > 0 || $ring_pads > 0 || [tcl::mathfunc::min {*}$worst] < 0} {
+if {$sram_pads > 0 || $ring_pads > 0 || $slew_misses > 0 || [tcl::mathfunc::min {*}$worst] < 0} {
   global_route -start_incremental
   if {$sram_pads > 0} {
     unset_dont_touch clock_sram_tap
-    pad_pin clock_sram_tap/A $sram_pads
+    pad_pin clock_sram_tap/A $sram_pads BUFx3_ASAP7_75t_SL
     set_dont_touch clock_sram_tap
     puts "eco: $sram_pads pads ahead of the macro branch"
   }
@@ -41,14 +44,21 @@ if {$sram_pads > 0 || $ring_pads > 0 || [tcl::mathfunc::min {*}$worst] < 0} {
   }
   repair_timing -setup -setup_margin 0 -skip_buffer_removal
   repair_timing -hold -hold_margin 0
+
+  # Repair slew on the routed wires, the test nets included
+  # The estimate before routing priced some nets 45% under their extracted slew, such as a size-1 inverter that setup
+  # repair left driving eight loads over 36 um.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin 5
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
   # Route once more where markers are left, since an incremental route can stop after a few rounds
   if {[file size $reports/eco_drc.rpt] > 0} {
-    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   set groups [balance_groups]

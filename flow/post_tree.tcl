@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
 # Repair slew and load, the test nets included
 # Both modes hold test_mode and scan_en constant, so repair would pass their nets by, and sign-off still checks their slew.
 # Their routed slew came out 35% over the estimate, so 30% of each limit is kept in hand.
+# The estimate passes constant nets by, so it is made again once they are free.
 unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
 repair_design -slew_margin 30
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 

@@ -15,23 +15,30 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # The core trunks are slower on routed wires than estimated and the ring tree is not, so the crossings lose hold after routing.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage shift_eco_before
-set worst {}
-foreach corner {slow fast} {
-  lappend worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_corner $corner] min]]
-}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
 # Pad each failing crossing at its launching register, and route the nets that changed
 # Hold repair at the capture pins slowed functional paths that share those pins, so a crossing gets its delay on the
 # output of the launching register, which feeds only crossings, scan links and ring paths of 10 ns. A scan link or a
 # port path is padded at its capture pin, which no functional path of the core shares. A delay cell adds about 15 ps at FF.
-if {[tcl::mathfunc::min {*}$worst] < 0} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
+# Rerouting moves other shift paths by a few ps, so the round is repeated while any path is within the margin of 3 ps,
+# which sign-off's own extraction has differed from the router's by.
+set margin 3.0
+for {set round 1} {$round <= 3} {incr round} {
+  set worst {}
+  foreach corner {slow fast} {
+    lappend worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_corner $corner] min]]
+  }
+  if {[tcl::mathfunc::min {*}$worst] >= $margin} {
+    puts "shift eco: routed hold met at both corners ($worst ps) after [expr {$round - 1}] rounds"
+    break
+  }
   set launches [dict create]
   set captures [dict create]
   foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
-      set deficit [expr {-[sta::time_sta_ui [$path slack]]}]
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+      set deficit [expr {$margin - [sta::time_sta_ui [$path slack]]}]
       set start [get_full_name [$path startpoint]]
       set end [get_full_name [$path endpoint]]
       set name [string range $start 0 [expr {[string last / $start] - 1}]]
@@ -65,24 +72,31 @@ if {[tcl::mathfunc::min {*}$worst] < 0} {
     }
   }
   dict for {pin deficit} $captures {
+    # Free a kept cell, such as a clock gate, for the time of the insertion
+    set iterm [$block findITerm $pin]
+    set kept [expr {$iterm ne "NULL" && [[$iterm getInst] isDoNotTouch]}]
+    if {$kept} {
+      [$iterm getInst] setDoNotTouch 0
+    }
     for {set i 0} {$i < int(ceil(($deficit + 10.0) / 15.0))} {incr i} {
       insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name hold -net_name hold_net
       incr added
     }
+    if {$kept} {
+      [$iterm getInst] setDoNotTouch 1
+    }
   }
-  puts "shift eco: [dict size $launches] launching registers and [dict size $captures] capture pins padded with $added delay cells"
+  puts "shift eco: round $round, [dict size $launches] launching registers and [dict size $captures] capture pins padded with $added delay cells"
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  detailed_route -output_drc $reports/shift_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $reports/shift_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
   # Route once more where markers are left, since an incremental route can stop after a few rounds
   if {[file size $reports/shift_eco_drc.rpt] > 0} {
-    detailed_route -output_drc $reports/shift_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $reports/shift_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-} else {
-  puts "shift eco: routed hold met at both corners ($worst ps), nothing to repair"
 }
 
 report_stage shift_eco
