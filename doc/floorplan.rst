@@ -78,8 +78,8 @@ M1, M2            rails, following rows   0.018        0.54
 M5                straps                  0.12         5.4
 M6                straps                  0.288        5.4
 M7                straps                  0.544        21.6
-M8                straps                  1.6          21.6
-M9                straps, supply pins     1.6          21.6
+M8                straps                  2.0          10.8
+M9                straps, supply pins     2.0          10.8
 ================  ======================  ===========  =======================
 
 The M5 straps cross the macros' M4 supply pins through a macro grid. M6 and
@@ -88,4 +88,11 @@ take about 5% of the M7 signal tracks. The vias between M6 and M7 use a cut
 pitch of 0.34 by 0.08 um and those between M8 and M9 a pitch of 0.114 um, as
 the kit's deck needs. ``VDD`` and ``VSS`` leave the block as M9 straps.
 
-Signals route on M1 to M7 only.
+M8 and M9 carry no signals, so their straps are 2.0 um wide, the kit's
+maximum, at half the M7 pitch. Both layers have 0.4 ohm per square, and with
+straps of 1.6 um every 21.6 um the drop between the bumps reached 3.4% on VDD
+(``runs/13_first_signoff.rst``).
+
+Signals route on M2 to M7. Wires on M1 left jogs beside cell pins that made M1
+wider than the V0 cut under it, which the kit's deck flags, so M1 holds only
+the cells' own shapes.

@@ -22,7 +22,7 @@ South    ``core_clk``, ``core_rst_n``, ``scan_clk``, ``test_mode``,
          ``scan_en``, ``scan_in``, ``scan_out``
 =======  =========================================================
 
-Signal routing inside the block uses M1 to M7. M8 and M9 carry its power
+Signal routing inside the block uses M2 to M7. M8 and M9 carry its power
 grid, and the supply pins ``VDD`` and ``VSS`` are M9 straps. Route chip-level
 signals over the block on no layer at all, or on M8 and M9 only between the
 block's straps.
@@ -69,9 +69,11 @@ Power
 -----
 
 The static drop limit of the requirements (3% per rail) is the block's own
-share, measured from its M9 supply pins with the SRAM powers of the
-requirements (6 mW for each 256x256, 3 mW for each 256x128, 2 mW for the
-256x64). The drop of the chip grid above the block adds to it, so the chip
+share, measured with the SRAM powers of the requirements (6 mW for each
+256x256, 3 mW for each 256x128, 2 mW for the 256x64). The analysis feeds each
+rail at one point per bump, with a bump on every fourth M9 strap of the rail
+(43.2 um apart) and every 50 um along it, which is the array that the chip
+must provide over the block. The drop of the chip grid above the block adds to it, so the chip
 grid must hold its own drop to the chip budget less the block's.
 
 Hand-off views

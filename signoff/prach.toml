@@ -59,9 +59,9 @@ scheme = "qualified"
 from = ["u_ring_node.ring_set"]
 reason = "the hold register is stable from before the acknowledge rises until the request falls, and the core loads it only on the synchronized acknowledge"
 
-# The chip feeds the block from its bump array: a bump on every second M9 strap of each net (43.2 um apart)
+# The chip feeds the block from its bump array: a bump on every fourth M9 strap of each net (43.2 um apart)
 # and every 50 um along it. Each bump is taken as one point on the strap below it.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 7.36, 25.0], ["M9", 50.56, 25.0], ["M9", 93.76, 25.0], ["M9", 136.96, 25.0], ["M9", 180.16, 25.0], ["M9", 223.36, 25.0], ["M9", 7.36, 75.0], ["M9", 50.56, 75.0], ["M9", 93.76, 75.0], ["M9", 136.96, 75.0], ["M9", 180.16, 75.0], ["M9", 223.36, 75.0], ["M9", 7.36, 125.0], ["M9", 50.56, 125.0], ["M9", 93.76, 125.0], ["M9", 136.96, 125.0], ["M9", 180.16, 125.0], ["M9", 223.36, 125.0], ["M9", 7.36, 175.0], ["M9", 50.56, 175.0], ["M9", 93.76, 175.0], ["M9", 136.96, 175.0], ["M9", 180.16, 175.0], ["M9", 223.36, 175.0]]
+sources.VDD = [["M9", 7.76, 25.0], ["M9", 50.96, 25.0], ["M9", 94.16, 25.0], ["M9", 137.36, 25.0], ["M9", 180.56, 25.0], ["M9", 223.76, 25.0], ["M9", 7.76, 75.0], ["M9", 50.96, 75.0], ["M9", 94.16, 75.0], ["M9", 137.36, 75.0], ["M9", 180.56, 75.0], ["M9", 223.76, 75.0], ["M9", 7.76, 125.0], ["M9", 50.96, 125.0], ["M9", 94.16, 125.0], ["M9", 137.36, 125.0], ["M9", 180.56, 125.0], ["M9", 223.76, 125.0], ["M9", 7.76, 175.0], ["M9", 50.96, 175.0], ["M9", 94.16, 175.0], ["M9", 137.36, 175.0], ["M9", 180.56, 175.0], ["M9", 223.76, 175.0]]
 sources.VSS = [["M9", 25.76, 25.0], ["M9", 68.96, 25.0], ["M9", 112.16, 25.0], ["M9", 155.36, 25.0], ["M9", 198.56, 25.0], ["M9", 241.76, 25.0], ["M9", 25.76, 75.0], ["M9", 68.96, 75.0], ["M9", 112.16, 75.0], ["M9", 155.36, 75.0], ["M9", 198.56, 75.0], ["M9", 241.76, 75.0], ["M9", 25.76, 125.0], ["M9", 68.96, 125.0], ["M9", 112.16, 125.0], ["M9", 155.36, 125.0], ["M9", 198.56, 125.0], ["M9", 241.76, 125.0], ["M9", 25.76, 175.0], ["M9", 68.96, 175.0], ["M9", 112.16, 175.0], ["M9", 155.36, 175.0], ["M9", 198.56, 175.0], ["M9", 241.76, 175.0]]
