@@ -20,7 +20,7 @@ EQUIV = tools/eqcheck/run.sh
 
 # Pictures and sign-off
 PICTURE = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -threads $(FLOW_THREADS) -exit
-SIGNOFF = timeout 5400 signoff
+SIGNOFF = timeout 10800 signoff
 
 # GDS merge with KLayout's Python
 GDS_MERGE = timeout 1200 $(PYTHON_EXE) scripts/merge_gds.py
