@@ -206,7 +206,7 @@ ci-model:
 	python3 model/test_model.py
 ci-sim:
 	$(MAKE) -f tools/sim.mk test-ring-pair test-reset-x test-faults-own
-ci-checks: ci-flow
+ci-checks: $(BUILD)/placed.def $(BUILD)/placed.v
 	$(MAKE) -f mk/checks.mk check-cells check-scan check-cells-fails check-scan-fails CHECK_LAYOUT_DEF=$(BUILD)/placed.def CHECK_NETLIST=$(BUILD)/placed.v
 
 clean-flow:

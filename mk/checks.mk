@@ -63,10 +63,11 @@ check-scan:
 	SCAN_SIM='$(SCAN_SIM)' python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/scan
 
 # Cut chain 7 from its scan input
+# Before the tree the pin feeds the first scan input, after it the port buffer's input, so whichever reads the pin is tied low.
 check-scan-fails:
 	@mkdir -p $(CHECK_DIR)/bad
-	@test "$$(grep -c '\.SI(scan_in\[7\])' $(CHECK_NETLIST))" -eq 1 || { echo "check_scan: scan_in[7] feeds no single scan input"; exit 1; }
-	sed 's/\.SI(scan_in\[7\])/.SI(1'"'"'b0)/' $(CHECK_NETLIST) > $(CHECK_DIR)/bad/cut_chain.v
+	@test "$$(grep -cE '\.(SI|A)\(scan_in\[7\]\)' $(CHECK_NETLIST))" -eq 1 || { echo "check_scan: scan_in[7] feeds no single cell input"; exit 1; }
+	sed -E 's/\.(SI|A)\(scan_in\[7\]\)/.\1(1'"'"'b0)/' $(CHECK_NETLIST) > $(CHECK_DIR)/bad/cut_chain.v
 	@$(call expect_miss,SCAN_SIM='$(SCAN_SIM)' python3 scripts/scan_shift.py --netlist $(CHECK_DIR)/bad/cut_chain.v \
 	  --work $(CHECK_DIR)/bad/scan,$(CHECK_DIR)/bad/scan.log,scan_shift,^  ERROR chain 7 )
 
