@@ -62,6 +62,9 @@ Test                             What it shows
 ``scripts/check_clocks.py``      Insertion delay, skew and scheduled offsets
 ``scripts/check_cells.py``       Hold-buffer share, SLVT share, utilization
 ``scripts/check_placed.py``      Floorplan and scan targets of the placed design
+``scripts/check_macro_pins.py``  Every M4.S.2 marker of the sign-off deck lies
+                                 at an SRAM pin beside the end of a supply
+                                 stripe, where no wire can meet the rule
 ``model/test_model.py``          The model's own checks (root spectrum,
                                  transforms, a planted preamble)
 ===============================  ================================================

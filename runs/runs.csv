@@ -13,3 +13,5 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 12_shift_crossings,final,85765,90612,27.1,0,4.3,0,0,15639.9,61.68,sign-off slack passing in both modes at all corners; slew on the inverted test_mode net and insertion delay 380.7 ps still open
 13_first_signoff,whole sign-off,85765,108290,27.1,0,4.3,0,0,15643.2,61.68,SIGNOFF FAIL: ir 3.38%, drc 104 markers, slew on the test_mode select net, record not yet written
 14_rtl_freeze,rtl freeze,85765,,,,,,,12665.5,55.93,RTL frozen; core 259.308 x 199.530 um
+15_clock_and_grid,final (trial),85765,106716,18.6,0,14.8,0,0,15551.2,61.51,insertion 342.6 ps and skew 31.3 ps at SS; VDD drop 1.93%; slew met; DRC left with M4.S.2 at the SRAM pins
+16_clean_signoff,whole sign-off,85765,106792,24.0,0,1.3,0,0,15554.6,61.51,SIGNOFF OPEN: every check passes but drc M4.S.2 at the SRAM pins (tool row); own checks pass; runs/signoff.csv recorded

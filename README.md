@@ -13,42 +13,52 @@ one 256x64), and the chip holds two copies.
 
 <img src="doc/images/prach_routed.png" width="480" alt="Routed block: capture macros in two columns, prod_mem at the north of the transform channel, the profile pair and fir_mem">
 
-The block is **not signed off**. It is routed, filled and merged into a GDS,
-and the first whole run of the sign-off command passed every functional,
-logic and timing check in both modes at SS, TT and FF, but failed on static
-drop, DRC at the capture macros' pin edges and the slew of the test-mode
-select net; the project's clock check also misses the insertion delay. The
-misses stand in `signoff/pending`. The RTL is frozen (`runs/14_rtl_freeze.rst`)
-with a core of 259.308 x 199.530 um.
+The block is **not signed off**. From a clean checkout, `make signoff`
+rebuilds it to a routed, filled GDS, and the sign-off command passes every
+check in both modes at SS, TT and FF but one: the kit's DRC deck flags M4
+spacing (M4.S.2) at the signal pins of the SRAM macros, where the macros'
+own abstracts place each pin 24 nm from the end of a supply stripe, so that
+no wire reaching the pin can meet the rule. That item is open as a fault of
+the sign-off command's list of stock rules (the `tool:` row in
+`signoff/pending`), and the project's `scripts/check_macro_pins.py` stands in
+for it: every one of the 102 markers lies at such a pin. The verdict is
+therefore SIGNOFF OPEN, not SIGNOFF PASS. The project's own checks all pass.
+The RTL is frozen (`runs/14_rtl_freeze.rst`) with a core of 259.308 x 199.530
+um.
 
 ## Targets and results
 
-Figures from the first whole sign-off run are `runs/13_first_signoff.rst` on
-commit 7f6b18e; the clock figures are the project's `scripts/check_clocks.py`
-on the same layout (`runs/12_shift_crossings.rst`).
+Figures are from the whole sign-off run `runs/16_clean_signoff.rst`, made by
+`make signoff` in a clean clone of commit 54c742f and recorded in
+`runs/signoff.csv`; the clock, cell-share and utilization figures are the
+project's own checks on the same layout in that run.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | no negative slack | +27.1 / +142.9 / +202.0 ps, TNS 0 | 13 (7f6b18e) |
-| Hold, func, SS / TT / FF | no negative slack | +34.5 / +21.9 / +7.5 ps | 13 (7f6b18e) |
-| Setup and hold, shift, SS / FF | no negative slack | setup +3291.5 / +3650.0 ps, hold +32.3 / +4.3 ps | 13 (7f6b18e) |
-| Insertion delay of `core_clk` at SS | 350 ps | **380.7 ps (miss)** | 12 (7f6b18e) |
-| Skew, flip-flops with no offset, SS / FF | 80 ps | 38.3 / 49.7 ps | 12 (7f6b18e) |
-| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 70.5 to 77.3 / 51.3 to 60.2 ps | 12 (7f6b18e) |
-| Hold buffers | under 10% of cell area | 6.44% | 12 (7f6b18e) |
-| SLVT share of instances | at most 25% | 2.96% | 12 (7f6b18e) |
-| Static IR drop per rail | 3% | **VDD 3.38% (miss)**, VSS passes | 13 (7f6b18e) |
-| Slew, capacitance, fanout | Liberty and SDC limits | **4 pins over on the test_mode select net (miss)** | 13 (7f6b18e) |
-| DRC (kit deck) | no class beyond a stock block's | **104 markers (miss)** | 13 (7f6b18e) |
-| LVS, routing, router markers | clean | clean, 0 markers | 13 (7f6b18e) |
-| Starting utilization, outline | 56%, 1.3:1 | 55.93%, core 259.3 x 199.5 um | 08 (8f18b9e), frozen in 14 |
-| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 13 (7f6b18e) |
+| Setup, func, SS / TT / FF | no negative slack | +24.0 / +153.3 / +205.3 ps, TNS 0 | 16 (54c742f) |
+| Hold, func, SS / TT / FF | no negative slack | +38.7 / +22.9 / +13.9 ps | 16 (54c742f) |
+| Setup, shift, SS / TT / FF | no negative slack | +3410.8 / +3595.4 / +3697.1 ps | 16 (54c742f) |
+| Hold, shift, SS / TT / FF | no negative slack | +12.3 / +12.9 / +1.3 ps | 16 (54c742f) |
+| Insertion delay of `core_clk` at SS | 350 ps | 342.6 ps | 16 (54c742f) |
+| Skew, flip-flops with no offset, SS / FF | 80 ps | 31.3 / 24.3 ps | 16 (54c742f) |
+| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.1 to 84.8 / 60.2 to 62.2 ps | 16 (54c742f) |
+| Hold buffers | under 10% of cell area | 5.95% | 16 (54c742f) |
+| SLVT share of instances | at most 25% | 3.99% | 16 (54c742f) |
+| Static IR drop per rail | 3% | 1.88% on the worse rail | 16 (54c742f) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | 16 (54c742f) |
+| DRC (kit deck) | no class beyond a stock block's | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | 16 (54c742f) |
+| LVS, routing, router markers | clean | clean, 0 markers | 16 (54c742f) |
+| Starting utilization, outline | 56%, 1.3:1 | 55.93%, core 259.3 x 199.5 um | 16 (54c742f), frozen in 14 |
+| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 16 (54c742f) |
 | Transform points per cycle P | 2 to 4, nearest 50,000 instances | P = 2 | 08 (8f18b9e) |
-| Instances | about 50,000 (estimate; ceiling 150,000) | 85,765 synthesized, 108,290 placed | 13 (7f6b18e) |
-| Coverage, lines and branches | 90% | 99.6%, 98.0% | 13 (7f6b18e) |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 13 (7f6b18e) |
-| Routed netlist equal to the RTL | proved | equivalent | 13 (7f6b18e) |
-| Power on the workload, TT | (no limit) | 88.8 mW, 62.5 of it the SRAMs' stated powers | 13 (7f6b18e) |
+| Instances | about 50,000 (estimate; ceiling 150,000) | 85,765 synthesized, 106,792 placed | 16 (54c742f) |
+| Coverage, lines and branches | 90% | 99.6%, 98.0% | 16 (54c742f) |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 16 (54c742f) |
+| Routed netlist equal to the RTL | proved | equivalent | 16 (54c742f) |
+| Power on the workload, TT | (no limit) | 89.4 mW, 62.5 of it the SRAMs' stated powers | 16 (54c742f) |
+
+Figures that touch the SRAMs rest on their typical-only timing views and are
+estimates.
 
 ## What you need
 
@@ -71,9 +81,11 @@ model's self-test, the ring-pair and four-state reset tests with their
 deliberate-bug patches, the flow through global and detailed placement,
 equivalence of the placed netlist with the RTL, `signoff run --early` on the
 placed DEF, the floorplan and scan check, and the cell-share and scan-shift
-checks, each also run once on a bad input. It took 13.5 minutes on a clean
-clone. `make signoff` rebuilds from synthesis to GDS and runs the whole
-sign-off and the project's own checks.
+checks, each also run once on a bad input, and closes with a count of
+passed and failed steps. `make signoff` rebuilds from synthesis to GDS and
+runs the whole sign-off and the project's own checks (127 minutes on a clean
+clone at four sign-off cores, run 16), and `make handoff` writes the views
+for the top level.
 
 ## Layout of the repository
 
