@@ -66,3 +66,9 @@ load_ff = 10
 figure = "occasion_cycles_at_two_points"
 value = "bench_occasion_cycles * bench_points_per_cycle / 2"
 max = 480000
+
+# Outline frozen at RTL freeze: core 259.308 x 199.530 um (56% starting utilization, 1.3:1), die with a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+min = 53700
+max = 53780

@@ -48,6 +48,7 @@ project's own checks on the same layout in that run.
 | Slew, capacitance, fanout | Liberty and SDC limits | met | 16 (54c742f) |
 | DRC (kit deck) | no class beyond a stock block's | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | 16 (54c742f) |
 | LVS, routing, router markers | clean | clean, 0 markers | 16 (54c742f) |
+| Die area, frozen outline | 53,700 to 53,780 um2 | 53,740.6 um2 (263.628 x 203.850 um) | 16 (54c742f), frozen in 14 |
 | Starting utilization, outline | 56%, 1.3:1 | 55.93%, core 259.3 x 199.5 um | 16 (54c742f), frozen in 14 |
 | Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 16 (54c742f) |
 | Transform points per cycle P | 2 to 4, nearest 50,000 instances | P = 2 | 08 (8f18b9e) |
