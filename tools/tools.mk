@@ -24,3 +24,12 @@ SIGNOFF = timeout 10800 signoff
 
 # GDS merge with KLayout's Python
 GDS_MERGE = timeout 1200 $(PYTHON_EXE) scripts/merge_gds.py
+
+# Stop at once if a command of the flow or the checks is missing
+FLOW_COMMANDS = gatesyn laypnr poppy eqcheck openroad verilator klayout signoff timeout sha256sum python3
+.PHONY: tools-present
+tools-present:
+	@for command in $(FLOW_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done
+	@echo "tools: $(FLOW_COMMANDS) found"
