@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 
@@ -25,7 +26,8 @@ CORE_SIZE ?= 259.308 199.530
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
 .PHONY: all readme-picture synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
-	handoff check-design-files ci-flow ci ci-steps ci-signoff ci-model ci-sim ci-checks clean-flow clock-tree route final gds own-checks signoff FORCE
+	handoff check-design-files ci ci-tests test-signoff-function test-model test-ring-pair test-reset-x \
+	test-faults-own test-placed-cells test-placed-scan clean-flow clock-tree route final gds own-checks signoff FORCE
 
 all: place picture
 
@@ -189,25 +191,35 @@ check-placed-fails: $(BUILD)/placed.def
 	grep 'FAIL macro cap_mem_b0p0 is N' $(BUILD)/turned_macro.log
 	@echo "check_placed caught the turned macro"
 
-# Everything that CI runs on the flow
-ci-flow: check-design-files synth place equiv-placed early check-placed check-placed-fails
-
-# The whole CI run: sign-off's function checks with mutants, the model's and the project's own tests, and the flow
-# .ci/run calls the steps one by one and counts them.
+# The tests that CI runs, one make target each, in order
+# Sign-off's function checks with mutants, the model's self-test, the simulation tests with their deliberate
+# bugs, the flow through placement with equivalence and the early check, and the placed design's own checks.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_CORES ?= 8
-CI_STEPS := ci-signoff ci-model ci-sim ci-flow ci-checks
-ci: $(CI_STEPS)
-ci-steps:
-	@echo $(CI_STEPS)
-ci-signoff:
+CI_TESTS := test-signoff-function test-model test-ring-pair test-reset-x test-faults-own \
+  check-design-files synth place equiv-placed early check-placed check-placed-fails \
+  test-placed-cells test-placed-scan
+ci: tools-present
+	@passed=0; failed=0; \
+	for test in $(CI_TESTS); do \
+	  echo "ci: test $$test"; \
+	  if $(MAKE) --no-print-directory $$test; then passed=$$((passed + 1)); echo "ci: $$test passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$test FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+ci-tests:
+	@echo $(CI_TESTS)
+test-signoff-function:
 	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES)
-ci-model:
+test-model:
 	python3 model/test_model.py
-ci-sim:
-	$(MAKE) -f tools/sim.mk test-ring-pair test-reset-x test-faults-own
-ci-checks: $(BUILD)/placed.def $(BUILD)/placed.v
-	$(MAKE) -f mk/checks.mk check-cells check-scan check-cells-fails check-scan-fails CHECK_LAYOUT_DEF=$(BUILD)/placed.def CHECK_NETLIST=$(BUILD)/placed.v
+test-ring-pair test-reset-x test-faults-own:
+	$(MAKE) -f tools/sim.mk $@
+test-placed-cells: $(BUILD)/placed.def
+	$(MAKE) -f mk/checks.mk check-cells check-cells-fails CHECK_LAYOUT_DEF=$(BUILD)/placed.def
+test-placed-scan: $(BUILD)/placed.v
+	$(MAKE) -f mk/checks.mk check-scan check-scan-fails CHECK_NETLIST=$(BUILD)/placed.v
 
 clean-flow:
 	rm -rf $(BUILD)

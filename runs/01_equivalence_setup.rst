@@ -1,7 +1,7 @@
 Equivalence of the first synthesized netlists
 =============================================
 
-The first eqcheck job on the synthesized netlist (9,570 cells, most units
+The first equivalence job on the synthesized netlist (9,570 cells, most units
 still empty) ended without an answer:
 
 .. code-block:: text

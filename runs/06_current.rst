@@ -31,7 +31,7 @@ cycle, so it has no pipelining to fall back on once the clock tree adds skew.
    held at constants: scan_en=0, test_mode=0; the run starts from a reset ...
    SIGNOFF PARTIAL prach (not signed off): 5 passed
 
-eqcheck proved the placed, scan-stitched netlist equal to the RTL, and the
+The equivalence checker proved the placed, scan-stitched netlist equal to the RTL, and the
 early sign-off passed lock, placement, constrained, exceptions and sdc. The
 CI command ran on a copy of the checkout with an empty home folder and passed
 in 5 min 13 s.

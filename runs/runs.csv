@@ -1,5 +1,5 @@
 run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold,overflow,DRC,standard-cell area (um2),utilization (%),result
-01_equivalence_setup,synthesis,30827,,,,,,,4768,,eqcheck equivalent after the job and script fixes
+01_equivalence_setup,synthesis,30827,,,,,,,4768,,equivalence checker: equivalent after the job and script fixes
 02_grid_m7,power grid,,,,,,,,,,grid connected after M7 straps were added
 03_pin_channels,detailed placement,,,,,,,,,,check_placement clean with soft pin-channel blockages
 04_whole_rtl,detailed placement,80091,83699,26.1,0,not run,not run,not run,11620,55.98,first placement of the whole RTL

@@ -74,16 +74,27 @@ runs). The ASAP7 platform is read where it lies, under `$FLOW_HOME`.
 
 The test command is
 
-    .ci/run
+    make ci
 
-which installs the packages it uses and runs `make ci`: the sign-off
-command's lock, design, bench, coverage and mutant checks, the reference
-model's self-test, the ring-pair and four-state reset tests with their
-deliberate-bug patches, the flow through global and detailed placement,
-equivalence of the placed netlist with the RTL, `signoff run --early` on the
-placed DEF, the floorplan and scan check, and the cell-share and scan-shift
-checks, each also run once on a bad input, and closes with a count of
-passed and failed steps. `make signoff` rebuilds from synthesis to GDS and
+It checks that every tool command is installed, then runs each test below as
+a make target of its own, prints `ci: TEST passed` or `ci: TEST FAILED` after
+each, and ends with the line `ci: N passed, N failed` (exit status 1 when any
+failed). `make ci-tests` lists them.
+
+| Test | What it runs |
+|---|---|
+| `test-signoff-function` | sign-off command's lock, design, bench, coverage and mutant checks |
+| `test-model` | reference model's self-test |
+| `test-ring-pair`, `test-reset-x`, `test-faults-own` | ring-pair and four-state reset tests, and each with its deliberate bug |
+| `check-design-files` | design.json lists every RTL file |
+| `synth`, `place` | synthesis, and the flow through global and detailed placement |
+| `equiv-placed` | equivalence of the placed, scan-stitched netlist with the RTL |
+| `early` | `signoff run --early` on the placed DEF |
+| `check-placed`, `check-placed-fails` | floorplan, pin-side, macro and scan targets, and a turned macro caught |
+| `test-placed-cells`, `test-placed-scan` | cell shares and the scan shift through every chain, each also on a bad input |
+
+`.ci/run`, which continuous integration calls, installs the system packages
+and then runs `make ci`. `make signoff` rebuilds from synthesis to GDS and
 runs the whole sign-off and the project's own checks (127 minutes on a clean
 clone at four sign-off cores, run 16), and `make handoff` writes the views
 for the top level.
