@@ -1,46 +1,121 @@
 Integration notes
 =================
 
-``prach`` is a hard block for the radio unit ASIC. The chip holds two copies,
-one for each group of four receive chains. This page lists what you need to
-place it, connect it, clock it and time it at the chip level. The ports and
-their behaviour are in :doc:`interface`, the clocking and the scheduled
-offsets in :doc:`clocking`, and the floorplan in :doc:`floorplan`.
+``prach`` is a hard block of the radio unit ASIC, and the chip holds two
+copies of it, one for each group of four receive chains. Each copy takes its
+samples at the west edge, sends reports at the east edge and is configured
+over the register ring at the north edge. This page covers what you need to
+place the two copies, connect them, clock and power them and time them at
+the chip level. The ports and their behaviour are in :doc:`interface`.
+
+The block is not signed off. One sign-off item is open (see *Open sign-off
+item*). Every figure measured on the layout stands in the tables under
+*Figures*, taken from the run record *Whole sign-off from a clean checkout*
+(run 16). The text gives limits and rules only, so that a later run changes
+those tables and nothing else.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+layout:
+
+=====================  =============  ====================================================
+View                   Corner, mode   Contents
+=====================  =============  ====================================================
+GDS                                   Routed and filled layout with the kit's cell
+                                      layouts. The SRAM macros keep only the pins of their
+                                      LEF views, because the kit ships no layout for them.
+Routed database, DEF                  The routed layout, for flat timing and ECOs
+Abstract LEF                          Outline, every signal pin, the ``VDD`` and ``VSS``
+                                      straps on M9 as supply pins, and obstructions on M1
+                                      to M9 over the whole block
+Liberty                SS, TT, FF     Timing model of the routed block, one file a corner
+Netlist                               Routed netlist with the clock trees and scan chains
+SPEF                                  Parasitics extracted from the routed layout
+SDC                    func, shift    Stand-alone constraints of each mode, with the port
+                                      budgets resolved against the routed clock tree
+Offset schedule        SS, FF         The scheduled SRAM clock offsets and their reasons
+Manifest                              Every file of the hand-off with its SHA-256 checksum
+=====================  =============  ====================================================
+
+Check the files against the manifest before you use them. Each Liberty
+corner is written in a session of its own, from constraints without the
+slow library's driving cells, so that the fast view carries the fast
+clock-to-output and hides no hold miss at the chip level. Figures that rest
+on the SRAMs' typical-only timing views are estimates.
 
 Placing the block
 -----------------
 
-The block is a rectangle with its pins on four edges, grouped by interface:
+The die is 263.628 x 203.850 um, with the core 2.16 um inside it on every
+side. The pins stand on the edge of their interface, on M4 at the west and
+east edges and on M5 at the north and south edges:
 
-=======  =========================================================
+=======  ======================================================================
 Edge     Pins
-=======  =========================================================
-West     ``smp_*`` from the digital front end
-East     ``rpt_*`` to the fronthaul packetizer
-North    ``ring_*``, ``ring_clk``, ``ring_rst_n``
-South    ``core_clk``, ``core_rst_n``, ``scan_clk``, ``test_mode``,
-         ``scan_en``, ``scan_in``, ``scan_out``
-=======  =========================================================
+=======  ======================================================================
+West     ``smp_i``, ``smp_q``, ``smp_stream``, ``smp_valid``, ``smp_occasion``
+East     ``rpt_data``, ``rpt_valid``, ``rpt_ready``
+North    ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+South    ``core_clk``, ``core_rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
+         ``scan_in``, ``scan_out``
+=======  ======================================================================
 
-Signal routing inside the block uses M2 to M7. M8 and M9 carry its power
-grid, and the supply pins ``VDD`` and ``VSS`` are M9 straps. Route chip-level
-signals over the block on no layer at all, or on M8 and M9 only between the
-block's straps.
+Place each copy with its west edge toward its front end and its east edge
+toward the fronthaul packetizer. Signals inside the block route on M2 to M7,
+and M8 and M9 carry its supply grid. The abstract obstructs M1 to M9 over
+the whole block, so route every chip-level signal around it.
 
-Clocks and timing
+Clocks
+------
+
+=============  ==========  ======  ============================================
+Clock          Frequency   Pin     Inside the block
+=============  ==========  ======  ============================================
+``core_clk``   1228.8 MHz  south   Every unit but the ring node, SRAMs on an
+                                   early branch
+``ring_clk``   100 MHz     north   Ring node and its registers, a tree of its
+                                   own at the north-east corner
+``scan_clk``   100 MHz     south   Every flip-flop in shift mode, selected by
+                                   ``test_mode`` at both tree roots
+=============  ==========  ======  ============================================
+
+Drive ``core_clk`` from the sample-rate PLL and ``ring_clk`` from the chip
+control clock. The two are asynchronous, and every crossing between them is
+synchronized inside the block, so the chip needs no timing between them.
+
+The ``core_clk`` tree of the block reaches its latest flip-flop after the
+insertion delay in the *Figures* table, measured at SS from the pin and
+taken midway between the early and late derates. The specification limits it
+to 350 ps, to match the sibling block. Balance the chip tree to the
+``core_clk`` pin of each copy with that figure, or with the mean flip-flop
+arrival where you balance to the mean, because the port budgets count from
+the mean arrival.
+
+Scheduled offsets
 -----------------
 
-``core_clk`` must come from the sample-rate PLL at 1228.8 MHz and enter at
-the south pin. The block's insertion delay is at most 350 ps at SS, to match
-the sibling block, and the SRAM clock pins are scheduled early (see
-:doc:`clocking`). ``ring_clk`` is asynchronous to ``core_clk``; every crossing
-inside the block is synchronized, so no timing between the two clocks is
-needed at the chip level.
+The eight SRAM clock pins are clocked early against the block's flip-flops,
+82 ps at SS and 55 ps at FF, so that the SRAM read paths have time and the
+SRAM inputs meet hold with few buffers. The offset schedule in the hand-off
+gives each offset with its reason, and each is met within 15 ps at its
+corner (see *Figures*).
 
-The port budgets that the block was closed to are:
+The early branch leaves the clock tree beside the ``core_clk`` pin, inside
+the block, so the chip sees one clock pin and no offset. Keep it that way:
+connect the chip tree to the ``core_clk`` pin only, and do not rebuild or
+rebalance the block's tree when you time the chip flat. Flat timing with the
+block's SPEF keeps the branch as it was signed off.
+
+Port timing
+-----------
+
+The block was closed to these budgets, counted from the mean clock arrival
+at its registers:
 
 ===================================  ========================================
-Ports                                Budget, from the mean clock arrival
+Ports                                Budget
 ===================================  ========================================
 ``smp_*``, ``rpt_ready``             input 360 ps max, 40 ps min (core_clk)
 ``rpt_data``, ``rpt_valid``          output 330 ps max, 0 min (core_clk)
@@ -50,35 +125,186 @@ all ports, shift mode                3.0 ns in and out (scan_clk)
 ===================================  ========================================
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
-with a 10 fF load. ``rpt_ready`` reaches the report output stage without a
-port register, so the packetizer must drive it from a register close to the
-east edge.
+with a 10 fF load. Every data input is registered next to its pin except
+``rpt_ready``, which reaches the report output stage directly, so drive it
+from a register close to the east edge. Time the real ports at the chip with
+the Liberty views, which hold the block's own delays, rather than with the
+budgets.
 
-The timing views are written in one session for each corner, from an SDC
-without the slow library's driving cells, so that the fast view carries the
-fast clock-to-output and hides no hold miss at the chip level.
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain:
+
+================  ==========  =======================  ======================
+Pin               Domain      Minimum low time         First edge that takes
+                                                       an input after release
+================  ==========  =======================  ======================
+``core_rst_n``    core_clk    4 ``core_clk`` cycles    third ``core_clk``
+``ring_rst_n``    ring_clk    4 ``ring_clk`` cycles    fourth ``ring_clk``
+================  ==========  =======================  ======================
+
+Both clocks must run during a reset. The constraints bound each reset's
+assertion to one period of its clock from the pin. A reset of one domain
+alone is allowed, and :doc:`interface` says what it does. In test mode each
+reset pin asserts its domain's reset directly.
 
 Register ring
 -------------
 
-Both copies can sit on one ring. Nodes are addressed by position: a frame
-for the first node after the controller starts with hop count 0, one for the
-second with hop count 1. Each node adds 2 ``ring_clk`` cycles of latency.
+Both copies sit on one ring. Connect the ring controller's output to
+``ring_in_*`` of the first copy, its ``ring_out_*`` to ``ring_in_*`` of the
+second copy, and the second copy's ``ring_out_*`` back to the controller.
+Every node decrements the hop count of each frame that it forwards and
+executes the frame that reaches it with hop count 0, so you address a copy
+by its position:
+
+========================  ==================  ==================================
+Frame                     Hop count sent      Hop count back at the controller
+========================  ==================  ==================================
+For the first copy        0                   254, command bit 7 set
+For the second copy       1                   255, command bit 7 set
+Beyond the second copy    2 or more           2 less than sent, bit 7 clear
+========================  ==================  ==================================
+
+A frame with bit 7 clear at the controller reached no node, and a response
+is never executed again. Each node forwards every byte 2 ``ring_clk`` cycles
+after it arrives, so a frame comes back 4 ``ring_clk`` cycles after it
+left, plus the chip's wires. Leave at least one idle cycle between frames.
+The link between the two copies runs from a flip-flop of the first to a
+flip-flop of the second on ``ring_clk``. The two 4.0 ns budgets do not add
+up to one period for it, because the first copy may take 6.0 ns to its pin
+and the second allows its input only 4.0 ns. Time the link at the chip with
+both Liberty views and the chip's ``ring_clk`` tree instead.
 
 Power
 -----
 
-The static drop limit of the requirements (3% per rail) is the block's own
-share, measured with the SRAM powers of the requirements (6 mW for each
-256x256, 3 mW for each 256x128, 2 mW for the 256x64). The analysis feeds each
-rail at one point per bump, with a bump on every fourth M9 strap of the rail
-(43.2 um apart) and every 50 um along it, which is the array that the chip
-must provide over the block. The drop of the chip grid above the block adds to it, so the chip
-grid must hold its own drop to the chip budget less the block's.
+``VDD`` and ``VSS`` leave the block as straps on M9, 2.0 um wide at a pitch
+of 10.8 um for each net, which run north to south across the whole core.
+M8 carries the same straps east to west. The strap positions are under
+*Figures* and in the abstract.
 
-Hand-off views
---------------
+The static drop of the block was analysed with ideal sources on its M9
+straps, one for each bump of the array that the chip is assumed to provide
+over the block: a bump on every fourth strap of each net (43.2 um apart) and
+every 50 um along it, at these positions in the block's coordinates (um):
 
-``make handoff`` writes the GDS, the LEF, the Liberty views at SS, TT and FF,
-the netlist, the SPEF and the SDC of both modes. Figures that rest on the
-SRAMs' typical-only timing views are estimates.
+=======  ==========================================  ===================
+Net      x                                           y
+=======  ==========================================  ===================
+``VDD``  7.76, 50.96, 94.16, 137.36, 180.56, 223.76  25, 75, 125, 175
+``VSS``  25.76, 68.96, 112.16, 155.36, 198.56,       25, 75, 125, 175
+         241.76
+=======  ==========================================  ===================
+
+The analysis took the SRAM powers of the requirements (6 mW for each
+256x256, 3 mW for each 256x128, 2 mW for the 256x64). Provide the same bumps
+or a denser array. The specification's limit of 3% per rail holds for the
+chip as a whole, and the drop of the bumps and the chip grid adds to the
+block's own, so the chip must keep its part within the share that the block
+leaves (see *Figures*).
+
+Scan chains
+-----------
+
+In shift mode (``test_mode`` and ``scan_en`` at 1) ``scan_clk`` at 100 MHz
+clocks every flip-flop, and chain ``i`` shifts from ``scan_in[i]`` to
+``scan_out[i]``:
+
+===========  ============  =====================================================
+Chains       Clock         Flip-flops
+===========  ============  =====================================================
+0 to 14      core_clk      The ``core_clk`` flip-flops, in 15 stripes of equal
+                           count from west to east
+15           ring_clk      The ``ring_clk`` flip-flops of the ring node
+===========  ============  =====================================================
+
+No chain crosses a clock domain, so no chain needs a lockup latch. The scan
+flip-flop has only an inverted output, so a chain inverts once for every
+stage, and a chain of odd length inverts its data. The four reset
+synchronizer flip-flops are on no chain. Each ``scan_out`` is gated by
+``scan_en`` and is 0 in function mode. Only the shift is timed (the
+``shift`` constraints, 3.0 ns in and out at 100 MHz), and no capture mode is
+constrained.
+
+Open sign-off item
+------------------
+
+The kit's DRC deck flags M4 spacing (rule M4.S.2) at signal pins of the SRAM
+macros. The macros' own abstracts end each M4 supply stripe 24 nm from the
+signal pin in the same row, so a wire that lands on such a pin stands 24 nm
+from the stripe against the rule's 40 nm, and no layout that connects these
+macros can meet the rule. The project judges the item a fault of the kit's
+SRAM abstracts, which the sign-off command counts as beyond a stock block's.
+It stands in ``signoff/pending`` as a ``tool:`` row, so the verdict is
+SIGNOFF OPEN. ``scripts/check_macro_pins.py`` stands in for the rule: it
+passes only when every marker lies between an SRAM signal pin and the end of
+its row's supply stripe.
+
+Expect the same markers in the chip's DRC at the SRAM pins of both copies,
+and judge them the same way. A marker belongs to this item only where it lies
+between an SRAM signal pin and the end of that row's supply stripe, and any
+other marker is a real fault.
+
+Figures
+-------
+
+Figures of run 16, the routed layout of commit 54c742f:
+
+====================================================  ==================================
+Figure                                                Run 16
+====================================================  ==================================
+Cells, synthesized and placed (macros apart)          85,765 and 106,792
+``core_clk`` insertion delay at SS (limit 350 ps)     342.6 ps, 373.5 ps with late derate
+``core_clk`` mean flip-flop arrival, SS and FF        323.3 ps and 223.2 ps
+Skew among flip-flops, SS and FF (limit 80 ps)        31.3 ps and 24.3 ps
+SRAM offsets at SS (82 ps scheduled)                  75.1 to 84.8 ps
+SRAM offsets at FF (55 ps scheduled)                  60.2 to 62.2 ps
+Setup slack, func, SS / TT / FF                       +24.0 / +153.3 / +205.3 ps
+Hold slack, func, SS / TT / FF                        +38.7 / +22.9 / +13.9 ps
+Setup slack, shift, SS / TT / FF                      +3410.8 / +3595.4 / +3697.1 ps
+Hold slack, shift, SS / TT / FF                       +12.3 / +12.9 / +1.3 ps
+Static drop, worse rail (limit 3%)                    1.88% (13.2 mV)
+Share of the drop limit left to the chip              1.12% (7.8 mV)
+Power on the workload at TT                           89.4 mW, 62.5 mW of it the SRAMs
+Scan chain lengths                                    1,074 (chain 0), 1,075 (chains 1 to
+                                                      14), 1,278 (chain 15)
+Chains that invert their data                         1 to 14
+DRC markers (M4.S.2, all at SRAM pins)                102
+====================================================  ==================================
+
+Pin positions in run 16's DEF, in um from the lower-left corner of the die.
+Pins on the south edge are at y = 0.042, on the north edge at y = 203.808,
+on the west edge at x = 0.042 and on the east edge at x = 263.586:
+
+==================================  =====  =====  =====================================
+Pins                                Edge   Layer  Position (um)
+==================================  =====  =====  =====================================
+``core_clk``                        south  M5     x 131.820
+``scan_clk``                        south  M5     x 159.708
+``test_mode``                       south  M5     x 160.140
+``core_rst_n``                      south  M5     x 160.572
+``scan_en``                         south  M5     x 98.364
+``scan_in[0]``                      south  M5     x 0.732
+``scan_in[1]`` to ``scan_in[15]``   south  M5     x 249.996 to 262.524
+``scan_out``                        south  M5     x 107.004 to 113.484
+``ring_in_data``                    north  M5     x 154.524 to 157.548
+``ring_in_frame``                   north  M5     x 159.708
+``ring_clk``                        north  M5     x 160.140
+``ring_out_data``                   north  M5     x 157.980 to 161.868
+``ring_out_frame``                  north  M5     x 162.300
+``ring_rst_n``                      north  M5     x 162.732
+``smp_occasion``                    west   M4     y 112.188
+``smp_valid``, ``smp_stream``       west   M4     y 143.292 to 146.316
+``smp_i``, ``smp_q``                west   M4     y 155.820 to 182.172
+``rpt_data``, ``rpt_valid``,        east   M4     y 72.444 to 126.012
+``rpt_ready``
+==================================  =====  =====  =====================================
+
+The M9 supply straps are centred at x = 7.76 + 10.8k um (``VDD``) and
+4.16 + 10.8k um (``VSS``), k = 0 to 23, and run from y = 2.151 to
+201.699 um. The M8 straps below them are centred at y = 7.76 + 10.8k um
+(``VDD``) and 4.16 + 10.8k um (``VSS``), k = 0 to 17. The abstract gives
+each pin's exact shape.
