@@ -27,7 +27,7 @@ export FLOW_CORE_SIZE := $(CORE_SIZE)
 
 .PHONY: all readme-picture synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
 	handoff check-design-files ci ci-tests test-signoff-function test-model test-ring-pair test-reset-x \
-	test-faults-own test-placed-cells test-placed-scan clean-flow clock-tree route final gds own-checks signoff FORCE
+	test-faults-own test-placed-cells test-placed-scan drc-seeds clean-flow clock-tree route final gds own-checks signoff FORCE
 
 all: place picture
 
@@ -226,9 +226,19 @@ clean-flow:
 
 # The project's own checks of what sign-off does not measure, on the final layout, each also on a bad input
 own-checks: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
-	$(MAKE) -f mk/checks.mk checks checks-fail CHECK_TREE_DB=$(BUILD)/final.odb CHECK_LAYOUT_DEF=$(BUILD)/final.def \
+	$(MAKE) -f mk/checks.mk checks checks-fail macro-pin-windows macro-pin-windows-fails CHECK_TREE_DB=$(BUILD)/final.odb \
+	  CHECK_LAYOUT_DEF=$(BUILD)/final.def \
 	  CHECK_NETLIST=$(BUILD)/final.v CHECK_DIR=$(BUILD)/checks
 	$(MAKE) -f tools/sim.mk test-reset-x
+
+# The deck's DRC on other draws of windows, and the macro pins that they hold
+DRC_SEEDS ?= 2 3
+DRC_CORES ?= 4
+drc-seeds: $(BUILD)/final.gds $(BUILD)/final.def
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/prach.toml --only drc --seed $$seed -j $(DRC_CORES) --out build/signoff/drc_seed$$seed; \
+	  $(MAKE) -f mk/checks.mk macro-pin-windows MACRO_PIN_DRC=build/signoff/drc_seed$$seed/drc CHECK_LAYOUT_DEF=$(BUILD)/final.def; \
+	done
 
 # Rebuild from synthesis to GDS, then run the whole sign-off and the own checks
 # The own checks run whatever the verdict, and the target fails when either fails. SIGNOFF_FLAGS=--record writes runs/signoff.csv.

@@ -65,8 +65,15 @@ Clock pins                          SS (ps)  FF (ps)
 ==================================  =======  =======
 
 Each offset must be met within 15 ps of its scheduled value at its corner and
-must be at most 100 ps. No loop register group has an offset: no placed
-timing report showed the need.
+must be at most 100 ps.
+
+The two one-cycle loops that the architecture fixes, the profile read through
+the 32-bit saturating add into ``total`` and each CIC integrator's 36-bit add,
+have no offset. Their routed setup slack at SS stays above 10 ps without one,
+so no time needs to move into them from the paths beside them.
+``constraints/clock_offsets.rst`` gives each loop's worst path and slack at SS
+and FF, and ``scripts/check_loops.py`` measures them on sign-off's extracted
+parasitics and fails if either loop falls under 10 ps at SS.
 
 Limits
 ------
@@ -84,6 +91,14 @@ Clock-pin slew at the typical corner (sign-off)        60 ps
 offset at SS and FF, each corner in a session of its own, on the extracted
 parasitics of the routed layout. The measured figures are in the README's
 table and in ``runs/``.
+
+The insertion delay is the latest flip-flop's clock arrival taken midway
+between the early (0.95) and the late (1.05) derate, which equals the
+underated arrival. The port budgets of the constraints take clock arrivals the
+same way, and the sibling block's figure is matched on that basis. At the late
+derate alone the same flip-flop arrives about 9% later. In run 16 the latest
+flip-flop (``u_processor.u_combiner.save[3][1][29]``) arrived at 342.6 ps
+midway and 373.5 ps at the late derate, against the limit of 350 ps.
 
 Threshold voltages
 ------------------

@@ -20,25 +20,20 @@ set dbu [$block getDefUnits]
 
 # Pad each failing crossing at its launching register, and route the nets that changed
 # Hold repair at the capture pins slowed functional paths that share those pins, so a crossing gets its delay on the
-# output of the launching register, which feeds only crossings, scan links and ring paths of 10 ns. A scan link or a
-# port path is padded at its capture pin, which no functional path of the core shares. A delay cell adds about 15 ps at FF.
-# Rerouting moves other shift paths by a few ps, so the round is repeated while any path is within the margin of 3 ps,
-# which sign-off's own extraction has differed from the router's by.
-set margin 3.0
+# output of the launching register, which feeds only crossings, scan links and ring paths of 10 ns. A scan link is
+# padded at its SI pin, which no functional path uses. A delay cell adds about 15 ps at FF.
+# Rerouting moves other shift paths by a few ps, so the round is repeated while any path is within its margin.
+# Registers and scan links get 8 ps: with 3 ps, the ring-to-core crossing of the configuration transfer ended at +3.1 ps
+# here and +1.3 ps in sign-off's extraction at FF (run 16). A path from an input port keeps 3 ps, because its capture
+# pin is also a functional input of the core, and padding it there cost setup at SS (run 18).
+set margin 8.0
+set port_margin 3.0
 for {set round 1} {$round <= 3} {incr round} {
-  set worst {}
-  foreach corner {slow fast} {
-    lappend worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_corner $corner] min]]
-  }
-  if {[tcl::mathfunc::min {*}$worst] >= $margin} {
-    puts "shift eco: routed hold met at both corners ($worst ps) after [expr {$round - 1}] rounds"
-    break
-  }
   set launches [dict create]
   set captures [dict create]
   foreach corner {fast slow} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
-      set deficit [expr {$margin - [sta::time_sta_ui [$path slack]]}]
+      set slack [sta::time_sta_ui [$path slack]]
       set start [get_full_name [$path startpoint]]
       set end [get_full_name [$path endpoint]]
       set name [string range $start 0 [expr {[string last / $start] - 1}]]
@@ -46,14 +41,27 @@ for {set round 1} {$round <= 3} {incr round} {
       if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
       }
-      if {$name eq "" || $inst eq "NULL" || [string match */SI $end]} {
+      if {[string match */SI $end]} {
+        set deficit [expr {$margin - $slack}]
         if {![dict exists $captures $end] || [dict get $captures $end] < $deficit} {
           dict set captures $end $deficit
         }
-      } elseif {![dict exists $launches [$inst getName]] || [dict get $launches [$inst getName]] < $deficit} {
-        dict set launches [$inst getName] $deficit
+      } elseif {$name eq "" || $inst eq "NULL"} {
+        set deficit [expr {$port_margin - $slack}]
+        if {$deficit > 0 && (![dict exists $captures $end] || [dict get $captures $end] < $deficit)} {
+          dict set captures $end $deficit
+        }
+      } else {
+        set deficit [expr {$margin - $slack}]
+        if {![dict exists $launches [$inst getName]] || [dict get $launches [$inst getName]] < $deficit} {
+          dict set launches [$inst getName] $deficit
+        }
       }
     }
+  }
+  if {[dict size $launches] == 0 && [dict size $captures] == 0} {
+    puts "shift eco: routed hold within its margins at both corners after [expr {$round - 1}] rounds"
+    break
   }
   global_route -start_incremental
   set added 0

@@ -14,10 +14,10 @@ CHECK_NETLIST ?= $(call latest,final.v placed.v)
 CHECK_SCHEDULE ?= $(or $(firstword $(wildcard constraints/*offset*)),constraints/clock_offsets.rst)
 
 # Checks for make signoff to run after the sign-off command
-PROJECT_CHECKS := check-clocks check-cells check-scan check-macro-pins
-PROJECT_CHECK_FAILURES := check-clocks-fails check-cells-fails check-scan-fails check-macro-pins-fails
+PROJECT_CHECKS := check-clocks check-cells check-scan check-macro-pins check-loops
+PROJECT_CHECK_FAILURES := check-clocks-fails check-cells-fails check-scan-fails check-macro-pins-fails check-loops-fails
 
-.PHONY: checks checks-fail $(PROJECT_CHECKS) $(PROJECT_CHECK_FAILURES)
+.PHONY: checks checks-fail $(PROJECT_CHECKS) $(PROJECT_CHECK_FAILURES) macro-pin-windows macro-pin-windows-fails
 
 checks: $(PROJECT_CHECKS)
 checks-fail: $(PROJECT_CHECK_FAILURES)
@@ -85,3 +85,30 @@ check-macro-pins-fails:
 	echo 'M4.S.2 140.0 100.0 140.0 100.024' >> $(CHECK_DIR)/bad/violations.txt
 	@$(call expect_miss,python3 scripts/check_macro_pins.py --violations $(CHECK_DIR)/bad/violations.txt \
 	  --def $(CHECK_LAYOUT_DEF) $(addprefix --lef ,$(MACRO_LEFS)),$(CHECK_DIR)/bad/macro_pins.log,check_macro_pins,^FAIL M4.S.2 marker at 140.000)
+
+# Every connected pin beside a stripe end that a DRC window held whole carries an M4.S.2 marker
+MACRO_PIN_DRC ?= build/signoff/prach/drc
+macro-pin-windows:
+	python3 scripts/macro_pin_windows.py --drc $(MACRO_PIN_DRC) --def $(CHECK_LAYOUT_DEF) $(addprefix --lef ,$(MACRO_LEFS))
+
+# Drop the markers from copies of the windows' reports, which leaves every seen pin clean
+macro-pin-windows-fails:
+	@rm -rf $(CHECK_DIR)/bad/drc && mkdir -p $(CHECK_DIR)/bad/drc
+	cp $(MACRO_PIN_DRC)/violations.txt $(CHECK_DIR)/bad/drc/
+	for window in $(MACRO_PIN_DRC)/window*.gds; do ln -s $$(realpath $$window) $(CHECK_DIR)/bad/drc/; done
+	for report in $(MACRO_PIN_DRC)/window*.lyrdb; do \
+	  sed "s/<category>'\?M4\.S\.2'\?<\/category>/<category>'none'<\/category>/" $$report > $(CHECK_DIR)/bad/drc/$$(basename $$report); done
+	@$(call expect_miss,python3 scripts/macro_pin_windows.py --drc $(CHECK_DIR)/bad/drc --def $(CHECK_LAYOUT_DEF) \
+	  $(addprefix --lef ,$(MACRO_LEFS)),$(CHECK_DIR)/bad/macro_pin_windows.log,macro_pin_windows,^FAIL .* no M4.S.2 marker)
+
+# One-cycle loops at SS and FF on sign-off's parasitics
+LOOP_PARASITICS ?= build/signoff/prach/parasitics
+check-loops:
+	CLOCK_TIMER='$(CLOCK_TIMER)' python3 scripts/check_loops.py --database $(CHECK_TREE_DB) --sdc constraints/prach_func.sdc \
+	  --parasitics $(LOOP_PARASITICS) --work $(CHECK_DIR)/loops
+
+# Ask for more slack than a cycle holds
+check-loops-fails:
+	@mkdir -p $(CHECK_DIR)/bad
+	@$(call expect_miss,CLOCK_TIMER='$(CLOCK_TIMER)' python3 scripts/check_loops.py --database $(CHECK_TREE_DB) \
+	  --sdc constraints/prach_func.sdc --parasitics $(LOOP_PARASITICS) --margin 900 --work $(CHECK_DIR)/bad/loops,$(CHECK_DIR)/bad/loops.log,check_loops,^FAIL SS: profile_add setup)
