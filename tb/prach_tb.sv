@@ -30,6 +30,16 @@ module prach_tb;
   localparam int QUEUE_DEPTH = 8;
   localparam int OCCASION_BUDGET = 480000;
 
+  // The workload's last needed samples leave the channel FIR as four queued
+  // jobs, one per stream, so the capture completes this long after the last.
+  localparam int DECIMATOR_TAIL = 258;
+
+  // Allowed distance of the workload's cycle count from the schedule. The
+  // order of the streams' last samples moves the decimator tail by up to
+  // 171 cycles, and one more cycle in each of the occasion's 340 passes
+  // would add 340.
+  localparam int SCHEDULE_TOLERANCE = 200;
+
   // The last captured sample is computed a few hundred cycles after the
   // input sample that completes it. A strobe before then falls inside the
   // capture and is ignored, so the next occasion waits this long.
@@ -926,9 +936,12 @@ module prach_tb;
     commit();
   endtask
 
+  int points_per_cycle = 0;
+
   task automatic read_capability(bit print_figure);
     logic [31:0] value;
     ring_read(ADDR_CAPABILITY, value);
+    points_per_cycle = int'(value[2:0]);
     if (value[2:0] != 3'd2 && value[2:0] != 3'd4)
       report_error($sformatf("CAPABILITY reads %0d points per cycle", value[2:0]));
     if (print_figure)
@@ -1088,6 +1101,41 @@ module prach_tb;
     return OCCASION_BUDGET / 64 * antennas * roots + 20000;
   endfunction
 
+  // Cycles from the last needed sample to the end report in the schedule of
+  // the specification, for an occasion with at least one antenna and root
+  function automatic int scheduled_cycles(int occasion);
+    int antennas;
+    int roots;
+    int shift;
+    int windows;
+    int fft;
+    int ifft;
+    int detection;
+    antennas = 0;
+    for (int s = 0; s < 4; s++)
+      antennas += int'(case_field(occasion, 5) >> s) & 1;
+    roots = int'(case_field(occasion, 6) & 32'h1f);
+    if (roots > 16)
+      roots = 16;
+    shift = int'(case_field(occasion, 7) & 32'h3ff);
+    if (antennas == 0 || roots == 0 || shift == 0 || shift > 839 || points_per_cycle == 0) begin
+      report_error($sformatf("no scheduled cycle count for %0d antennas, %0d roots, N_cs %0d, P %0d",
+                             antennas, roots, shift, points_per_cycle));
+      return 0;
+    end
+    windows = 839 / shift;
+    if (windows > 64)
+      windows = 64;
+
+    // Transforms with their pass overheads and the combiner's last row
+    fft = 5 * (1024 / points_per_cycle + 16) + 2;
+    ifft = 1024 / points_per_cycle + (points_per_cycle == 4 ? 22 : 30) + 4 * (512 + 24) + 10;
+
+    // Root steps, then the last root's detection
+    detection = 2120 + windows;
+    return DECIMATOR_TAIL + antennas * fft + antennas * roots * ifft + 2 * roots - 1 + detection;
+  endfunction
+
   // Every occasion of the loaded case, each configured during the previous capture
   task automatic run_case(int order);
     configure(0);
@@ -1113,6 +1161,7 @@ module prach_tb;
   // Tests
   task automatic test_workload();
     longint cycles;
+    longint scheduled;
     watchdog_cycles = 2500000;
     start_run("workload", 8);
     read_capability(1'b1);
@@ -1128,6 +1177,13 @@ module prach_tb;
     $display("FIGURE occasion_cycles %0d", cycles);
     if (cycles > OCCASION_BUDGET)
       report_error($sformatf("occasion took %0d cycles after its last sample", cycles));
+
+    // Compare with the specification's schedule
+    scheduled = scheduled_cycles(0);
+    note($sformatf("schedule gives %0d cycles, measured %0d, tolerance %0d", scheduled, cycles,
+                   SCHEDULE_TOLERANCE));
+    if (cycles > scheduled + SCHEDULE_TOLERANCE || cycles < scheduled - SCHEDULE_TOLERANCE)
+      report_error($sformatf("occasion took %0d cycles, the schedule gives %0d", cycles, scheduled));
     check_counters();
   endtask
 
