@@ -5,8 +5,8 @@
 module prach_correlator_root_tb;
 
   localparam real PERIOD = 0.8138;
-  localparam int MODULUS = 839;
-  localparam int WATCHDOG_CYCLES = 400000;
+  localparam longint MODULUS = 839;
+  localparam longint WATCHDOG_CYCLES = 400000;
 
   // Longest time from a start to ready, with a margin over the unit's 113
   localparam int READY_LIMIT = 200;
@@ -68,9 +68,9 @@ module prach_correlator_root_tb;
     longint result;
     longint base;
     result = 1;
-    base = u % MODULUS;
+    base = longint'(u) % MODULUS;
     for (int exponent = 837; exponent > 0; exponent = exponent >> 1) begin
-      if (exponent & 1)
+      if ((exponent & 1) != 0)
         result = (result * base) % MODULUS;
       base = (base * base) % MODULUS;
     end
@@ -85,7 +85,7 @@ module prach_correlator_root_tb;
     bin = 256 * stream;
     if (bin >= 512)
       bin -= 1024;
-    return (bin + 419 + MODULUS) % MODULUS;
+    return int'((longint'(bin) + 419 + MODULUS) % MODULUS);
   endfunction
 
   // Compare the outputs with phi(m) and d(m) of the specification
@@ -101,7 +101,7 @@ module prach_correlator_root_tb;
       report_error($sformatf("root %0d %s: inverse %0d, expected %0d", u, when, inverse,
                              expected_inverse));
     for (int stream = 0; stream < 4; stream++) begin
-      m = first_subcarrier(stream);
+      m = longint'(first_subcarrier(stream));
       phase = int'((a * m * m + 420 * m) % MODULUS);
       step = int'((a * (2 * m + 1) + 420) % MODULUS);
       if (phase_start[stream] !== 10'(phase))
@@ -117,11 +117,11 @@ module prach_correlator_root_tb;
   task automatic prepare(int u);
     int waited;
     @(negedge clk);
-    root <= 10'(u);
-    start <= 1'b1;
+    root = 10'(u);
+    start = 1'b1;
     @(negedge clk);
-    start <= 1'b0;
-    root <= 10'(u ^ 10'h3ff);
+    start = 1'b0;
+    root = 10'(u ^ 10'h3ff);
     @(negedge clk);
     if (ready !== 1'b0)
       report_error($sformatf("root %0d: ready still high after the start", u));
@@ -142,7 +142,7 @@ module prach_correlator_root_tb;
 
   initial begin
     repeat (4) @(negedge clk);
-    reset <= 1'b0;
+    reset = 1'b0;
     repeat (2) @(negedge clk);
 
     // Every 10-bit root value, 839 and above reduced by the unit
