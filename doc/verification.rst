@@ -22,7 +22,8 @@ Run                 What it shows
 ==================  ==============================================================
 ``workload``        One occasion, four antennas, 16 roots at the nominal sample
                     rate; prints ``FIGURE occasion_cycles`` and
-                    ``FIGURE points_per_cycle``; gives the activity for power
+                    ``FIGURE points_per_cycle``, holds the cycle count to the
+                    specification's schedule, gives the activity for power
 ``random_order``    Streams in random order with bursts, different sample counts
                     per stream before the strobe (S5), ``rpt_ready`` toggling
 ``back_to_back``    Three occasions with different configurations (R2, R13); a
@@ -49,33 +50,68 @@ The ``scaling`` and ``config_limits`` cases (saturation with and without
 839, roots 0 and 839) pass as runs of their own but are not in the sign-off
 list, to keep its ten runs under 40 seconds.
 
+Cycle count of the workload
+---------------------------
+
+The workload run measures ``occasion_cycles`` from its last needed input
+sample to the transfer of its end report. It fails when the count is over
+the specification's 480,000 cycles, or when it differs by more than 200
+cycles from the figure that the specification's transform schedule gives for
+the run's configuration and the ``POINTS_PER_CYCLE`` read from
+``CAPABILITY`` (185,585 at P = 2, 163,569 at P = 4). The stimulus of the run
+is fixed, so the count of a correct design does not vary. Only another order
+of the streams' last samples would move it, through the decimator tail, by up
+to 171 cycles. The tolerance of 200 cycles covers that, and stays under the
+340 cycles that one more cycle in each of the occasion's 340 transform passes
+would add.
+
+The P = 2 figure was measured in both simulators and in every gate-level run
+of the workload in the whole sign-off of run 16. The P = 4 figure was measured
+once, with a copy of the testbench that sets the parameter, because the
+sign-off bench may not override it.
+
 Own tests
 ---------
 
-===============================  ================================================
-Test                             What it shows
-===============================  ================================================
-``tests/ring_pair_tb.sv``        Two blocks in series addressed by hop count (S4)
-``tests/reset_x_tb.sv``          No unknown control output after minimum-length
-                                 resets, in four states (R5)
-``scripts/scan_shift.py``        A shift through every one of the 16 chains
-``scripts/check_clocks.py``      Insertion delay, skew and scheduled offsets
-``scripts/check_cells.py``       Hold-buffer share, SLVT share, utilization
-``scripts/check_placed.py``      Floorplan and scan targets of the placed design
-``scripts/check_macro_pins.py``  Every M4.S.2 marker of the sign-off deck lies
-                                 at an SRAM pin beside the end of a supply
-                                 stripe, where no wire can meet the rule
-``model/test_model.py``          The model's own checks (root spectrum,
-                                 transforms, a planted preamble)
-===============================  ================================================
+==================================  ================================================
+Test                                What it shows
+==================================  ================================================
+``tests/ring_pair_tb.sv``           Two blocks in series addressed by hop count (S4)
+``tests/reset_x_tb.sv``             No unknown control output after minimum-length
+                                    resets, in four states (R5)
+``scripts/scan_shift.py``           A shift through every one of the 16 chains
+``scripts/check_clocks.py``         Insertion delay, skew and scheduled offsets
+``scripts/check_cells.py``          Hold-buffer share, SLVT share, utilization
+``scripts/check_placed.py``         Floorplan and scan targets of the placed design
+``scripts/check_macro_pins.py``     Every M4.S.2 marker of the sign-off deck lies
+                                    at an SRAM pin beside the end of a supply
+                                    stripe, where no wire can meet the rule
+``model/test_model.py``             The model's own checks (root spectrum,
+                                    transforms, a planted preamble)
+``tb/prach_correlator_root_tb.sv``  Every 10-bit root value through the root
+                                    parameter unit, with its inverse, start phases
+                                    and start steps compared with ``phi(m)`` and
+                                    ``d(m)`` of the specification in the first and
+                                    second ready cycle
+==================================  ================================================
 
 Each of these fails on a bad input (a deliberate-bug patch under
-``tests/faults/`` or a bad input made on the fly by its make target).
+``tests/faults/`` or a bad input made on the fly by its make target). The
+root unit's testbench failed on a copy of the RTL with the inverted
+``SCALE`` condition below (1,022 of 1,024 roots wrong in stream 2), and
+passes on the design in both simulators. It has no make target yet, so CI
+does not run it. Build it with ``verilator --binary --timing --timescale
+1ns/1ps --top-module prach_correlator_root_tb rtl/prach_correlator_root.sv
+tb/prach_correlator_root_tb.sv`` and run
+``obj_dir/Vprach_correlator_root_tb``, which prints ``ROOT UNIT PASS``.
 
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage and mutant checks at commit 31b9d01 gave:
+The sign-off command's coverage check at commit 31b9d01, and its bench and
+mutant checks at commit e1655da
+(``signoff run signoff/prach.toml --only bench,mutants -j 4 --out
+build/so_bench_mutants``), gave:
 
 ==========================  ============  ==========
 Figure                      Measured      Bar
@@ -83,21 +119,51 @@ Figure                      Measured      Bar
 Lines                       99.6%         90%
 Branches                    98.0%         90%
 Mutants, all modules        30 of 30      26 of 30
-Mutants, control logic      17 of 20      14 of 20
+Mutants, control logic      18 of 20      14 of 20
 ==========================  ============  ==========
 
-Three control mutants survive, and each stays listed:
+The bench check passed all ten runs, which took 43 s together against the
+40 s that the command advises (the workload took 15 s of it on a loaded
+machine, and 8 to 11 s alone). Mutant 109 (``prach_sequencer.sv`` line 215,
+``root_prepare`` stuck at 1) is now caught by the workload run, whose count
+rises to 186,536 cycles. Each mutant below was also applied by hand to a copy
+of the RTL and run:
+
+=============================  ===================  ===================
+Mutant, check                  Design               Mutant
+=============================  ===================  ===================
+92, root unit's testbench      pass                 fail, 1,022 roots
+92, the ten bench runs         pass                 pass
+109, workload run              pass, 185,585        fail, 186,536
+96, the ten bench runs         pass                 pass
+=============================  ===================  ===================
+
+Two control mutants survive. Neither can change a port of the block, and
+each stays listed:
 
 * ``prach_correlator_root.sv`` line 129, the condition of the ``SCALE``
-  step inverted. It leaves a wrong phase for stream 2 only in the first cycle
-  in which the root parameters are ready, and the sequencer takes them
-  thousands of cycles later, so no port changes.
-* ``prach_fir_queue.sv`` line 40, bit 4 of the fill count stuck at 0. The
-  queue holds 12 entries, so that bit is never 1.
-* ``prach_sequencer.sv`` line 215, ``root_prepare`` stuck at 1. The root unit
-  then restarts continuously and each root waits up to 113 cycles more, which
-  moves ``occasion_cycles`` from 185,585 to 186,536; the specification sets
-  no tighter bound than 480,000 that a test could hold.
+  step inverted. The root unit's ``phase_start`` then loads in every state
+  but ``OFFSET``, so in the first ready cycle stream 2 lacks the last term of
+  its sum. The sequencer copies the prepared parameters only in
+  ``ROOT_START``, which it reaches at least one whole transform (1,362
+  cycles or more) after it started the unit, while the unit is ready after
+  113 cycles. A one-off probe in a copy of the testbench saw the earliest
+  copy 2,529 cycles after the ready rise (in the ``root_values``,
+  ``back_to_back`` and ``config_limits`` runs), when the value has long been
+  correct again. The root unit's testbench
+  catches this mutant. The sign-off's benches cannot, because they may not
+  reach inside the design, and the command counts a hierarchical reference
+  as a fault of the bench and simulates the mutants in a flattened netlist.
+* ``prach_fir_queue.sv`` line 40, bit 4 of the fill count stuck at 0 in the
+  decrement. The queue holds 12 entries, and no input can fill it beyond
+  that. The sample port carries at most one sample a cycle and a CIC output
+  needs 32 samples of its stream, so at most 11 CIC outputs arrive in any
+  228 cycles, the most that the channel FIR's queued work can hold an entry
+  (four 57-cycle jobs). The fill count therefore stays at 12 or less, which
+  the queue's own assertion checks in every run, and its bit 4 is never 1.
+  A one-off probe of the fill count in a copy of the testbench, with four
+  channel-FIR jobs queued at once and then samples on every cycle, saw at
+  most 7.
 
 Known weaknesses
 ----------------
@@ -109,3 +175,11 @@ Known weaknesses
 * Counter wrap at 65536 and the occasion number's wrap at 64 are not tested.
 * The sign-off runs start the RTL from zeros; random start states are left to
   the gate-level runs of the sign-off command.
+* The pass lengths, root steps, detection time and decimator tail in the
+  specification's schedule were read from the RTL's pipelines and confirmed
+  by the workload run. The cycle check therefore holds the design to its
+  documented schedule, not to a figure found independently of the RTL.
+* Only the workload run checks a cycle count. The other runs are timed only
+  by their own waits and the watchdog.
+* The inverted ``SCALE`` condition is caught only by the root unit's
+  testbench, which CI does not run yet.
