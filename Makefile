@@ -134,22 +134,82 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def scripts/merge_gds.py
 	  $(addprefix --gds ,$(GDS_CELLS)) --top prach --allow-empty 'fakeram.*' --out $@ > $(BUILD)/gds.log 2>&1 || { cat $(BUILD)/gds.log; exit 1; }
 	@cat $(BUILD)/gds.log
 
-# Hand-off views for the top level: GDS, abstract, Liberty at each corner, netlist, parasitics and constraints
+# Hand-off views for the top level
+# Each view has a rule of its own, and the manifest, written last, fails when a view is missing or empty.
 HANDOFF := build/handoff
+VIEW_WORK := build/views
 VIEW_CORNERS := SS TT FF
-handoff: $(BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/prach_$(corner).lib)
-	cp $(BUILD)/final.gds $(HANDOFF)/prach.gds
-	cp $(BUILD)/final.spef $(HANDOFF)/prach.spef
-	cp $(SDC_FUNC) $(SDC_SHIFT) constraints/clock_offsets.rst $(HANDOFF)/
-	@ls -l $(HANDOFF)
-$(HANDOFF)/views.sdc: $(SDC_FUNC)
+VIEW_MODES := func shift
+HANDOFF_VIEWS := prach.gds prach.odb prach.def prach.lef prach.v prach.spef clock_offsets.rst \
+  $(foreach corner,$(VIEW_CORNERS),prach_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),prach_$(mode)_$(corner).sdc))
+VIEW_TCL := flow/view_corner.tcl flow/port_slacks.tcl
+
+.PHONY: handoff-fails
+handoff: $(HANDOFF)/MANIFEST.tsv
+	@column -t -s $$'\t' $<
+
+$(HANDOFF)/MANIFEST.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --out $@ $(HANDOFF_VIEWS)
+
+# Copies of the routed layout and the offset schedule
+$(BUILD)/final.spef: $(BUILD)/final.odb
+$(HANDOFF)/prach.%: $(BUILD)/final.%
 	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/clock_offsets.rst: constraints/clock_offsets.rst
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# Abstract with the supply pins on M9
+$(HANDOFF)/prach.lef: $(BUILD)/final.odb flow/view_abstract.tcl
+	@mkdir -p $(HANDOFF) $(VIEW_WORK)
+	@echo "abstract of the routed layout"
+	VIEW_LEF=$@ $(PNR) flow/view_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
+	@test -s $@
+
+# Timing models, one session a corner, from the function mode without driving cells
+$(VIEW_WORK)/views.sdc: $(SDC_FUNC)
+	@mkdir -p $(VIEW_WORK)
 	sed '/^set_driving_cell/d' $< > $@
 	@! grep -q set_driving_cell $@
-$(HANDOFF)/prach_%.lib: $(BUILD)/final.odb $(HANDOFF)/views.sdc flow/views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF)/views.sdc $(PNR) flow/views.tcl > $(HANDOFF)/views_$*.log 2>&1 || { tail -20 $(HANDOFF)/views_$*.log; exit 1; }
-	$(LOG_CHECK) $(HANDOFF)/views_$*.log
+$(HANDOFF)/prach_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEW_WORK)/views.sdc flow/views.tcl $(VIEW_TCL)
+	@mkdir -p $(HANDOFF)
+	@echo "timing model at $*"
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/views.sdc VIEW_LIB=$@ $(PNR) flow/views.tcl > $(VIEW_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/model_$*.log; exit 1; }
+	$(LOG_CHECK) $(VIEW_WORK)/model_$*.log
 	@test -s $@
+
+# Stand-alone constraints, each mode at each corner, read back in a session of their own
+# The stem is MODE_CORNER. The read-back must give the slacks that the project's constraints give.
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+$(HANDOFF)/prach_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(SDC_FUNC) $(SDC_SHIFT) flow/view_sdc.tcl flow/view_sdc_check.tcl \
+  $(VIEW_TCL) scripts/compare_slacks.py
+	@mkdir -p $(HANDOFF) $(VIEW_WORK)
+	@echo "stand-alone constraints of the $(call view_mode,$*) mode at $(call view_corner,$*)"
+	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_PROJECT_SDC=constraints/prach_$(call view_mode,$*).sdc \
+	  VIEW_SDC_OUT=$@ VIEW_SLACKS=$(VIEW_WORK)/sdc_$*_project.tsv VIEW_SLACKS_CRPR=$(VIEW_WORK)/sdc_$*_project_crpr.tsv \
+	  $(PNR) flow/view_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
+	$(LOG_CHECK) $(VIEW_WORK)/sdc_$*.log
+	@if grep -v '^#' $@ | grep -n -E 'source|signoff|reference_pin|at_mean_arrival'; then echo "$@ still needs the sign-off command"; exit 1; fi
+	VIEW_CORNER=$(call view_corner,$*) VIEW_SDC_OUT=$@ VIEW_SLACKS_BACK=$(VIEW_WORK)/sdc_$*_back.tsv \
+	  $(PNR) flow/view_sdc_check.tcl > $(VIEW_WORK)/sdc_$*_back.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*_back.log; exit 1; }
+	$(LOG_CHECK) $(VIEW_WORK)/sdc_$*_back.log
+	python3 scripts/compare_slacks.py --label "$(call view_mode,$*) $(call view_corner,$*)" --project $(VIEW_WORK)/sdc_$*_project.tsv \
+	  --project-crpr $(VIEW_WORK)/sdc_$*_project_crpr.tsv --back $(VIEW_WORK)/sdc_$*_back.tsv
+
+# Show that the manifest fails on a missing and on an empty view
+handoff-fails: $(HANDOFF)/MANIFEST.tsv
+	rm -rf $(VIEW_WORK)/bad_handoff
+	mkdir -p $(VIEW_WORK)/bad_handoff
+	ln -s $(abspath $(addprefix $(HANDOFF)/,$(filter-out prach.lef prach_FF.lib,$(HANDOFF_VIEWS)))) $(VIEW_WORK)/bad_handoff/
+	touch $(VIEW_WORK)/bad_handoff/prach_FF.lib
+	if python3 scripts/handoff_manifest.py --dir $(VIEW_WORK)/bad_handoff --out $(VIEW_WORK)/bad_handoff/MANIFEST.tsv \
+	  $(HANDOFF_VIEWS) > $(VIEW_WORK)/bad_handoff.log; then echo "handoff_manifest passed a missing and an empty view"; exit 1; fi
+	grep 'FAIL prach.lef is missing' $(VIEW_WORK)/bad_handoff.log
+	grep 'FAIL prach_FF.lib is empty' $(VIEW_WORK)/bad_handoff.log
+	@echo "handoff_manifest caught the missing and the empty view"
 
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/final.def flow/picture.tcl
