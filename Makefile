@@ -145,7 +145,7 @@ HANDOFF_VIEWS := prach.gds prach.odb prach.def prach.lef prach.v prach.spef cloc
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),prach_$(mode)_$(corner).sdc))
 VIEW_TCL := flow/view_corner.tcl flow/port_slacks.tcl
 
-.PHONY: handoff-fails
+.PHONY: handoff-fails view-check view-check-fails
 handoff: $(HANDOFF)/MANIFEST.tsv
 	@column -t -s $$'\t' $<
 
@@ -210,6 +210,33 @@ handoff-fails: $(HANDOFF)/MANIFEST.tsv
 	grep 'FAIL prach.lef is missing' $(VIEW_WORK)/bad_handoff.log
 	grep 'FAIL prach_FF.lib is empty' $(VIEW_WORK)/bad_handoff.log
 	@echo "handoff_manifest caught the missing and the empty view"
+
+# Port timing through each timing model against flat timing, at SS and FF
+VIEW_CHECK_CORNERS := SS FF
+VIEW_CHECK_INPUTS := $(addprefix $(HANDOFF)/,prach.v prach.spef prach.lef) $(VIEW_WORK)/wrapper.v flow/view_check.tcl $(VIEW_TCL)
+$(VIEW_WORK)/wrapper.v: $(HANDOFF)/prach.v scripts/view_wrapper.py
+	@mkdir -p $(VIEW_WORK)
+	python3 scripts/view_wrapper.py --netlist $< --out $@
+
+# The stem is KIND_CORNER, with KIND flat or model
+$(VIEW_WORK)/check_%.tsv: $(VIEW_CHECK_INPUTS) $(foreach corner,$(VIEW_CHECK_CORNERS),$(HANDOFF)/prach_$(corner).lib $(HANDOFF)/prach_func_$(corner).sdc)
+	@echo "$(call view_mode,$*) timing at $(call view_corner,$*)"
+	VIEW_CHECK_KIND=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(HANDOFF)/prach_$(call view_corner,$*).lib \
+	  VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v VIEW_CHECK_SLACKS=$@ $(PNR) flow/view_check.tcl > $(VIEW_WORK)/check_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/check_$*.log; exit 1; }
+	$(LOG_CHECK) $(VIEW_WORK)/check_$*.log
+
+view-check: $(foreach kind,flat model,$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_WORK)/check_$(kind)_$(corner).tsv)) scripts/view_compare.py
+	python3 scripts/view_compare.py $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner) $(VIEW_WORK)/check_flat_$(corner).tsv $(VIEW_WORK)/check_model_$(corner).tsv) \
+	  --out $(VIEW_WORK)/view_check.rst
+
+# Show that the comparison catches an optimistic model: the FF model stands in for SS
+view-check-fails: $(VIEW_WORK)/check_flat_SS.tsv $(HANDOFF)/prach_FF.lib $(VIEW_CHECK_INPUTS) scripts/view_compare.py
+	VIEW_CHECK_KIND=model VIEW_CORNER=SS VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(HANDOFF)/prach_FF.lib VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v \
+	  VIEW_CHECK_SLACKS=$(VIEW_WORK)/wrong_corner.tsv $(PNR) flow/view_check.tcl > $(VIEW_WORK)/wrong_corner.log 2>&1 || { tail -20 $(VIEW_WORK)/wrong_corner.log; exit 1; }
+	if python3 scripts/view_compare.py --corner SS $(VIEW_WORK)/check_flat_SS.tsv $(VIEW_WORK)/wrong_corner.tsv > $(VIEW_WORK)/wrong_corner_compare.log; then \
+	  echo "view_compare passed the FF model at SS"; exit 1; fi
+	grep 'FAIL' $(VIEW_WORK)/wrong_corner_compare.log
+	@echo "view_compare caught the FF model at SS"
 
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/final.def flow/picture.tcl
