@@ -5,7 +5,7 @@ SIM_SEED ?= 1
 SIM_BUILD := build/extras
 SIM_FAULTS := $(SIM_BUILD)/faults
 
-.PHONY: test-ring-pair test-reset-x test-faults-own sim-fault-ring-verilator sim-fault-ring-poppy sim-fault-reset
+.PHONY: test-root-unit test-ring-pair test-reset-x test-faults-own sim-fault-ring-verilator sim-fault-ring-poppy sim-fault-reset sim-fault-root
 
 # List the sources of a tree, package first
 define sim_sources
@@ -41,6 +41,27 @@ cat $(2)/poppy.log
 grep -q '^RESET X PASS' $(2)/poppy.log
 endef
 
+# Run the root parameter unit against the root spectrum, in Verilator and in Poppy
+define root_unit
+@mkdir -p $(2)
+@echo "root unit: Verilator build in $(2)"
+verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module prach_correlator_root_tb \
+  --Mdir $(2)/verilator $(1)/rtl/prach_pkg.sv $(1)/rtl/prach_correlator_root.sv tb/prach_correlator_root_tb.sv \
+  > $(2)/verilator_build.log 2>&1 || { tail -20 $(2)/verilator_build.log; exit 1; }
+$(2)/verilator/Vprach_correlator_root_tb > $(2)/verilator.log 2>&1 || { tail -20 $(2)/verilator.log; exit 1; }
+tail -3 $(2)/verilator.log
+grep -q '^ROOT UNIT PASS' $(2)/verilator.log
+@echo "root unit: Poppy, seed $(SIM_SEED)"
+poppy sim $(1)/rtl/prach_pkg.sv $(1)/rtl/prach_correlator_root.sv tb/prach_correlator_root_tb.sv --top prach_correlator_root_tb \
+  --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(2)/poppy.log 2>&1 \
+  || { tail -20 $(2)/poppy.log; exit 1; }
+tail -3 $(2)/poppy.log
+grep -q '^ROOT UNIT PASS' $(2)/poppy.log
+endef
+
+test-root-unit:
+	$(call root_unit,.,$(SIM_BUILD)/root_unit)
+
 test-ring-pair:
 	$(call sim_sources,.,$(SIM_BUILD)/ring_pair)
 	$(call ring_pair_verilator,.,$(SIM_BUILD)/ring_pair)
@@ -73,6 +94,8 @@ sim-fault-ring-verilator:
 	$(call ring_pair_verilator,$(SIM_FAULTS)/ring_any_hop_count/tree,$(SIM_FAULTS)/ring_any_hop_count)
 sim-fault-ring-poppy:
 	$(call ring_pair_poppy,$(SIM_FAULTS)/ring_any_hop_count/tree,$(SIM_FAULTS)/ring_any_hop_count)
+sim-fault-root:
+	$(call root_unit,$(SIM_FAULTS)/root_scale_inverted/tree,$(SIM_FAULTS)/root_scale_inverted)
 sim-fault-reset:
 	$(call reset_x_poppy,$(SIM_FAULTS)/report_valid_no_reset/tree,$(SIM_FAULTS)/report_valid_no_reset)
 
@@ -82,3 +105,5 @@ test-faults-own:
 	$(call expect_failure,ring_any_hop_count,sim-fault-ring-poppy,^RING PAIR FAIL,^ERROR.*link: frame)
 	$(call faulty_tree,report_valid_no_reset)
 	$(call expect_failure,report_valid_no_reset,sim-fault-reset,^RESET X FAIL,ns: rpt_valid is)
+	$(call faulty_tree,root_scale_inverted)
+	$(call expect_failure,root_scale_inverted,sim-fault-root,root unit test failed,(ERROR|Error|error))
