@@ -26,7 +26,7 @@ CORE_SIZE ?= 259.308 199.530
 export FLOW_CORE_SIZE := $(CORE_SIZE)
 
 .PHONY: all readme-picture synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
-	handoff check-design-files ci ci-tests test-signoff-function test-model test-ring-pair test-reset-x \
+	handoff check-design-files ci ci-tests test-signoff-function test-model test-root-unit test-ring-pair test-reset-x \
 	test-faults-own test-placed-cells test-placed-scan drc-seeds clean-flow clock-tree route final gds own-checks signoff FORCE
 
 all: place picture
@@ -283,7 +283,7 @@ check-placed-fails: $(BUILD)/placed.def
 # bugs, the flow through placement with equivalence and the early check, and the placed design's own checks.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_CORES ?= 8
-CI_TESTS := test-signoff-function test-model test-ring-pair test-reset-x test-faults-own \
+CI_TESTS := test-signoff-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
   check-design-files synth place equiv-placed early check-placed check-placed-fails \
   test-placed-cells test-placed-scan
 ci: tools-present
@@ -301,7 +301,7 @@ test-signoff-function:
 	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES)
 test-model:
 	python3 model/test_model.py
-test-ring-pair test-reset-x test-faults-own:
+test-root-unit test-ring-pair test-reset-x test-faults-own:
 	$(MAKE) -f tools/sim.mk $@
 test-placed-cells: $(BUILD)/placed.def
 	$(MAKE) -f mk/checks.mk check-cells check-cells-fails CHECK_LAYOUT_DEF=$(BUILD)/placed.def

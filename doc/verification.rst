@@ -86,6 +86,10 @@ Test                                What it shows
 ``scripts/check_macro_pins.py``     Every M4.S.2 marker of the sign-off deck lies
                                     at an SRAM pin beside the end of a supply
                                     stripe, where no wire can meet the rule
+``scripts/macro_pin_windows.py``    Every connected pin of that kind that a DRC
+                                    window held whole carries a marker
+``scripts/check_loops.py``          The profile and CIC integrator loops keep
+                                    10 ps of setup at SS without an offset
 ``model/test_model.py``             The model's own checks (root spectrum,
                                     transforms, a planted preamble)
 ``tb/prach_correlator_root_tb.sv``  Every 10-bit root value through the root
@@ -97,13 +101,12 @@ Test                                What it shows
 
 Each of these fails on a bad input (a deliberate-bug patch under
 ``tests/faults/`` or a bad input made on the fly by its make target). The
-root unit's testbench failed on a copy of the RTL with the inverted
-``SCALE`` condition below (1,022 of 1,024 roots wrong in stream 2), and
-passes on the design in both simulators. It has no make target yet, so CI
-does not run it. Build it with ``verilator --binary --timing --timescale
-1ns/1ps --top-module prach_correlator_root_tb rtl/prach_correlator_root.sv
-tb/prach_correlator_root_tb.sv`` and run
-``obj_dir/Vprach_correlator_root_tb``, which prints ``ROOT UNIT PASS``.
+root unit's testbench runs as ``make test-root-unit`` in Verilator and the
+simulator, and in CI. ``tests/faults/root_scale_inverted.patch`` inverts the
+``SCALE`` step's phase condition of stream 2, and ``make test-faults-own``
+shows the test failing on it. The sign-off command's own mutant of that
+condition also failed it (1,022 of 1,024 roots wrong in stream 2) on a copy
+of the RTL.
 
 Coverage and mutants
 --------------------

@@ -85,7 +85,8 @@ failed). `make ci-tests` lists them.
 |---|---|
 | `test-signoff-function` | sign-off command's lock, design, bench, coverage and mutant checks |
 | `test-model` | reference model's self-test |
-| `test-ring-pair`, `test-reset-x`, `test-faults-own` | ring-pair and four-state reset tests, and each with its deliberate bug |
+| `test-root-unit` | root parameter unit against the root spectrum, every root |
+| `test-ring-pair`, `test-reset-x`, `test-faults-own` | ring-pair and four-state reset tests, and each of them and the root unit test with its deliberate bug |
 | `check-design-files` | design.json lists every RTL file |
 | `synth`, `place` | synthesis, and the flow through global and detailed placement |
 | `equiv-placed` | equivalence of the placed, scan-stitched netlist with the RTL |
