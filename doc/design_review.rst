@@ -246,3 +246,34 @@ Changes made during design
        into an armed copy, and each accepted strobe takes the armed copy in
        its own cycle. A commit is armed within 20 ``ring_clk`` cycles.
      - ``back_to_back``; every case's bit-exact comparison with the model.
+   * - C2
+     - The shift ECO padded every shift hold path to 3 ps on the router's
+       extraction. The configuration crossing from ``u_ring_node.ring_set``
+       to ``u_config_sync.armed`` launches through the ring branch of
+       ``scan_clk`` 67 ps before its capture, and sign-off read +1.3 ps at FF
+       (run 16).
+     - minor
+     - Launching registers and scan links are padded to 8 ps. Port paths keep
+       3 ps, because their capture pins are functional inputs (padding
+       ``rpt_ready`` cost 25 ps of setup at SS in a trial, run 18).
+     - ``signoff run --only slack`` in run 18 (+3.9 ps, worst now a port path)
+       and the whole sign-off of run 19.
+   * - C3
+     - The requirements ask for scheduled skew on loop register groups where
+       a loop needs it. The profile add and the CIC integrator add were
+       never timed by name on the routed layout.
+     - minor
+     - No offset: both keep over 10 ps of setup at SS (+49.3 and +35.6 ps).
+       ``constraints/clock_offsets.rst`` states the paths and the decision.
+     - ``scripts/check_loops.py`` in the own checks of ``make signoff``,
+       which fails under 10 ps at SS.
+   * - C4
+     - The sign-off deck flags M4.S.2 at 24 nm gaps between SRAM signal pins
+       and the end of the macros' M4 supply stripes, in a fifth of the
+       windows. It was not shown that no connected pin can meet the rule.
+     - minor
+     - None in the layout: in three draws of windows every connected pin of
+       that kind held whole by a window carries a marker (85, 138 and 27),
+       so the rule cannot be met with the kit's abstracts. The item stays a
+       ``tool:`` row.
+     - ``scripts/macro_pin_windows.py`` and ``make drc-seeds`` (run 18).
