@@ -28,8 +28,8 @@ GDS                                   Routed and filled layout with the kit's ce
                                       LEF views, because the kit ships no layout for them.
 Routed database, DEF                  The routed layout, for flat timing and ECOs
 Abstract LEF                          Outline, every signal pin, the ``VDD`` and ``VSS``
-                                      straps on M9 as supply pins, and obstructions on M1
-                                      to M9 over the whole block
+                                      straps on M9 as supply pins, obstructions on M1 to
+                                      M7 over the whole block and on the M8 straps
 Liberty                SS, TT, FF     Timing model of the routed block, one file a corner
 Netlist                               Routed netlist with the clock trees and scan chains
 SPEF                                  Parasitics extracted from the routed layout
@@ -64,8 +64,10 @@ South    ``core_clk``, ``core_rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
 
 Place each copy with its west edge toward its front end and its east edge
 toward the fronthaul packetizer. Signals inside the block route on M2 to M7,
-and M8 and M9 carry its supply grid. The abstract obstructs M1 to M9 over
-the whole block, so route every chip-level signal around it.
+and M8 and M9 carry its supply grid. The abstract obstructs M1 to M7 over
+the whole block and each M8 strap, and gives the M9 straps as supply pins.
+Route chip-level signals around the block, or over it on M8 and M9 between
+the straps only where your grid leaves those tracks free.
 
 Clocks
 ------

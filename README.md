@@ -21,8 +21,12 @@ own abstracts place each pin 24 nm from the end of a supply stripe, so that
 no wire reaching the pin can meet the rule. That item is open as a fault of
 the sign-off command's list of stock rules (the `tool:` row in
 `signoff/pending`), and the project's `scripts/check_macro_pins.py` stands in
-for it: every one of the 102 markers lies at such a pin. The verdict is
-therefore SIGNOFF OPEN, not SIGNOFF PASS. The project's own checks all pass.
+for it: every marker lies at such a pin. The command's DRC runs the deck on
+a fifth of the die's 10 um windows, drawn by a seed. Besides the default draw
+of each whole sign-off, the draws of `--seed 2` and `--seed 3` were run
+(`make drc-seeds`), and in all three every connected pin of that kind that a
+window held whole carries a marker (`scripts/macro_pin_windows.py`, run 18).
+The verdict is therefore SIGNOFF OPEN, not SIGNOFF PASS. The project's own checks all pass.
 The RTL is frozen (`runs/14_rtl_freeze.rst`) with a core of 259.308 x 199.530
 um.
 
