@@ -18,26 +18,30 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
-layout:
+layout, and ``make view-check`` times the ports through each SS and FF model
+against flat timing of the routed netlist:
 
-=====================  =============  ====================================================
-View                   Corner, mode   Contents
-=====================  =============  ====================================================
-GDS                                   Routed and filled layout with the kit's cell
-                                      layouts. The SRAM macros keep only the pins of their
-                                      LEF views, because the kit ships no layout for them.
-Routed database, DEF                  The routed layout, for flat timing and ECOs
-Abstract LEF                          Outline, every signal pin, the ``VDD`` and ``VSS``
-                                      straps on M9 as supply pins, obstructions on M1 to
-                                      M7 over the whole block and on the M8 straps
-Liberty                SS, TT, FF     Timing model of the routed block, one file a corner
-Netlist                               Routed netlist with the clock trees and scan chains
-SPEF                                  Parasitics extracted from the routed layout
-SDC                    func, shift    Stand-alone constraints of each mode, with the port
-                                      budgets resolved against the routed clock tree
-Offset schedule        SS, FF         The scheduled SRAM clock offsets and their reasons
-Manifest                              Every file of the hand-off with its SHA-256 checksum
-=====================  =============  ====================================================
+==============================  ==============  ====================================================
+File                            Corner, mode    Contents
+==============================  ==============  ====================================================
+``prach.gds``                                   Routed and filled layout with the kit's cell
+                                                layouts. The SRAM macros keep only the pins of their
+                                                LEF views, because the kit ships no layout for them.
+``prach.odb``, ``prach.def``                    The routed database, for flat timing and ECOs
+``prach.lef``                                   Outline, every signal pin, the ``VDD`` and ``VSS``
+                                                straps on M9 as supply pins, obstructions on M1 to
+                                                M7 over the whole block and on the M8 straps
+``prach_SS.lib`` and TT, FF     SS, TT, FF      Timing model of the routed block in the function
+                                                mode, one file a corner
+``prach.v``                                     Routed netlist with the clock trees and scan chains
+``prach.spef``                                  Parasitics extracted from the routed layout
+``prach_func_SS.sdc`` and       func, shift at  Stand-alone constraints with the port budgets
+TT, FF, and ``prach_shift_*``   SS, TT, FF      resolved to numbers; each names at its head the
+                                                corner and the clock arrival that it assumes
+``clock_offsets.rst``           SS, FF          The scheduled SRAM clock offsets, the loop
+                                                decisions, and their reasons
+``MANIFEST.tsv``                                Every file with its corner, its use and its SHA-256
+==============================  ==============  ====================================================
 
 Check the files against the manifest before you use them. Each Liberty
 corner is written in a session of its own, from constraints without the
