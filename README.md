@@ -99,7 +99,7 @@ failed). `make ci-tests` lists them.
 | `test-placed-cells`, `test-placed-scan` | cell shares and the scan shift through every chain, each also on a bad input |
 
 `.ci/run`, which continuous integration calls, installs the system packages
-and then runs `make ci` (13 minutes on a clean clone of commit 9343913 with
+and then runs `make ci` (13 minutes on a clean clone of commit 87ab3b2 with
 an empty home folder: 15 passed, 0 failed). `make signoff` rebuilds from synthesis to GDS and
 runs the whole sign-off and the project's own checks (127 minutes on a clean
 clone at four sign-off cores, run 16), and `make handoff` writes the views
