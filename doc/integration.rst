@@ -10,8 +10,8 @@ the chip level. The ports and their behaviour are in :doc:`interface`.
 
 The block is not signed off. One sign-off item is open (see *Open sign-off
 item*). Every figure measured on the layout stands in the tables under
-*Figures*, taken from the run record *Whole sign-off from a clean checkout*
-(run 16). The text gives limits and rules only, so that a later run changes
+*Figures*, taken from the run record *Whole sign-off after closure*
+(run 19). The text gives limits and rules only, so that a later run changes
 those tables and nothing else.
 
 Hand-off views
@@ -247,7 +247,10 @@ SRAM abstracts, which the sign-off command counts as beyond a stock block's.
 It stands in ``signoff/pending`` as a ``tool:`` row, so the verdict is
 SIGNOFF OPEN. ``scripts/check_macro_pins.py`` stands in for the rule: it
 passes only when every marker lies between an SRAM signal pin and the end of
-its row's supply stripe.
+its row's supply stripe. The sign-off deck runs on a fifth of the block's
+10 um windows, drawn by a seed. In the default draw and the draws of seeds 2
+and 3, every connected pin of that kind that a window held whole carried a
+marker (``scripts/macro_pin_windows.py``, runs 18 and 19).
 
 Expect the same markers in the chip's DRC at the SRAM pins of both copies,
 and judge them the same way. A marker belongs to this item only where it lies
@@ -257,21 +260,21 @@ other marker is a real fault.
 Figures
 -------
 
-Figures of run 16, the routed layout of commit 54c742f:
+Figures of run 19, the routed layout of commit 9343913:
 
 ====================================================  ==================================
-Figure                                                Run 16
+Figure                                                Run 19
 ====================================================  ==================================
-Cells, synthesized and placed (macros apart)          85,765 and 106,792
+Cells, synthesized and placed (macros apart)          85,765 and 106,871
 ``core_clk`` insertion delay at SS (limit 350 ps)     342.6 ps, 373.5 ps with late derate
 ``core_clk`` mean flip-flop arrival, SS and FF        323.3 ps and 223.2 ps
 Skew among flip-flops, SS and FF (limit 80 ps)        31.3 ps and 24.3 ps
-SRAM offsets at SS (82 ps scheduled)                  75.1 to 84.8 ps
-SRAM offsets at FF (55 ps scheduled)                  60.2 to 62.2 ps
+SRAM offsets at SS (82 ps scheduled)                  75.0 to 84.8 ps
+SRAM offsets at FF (55 ps scheduled)                  60.1 to 62.2 ps
 Setup slack, func, SS / TT / FF                       +24.0 / +153.3 / +205.3 ps
 Hold slack, func, SS / TT / FF                        +38.7 / +22.9 / +13.9 ps
 Setup slack, shift, SS / TT / FF                      +3410.8 / +3595.4 / +3697.1 ps
-Hold slack, shift, SS / TT / FF                       +12.3 / +12.9 / +1.3 ps
+Hold slack, shift, SS / TT / FF                       +24.7 / +16.7 / +3.9 ps
 Static drop, worse rail (limit 3%)                    1.88% (13.2 mV)
 Share of the drop limit left to the chip              1.12% (7.8 mV)
 Power on the workload at TT                           89.4 mW, 62.5 mW of it the SRAMs
@@ -279,9 +282,10 @@ Scan chain lengths                                    1,074 (chain 0), 1,075 (ch
                                                       14), 1,278 (chain 15)
 Chains that invert their data                         1 to 14
 DRC markers (M4.S.2, all at SRAM pins)                102
+Timing models against flat port timing                within 0.71 ps (model pessimistic)
 ====================================================  ==================================
 
-Pin positions in run 16's DEF, in um from the lower-left corner of the die.
+Pin positions in run 19's DEF, in um from the lower-left corner of the die.
 Pins on the south edge are at y = 0.042, on the north edge at y = 203.808,
 on the west edge at x = 0.042 and on the east edge at x = 263.586:
 

@@ -111,10 +111,9 @@ of the RTL.
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage check at commit 31b9d01, and its bench and
-mutant checks at commit e1655da
-(``signoff run signoff/prach.toml --only bench,mutants -j 4 --out
-build/so_bench_mutants``), gave:
+The whole sign-off of run 19 (commit 9343913, ``make signoff`` from a clean
+checkout) gave these coverage and mutant figures, the same as its bench and
+mutant checks at commit e1655da had given:
 
 ==========================  ============  ==========
 Figure                      Measured      Bar
@@ -125,7 +124,7 @@ Mutants, all modules        30 of 30      26 of 30
 Mutants, control logic      18 of 20      14 of 20
 ==========================  ============  ==========
 
-The bench check passed all ten runs, which took 43 s together against the
+In run 19 the bench check passed all ten runs in 45 s. At commit e1655da they took 43 s together against the
 40 s that the command advises (the workload took 15 s of it on a loaded
 machine, and 8 to 11 s alone). Mutant 109 (``prach_sequencer.sv`` line 215,
 ``root_prepare`` stuck at 1) is now caught by the workload run, whose count

@@ -2,12 +2,12 @@ name,figure,value
 prach,bench_cycles,1.31414e+06
 prach,bench_occasion_cycles,185585
 prach,bench_points_per_cycle,2
-prach,cell_area_um2,15554.6
+prach,cell_area_um2,15561.5
 prach,core_area_um2,51739.7
 prach,die_area_um2,53740.6
 prach,excepted_endpoints,844
 prach,exceptions,15
-prach,hold_slack_ns,0.001312
+prach,hold_slack_ns,0.00385
 prach,max_delays_ns,10.8138
 prach,occasion_cycles_at_two_points,185585
 prach,period_ns,0.8138
@@ -15,4 +15,4 @@ prach,power_mw,89.3718
 prach,setup_slack_ns,0.023995
 prach,synth_cells,85765
 prach,timed_endpoints,72910
-prach,wire_length_um,756493
+prach,wire_length_um,756581

@@ -25,42 +25,45 @@ for it: every marker lies at such a pin. The command's DRC runs the deck on
 a fifth of the die's 10 um windows, drawn by a seed. Besides the default draw
 of each whole sign-off, the draws of `--seed 2` and `--seed 3` were run
 (`make drc-seeds`), and in all three every connected pin of that kind that a
-window held whole carries a marker (`scripts/macro_pin_windows.py`, run 18).
+window held whole carries a marker (`scripts/macro_pin_windows.py`, runs 18
+and 19).
 The verdict is therefore SIGNOFF OPEN, not SIGNOFF PASS. The project's own checks all pass.
 The RTL is frozen (`runs/14_rtl_freeze.rst`) with a core of 259.308 x 199.530
 um.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `runs/16_clean_signoff.rst`, made by
-`make signoff` in a clean clone of commit 54c742f and recorded in
-`runs/signoff.csv`; the clock, cell-share and utilization figures are the
-project's own checks on the same layout in that run.
+Figures are from the whole sign-off run `runs/19_closure_signoff.rst`, made
+by `make signoff` in a clean clone of commit 9343913 and recorded in
+`runs/signoff.csv`; the clock, loop, cell-share and utilization figures are
+the project's own checks on the same layout in that run.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | no negative slack | +24.0 / +153.3 / +205.3 ps, TNS 0 | 16 (54c742f) |
-| Hold, func, SS / TT / FF | no negative slack | +38.7 / +22.9 / +13.9 ps | 16 (54c742f) |
-| Setup, shift, SS / TT / FF | no negative slack | +3410.8 / +3595.4 / +3697.1 ps | 16 (54c742f) |
-| Hold, shift, SS / TT / FF | no negative slack | +12.3 / +12.9 / +1.3 ps | 16 (54c742f) |
-| Insertion delay of `core_clk` at SS | 350 ps | 342.6 ps | 16 (54c742f) |
-| Skew, flip-flops with no offset, SS / FF | 80 ps | 31.3 / 24.3 ps | 16 (54c742f) |
-| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.1 to 84.8 / 60.2 to 62.2 ps | 16 (54c742f) |
-| Hold buffers | under 10% of cell area | 5.95% | 16 (54c742f) |
-| SLVT share of instances | at most 25% | 3.99% | 16 (54c742f) |
-| Static IR drop per rail | 3% | 1.88% on the worse rail | 16 (54c742f) |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | 16 (54c742f) |
-| DRC (kit deck) | no class beyond a stock block's | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | 16 (54c742f) |
-| LVS, routing, router markers | clean | clean, 0 markers | 16 (54c742f) |
-| Die area, frozen outline | 53,700 to 53,780 um2 | 53,740.6 um2 (263.628 x 203.850 um) | 16 (54c742f), frozen in 14 |
-| Starting utilization, outline | 56%, 1.3:1 | 55.93%, core 259.3 x 199.5 um | 16 (54c742f), frozen in 14 |
-| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 16 (54c742f) |
+| Setup, func, SS / TT / FF | no negative slack | +24.0 / +153.3 / +205.3 ps, TNS 0 | 19 (9343913) |
+| Hold, func, SS / TT / FF | no negative slack | +38.7 / +22.9 / +13.9 ps | 19 (9343913) |
+| Setup, shift, SS / TT / FF | no negative slack | +3410.8 / +3595.4 / +3697.1 ps | 19 (9343913) |
+| Hold, shift, SS / TT / FF | no negative slack | +24.7 / +16.7 / +3.9 ps | 19 (9343913) |
+| Insertion delay of `core_clk` at SS, midway between derates | 350 ps | 342.6 ps (373.5 ps at the late derate) | 19 (9343913) |
+| Skew, flip-flops with no offset, SS / FF | 80 ps | 31.3 / 24.3 ps | 19 (9343913) |
+| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.0 to 84.8 / 60.1 to 62.2 ps | 19 (9343913) |
+| One-cycle loops at SS, profile / CIC integrator | offset where under 10 ps | +49.3 / +35.6 ps, no offset | 19 (9343913) |
+| Hold buffers | under 10% of cell area | 5.99% | 19 (9343913) |
+| SLVT share of instances | at most 25% | 3.99% | 19 (9343913) |
+| Static IR drop per rail | 3% | 1.88% on VDD, 1.52% on VSS | 19 (9343913) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | 19 (9343913) |
+| DRC (kit deck) | no class beyond a stock block's | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | 19 (9343913) |
+| LVS, routing, router markers | clean | clean, 0 markers | 19 (9343913) |
+| Die area, frozen outline | 53,700 to 53,780 um2 | 53,740.6 um2 (263.628 x 203.850 um) | 19 (9343913), frozen in 14 |
+| Starting utilization, outline | 56%, 1.3:1 | 55.93%, core 259.3 x 199.5 um | 19 (9343913), frozen in 14 |
+| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 19 (9343913) |
 | Transform points per cycle P | 2 to 4, nearest 50,000 instances | P = 2 | 08 (8f18b9e) |
-| Instances | about 50,000 (estimate; ceiling 150,000) | 85,765 synthesized, 106,792 placed | 16 (54c742f) |
-| Coverage, lines and branches | 90% | 99.6%, 98.0% | 16 (54c742f) |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 16 (54c742f) |
-| Routed netlist equal to the RTL | proved | equivalent | 16 (54c742f) |
-| Power on the workload, TT | (no limit) | 89.4 mW, 62.5 of it the SRAMs' stated powers | 16 (54c742f) |
+| Instances | about 50,000 (estimate; ceiling 150,000) | 85,765 synthesized, 106,871 placed | 19 (9343913) |
+| Coverage, lines and branches | 90% | 99.6%, 98.0% | 19 (9343913) |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 19 (9343913) |
+| Routed netlist equal to the RTL | proved | equivalent | 19 (9343913) |
+| Timing models against flat port timing | model at most 5 ps better | largest difference -0.71 ps (model pessimistic) | 19 (9343913) |
+| Power on the workload, TT | (no limit) | 89.4 mW, 62.5 of it the SRAMs' stated powers | 19 (9343913) |
 
 Figures that touch the SRAMs rest on their typical-only timing views and are
 estimates.
@@ -100,10 +103,22 @@ failed). `make ci-tests` lists them.
 
 `.ci/run`, which continuous integration calls, installs the system packages
 and then runs `make ci` (13 minutes on a clean clone of commit 87ab3b2 with
-an empty home folder: 15 passed, 0 failed). `make signoff` rebuilds from synthesis to GDS and
-runs the whole sign-off and the project's own checks (127 minutes on a clean
-clone at four sign-off cores, run 16), and `make handoff` writes the views
-for the top level.
+an empty home folder: 15 passed, 0 failed). `make signoff` rebuilds from synthesis to GDS and runs the whole sign-off and
+the project's own checks (102 minutes on a clean clone at four sign-off
+cores, run 19). `make drc-seeds` runs the deck on two more draws of windows.
+
+## Hand-off views
+
+`make handoff` writes `build/handoff/` from the routed layout: the filled GDS,
+the routed database and DEF, an abstract LEF (pins, the M9 supply straps,
+obstructions), Liberty models at SS, TT and FF (each written in a session of
+its own), the routed netlist and SPEF, stand-alone SDC for `func` and `shift`
+at each corner with the port budgets resolved to numbers, the offset schedule
+and `MANIFEST.tsv` with each file's corner, use and SHA-256. It fails when a
+view is missing or empty. `make view-check` times the port interfaces through
+the SS and FF models against flat timing of the routed netlist
+(`runs/17_views.rst`). `doc/integration.rst` is what the chip's integrator
+reads first.
 
 ## Layout of the repository
 
