@@ -184,4 +184,14 @@ Known weaknesses
 * Only the workload run checks a cycle count. The other runs are timed only
   by their own waits and the watchdog.
 * The inverted ``SCALE`` condition is caught only by the root unit's
-  testbench, which CI does not run yet.
+  testbench (``make test-root-unit``, in CI), not by the sign-off's benches.
+* The DRC deck of the sign-off command runs on a fifth of the windows in each
+  draw. Three draws were run on the released layout, not every window.
+* The Liberty models were compared with flat timing at SS and FF only, in the
+  function mode. No shift-mode model is written, and the TT model is not
+  compared.
+* The stand-alone SDC leave out the clock reconvergence credit that the
+  block's own tree gives its port paths (up to 50 ps), so they read the ports
+  more pessimistically than the project's constraints.
+* Every figure that passes through an SRAM rests on the macros' typical-only
+  timing views and stated powers, and is an estimate.
