@@ -18,3 +18,4 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 17_views,hand-off views,85765,106716,18.6,0,14.8,,0,15551.2,61.51,views written; models within 0.71 ps of flat timing at SS and FF (no fix needed); stand-alone SDC reads back within 0.81 ps
 18_closure_items,final (trial),85765,106795,24.0,0,3.9,0,,15558.2,61.53,M4.S.2: every connected stripe-end pin held whole by a window is marked in 3 draws (85/138/27); loops +49.3/+35.6 ps at SS need no offset; shift hold FF +1.3 to +3.9 ps (sign-off slack)
 19_closure_signoff,whole sign-off,85765,106871,24.0,0,3.9,0,0,15561.5,61.53,SIGNOFF OPEN: every check passes but drc M4.S.2 at the SRAM pins (tool row); own checks pass; drc draws 2 and 3 all marked; runs/signoff.csv recorded
+20_release,release,85765,106871,24.0,0,3.9,0,0,15561.5,61.53,release 1.0 at 9343913: make signoff OPEN; make handoff complete; signoff --release FAIL on the M4.S.2 tool row alone

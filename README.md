@@ -120,6 +120,15 @@ the SS and FF models against flat timing of the routed netlist
 (`runs/17_views.rst`). `doc/integration.rst` is what the chip's integrator
 reads first.
 
+## Release 1.0
+
+Release 1.0 is commit 9343913. In one clean clone of it, `make signoff` gave
+SIGNOFF OPEN (run 19), `make handoff` and `make view-check` wrote and checked
+the views, and `signoff run signoff/prach.toml --release` gave SIGNOFF FAIL,
+because the release bars admit no open item and the M4.S.2 `tool:` row is
+open (`runs/20_release.rst`). Every other check passed. The block is handed
+off as it stands and is not signed off.
+
 ## Layout of the repository
 
 | Folder | Contents |
