@@ -277,3 +277,14 @@ Changes made during design
        so the rule cannot be met with the kit's abstracts. The item stays a
        ``tool:`` row.
      - ``scripts/macro_pin_windows.py`` and ``make drc-seeds`` (run 18).
+
+Status at release 1.0
+---------------------
+
+Every finding above has its fix in the released design (commit 9343913) and
+its covering test or run passed in the whole sign-off of run 19, with one
+exception. C4 stays open: the M4.S.2 markers at the SRAM pins cannot be
+cleared with the kit's SRAM abstracts, so the item stands as a ``tool:`` row
+and the release run fails on it alone (run 20). The weaknesses that remain in
+the verification are listed in the verification document, *Known
+weaknesses*.
