@@ -5,7 +5,7 @@ SIM_SEED ?= 1
 SIM_BUILD := build/extras
 SIM_FAULTS := $(SIM_BUILD)/faults
 
-.PHONY: test-root-unit test-ring-pair test-reset-x test-faults-own sim-fault-ring-verilator sim-fault-ring-poppy sim-fault-reset sim-fault-root
+.PHONY: test-root-unit test-ring-pair test-reset-x test-reset-x-eco test-faults-own sim-fault-ring-verilator sim-fault-ring-poppy sim-fault-reset sim-fault-root
 
 # List the sources of a tree, package first
 define sim_sources
@@ -70,6 +70,13 @@ test-ring-pair:
 test-reset-x:
 	$(call sim_sources,.,$(SIM_BUILD)/reset_x)
 	$(call reset_x_poppy,.,$(SIM_BUILD)/reset_x)
+
+# The same test on the patched copy of the ECO
+ECO_TREE ?= build/eco1/source
+test-reset-x-eco:
+	test -d $(ECO_TREE)/rtl
+	$(call sim_sources,$(ECO_TREE),$(SIM_BUILD)/reset_x_eco)
+	$(call reset_x_poppy,$(ECO_TREE),$(SIM_BUILD)/reset_x_eco)
 
 # Copy the tree and apply one deliberate bug
 define faulty_tree
