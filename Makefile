@@ -283,9 +283,9 @@ check-placed-fails: $(BUILD)/placed.def
 # bugs, the flow through placement with equivalence and the early check, and the placed design's own checks.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_CORES ?= 8
-CI_TESTS := test-signoff-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
+CI_TESTS := test-signoff-function test-eco-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
   check-design-files synth place equiv-placed early check-placed check-placed-fails \
-  test-placed-cells test-placed-scan
+  test-placed-cells test-placed-scan early-eco
 ci: tools-present
 	@passed=0; failed=0; \
 	for test in $(CI_TESTS); do \
@@ -309,7 +309,7 @@ test-placed-scan: $(BUILD)/placed.v
 	$(MAKE) -f mk/checks.mk check-scan check-scan-fails CHECK_NETLIST=$(BUILD)/placed.v
 
 clean-flow:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 
 # The project's own checks of what sign-off does not measure, on the final layout, each also on a bad input
 own-checks: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
@@ -329,12 +329,25 @@ drc-seeds: $(BUILD)/final.gds $(BUILD)/final.def
 
 # Rebuild from synthesis to GDS, then run the whole sign-off and the own checks
 # The own checks run whatever the verdict, and the target fails when either fails. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# Both levels are built first, then signed off side by side with SIGNOFF_CORES each.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 4
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds final
-	status=0; $(SIGNOFF) run signoff/prach.toml $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco-layout eco-gds
+	@mkdir -p build/signoff
+	status=0; \
+	$(SIGNOFF) run signoff/prach.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/prach_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=$$?; \
+	wait $$eco || status=$$?; \
+	cat build/signoff/prach.log build/signoff/prach_eco1.log; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 FORCE:
+
+# Functional ECO of release 1.1
+include mk/eco.mk
