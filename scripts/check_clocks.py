@@ -17,6 +17,7 @@ OFFSET_TOLERANCE_PS = 15.0
 OFFSET_LIMIT_PS = 100.0
 TREE_DRIVEN_SHARE = 0.5
 CORNERS = ("SS", "FF")
+DRIVER_COLUMNS = ["driver", "state", "kind", "cell", "net", "loads", "wire", "signal", "clocks", "measured", "first_measured"]
 
 
 class CheckError(Exception):
@@ -154,20 +155,19 @@ def run_corner(corner, args, spef, work):
     if not timer:
         raise CheckError("CLOCK_TIMER is not set")
     arrivals = os.path.join(work, f"arrivals_{corner}.tsv")
-    if os.path.exists(arrivals):
-        os.remove(arrivals)
+    annotation = os.path.join(work, f"annotation_{corner}.rpt")
+    drivers = os.path.join(work, f"drivers_{corner}.tsv")
+    for path in (arrivals, annotation, drivers):
+        if os.path.exists(path):
+            os.remove(path)
     environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_DATABASE=args.database, CLOCK_SDC=args.sdc,
-                       CLOCK_SPEF=spef, CLOCK_ARRIVALS=arrivals)
+                       CLOCK_SPEF=spef, CLOCK_ARRIVALS=arrivals, CLOCK_ANNOTATION=annotation, CLOCK_DRIVERS=drivers)
     log = os.path.join(work, f"timer_{corner}.log")
     command = shlex.split(timer) + [os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_clocks.tcl")]
     print(f"check_clocks: {corner} timer session, log {log}")
     with open(log, "w") as handle:
         result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
-    with open(log) as handle:
-        for line in handle:
-            if "unannotated" in line:
-                print(f"  {corner}: {line.strip()}")
-    if result.returncode != 0 or not os.path.exists(arrivals):
+    if result.returncode != 0 or not os.path.exists(arrivals) or not os.path.exists(drivers):
         with open(log) as handle:
             tail = handle.read().splitlines()[-15:]
         print("\n".join(tail))
@@ -189,7 +189,94 @@ def run_corner(corner, args, spef, work):
                 raise CheckError(f"{arrivals}:{number}: line not understood: {line.strip()}")
     if not pins:
         raise CheckError(f"{arrivals} lists no clock pins")
-    return pins
+    return pins, read_drivers(corner, annotation, drivers)
+
+
+def read_drivers(corner, annotation, drivers):
+    """Rows of the drivers that the timer found without parasitics, checked against its own report."""
+    listed = {}
+    counts = {}
+    state = None
+    with open(annotation) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            found = re.fullmatch(r"Found (\d+) (unannotated|partially unannotated) drivers\.", line)
+            if found:
+                state = "none" if found.group(2) == "unannotated" else "partial"
+                if state in counts:
+                    raise CheckError(f"{annotation}:{number}: second count of {found.group(2)} drivers")
+                counts[state] = int(found.group(1))
+            elif state and re.fullmatch(r" \S+", line):
+                if line.strip() in listed:
+                    raise CheckError(f"{annotation}:{number}: {line.strip()} is listed twice")
+                listed[line.strip()] = state
+            elif state == "partial" and re.fullmatch(r"  \S+", line):
+                continue
+            else:
+                raise CheckError(f"{annotation}:{number}: line not understood: {line}")
+    if set(counts) != {"none", "partial"}:
+        raise CheckError(f"{annotation} lacks the count of unannotated or of partially unannotated drivers")
+    for counted, count in counts.items():
+        names = [name for name, listed_state in listed.items() if listed_state == counted]
+        if len(names) != count:
+            raise CheckError(f"{annotation} counts {count} drivers of state {counted} but lists {len(names)}")
+
+    # Take the layout's facts on each listed driver
+    rows = []
+    with open(drivers) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != DRIVER_COLUMNS:
+            raise CheckError(f"{drivers}: unexpected header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(DRIVER_COLUMNS) or not fields[5].isdigit() or not fields[9].isdigit():
+                raise CheckError(f"{drivers}:{number}: line not understood: {line.strip()}")
+            row = dict(zip(DRIVER_COLUMNS, fields))
+            row["loads"], row["measured"] = int(row["loads"]), int(row["measured"])
+            rows.append(row)
+    if {row["driver"]: row["state"] for row in rows} != listed or len(rows) != len(listed):
+        raise CheckError(f"{drivers} does not describe the drivers of {annotation}")
+    print(f"  {corner}: {counts['none']} drivers without parasitics, {counts['partial']} with part of them ({annotation})")
+    return rows
+
+
+def driver_class(row):
+    """Class of a driver without parasitics, or None for one on a clock net."""
+    if row["clocks"] != "-" or row["signal"] == "CLOCK" or row["measured"]:
+        return None
+    if row["state"] == "partial":
+        return "partly annotated nets"
+    if row["kind"] == "port":
+        return "input ports"
+    if row["net"] == "-":
+        return f"{row['kind']} outputs on no net"
+    if row["cell"].startswith("TIE"):
+        return "tie cell outputs"
+    if not row["loads"]:
+        return f"{row['kind']} outputs with no load"
+    return f"{row['kind']} outputs with loads"
+
+
+def judge_drivers(corner, rows, failures):
+    # Fail on every clock net, count the rest by class
+    classes = {}
+    for row in rows:
+        name = driver_class(row)
+        if name is None:
+            measured = ""
+            if row["measured"] == 1:
+                measured = f", measured clock pin {row['first_measured']}"
+            elif row["measured"]:
+                measured = f", {row['measured']} measured clock pins from {row['first_measured']}"
+            failures.append(f"{corner}: clock net {row['net']} has no full parasitics, driver {row['driver']} ({row['cell']}), "
+                            f"clocks {row['clocks']}, {row['wire']}{measured}")
+            continue
+        classes.setdefault(name, []).append(row)
+    for name, members in sorted(classes.items(), key=lambda item: -len(item[1])):
+        example = members[0]
+        net = "no net" if example["net"] == "-" else f"net {example['net']}"
+        loads = f"{example['loads']} load" + ("" if example["loads"] == 1 else "s")
+        print(f"  {corner}: {len(members)} {name}, such as {example['driver']} ({example['cell']}, {net}, {loads}, {example['wire']})")
 
 
 def measure(corner, pins, schedule, failures):
@@ -270,7 +357,8 @@ def main():
 
     failures = []
     for corner in CORNERS:
-        pins = run_corner(corner, args, spef, args.work)
+        pins, drivers = run_corner(corner, args, spef, args.work)
+        judge_drivers(corner, drivers, failures)
         measure(corner, pins, schedule, failures)
 
     for failure in failures:

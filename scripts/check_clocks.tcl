@@ -43,7 +43,6 @@ set_propagated_clock [all_clocks]
 if {$::env(CLOCK_SPEF) ne ""} {
   puts "check_clocks: parasitics from $::env(CLOCK_SPEF)"
   read_spef $::env(CLOCK_SPEF)
-  report_parasitic_annotation
 } else {
   puts "check_clocks: parasitics estimated from placement"
   source $platform/setRC.tcl
@@ -59,6 +58,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Write the rising-edge arrival at every core_clk register clock pin
+set measured [dict create]
 set table [open $::env(CLOCK_ARRIVALS) w]
 puts $table "pin\tkind\tearly_ps\tlate_ps\tdriver"
 set count 0
@@ -85,7 +85,79 @@ foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
     set driver_kind port
   }
   puts $table "[get_full_name $pin]\t$kind\t$early\t$late\t$driver_kind"
+  dict set measured [get_full_name $pin] 1
   incr count
 }
 close $table
 puts "check_clocks: $count core_clk clock pins written to $::env(CLOCK_ARRIVALS)"
+
+# List the drivers that the parasitics leave out
+set annotation $::env(CLOCK_ANNOTATION)
+report_parasitic_annotation -report_unannotated > $annotation
+set drivers {}
+set state ""
+set report [open $annotation]
+while {[gets $report line] >= 0} {
+  if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+    set state none
+  } elseif {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+    set state partial
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    lappend drivers $name $state
+  }
+}
+close $report
+
+# Describe each such driver and its net from the layout
+# The clocks are the ones that the timer propagates through the driver, and a measured pin is one of the table above.
+set block [ord::get_db_block]
+set table [open $::env(CLOCK_DRIVERS) w]
+puts $table "driver\tstate\tkind\tcell\tnet\tloads\twire\tsignal\tclocks\tmeasured\tfirst_measured"
+foreach {name state} $drivers {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+      error "check_clocks: driver $name is no port of the layout"
+    }
+    set kind port
+    set cell -
+    set net [$term getNet]
+  } else {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "check_clocks: driver $name is on no instance of the layout"
+    }
+    set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$term eq "NULL"} {
+      error "check_clocks: driver $name is no pin of the layout"
+    }
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+    set cell [[$inst getMaster] getName]
+    set net [$term getNet]
+  }
+
+  set clocks {}
+  foreach clock [get_property [sta::find_pin $name] clocks] {
+    lappend clocks [get_full_name $clock]
+  }
+  set clocks [expr {[llength $clocks] ? [join [lsort $clocks] ,] : "-"}]
+  if {$net eq "NULL"} {
+    puts $table "$name\t$state\t$kind\t$cell\t-\t0\tunrouted\t-\t$clocks\t0\t-"
+    continue
+  }
+
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  set wire [expr {[$net getWire] eq "NULL" ? "unrouted" : "routed"}]
+  set hits {}
+  foreach iterm [$net getITerms] {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $measured $pin_name]} {
+      lappend hits $pin_name
+    }
+  }
+  set first [expr {[llength $hits] ? [lindex [lsort $hits] 0] : "-"}]
+  puts $table "$name\t$state\t$kind\t$cell\t[$net getName]\t$loads\t$wire\t[$net getSigType]\t$clocks\t[llength $hits]\t$first"
+}
+close $table
+puts "check_clocks: [expr {[llength $drivers] / 2}] drivers without full parasitics written to $::env(CLOCK_DRIVERS)"
