@@ -15,7 +15,7 @@ CHECK_SCHEDULE ?= $(or $(firstword $(wildcard constraints/*offset*)),constraints
 
 # Checks for make signoff to run after the sign-off command
 PROJECT_CHECKS := check-clocks check-cells check-scan check-macro-pins check-loops
-PROJECT_CHECK_FAILURES := check-clocks-fails check-cells-fails check-scan-fails check-macro-pins-fails check-loops-fails
+PROJECT_CHECK_FAILURES := check-clocks-fails check-clocks-annotation-fails check-cells-fails check-scan-fails check-macro-pins-fails check-loops-fails
 
 .PHONY: checks checks-fail $(PROJECT_CHECKS) $(PROJECT_CHECK_FAILURES) macro-pin-windows macro-pin-windows-fails
 
@@ -45,6 +45,15 @@ check-clocks-fails:
 	  > $(CHECK_DIR)/bad/offsets.rst
 	@$(call expect_miss,CLOCK_TIMER='$(CLOCK_TIMER)' python3 scripts/check_clocks.py --database $(CHECK_TREE_DB) \
 	  --schedule $(CHECK_DIR)/bad/offsets.rst --work $(CHECK_DIR)/bad/clocks,$(CHECK_DIR)/bad/clocks.log,check_clocks,^FAIL SS: .*_mem.* offset)
+
+# Drop the parasitics of the net into one SRAM clock pin
+CHECK_SPEF ?= $(basename $(CHECK_TREE_DB)).spef
+check-clocks-annotation-fails:
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/drop_spef_net.py --spef $(CHECK_SPEF) --pin u_fir.u_fir_mem.u_macro/clk --out $(CHECK_DIR)/bad/clock_net_dropped.spef
+	@$(call expect_miss,CLOCK_TIMER='$(CLOCK_TIMER)' python3 scripts/check_clocks.py --database $(CHECK_TREE_DB) \
+	  --schedule $(CHECK_SCHEDULE) --spef $(CHECK_DIR)/bad/clock_net_dropped.spef --work $(CHECK_DIR)/bad/annotation,$(CHECK_DIR)/bad/annotation.log,check_clocks,^FAIL SS: clock net .* has no full parasitics)
+	rm $(CHECK_DIR)/bad/clock_net_dropped.spef
 
 # Hold buffers, SLVT share and starting utilization
 check-cells:
