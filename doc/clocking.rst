@@ -92,6 +92,13 @@ offset at SS and FF, each corner in a session of its own, on the extracted
 parasitics of the routed layout. The measured figures are in the README's
 table and in ``runs/``.
 
+The check also takes the timer's list of drivers that the parasitics leave
+out. It fails when such a driver is on a clock net or drives a clock pin that
+it measures, and prints those drivers, because the timer would take that wire
+as one without resistance or capacitance. The others are counted by class
+(outputs that drive no load, unconnected outputs, tie cells, ports), and the
+check goes on. A list that cannot be read fails the check.
+
 The insertion delay is the latest flip-flop's clock arrival taken midway
 between the early (0.95) and the late (1.05) derate, which equals the
 underated arrival. The port budgets of the constraints take clock arrivals the

@@ -80,7 +80,8 @@ Test                                What it shows
 ``tests/reset_x_tb.sv``             No unknown control output after minimum-length
                                     resets, in four states (R5)
 ``scripts/scan_shift.py``           A shift through every one of the 16 chains
-``scripts/check_clocks.py``         Insertion delay, skew and scheduled offsets
+``scripts/check_clocks.py``         Insertion delay, skew and scheduled offsets,
+                                    and parasitics on every clock net
 ``scripts/check_cells.py``          Hold-buffer share, SLVT share, utilization
 ``scripts/check_placed.py``         Floorplan and scan targets of the placed design
 ``scripts/check_macro_pins.py``     Every M4.S.2 marker of the sign-off deck lies
