@@ -22,6 +22,9 @@ WAVE_RMS = 8192
 ALIGNED_START_OFFSET = 140
 CAPTURE_LAG = 1630.5 / model.DECIMATION - 8
 
+# UE entries of an occasion in case.hex
+MAX_UES = 4
+
 
 @dataclasses.dataclass
 class Terminal:
@@ -29,6 +32,13 @@ class Terminal:
     preamble: int
     delay: int
     gains: tuple
+
+    # Input samples added to the start, 48 to a quarter sample
+    offset: int = 0
+
+    # False for the weaker of two edge peaks that face each other across a
+    # window boundary, which only the boundary rule removes
+    reported: bool = True
 
 
 @dataclasses.dataclass
@@ -50,18 +60,50 @@ class Plan:
     # Expect reports from noise in every root slot instead of the planned UEs
     noise_reports: bool = False
 
+    # Sum the preambles of terminals with the same offset and gains into one UE
+    shared: bool = False
 
-def preamble(root, shift):
+
+def sequence_samples(root, shift):
     n = np.arange(model.SUBCARRIERS)
     sequence = np.exp(-1j * np.pi * root * n * (n + 1) / model.SUBCARRIERS)
     bins = np.zeros(model.POINTS, complex)
     bins[model.SUBCARRIER_BINS] = np.fft.fft(sequence[(n + shift) % model.SUBCARRIERS])
     samples = np.fft.ifft(bins)
     samples *= WAVE_RMS / np.sqrt(np.mean(np.abs(samples) ** 2))
-    samples = np.concatenate([samples[-CYCLIC_PREFIX:], samples])
+    return samples
+
+
+def wave_words(samples):
     real = np.round(samples.real).astype(np.int64)
     imag = np.round(samples.imag).astype(np.int64)
     return [int(((q & 0xFFFF) << 16) | (i & 0xFFFF)) for i, q in zip(real, imag)]
+
+
+def preamble(root, shift):
+    samples = sequence_samples(root, shift)
+    return wave_words(np.concatenate([samples[-CYCLIC_PREFIX:], samples]))
+
+
+# Amplitude of each preamble in a shared waveform, so that a sum of a few
+# stays inside 16 bits
+SHARED_SCALE = 0.25
+
+
+def shared_waveform(terminals, cyclic_shift, start_offset):
+    # Place each preamble by its delay in one periodic waveform that starts
+    # at the strobe, as the cyclic prefix would
+    index = np.arange(WAVE_LENGTH)
+    total = np.zeros(WAVE_LENGTH, complex)
+    for terminal in terminals:
+        samples = sequence_samples(terminal.root, terminal.preamble * cyclic_shift)
+        advance = ALIGNED_START_OFFSET - CYCLIC_PREFIX - start_offset - terminal.delay
+        total += samples[(index + advance) % model.POINTS]
+    total *= SHARED_SCALE
+    largest = max(np.abs(total.real).max(), np.abs(total.imag).max())
+    if largest > 32767:
+        raise CaseError(f"a shared waveform of {len(terminals)} preambles reaches {largest:.0f}")
+    return wave_words(total)
 
 
 def placement(start_offset, delay):
@@ -80,24 +122,36 @@ def same_root(slot_value, root):
 def peak_position(plan, terminal):
     shift = terminal.preamble * plan.cyclic_shift
     rounding = model.rounded_shift(shift) - shift * model.POINTS / model.SUBCARRIERS
-    return terminal.delay + CAPTURE_LAG + rounding
+    return terminal.delay + terminal.offset / model.DECIMATION + CAPTURE_LAG + rounding
+
+
+def window_of(cyclic_shift, peak):
+    for window, (start, bins) in enumerate(model.windows(cyclic_shift)):
+        if peak in bins:
+            return window, (peak - start) % model.POINTS
+    return None
 
 
 def planned_detections(plan, root_count):
+    # A preamble is reported at one of the two bins around its peak, in
+    # whichever window holds that bin
     planned = []
+    layout = model.windows(plan.cyclic_shift)
     for terminal in plan.terminals:
         slots = [slot for slot in range(root_count) if same_root(plan.roots[slot], terminal.root)]
         heard = any(terminal.gains[antenna] for antenna in range(4) if plan.antenna_mask >> antenna & 1)
-        if slots and heard and plan.cyclic_shift <= model.SUBCARRIERS:
-            position = peak_position(plan, terminal)
-            planned.append((slots[0], terminal.preamble, int(np.floor(position)), int(np.ceil(position))))
+        if slots and heard and terminal.reported and terminal.preamble < len(layout):
+            position = layout[terminal.preamble][0] + peak_position(plan, terminal)
+            places = [window_of(plan.cyclic_shift, int(np.floor(position)) % model.POINTS),
+                      window_of(plan.cyclic_shift, int(np.ceil(position)) % model.POINTS)]
+            planned.append((slots[0], terminal.preamble, position % model.POINTS, places))
     return planned
 
 
 def matches(planned, found):
     if len(planned) != len(found):
         return False
-    return all(any(slot == plan[0] and window == plan[1] and plan[2] <= delay <= plan[3] for plan in planned)
+    return all(any(slot == plan[0] and (window, delay) in plan[3] for plan in planned)
                for slot, window, delay in found)
 
 
@@ -113,13 +167,30 @@ class Builder:
             self.wave += preamble(root, shift)
         return self.offsets[key]
 
+    def shared(self, plan):
+        groups = {}
+        for terminal in plan.terminals:
+            groups.setdefault((terminal.offset, tuple(terminal.gains)), []).append(terminal)
+        ues = []
+        for (offset, gains), members in groups.items():
+            first = len(self.wave)
+            self.wave += shared_waveform(members, plan.cyclic_shift, plan.start_offset)
+            ues.append(model.UE(first, WAVE_LENGTH, offset, list(gains)))
+        return ues
+
     def occasion(self, plan):
         length = model.DECIMATION * (plan.start_offset + model.POINTS)
-        ues = []
-        for terminal in plan.terminals:
-            first = self.waveform(terminal.root, terminal.preamble * plan.cyclic_shift)
-            skip, start = placement(plan.start_offset, terminal.delay)
-            ues.append(model.UE(first + skip, WAVE_LENGTH - skip, start, list(terminal.gains)))
+        if plan.shared:
+            ues = self.shared(plan)
+        else:
+            ues = []
+            for terminal in plan.terminals:
+                first = self.waveform(terminal.root, terminal.preamble * plan.cyclic_shift)
+                skip, start = placement(plan.start_offset, terminal.delay)
+                ues.append(model.UE(first + skip, WAVE_LENGTH - skip, start + terminal.offset,
+                                    list(terminal.gains)))
+        if len(ues) > MAX_UES:
+            raise CaseError(f"{len(ues)} UEs in one occasion, the case format holds {MAX_UES}")
         return model.Occasion(
             nco_words=[plan.rotation] * 4,
             start_offset=plan.start_offset,
@@ -163,8 +234,13 @@ def check_sidelobe(run):
     for number, distances in enumerate([(1, 2), (3, 4)]):
         occasion = run.occasions[number]
         kept = [detection for _, detection in run.results[number].detections]
-        plain = model.process(occasion, dict(run.captures[number]), number, sidelobe_rule=False)
+        plain = model.process(occasion, dict(run.captures[number]), number, sidelobe_rule=False,
+                              boundary_rule=False)
         extra = [detection for _, detection in plain.detections if detection not in kept]
+        edges = model.process(occasion, dict(run.captures[number]), number, sidelobe_rule=False)
+        left = [detection for _, detection in edges.detections if detection not in kept]
+        print(f"    occasion {number} without the sidelobe rule but with the boundary rule:"
+              f" {len(left)} sidelobe reports")
         gaps = []
         for detection in extra:
             peak = max(kept, key=lambda item: item.power)
@@ -180,6 +256,50 @@ def check_sidelobe(run):
         signal = capture_power(dataclasses.replace(occasion, noise_shift=16), run.wave)
         noise = capture_power(dataclasses.replace(occasion, ues=[]), run.wave)
         print(f"    occasion {number}: SNR at the capture {decibels(signal / noise):.1f} dB")
+
+
+def facing(occasion, detection, others):
+    peak = peak_bin(occasion, detection)
+    return [other for other in others
+            if (peak_bin(occasion, other) - peak) % model.POINTS in (1, model.POINTS - 1)]
+
+
+def check_boundary(run):
+    # Without the boundary rule each split main lobe and each pair of
+    # preambles at adjacent edge bins gives a second report
+    lost_sides = set()
+    extras = 0
+    for number, occasion in enumerate(run.occasions):
+        kept = run.results[number].detections
+        plain = model.process(occasion, dict(run.captures[number]), number, boundary_rule=False)
+        require(all(item in plain.detections for item in kept),
+                f"occasion {number} reports nothing that it would not report without the rule")
+        extra = [item for item in plain.detections if item not in kept]
+        layout = model.windows(occasion.cyclic_shift)
+        unpaired = 0
+        for slot, detection in extra:
+            partners = facing(occasion, detection, [other for other_slot, other in kept if other_slot == slot])
+            bins = layout[detection.window][1]
+            peak = peak_bin(occasion, detection)
+            side = "first" if peak == bins[0] else "last" if peak == bins[-1] else "inner"
+            lost_sides.add(side)
+            if not partners or side == "inner":
+                unpaired += 1
+                print(f"    occasion {number} without the boundary rule: slot {slot} preamble {detection.window}"
+                      f" delay {detection.delay} has no facing report")
+                continue
+            partner = partners[0]
+            if {detection.window, partner.window} == {0, 1}:
+                lost_sides.add("wrap")
+            print(f"    occasion {number} without the boundary rule: slot {slot} preamble {detection.window}"
+                  f" delay {detection.delay} power {detection.power} ({side} bin), facing preamble"
+                  f" {partner.window} delay {partner.delay} power {partner.power}")
+        require(extra and not unpaired,
+                f"occasion {number} adds {len(extra)} reports without the rule, each an edge peak facing a kept one")
+        extras += len(extra)
+    require({"first", "last", "wrap"} <= lost_sides,
+            "the rule removes first-bin and last-bin peaks and one across the wrap")
+    print(f"    {extras} reports more without the boundary rule")
 
 
 def check_masked(run):
@@ -252,6 +372,31 @@ def capture_power(occasion, wave):
 ROOTS_16 = [129, 710, 1, 838, 22, 817, 25, 814, 34, 805, 64, 775, 120, 719, 139, 700]
 ROOTS_16_COMPLEMENT = [1023 - value for value in ROOTS_16]
 
+QUARTER = model.DECIMATION // 4
+
+
+def quarter_sweep(roots, preamble, quarters, levels):
+    # Step the delay by a quarter sample from the given number of quarter
+    # samples on, each step on the next root, at the level of its offset
+    terminals = []
+    for step, root in enumerate(roots):
+        delay, quarter = divmod(quarters + step, 4)
+        terminals.append(Terminal(root, preamble, delay, (levels[quarter], 0, 0, 0), offset=QUARTER * quarter))
+    return terminals
+
+
+def edge(root, preamble, delay, quarter, levels, reported=True):
+    return Terminal(root, preamble, delay, (levels[quarter], 0, 0, 0), offset=QUARTER * quarter,
+                    reported=reported)
+
+
+# Levels by quarter-sample offset, the last or the first one stronger
+RISING = (80, 88, 88, 100)
+FALLING = (100, 88, 88, 80)
+ROOTS_13 = [129, 710, 22, 817]
+ROOTS_26 = [1, 64, 120, 719]
+ROOTS_46 = [838, 25, 34, 805]
+
 CASES = {
     "workload": [
         Plan(terminals=[Terminal(129, 0, 0, (24, 20, 16, 28)),
@@ -305,6 +450,20 @@ CASES = {
              roots=[129, 710, 1, 838, 22, 817, 25, 814, 34, 805, 64, 775, 120, 839, 0, 1023],
              root_count=20, seed=64, noise_shift=4),
     ],
+    "boundary": [
+        Plan(terminals=quarter_sweep(ROOTS_13, 1, 58, RISING) + quarter_sweep(ROOTS_13, 45, 58, RISING)
+             + [edge(129, 5, 14, 3, RISING), edge(129, 4, 0, 0, RISING, reported=False)],
+             roots=ROOTS_13, seed=81, noise_shift=5, shared=True),
+        Plan(terminals=quarter_sweep(ROOTS_46, 1, 219, RISING) + quarter_sweep(ROOTS_46, 7, 218, RISING)
+             + quarter_sweep(ROOTS_46, 12, 217, RISING),
+             roots=ROOTS_46, cyclic_shift=46, seed=82, noise_shift=5, shared=True),
+    ],
+    "boundary_b": [
+        Plan(terminals=quarter_sweep(ROOTS_26, 1, 121, FALLING) + quarter_sweep(ROOTS_26, 19, 122, FALLING)
+             + [edge(1, 7, 30, 3, FALLING, reported=False), edge(1, 6, 0, 0, FALLING),
+                edge(1, 14, 29, 3, FALLING), edge(1, 13, 0, 0, FALLING)],
+             roots=ROOTS_26, cyclic_shift=26, seed=83, noise_shift=5, shared=True),
+    ],
     "root_values": [
         Plan(terminals=[], roots=ROOTS_16, root_count=20, threshold=0x0700, seed=71, noise_shift=4,
              noise_reports=True),
@@ -318,6 +477,8 @@ CHECKS = {
     "masked_antenna": check_masked,
     "scaling": check_scaling,
     "root_values": check_root_values,
+    "boundary": check_boundary,
+    "boundary_b": check_boundary,
 }
 
 

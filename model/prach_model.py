@@ -393,7 +393,36 @@ def sidelobe(profile, peak):
                for distance, factor in SIDELOBE_FACTORS.items() for sign in (-1, 1))
 
 
-def detect(profile, cyclic_shift, threshold, sidelobe_rule=True):
+def boundaries(layout):
+    # Pairs of windows whose edge bins meet, the window below first
+    firsts = {int(bins[0]): window for window, (_, bins) in enumerate(layout) if len(bins)}
+    pairs = []
+    for window, (_, bins) in enumerate(layout):
+        if len(bins):
+            above = firsts.get((int(bins[-1]) + 1) % POINTS)
+            if above is not None and above != window:
+                pairs.append((window, above))
+    return pairs
+
+
+# Smallest CYCLIC_SHIFT with the boundary rule; smaller ones give windows of four bins or fewer
+BOUNDARY_MIN_SHIFT = 5
+
+
+def facing_losers(profile, layout, peaks):
+    # Of two edge peaks that face each other, drop the weaker, and on a tie
+    # the one in the first bin of its window
+    peak_of = {window: peak for window, _, peak in peaks}
+    losers = set()
+    for below, above in boundaries(layout):
+        last = int(layout[below][1][-1])
+        first = (last + 1) % POINTS
+        if peak_of.get(below) == last and peak_of.get(above) == first:
+            losers.add(below if int(profile[first]) > int(profile[last]) else above)
+    return losers
+
+
+def detect(profile, cyclic_shift, threshold, sidelobe_rule=True, boundary_rule=True):
     layout = windows(cyclic_shift)
     peaks = []
     for window, (start, bins) in enumerate(layout):
@@ -402,12 +431,16 @@ def detect(profile, cyclic_shift, threshold, sidelobe_rule=True):
     total = int(profile.sum())
     noise_bins = POINTS - len(layout)
     noise = total - sum(int(profile[peak]) for _, _, peak in peaks)
+    ruled = boundary_rule and cyclic_shift >= BOUNDARY_MIN_SHIFT
+    losers = facing_losers(profile, layout, peaks) if ruled else set()
 
     # Report window 0, then the others downwards
     found = []
     for window, start, peak in sorted(peaks, key=lambda item: (item[0] != 0, -item[0])):
         power = int(profile[peak])
         if sidelobe_rule and sidelobe(profile, peak):
+            continue
+        if window in losers:
             continue
         if 256 * noise_bins * power > threshold * noise:
             found.append(Detection(window, peak - start, power, noise / noise_bins))
@@ -432,7 +465,7 @@ class Result:
     clamped_bins: int
 
 
-def process(engine, buffer, number, sidelobe_rule=True):
+def process(engine, buffer, number, sidelobe_rule=True, boundary_rule=True):
     antennas = engine.antennas
     if not antennas or engine.roots_used == 0:
         return Result([end_report(False, number, 0)], [], 0)
@@ -474,18 +507,19 @@ def process(engine, buffer, number, sidelobe_rule=True):
     detections = []
     for slot in range(engine.roots_used):
         occasion_saturated |= bool(root_saturated[slot])
-        for detection in detect(profiles[slot], engine.cyclic_shift, engine.threshold, sidelobe_rule):
+        for detection in detect(profiles[slot], engine.cyclic_shift, engine.threshold, sidelobe_rule,
+                                boundary_rule):
             reports.append(detection_report(occasion_saturated, number, slot, detection))
             detections.append((slot, detection))
     reports.append(end_report(occasion_saturated, number, len(detections)))
     return Result(reports, detections, clamped_bins)
 
 
-def run_case(words, wave, sidelobe_rule=True):
+def run_case(words, wave, sidelobe_rule=True, boundary_rule=True):
     reports = []
     for number, occasion in enumerate(parse_case(words)):
         buffer = capture(occasion, wave)
-        reports += process(occasion, buffer, number, sidelobe_rule).reports
+        reports += process(occasion, buffer, number, sidelobe_rule, boundary_rule).reports
     return reports
 
 
@@ -493,12 +527,14 @@ def main():
     parser = argparse.ArgumentParser(description="Run the reference model on a test case.")
     parser.add_argument("case", type=pathlib.Path, help="case folder with case.hex and wave.hex")
     parser.add_argument("--no-sidelobe-rule", action="store_true", help="report sidelobe peaks too")
+    parser.add_argument("--no-boundary-rule", action="store_true",
+                        help="report both of two edge peaks that face each other across a window boundary")
     parser.add_argument("--check", action="store_true", help="compare with the folder's expected.hex")
     arguments = parser.parse_args()
 
     words = read_hex(arguments.case / "case.hex")
     wave = read_hex(arguments.case / "wave.hex")
-    reports = run_case(words, wave, not arguments.no_sidelobe_rule)
+    reports = run_case(words, wave, not arguments.no_sidelobe_rule, not arguments.no_boundary_rule)
     for report in reports:
         print(f"{report:016x}")
     if arguments.check:

@@ -130,20 +130,57 @@ def test_windows():
 
 
 def test_sidelobe_rule():
-    # Set a strong bin in window 1 against window 0's peak, at each bound and one over it
+    # Set a strong bin in window 1 against window 0's peak, at each bound and
+    # one over it. At distance 1 the two peaks face each other across the
+    # wrap, so the boundary rule is left out here.
     wrong = []
     for peak, distance, factor in [(0, 1, 4), (1, 2, 4), (2, 3, 16), (3, 4, 16), (4, 5, None)]:
         for over in (0, 1):
             profile = np.ones(model.POINTS, np.int64)
             profile[peak] = 1000
             profile[1023] = 1000 * (factor or 1000) + over
-            found = [detection.window for detection in model.detect(profile, 13, 0x0A00)]
+            found = [detection.window for detection in model.detect(profile, 13, 0x0A00, boundary_rule=False)]
             held = factor is not None and over == 1
             if (0 in found) == held or 1 not in found:
                 wrong.append((distance, over))
-    plain = model.detect(profile, 13, 0x0A00, sidelobe_rule=False)
+    plain = model.detect(profile, 13, 0x0A00, sidelobe_rule=False, boundary_rule=False)
     detail = f"wrong at distance and excess {wrong}" if wrong else "4x at distance 1 and 2, 16x at 3 and 4, none at 5"
     check("sidelobe rule", not wrong and len(plain) == 2, detail)
+
+
+def reported(profile, cyclic_shift, boundary_rule=True):
+    return [(detection.window, detection.delay)
+            for detection in model.detect(profile, cyclic_shift, 0x0A00, boundary_rule=boundary_rule)]
+
+
+def test_boundary_rule():
+    # Set two peaks at the facing edge bins of windows 4 and 3 (bins 975 and
+    # 976 at N_cs 13), of 1 and 0 (bins 1023 and 0), and at other places
+    wrong = []
+    for label, bins, shift, expected, plain in [
+            ("last bin stronger", {975: 1000, 976: 900}, 13, [(4, 14)], [(4, 14), (3, 0)]),
+            ("first bin stronger", {975: 900, 976: 1000}, 13, [(3, 0)], [(4, 14), (3, 0)]),
+            ("tie", {975: 1000, 976: 1000}, 13, [(4, 14)], [(4, 14), (3, 0)]),
+            ("wrap, window 0 stronger", {1023: 1000, 0: 1100}, 13, [(0, 0)], [(0, 0), (1, 15)]),
+            ("wrap, window 1 stronger", {1023: 1100, 0: 1000}, 13, [(1, 15)], [(0, 0), (1, 15)]),
+            ("two bins apart", {975: 1000, 977: 900}, 13, [(4, 14), (3, 1)], [(4, 14), (3, 1)]),
+            ("neighbour's peak inside", {975: 1000, 976: 900, 985: 1200}, 13, [(4, 14), (3, 9)],
+             [(4, 14), (3, 9)]),
+            ("one window", {1023: 1000, 0: 900}, 0, [(0, 1023)], [(0, 1023)]),
+            ("windows of two bins keep 1.0's rule", {1022: 5, 1023: 100, 0: 110, 1: 50, 2: 500}, 2, [(1, 1)],
+             [(1, 1)])]:
+        profile = np.ones(model.POINTS, np.int64)
+        for peak, power in bins.items():
+            profile[peak] = power
+        found = sorted(reported(profile, shift))
+        without = sorted(reported(profile, shift, boundary_rule=False))
+        if found != sorted(expected) or without != sorted(plain):
+            wrong.append(f"{label}: {found} and {without} without the rule")
+    pairs = [len(model.boundaries(model.windows(shift))) for shift in (0, 13, 26, 46)]
+    if pairs != [0, 63, 31, 17]:
+        wrong.append(f"boundaries at N_cs 0, 13, 26 and 46: {pairs}")
+    check("boundary rule", not wrong, "; ".join(wrong) if wrong else
+          "stronger edge peak kept, last bin on a tie, across the wrap, none with one window or N_cs 2")
 
 
 def test_planted_preamble():
@@ -176,9 +213,13 @@ def test_cases():
 def main():
     started = time.monotonic()
     for test in [test_root_spectrum, test_transforms, test_noise, test_cic, test_windows,
-                 test_sidelobe_rule, test_planted_preamble, test_cases]:
+                 test_sidelobe_rule, test_boundary_rule, test_planted_preamble, test_cases]:
         test()
-    print(f"{len(failures)} failures in {time.monotonic() - started:.1f} s")
+    elapsed = time.monotonic() - started
+    if failures:
+        print(f"model self-test: FAIL in {elapsed:.1f} s: {', '.join(failures)}")
+    else:
+        print(f"model self-test: every check holds ({elapsed:.1f} s)")
     return 1 if failures else 0
 
 
