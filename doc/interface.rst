@@ -113,12 +113,24 @@ Bits     Field
 58       A transform of this occasion has saturated
 57:52    Occasion number, modulo 64
 51:48    0
-47:32    Detections of the occasion, queued or lost
+47:32    Detection reports of the occasion, queued or lost
 31:0     0
 =======  =============================================================
 
 An occasion with no enabled antenna, or with ``ROOT_COUNT`` 0, sends only its
 occasion-end report, with a count of 0.
+
+From release 1.1 of the block, a preamble whose main lobe is split between
+the last bin of one cyclic-shift window and the first bin of the next gives
+one detection report, not two. Of two such facing edge peaks only the
+stronger is reported, and on equal power the one in the last bin of its
+window, for ``CYCLIC_SHIFT`` 5 and above (see :doc:`specification`,
+*Detector*). The report's fields keep
+their meaning. Bits 47:42 give the window whose bin holds the peak, which
+near the split can be the neighbour of the window that the UE used, and bits
+41:32 give the delay in that window (0 in the upper window, its last delay in
+the lower one). The peak that is not reported is not counted in bits 47:32
+of the occasion-end report. Release 1.0 reports both peaks and counts both.
 
 The report queue holds 8 reports, including the one presented on
 ``rpt_data``. A report that arrives while 8 are held is lost, whether or not a

@@ -2,20 +2,23 @@ Verification
 ============
 
 The block is verified against the reference model at its ports. The
-self-checking testbench (``tb/prach_tb.sv``) was written from this
-specification and :doc:`interface` by an engineer who did not write the RTL.
-It builds every input sample from a case folder with integer arithmetic,
-configures the block over the ring, and compares each report bit for bit
-with the model's expected reports. The model (``model/prach_model.py``) was
-written from the specification alone and generates the expected reports of
-every case (``model/generate_cases.py``, files under ``tests/cases/``).
+self-checking testbench (``tb/prach_tb.sv``) was written from the
+specification and :doc:`interface` alone, apart from the RTL, and drives and
+reads only the block's ports. It builds every input sample from a case folder
+with integer arithmetic, configures the block over the ring, and compares
+each report bit for bit with the model's expected reports. The model
+(``model/prach_model.py``) was written from the specification alone and
+generates the expected reports of every case (``model/generate_cases.py``,
+files under ``tests/cases/``).
 
 Testbench runs
 --------------
 
-Each run is selected by ``+test=NAME``. The sign-off command runs the ten
-below in the simulator that it uses, and each also passes in the project's
-four-state simulator.
+Each run is selected by ``+test=NAME``. A run of a case folder takes
+``+ready=high``, ``toggle`` or ``random`` (the default) for ``rpt_ready``. The
+sign-off command runs the twelve below in the simulator that it uses, and
+each also passes in the project's four-state simulator with the release 1.1
+detector.
 
 ==================  ==============================================================
 Run                 What it shows
@@ -43,12 +46,30 @@ Run                 What it shows
 ``masked_antenna``  Buffer reuse with antenna 0 masked (S1)
 ``root_values``     Every bit of every root slot at 0 and at 1, each slot
                     reporting noise peaks
+``boundary``        The boundary rule at ``N_cs`` 13 and 46, ``rpt_ready`` high:
+                    preambles whose delay steps by a quarter sample across
+                    window boundaries, the wrap between windows 1 and 0 among
+                    them, and two preambles at facing edge bins
+``boundary_b``      The boundary rule at ``N_cs`` 26 with ``rpt_ready`` toggling:
+                    the same steps, two preambles at facing edge bins and two
+                    preambles two bins apart
 ==================  ==============================================================
 
 The ``scaling`` and ``config_limits`` cases (saturation with and without
 ``SCALE``, S3; ``ROOT_COUNT`` 0 and over 16, mask 0, ``CYCLIC_SHIFT`` over
 839, roots 0 and 839) pass as runs of their own but are not in the sign-off
-list, to keep its ten runs under 40 seconds.
+list, to keep its runs short.
+
+Each boundary run sends one occasion of a case folder per ``N_cs`` on one
+antenna, so that it stays short. Without the boundary rule the model sends
+13 and 6 detection reports more, and the two runs fail on the release 1.0
+detector, whose reports match that listing as far as each run received them
+(27 and 15 reports, among them the end report of occasion 0 with a count of
+14 for 9). The release 1.1 detector passes all twelve runs. Run one at a time
+in Verilator on a shared machine, the twelve took 56 s together, of which the
+boundary runs took 4.3 s and 2.2 s. The ten runs of release 1.0 took 47 s on
+the same machine. Both totals exceed the 40 s that the sign-off command
+advises, and the sign-off's bench check was not run on release 1.1.
 
 Cycle count of the workload
 ---------------------------
@@ -92,7 +113,8 @@ Test                                What it shows
 ``scripts/check_loops.py``          The profile and CIC integrator loops keep
                                     10 ps of setup at SS without an offset
 ``model/test_model.py``             The model's own checks (root spectrum,
-                                    transforms, a planted preamble)
+                                    transforms, the sidelobe and boundary
+                                    rules, a planted preamble)
 ``tb/prach_correlator_root_tb.sv``  Every 10-bit root value through the root
                                     parameter unit, with its inverse, start phases
                                     and start steps compared with ``phi(m)`` and
@@ -174,7 +196,17 @@ Known weaknesses
 * Sidelobes five or more bins from a strong preamble are not removed (see the
   specification's detector).
 * A preamble whose delay puts its peak on a window boundary spreads its main
-  lobe over two windows and can be reported in both.
+  lobe over two windows. Release 1.0 can report it in both. This is fixed
+  from release 1.1 by the boundary rule (see the specification's detector),
+  which the ``boundary`` and ``boundary_b`` runs show against the model at
+  ``N_cs`` 13, 26 and 46.
+* The boundary rule also removes the sidelobe of occasion 0 of the
+  ``sidelobe`` case, which lies in window 1's last bin facing window 0's peak.
+  On release 1.1 the ``sidelobe`` run therefore shows only the bound at
+  distance 3 and 4 on its own, and no longer the bound at distance 1 and 2.
+* For ``N_cs`` under 5, where a window can hold fewer than 5 bins, the
+  sidelobe rule can remove the stronger of two facing edge peaks after the
+  boundary rule has removed the weaker. No run has ``N_cs`` from 1 to 12.
 * Counter wrap at 65536 and the occasion number's wrap at 64 are not tested.
 * The sign-off runs start the RTL from zeros; random start states are left to
   the gate-level runs of the sign-off command.
