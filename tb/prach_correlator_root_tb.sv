@@ -149,7 +149,7 @@ module prach_correlator_root_tb;
     for (int u = 0; u < 1024; u++) begin
       prepare(u);
       if (u % 256 == 255)
-        $display("[%0d] roots 0 to %0d checked, %0d errors", cycle, u, error_count);
+        $display("[%0d] roots 0 to %0d checked, %0d mismatching", cycle, u, error_count);
     end
     finish_run();
   end

@@ -71,7 +71,7 @@ module scan_shift_tb;
         scan_in[chain] = pattern[chain][cycle];
       end
       if (cycle % 500 == 0) begin
-        $display("scan shift: cycle %0d of %0d, %0d mismatches", cycle, CYCLES, errors);
+        $display("scan shift: cycle %0d of %0d, %0d bits mismatching so far", cycle, CYCLES, errors);
       end
     end
 
