@@ -138,8 +138,10 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def scripts/merge_gds.py
 
 # Hand-off views for the top level
 # Each view has a rule of its own, and the manifest, written last, fails when a view is missing or empty.
-HANDOFF := build/handoff
-VIEW_WORK := build/views
+# HANDOFF_LAYOUT is the folder of the routed layout (final.odb, .def, .v, .gds and .spef) that they come from.
+HANDOFF_LAYOUT ?= $(BUILD)
+HANDOFF ?= build/handoff
+VIEW_WORK ?= build/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 HANDOFF_VIEWS := prach.gds prach.odb prach.def prach.lef prach.v prach.spef clock_offsets.rst \
@@ -151,12 +153,23 @@ VIEW_TCL := flow/view_corner.tcl flow/port_slacks.tcl
 handoff: $(HANDOFF)/MANIFEST.tsv
 	@column -t -s $$'\t' $<
 
+# Record the layout and hand-off folders
+# Every view depends on this file, which changes when either folder does, so that no view of another layout
+# is kept because it is newer.
+VIEW_FOLDERS := $(abspath $(HANDOFF_LAYOUT)) $(abspath $(HANDOFF))
+$(VIEW_WORK)/folders: FORCE
+	@mkdir -p $(VIEW_WORK)
+	@echo '$(VIEW_FOLDERS)' | cmp -s - $@ || { echo '$(VIEW_FOLDERS)' > $@; echo "views from $(HANDOFF_LAYOUT) into $(HANDOFF)"; }
+
 $(HANDOFF)/MANIFEST.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --out $@ $(HANDOFF_VIEWS)
 
 # Copies of the routed layout and the offset schedule
+# A layout outside the flow's folder is not built here, so a missing file of it stops the hand-off.
 $(BUILD)/final.spef: $(BUILD)/final.odb
-$(HANDOFF)/prach.%: $(BUILD)/final.%
+$(filter-out $(BUILD)/%,$(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds spef)):
+	@echo "views: $@ is missing, so $(HANDOFF_LAYOUT) holds no routed layout"; exit 1
+$(HANDOFF)/prach.%: $(HANDOFF_LAYOUT)/final.% $(VIEW_WORK)/folders
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 $(HANDOFF)/clock_offsets.rst: constraints/clock_offsets.rst
@@ -164,10 +177,10 @@ $(HANDOFF)/clock_offsets.rst: constraints/clock_offsets.rst
 	cp $< $@
 
 # Abstract with the supply pins on M9
-$(HANDOFF)/prach.lef: $(BUILD)/final.odb flow/view_abstract.tcl
+$(HANDOFF)/prach.lef: $(HANDOFF_LAYOUT)/final.odb $(VIEW_WORK)/folders flow/view_abstract.tcl
 	@mkdir -p $(HANDOFF) $(VIEW_WORK)
 	@echo "abstract of the routed layout"
-	VIEW_LEF=$@ $(PNR) flow/view_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
+	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_LEF=$@ $(PNR) flow/view_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
 	@test -s $@
 
 # Timing models, one session a corner, from the function mode without driving cells
@@ -175,10 +188,11 @@ $(VIEW_WORK)/views.sdc: $(SDC_FUNC)
 	@mkdir -p $(VIEW_WORK)
 	sed '/^set_driving_cell/d' $< > $@
 	@! grep -q set_driving_cell $@
-$(HANDOFF)/prach_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEW_WORK)/views.sdc flow/views.tcl $(VIEW_TCL)
+$(HANDOFF)/prach_%.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(VIEW_WORK)/folders $(VIEW_WORK)/views.sdc \
+  flow/views.tcl $(VIEW_TCL)
 	@mkdir -p $(HANDOFF)
 	@echo "timing model at $*"
-	VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/views.sdc VIEW_LIB=$@ $(PNR) flow/views.tcl > $(VIEW_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/model_$*.log; exit 1; }
+	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/views.sdc VIEW_LIB=$@ $(PNR) flow/views.tcl > $(VIEW_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/model_$*.log; exit 1; }
 	$(LOG_CHECK) $(VIEW_WORK)/model_$*.log
 	@test -s $@
 
@@ -186,16 +200,16 @@ $(HANDOFF)/prach_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEW_WORK)/view
 # The stem is MODE_CORNER. The read-back must give the slacks that the project's constraints give.
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
-$(HANDOFF)/prach_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(SDC_FUNC) $(SDC_SHIFT) flow/view_sdc.tcl flow/view_sdc_check.tcl \
-  $(VIEW_TCL) scripts/compare_slacks.py
+$(HANDOFF)/prach_%.sdc: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(VIEW_WORK)/folders $(SDC_FUNC) $(SDC_SHIFT) \
+  flow/view_sdc.tcl flow/view_sdc_check.tcl $(VIEW_TCL) scripts/compare_slacks.py
 	@mkdir -p $(HANDOFF) $(VIEW_WORK)
 	@echo "stand-alone constraints of the $(call view_mode,$*) mode at $(call view_corner,$*)"
-	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_PROJECT_SDC=constraints/prach_$(call view_mode,$*).sdc \
+	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_PROJECT_SDC=constraints/prach_$(call view_mode,$*).sdc \
 	  VIEW_SDC_OUT=$@ VIEW_SLACKS=$(VIEW_WORK)/sdc_$*_project.tsv VIEW_SLACKS_CRPR=$(VIEW_WORK)/sdc_$*_project_crpr.tsv \
 	  $(PNR) flow/view_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
 	$(LOG_CHECK) $(VIEW_WORK)/sdc_$*.log
 	@if grep -v '^#' $@ | grep -n -E 'source|signoff|reference_pin|at_mean_arrival'; then echo "$@ still needs the sign-off command"; exit 1; fi
-	VIEW_CORNER=$(call view_corner,$*) VIEW_SDC_OUT=$@ VIEW_SLACKS_BACK=$(VIEW_WORK)/sdc_$*_back.tsv \
+	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_CORNER=$(call view_corner,$*) VIEW_SDC_OUT=$@ VIEW_SLACKS_BACK=$(VIEW_WORK)/sdc_$*_back.tsv \
 	  $(PNR) flow/view_sdc_check.tcl > $(VIEW_WORK)/sdc_$*_back.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*_back.log; exit 1; }
 	$(LOG_CHECK) $(VIEW_WORK)/sdc_$*_back.log
 	python3 scripts/compare_slacks.py --label "$(call view_mode,$*) $(call view_corner,$*)" --project $(VIEW_WORK)/sdc_$*_project.tsv \

@@ -1,6 +1,6 @@
 # prach abstract
 
-read_db $::env(FLOW_DIR)/final.odb
+read_db $::env(VIEW_LAYOUT)/final.odb
 set lef_file $::env(VIEW_LEF)
 
 # Write the abstract with every used layer blocked over the block
