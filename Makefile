@@ -144,8 +144,10 @@ HANDOFF ?= build/handoff
 VIEW_WORK ?= build/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-HANDOFF_VIEWS := prach.gds prach.odb prach.def prach.lef prach.v prach.spef clock_offsets.rst \
-  $(foreach corner,$(VIEW_CORNERS),prach_$(corner).lib) \
+# Scan shift is modelled at the corners of its setup and hold only
+VIEW_SHIFT_CORNERS := SS FF
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),prach_$(corner).lib) $(foreach corner,$(VIEW_SHIFT_CORNERS),prach_shift_$(corner).lib)
+HANDOFF_VIEWS := prach.gds prach.odb prach.def prach.lef prach.v prach.spef clock_offsets.rst $(VIEW_MODELS) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),prach_$(mode)_$(corner).sdc))
 VIEW_TCL := flow/view_corner.tcl flow/port_slacks.tcl
 
@@ -183,18 +185,23 @@ $(HANDOFF)/prach.lef: $(HANDOFF_LAYOUT)/final.odb $(VIEW_WORK)/folders flow/view
 	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_LEF=$@ $(PNR) flow/view_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
 	@test -s $@
 
-# Timing models, one session a corner, from the function mode without driving cells
-$(VIEW_WORK)/views.sdc: $(SDC_FUNC)
+# Timing models of both modes, one session a mode and corner, from constraints without driving cells
+$(VIEW_WORK)/views_%.sdc: constraints/prach_%.sdc
 	@mkdir -p $(VIEW_WORK)
 	sed '/^set_driving_cell/d' $< > $@
 	@! grep -q set_driving_cell $@
-$(HANDOFF)/prach_%.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(VIEW_WORK)/folders $(VIEW_WORK)/views.sdc \
+define view_model
+$(HANDOFF)/$(3): $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(VIEW_WORK)/folders $(VIEW_WORK)/views_$(1).sdc \
   flow/views.tcl $(VIEW_TCL)
 	@mkdir -p $(HANDOFF)
-	@echo "timing model at $*"
-	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/views.sdc VIEW_LIB=$@ $(PNR) flow/views.tcl > $(VIEW_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/model_$*.log; exit 1; }
-	$(LOG_CHECK) $(VIEW_WORK)/model_$*.log
-	@test -s $@
+	@echo "timing model of the $(1) mode at $(2)"
+	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_CORNER=$(2) VIEW_SDC=$(VIEW_WORK)/views_$(1).sdc VIEW_LIB=$$@ $(PNR) flow/views.tcl \
+	  > $(VIEW_WORK)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEW_WORK)/model_$(1)_$(2).log; exit 1; }
+	$(LOG_CHECK) $(VIEW_WORK)/model_$(1)_$(2).log
+	@test -s $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,func,$(corner),prach_$(corner).lib)))
+$(foreach corner,$(VIEW_SHIFT_CORNERS),$(eval $(call view_model,shift,$(corner),prach_shift_$(corner).lib)))
 
 # Stand-alone constraints, each mode at each corner, read back in a session of their own
 # The stem is MODE_CORNER. The read-back must give the slacks that the project's constraints give.
@@ -215,17 +222,18 @@ $(HANDOFF)/prach_%.sdc: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef
 	python3 scripts/compare_slacks.py --label "$(call view_mode,$*) $(call view_corner,$*)" --project $(VIEW_WORK)/sdc_$*_project.tsv \
 	  --project-crpr $(VIEW_WORK)/sdc_$*_project_crpr.tsv --back $(VIEW_WORK)/sdc_$*_back.tsv
 
-# Show that the manifest fails on a missing and on an empty view
+# Show that the manifest fails on a missing view and on an empty model of each mode
 handoff-fails: $(HANDOFF)/MANIFEST.tsv
 	rm -rf $(VIEW_WORK)/bad_handoff
 	mkdir -p $(VIEW_WORK)/bad_handoff
-	ln -s $(abspath $(addprefix $(HANDOFF)/,$(filter-out prach.lef prach_FF.lib,$(HANDOFF_VIEWS)))) $(VIEW_WORK)/bad_handoff/
-	touch $(VIEW_WORK)/bad_handoff/prach_FF.lib
+	ln -s $(abspath $(addprefix $(HANDOFF)/,$(filter-out prach.lef prach_FF.lib prach_shift_FF.lib,$(HANDOFF_VIEWS)))) $(VIEW_WORK)/bad_handoff/
+	touch $(VIEW_WORK)/bad_handoff/prach_FF.lib $(VIEW_WORK)/bad_handoff/prach_shift_FF.lib
 	if python3 scripts/handoff_manifest.py --dir $(VIEW_WORK)/bad_handoff --out $(VIEW_WORK)/bad_handoff/MANIFEST.tsv \
 	  $(HANDOFF_VIEWS) > $(VIEW_WORK)/bad_handoff.log; then echo "handoff_manifest passed a missing and an empty view"; exit 1; fi
 	grep 'FAIL prach.lef is missing' $(VIEW_WORK)/bad_handoff.log
 	grep 'FAIL prach_FF.lib is empty' $(VIEW_WORK)/bad_handoff.log
-	@echo "handoff_manifest caught the missing and the empty view"
+	grep 'FAIL prach_shift_FF.lib is empty' $(VIEW_WORK)/bad_handoff.log
+	@echo "handoff_manifest caught the missing view and the empty models"
 
 # Port timing through each timing model against flat timing, at SS and FF
 VIEW_CHECK_CORNERS := SS FF

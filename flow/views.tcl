@@ -13,5 +13,8 @@ read_spef $::env(VIEW_LAYOUT)/final.spef
 report_parasitic_annotation
 
 # Write this corner's model
-write_timing_model -library_name prach_$corner -cell_name prach $::env(VIEW_LIB)
-puts "views: timing model at $corner written to $::env(VIEW_LIB)"
+# The library is named after the file (prach_SS, prach_shift_SS), because a top that loads the models of both
+# modes needs two library names.
+set library [file rootname [file tail $::env(VIEW_LIB)]]
+write_timing_model -library_name $library -cell_name prach $::env(VIEW_LIB)
+puts "views: timing model $library at $corner written to $::env(VIEW_LIB)"

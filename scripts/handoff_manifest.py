@@ -15,6 +15,7 @@ VIEWS = [
     (r"prach\.v", "all", "routed netlist"),
     (r"prach\.spef", "all", "extracted parasitics; the kit has one RC set for every corner"),
     (r"prach_(SS|TT|FF)\.lib", None, "timing model of the function mode"),
+    (r"prach_shift_(SS|TT|FF)\.lib", None, "timing model of the scan shift mode"),
     (r"prach_(func|shift)_(SS|TT|FF)\.sdc", None, "stand-alone constraints of the {0} mode"),
     (r"clock_offsets\.rst", "SS, FF", "clock offset schedule and its reasons"),
 ]
