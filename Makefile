@@ -235,32 +235,48 @@ handoff-fails: $(HANDOFF)/MANIFEST.tsv
 	grep 'FAIL prach_shift_FF.lib is empty' $(VIEW_WORK)/bad_handoff.log
 	@echo "handoff_manifest caught the missing view and the empty models"
 
-# Port timing through each timing model against flat timing, at SS and FF
-VIEW_CHECK_CORNERS := SS FF
+# Port timing through each timing model against flat timing of the routed netlist in the same mode
+# A check is MODE_CORNER, and each is timed flat and through its model with the same stand-alone constraints.
+VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),func_$(corner)) $(foreach corner,$(VIEW_SHIFT_CORNERS),shift_$(corner))
 VIEW_CHECK_INPUTS := $(addprefix $(HANDOFF)/,prach.v prach.spef prach.lef) $(VIEW_WORK)/wrapper.v flow/view_check.tcl $(VIEW_TCL)
+view_model = $(HANDOFF)/prach_$(if $(filter shift,$(1)),shift_)$(2).lib
 $(VIEW_WORK)/wrapper.v: $(HANDOFF)/prach.v scripts/view_wrapper.py
 	@mkdir -p $(VIEW_WORK)
 	python3 scripts/view_wrapper.py --netlist $< --out $@
 
-# The stem is KIND_CORNER, with KIND flat or model
-$(VIEW_WORK)/check_%.tsv: $(VIEW_CHECK_INPUTS) $(foreach corner,$(VIEW_CHECK_CORNERS),$(HANDOFF)/prach_$(corner).lib $(HANDOFF)/prach_func_$(corner).sdc)
-	@echo "$(call view_mode,$*) timing at $(call view_corner,$*)"
-	VIEW_CHECK_KIND=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(HANDOFF)/prach_$(call view_corner,$*).lib \
-	  VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v VIEW_CHECK_SLACKS=$@ $(PNR) flow/view_check.tcl > $(VIEW_WORK)/check_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/check_$*.log; exit 1; }
-	$(LOG_CHECK) $(VIEW_WORK)/check_$*.log
+define view_check
+$(VIEW_WORK)/check_$(1)_$(2)_$(3).tsv: $(VIEW_CHECK_INPUTS) $(HANDOFF)/prach_$(2)_$(3).sdc $(if $(filter model,$(1)),$(call view_model,$(2),$(3)))
+	@echo "$(1) timing of the $(2) mode at $(3)"
+	VIEW_CHECK_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(call view_model,$(2),$(3)) \
+	  VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v VIEW_CHECK_SLACKS=$$@ $(PNR) flow/view_check.tcl \
+	  > $(VIEW_WORK)/check_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(VIEW_WORK)/check_$(1)_$(2)_$(3).log; exit 1; }
+	$(LOG_CHECK) $(VIEW_WORK)/check_$(1)_$(2)_$(3).log
+endef
+$(foreach check,$(VIEW_CHECKS),$(foreach kind,flat model,\
+  $(eval $(call view_check,$(kind),$(call view_mode,$(check)),$(call view_corner,$(check))))))
 
-view-check: $(foreach kind,flat model,$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_WORK)/check_$(kind)_$(corner).tsv)) scripts/view_compare.py
-	python3 scripts/view_compare.py $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner) $(VIEW_WORK)/check_flat_$(corner).tsv $(VIEW_WORK)/check_model_$(corner).tsv) \
+view-check: $(foreach check,$(VIEW_CHECKS),$(VIEW_WORK)/check_flat_$(check).tsv $(VIEW_WORK)/check_model_$(check).tsv) scripts/view_compare.py
+	python3 scripts/view_compare.py \
+	  $(foreach check,$(VIEW_CHECKS),--check $(subst _, ,$(check)) $(VIEW_WORK)/check_flat_$(check).tsv $(VIEW_WORK)/check_model_$(check).tsv) \
 	  --out $(VIEW_WORK)/view_check.rst
 
-# Show that the comparison catches an optimistic model: the FF model stands in for SS
-view-check-fails: $(VIEW_WORK)/check_flat_SS.tsv $(HANDOFF)/prach_FF.lib $(VIEW_CHECK_INPUTS) scripts/view_compare.py
-	VIEW_CHECK_KIND=model VIEW_CORNER=SS VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(HANDOFF)/prach_FF.lib VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v \
+# Show that the comparison catches an optimistic model of each mode
+# The FF function model stands in for SS, and the SS shift model comes with its delay and constraint tables cut by a fifth.
+view-check-fails: $(VIEW_WORK)/check_flat_func_SS.tsv $(VIEW_WORK)/check_flat_shift_SS.tsv $(HANDOFF)/prach_FF.lib \
+  $(HANDOFF)/prach_shift_SS.lib $(HANDOFF)/prach_shift_SS.sdc $(VIEW_CHECK_INPUTS) scripts/view_compare.py scripts/scale_liberty.py
+	VIEW_CHECK_KIND=model VIEW_MODE=func VIEW_CORNER=SS VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(HANDOFF)/prach_FF.lib VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v \
 	  VIEW_CHECK_SLACKS=$(VIEW_WORK)/wrong_corner.tsv $(PNR) flow/view_check.tcl > $(VIEW_WORK)/wrong_corner.log 2>&1 || { tail -20 $(VIEW_WORK)/wrong_corner.log; exit 1; }
-	if python3 scripts/view_compare.py --corner SS $(VIEW_WORK)/check_flat_SS.tsv $(VIEW_WORK)/wrong_corner.tsv > $(VIEW_WORK)/wrong_corner_compare.log; then \
+	if python3 scripts/view_compare.py --check func SS $(VIEW_WORK)/check_flat_func_SS.tsv $(VIEW_WORK)/wrong_corner.tsv > $(VIEW_WORK)/wrong_corner_compare.log; then \
 	  echo "view_compare passed the FF model at SS"; exit 1; fi
 	grep 'FAIL' $(VIEW_WORK)/wrong_corner_compare.log
 	@echo "view_compare caught the FF model at SS"
+	python3 scripts/scale_liberty.py --factor 0.8 $(HANDOFF)/prach_shift_SS.lib $(VIEW_WORK)/damaged_shift_SS.lib
+	VIEW_CHECK_KIND=model VIEW_MODE=shift VIEW_CORNER=SS VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(VIEW_WORK)/damaged_shift_SS.lib VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v \
+	  VIEW_CHECK_SLACKS=$(VIEW_WORK)/damaged_shift.tsv $(PNR) flow/view_check.tcl > $(VIEW_WORK)/damaged_shift.log 2>&1 || { tail -20 $(VIEW_WORK)/damaged_shift.log; exit 1; }
+	if python3 scripts/view_compare.py --check shift SS $(VIEW_WORK)/check_flat_shift_SS.tsv $(VIEW_WORK)/damaged_shift.tsv > $(VIEW_WORK)/damaged_shift_compare.log; then \
+	  echo "view_compare passed the damaged shift model"; exit 1; fi
+	grep 'FAIL' $(VIEW_WORK)/damaged_shift_compare.log
+	@echo "view_compare caught the damaged shift model"
 
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/final.def flow/picture.tcl

@@ -4,15 +4,24 @@ import argparse
 import sys
 
 INTERFACES = {
-    "samples": "Samples in (smp_*)",
-    "rpt_ready": "Report ready (rpt_ready)",
-    "reports": "Reports out (rpt_data, rpt_valid)",
-    "ring_in": "Ring in (ring_in_*)",
-    "ring_out": "Ring out (ring_out_*)",
+    "func": {
+        "samples": "Samples in (smp_*)",
+        "rpt_ready": "Report ready (rpt_ready)",
+        "reports": "Reports out (rpt_data, rpt_valid)",
+        "ring_in": "Ring in (ring_in_*)",
+        "ring_out": "Ring out (ring_out_*)",
+    },
+    "shift": {
+        "scan_in": "Scan in (scan_in)",
+        "resets": "Resets (core_rst_n, ring_rst_n)",
+        "tester_in": "Other inputs (smp_*, rpt_ready, ring_in_*)",
+        "scan_out": "Scan out (scan_out)",
+        "tester_out": "Other outputs (rpt_*, ring_out_*)",
+    },
 }
 
 
-def read_table(path):
+def read_table(path, interfaces):
     table = {}
     with open(path) as lines:
         header = lines.readline().rstrip("\n").split("\t")
@@ -23,12 +32,12 @@ def read_table(path):
             if len(fields) != 3:
                 raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
             name, setup, hold = fields
-            if name not in INTERFACES:
+            if name not in interfaces:
                 raise ValueError(f"{path}:{number}: unknown interface '{name}'")
             if "none" in (setup, hold):
                 raise ValueError(f"{path}:{number}: {name} has no timed path")
             table[name] = (float(setup), float(hold))
-    missing = set(INTERFACES) - set(table)
+    missing = set(interfaces) - set(table)
     if missing:
         raise ValueError(f"{path}: no slack for {', '.join(sorted(missing))}")
     return table
@@ -36,35 +45,39 @@ def read_table(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("CORNER", "FLAT", "MODEL"),
-                        help="corner name, flat slack table and model slack table")
+    parser.add_argument("--check", nargs=4, action="append", required=True, metavar=("MODE", "CORNER", "FLAT", "MODEL"),
+                        help="mode, corner, flat slack table and model slack table")
     parser.add_argument("--limit", type=float, default=5.0, help="largest optimism of the model in ps")
     parser.add_argument("--out", help="table in reStructuredText")
     args = parser.parse_args()
 
     rows = []
     failures = []
-    for corner, flat_path, model_path in args.corner:
+    for mode, corner, flat_path, model_path in args.check:
+        if mode not in INTERFACES:
+            print(f"view_compare: mode '{mode}' is none of {', '.join(INTERFACES)}")
+            return 1
         try:
-            flat = read_table(flat_path)
-            model = read_table(model_path)
+            flat = read_table(flat_path, INTERFACES[mode])
+            model = read_table(model_path, INTERFACES[mode])
         except (OSError, ValueError) as error:
             print(f"view_compare: {error}")
             return 1
-        for name, title in INTERFACES.items():
+        for name, title in INTERFACES[mode].items():
             for index, check in enumerate(("setup", "hold")):
                 difference = model[name][index] - flat[name][index]
-                rows.append((title, corner, check, flat[name][index], model[name][index], difference))
+                rows.append((title, mode, corner, check, flat[name][index], model[name][index], difference))
                 if difference > args.limit:
-                    failures.append(f"{title} {check} at {corner}: the model reads {difference:.1f} ps better than flat timing")
+                    failures.append(f"{title} {check}, {mode} at {corner}: "
+                                    f"the model reads {difference:.1f} ps better than flat timing")
 
     # Print the table and write it for the run record
-    widths = (34, 6, 5, 10, 10, 10)
+    widths = (42, 5, 6, 5, 10, 10, 10)
     rule = "  ".join("=" * width for width in widths)
-    heads = ("Interface", "Corner", "Check", "Flat (ps)", "Model (ps)", "Diff (ps)")
+    heads = ("Interface", "Mode", "Corner", "Check", "Flat (ps)", "Model (ps)", "Diff (ps)")
     lines = [rule, "  ".join(head.ljust(width) for head, width in zip(heads, widths)).rstrip(), rule]
-    for title, corner, check, flat, model, difference in rows:
-        cells = (title, corner, check, f"{flat:+.1f}", f"{model:+.1f}", f"{difference:+.2f}")
+    for title, mode, corner, check, flat, model, difference in rows:
+        cells = (title, mode, corner, check, f"{flat:+.1f}", f"{model:+.1f}", f"{difference:+.2f}")
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip())
     lines.append(rule)
     print("\n".join(lines))
@@ -72,8 +85,13 @@ def main():
         with open(args.out, "w") as out:
             out.write("\n".join(lines) + "\n")
 
-    largest = max(rows, key=lambda row: abs(row[5]))
-    print(f"view_compare: largest difference {largest[5]:+.2f} ps, {largest[0]} {largest[2]} at {largest[1]} "
+    # Name the largest difference of each model, then of all
+    for mode, corner, _, _ in args.check:
+        own = [row for row in rows if row[1:3] == (mode, corner)]
+        largest = max(own, key=lambda row: abs(row[6]))
+        print(f"view_compare: {mode} at {corner}: largest difference {largest[6]:+.2f} ps, {largest[0]} {largest[3]}")
+    largest = max(rows, key=lambda row: abs(row[6]))
+    print(f"view_compare: largest difference {largest[6]:+.2f} ps, {largest[0]} {largest[3]}, {largest[1]} at {largest[2]} "
           "(positive: the model reads better)")
     for failure in failures:
         print(f"view_compare: FAIL {failure}")
