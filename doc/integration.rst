@@ -18,8 +18,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
-layout, and ``make view-check`` times the ports through each SS and FF model
-against flat timing of the routed netlist:
+layout, and ``make view-check`` times the ports through each timing model
+against flat timing of the routed netlist in the same mode:
 
 ==============================  ==============  ====================================================
 File                            Corner, mode    Contents
@@ -33,6 +33,8 @@ File                            Corner, mode    Contents
                                                 M7 over the whole block and on the M8 straps
 ``prach_SS.lib`` and TT, FF     SS, TT, FF      Timing model of the routed block in the function
                                                 mode, one file a corner
+``prach_shift_SS.lib`` and FF   SS, FF          Timing model of the routed block in scan shift,
+                                                one file a corner
 ``prach.v``                                     Routed netlist with the clock trees and scan chains
 ``prach.spef``                                  Parasitics extracted from the routed layout
 ``prach_func_SS.sdc`` and       func, shift at  Stand-alone constraints with the port budgets
@@ -44,10 +46,13 @@ TT, FF, and ``prach_shift_*``   SS, TT, FF      resolved to numbers; each names 
 ==============================  ==============  ====================================================
 
 Check the files against the manifest before you use them. Each Liberty
-corner is written in a session of its own, from constraints without the
+model is written in a session of its own, from constraints without the
 slow library's driving cells, so that the fast view carries the fast
-clock-to-output and hides no hold miss at the chip level. Figures that rest
-on the SRAMs' typical-only timing views are estimates.
+clock-to-output and hides no hold miss at the chip level. Every model holds
+the cell ``prach`` in a library named after its file (``prach_SS``,
+``prach_shift_SS``), so load the function models to time the function mode
+and the shift models to time scan shift. Figures that rest on the SRAMs'
+typical-only timing views are estimates.
 
 Placing the block
 -----------------

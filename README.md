@@ -111,14 +111,24 @@ cores, run 19). `make drc-seeds` runs the deck on two more draws of windows.
 
 `make handoff` writes `build/handoff/` from the routed layout: the filled GDS,
 the routed database and DEF, an abstract LEF (pins, the M9 supply straps,
-obstructions), Liberty models at SS, TT and FF (each written in a session of
-its own), the routed netlist and SPEF, stand-alone SDC for `func` and `shift`
-at each corner with the port budgets resolved to numbers, the offset schedule
-and `MANIFEST.tsv` with each file's corner, use and SHA-256. It fails when a
-view is missing or empty. `make view-check` times the port interfaces through
-the SS and FF models against flat timing of the routed netlist
-(`runs/17_views.rst`). `doc/integration.rst` is what the chip's integrator
-reads first.
+obstructions), Liberty models of the function mode at SS, TT and FF and of
+the scan shift mode at SS and FF (each written in a session of its own), the
+routed netlist and SPEF, stand-alone SDC for `func` and `shift` at each
+corner with the port budgets resolved to numbers, the offset schedule and
+`MANIFEST.tsv` with each file's corner, use and SHA-256. It fails when a
+view is missing or empty. `make view-check` times the port interfaces
+through every model against flat timing of the routed netlist in the
+model's mode (`runs/17_views.rst`). `doc/integration.rst` is what the
+chip's integrator reads first.
+
+The views come from the layout in `build/flow/`. To make them from another
+layout with the same file names (`final.odb`, `final.def`, `final.v`,
+`final.gds`, `final.spef`), name its folder in `HANDOFF_LAYOUT`, and the
+folder to write in `HANDOFF` where it should differ:
+
+    make handoff view-check HANDOFF_LAYOUT=build/eco1/flow HANDOFF=build/eco1/handoff
+
+Every view is made again when either folder changes.
 
 ## Release 1.0
 
