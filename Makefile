@@ -239,15 +239,15 @@ handoff-fails: $(HANDOFF)/MANIFEST.tsv
 # A check is MODE_CORNER, and each is timed flat and through its model with the same stand-alone constraints.
 VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),func_$(corner)) $(foreach corner,$(VIEW_SHIFT_CORNERS),shift_$(corner))
 VIEW_CHECK_INPUTS := $(addprefix $(HANDOFF)/,prach.v prach.spef prach.lef) $(VIEW_WORK)/wrapper.v flow/view_check.tcl $(VIEW_TCL)
-view_model = $(HANDOFF)/prach_$(if $(filter shift,$(1)),shift_)$(2).lib
+view_model_file = $(HANDOFF)/prach_$(if $(filter shift,$(1)),shift_)$(2).lib
 $(VIEW_WORK)/wrapper.v: $(HANDOFF)/prach.v scripts/view_wrapper.py
 	@mkdir -p $(VIEW_WORK)
 	python3 scripts/view_wrapper.py --netlist $< --out $@
 
 define view_check
-$(VIEW_WORK)/check_$(1)_$(2)_$(3).tsv: $(VIEW_CHECK_INPUTS) $(HANDOFF)/prach_$(2)_$(3).sdc $(if $(filter model,$(1)),$(call view_model,$(2),$(3)))
+$(VIEW_WORK)/check_$(1)_$(2)_$(3).tsv: $(VIEW_CHECK_INPUTS) $(HANDOFF)/prach_$(2)_$(3).sdc $(if $(filter model,$(1)),$(call view_model_file,$(2),$(3)))
 	@echo "$(1) timing of the $(2) mode at $(3)"
-	VIEW_CHECK_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(call view_model,$(2),$(3)) \
+	VIEW_CHECK_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(call view_model_file,$(2),$(3)) \
 	  VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v VIEW_CHECK_SLACKS=$$@ $(PNR) flow/view_check.tcl \
 	  > $(VIEW_WORK)/check_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(VIEW_WORK)/check_$(1)_$(2)_$(3).log; exit 1; }
 	$(LOG_CHECK) $(VIEW_WORK)/check_$(1)_$(2)_$(3).log
