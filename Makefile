@@ -138,12 +138,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def scripts/merge_gds.py
 
 # Hand-off views for the top level
 # Each view has a rule of its own, and the manifest, written last, fails when a view is missing or empty.
-HANDOFF := build/handoff
-VIEW_WORK := build/views
+# HANDOFF_LAYOUT is the folder of the routed layout (final.odb, .def, .v, .gds and .spef) that they come from.
+HANDOFF_LAYOUT ?= $(BUILD)
+HANDOFF ?= build/handoff
+VIEW_WORK ?= build/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-HANDOFF_VIEWS := prach.gds prach.odb prach.def prach.lef prach.v prach.spef clock_offsets.rst \
-  $(foreach corner,$(VIEW_CORNERS),prach_$(corner).lib) \
+# Scan shift is modelled at the corners of its setup and hold only
+VIEW_SHIFT_CORNERS := SS FF
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),prach_$(corner).lib) $(foreach corner,$(VIEW_SHIFT_CORNERS),prach_shift_$(corner).lib)
+HANDOFF_VIEWS := prach.gds prach.odb prach.def prach.lef prach.v prach.spef clock_offsets.rst $(VIEW_MODELS) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),prach_$(mode)_$(corner).sdc))
 VIEW_TCL := flow/view_corner.tcl flow/port_slacks.tcl
 
@@ -151,12 +155,23 @@ VIEW_TCL := flow/view_corner.tcl flow/port_slacks.tcl
 handoff: $(HANDOFF)/MANIFEST.tsv
 	@column -t -s $$'\t' $<
 
+# Record the layout and hand-off folders
+# Every view depends on this file, which changes when either folder does, so that no view of another layout
+# is kept because it is newer.
+VIEW_FOLDERS := $(abspath $(HANDOFF_LAYOUT)) $(abspath $(HANDOFF))
+$(VIEW_WORK)/folders: FORCE
+	@mkdir -p $(VIEW_WORK)
+	@echo '$(VIEW_FOLDERS)' | cmp -s - $@ || { echo '$(VIEW_FOLDERS)' > $@; echo "views from $(HANDOFF_LAYOUT) into $(HANDOFF)"; }
+
 $(HANDOFF)/MANIFEST.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --out $@ $(HANDOFF_VIEWS)
 
 # Copies of the routed layout and the offset schedule
+# A layout outside the flow's folder is not built here, so a missing file of it stops the hand-off.
 $(BUILD)/final.spef: $(BUILD)/final.odb
-$(HANDOFF)/prach.%: $(BUILD)/final.%
+$(filter-out $(BUILD)/%,$(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds spef)):
+	@echo "views: $@ is missing, so $(HANDOFF_LAYOUT) holds no routed layout"; exit 1
+$(HANDOFF)/prach.%: $(HANDOFF_LAYOUT)/final.% $(VIEW_WORK)/folders
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 $(HANDOFF)/clock_offsets.rst: constraints/clock_offsets.rst
@@ -164,81 +179,104 @@ $(HANDOFF)/clock_offsets.rst: constraints/clock_offsets.rst
 	cp $< $@
 
 # Abstract with the supply pins on M9
-$(HANDOFF)/prach.lef: $(BUILD)/final.odb flow/view_abstract.tcl
+$(HANDOFF)/prach.lef: $(HANDOFF_LAYOUT)/final.odb $(VIEW_WORK)/folders flow/view_abstract.tcl
 	@mkdir -p $(HANDOFF) $(VIEW_WORK)
 	@echo "abstract of the routed layout"
-	VIEW_LEF=$@ $(PNR) flow/view_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
+	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_LEF=$@ $(PNR) flow/view_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
 	@test -s $@
 
-# Timing models, one session a corner, from the function mode without driving cells
-$(VIEW_WORK)/views.sdc: $(SDC_FUNC)
+# Timing models of both modes, one session a mode and corner, from constraints without driving cells
+$(VIEW_WORK)/views_%.sdc: constraints/prach_%.sdc
 	@mkdir -p $(VIEW_WORK)
 	sed '/^set_driving_cell/d' $< > $@
 	@! grep -q set_driving_cell $@
-$(HANDOFF)/prach_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEW_WORK)/views.sdc flow/views.tcl $(VIEW_TCL)
+define view_model
+$(HANDOFF)/$(3): $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(VIEW_WORK)/folders $(VIEW_WORK)/views_$(1).sdc \
+  flow/views.tcl $(VIEW_TCL)
 	@mkdir -p $(HANDOFF)
-	@echo "timing model at $*"
-	VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/views.sdc VIEW_LIB=$@ $(PNR) flow/views.tcl > $(VIEW_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/model_$*.log; exit 1; }
-	$(LOG_CHECK) $(VIEW_WORK)/model_$*.log
-	@test -s $@
+	@echo "timing model of the $(1) mode at $(2)"
+	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_CORNER=$(2) VIEW_SDC=$(VIEW_WORK)/views_$(1).sdc VIEW_LIB=$$@ $(PNR) flow/views.tcl \
+	  > $(VIEW_WORK)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEW_WORK)/model_$(1)_$(2).log; exit 1; }
+	$(LOG_CHECK) $(VIEW_WORK)/model_$(1)_$(2).log
+	@test -s $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,func,$(corner),prach_$(corner).lib)))
+$(foreach corner,$(VIEW_SHIFT_CORNERS),$(eval $(call view_model,shift,$(corner),prach_shift_$(corner).lib)))
 
 # Stand-alone constraints, each mode at each corner, read back in a session of their own
 # The stem is MODE_CORNER. The read-back must give the slacks that the project's constraints give.
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
-$(HANDOFF)/prach_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(SDC_FUNC) $(SDC_SHIFT) flow/view_sdc.tcl flow/view_sdc_check.tcl \
-  $(VIEW_TCL) scripts/compare_slacks.py
+$(HANDOFF)/prach_%.sdc: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(VIEW_WORK)/folders $(SDC_FUNC) $(SDC_SHIFT) \
+  flow/view_sdc.tcl flow/view_sdc_check.tcl $(VIEW_TCL) scripts/compare_slacks.py
 	@mkdir -p $(HANDOFF) $(VIEW_WORK)
 	@echo "stand-alone constraints of the $(call view_mode,$*) mode at $(call view_corner,$*)"
-	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_PROJECT_SDC=constraints/prach_$(call view_mode,$*).sdc \
+	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_PROJECT_SDC=constraints/prach_$(call view_mode,$*).sdc \
 	  VIEW_SDC_OUT=$@ VIEW_SLACKS=$(VIEW_WORK)/sdc_$*_project.tsv VIEW_SLACKS_CRPR=$(VIEW_WORK)/sdc_$*_project_crpr.tsv \
 	  $(PNR) flow/view_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
 	$(LOG_CHECK) $(VIEW_WORK)/sdc_$*.log
 	@if grep -v '^#' $@ | grep -n -E 'source|signoff|reference_pin|at_mean_arrival'; then echo "$@ still needs the sign-off command"; exit 1; fi
-	VIEW_CORNER=$(call view_corner,$*) VIEW_SDC_OUT=$@ VIEW_SLACKS_BACK=$(VIEW_WORK)/sdc_$*_back.tsv \
+	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_CORNER=$(call view_corner,$*) VIEW_SDC_OUT=$@ VIEW_SLACKS_BACK=$(VIEW_WORK)/sdc_$*_back.tsv \
 	  $(PNR) flow/view_sdc_check.tcl > $(VIEW_WORK)/sdc_$*_back.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*_back.log; exit 1; }
 	$(LOG_CHECK) $(VIEW_WORK)/sdc_$*_back.log
 	python3 scripts/compare_slacks.py --label "$(call view_mode,$*) $(call view_corner,$*)" --project $(VIEW_WORK)/sdc_$*_project.tsv \
 	  --project-crpr $(VIEW_WORK)/sdc_$*_project_crpr.tsv --back $(VIEW_WORK)/sdc_$*_back.tsv
 
-# Show that the manifest fails on a missing and on an empty view
+# Show that the manifest fails on a missing view and on an empty model of each mode
 handoff-fails: $(HANDOFF)/MANIFEST.tsv
 	rm -rf $(VIEW_WORK)/bad_handoff
 	mkdir -p $(VIEW_WORK)/bad_handoff
-	ln -s $(abspath $(addprefix $(HANDOFF)/,$(filter-out prach.lef prach_FF.lib,$(HANDOFF_VIEWS)))) $(VIEW_WORK)/bad_handoff/
-	touch $(VIEW_WORK)/bad_handoff/prach_FF.lib
+	ln -s $(abspath $(addprefix $(HANDOFF)/,$(filter-out prach.lef prach_FF.lib prach_shift_FF.lib,$(HANDOFF_VIEWS)))) $(VIEW_WORK)/bad_handoff/
+	touch $(VIEW_WORK)/bad_handoff/prach_FF.lib $(VIEW_WORK)/bad_handoff/prach_shift_FF.lib
 	if python3 scripts/handoff_manifest.py --dir $(VIEW_WORK)/bad_handoff --out $(VIEW_WORK)/bad_handoff/MANIFEST.tsv \
 	  $(HANDOFF_VIEWS) > $(VIEW_WORK)/bad_handoff.log; then echo "handoff_manifest passed a missing and an empty view"; exit 1; fi
 	grep 'FAIL prach.lef is missing' $(VIEW_WORK)/bad_handoff.log
 	grep 'FAIL prach_FF.lib is empty' $(VIEW_WORK)/bad_handoff.log
-	@echo "handoff_manifest caught the missing and the empty view"
+	grep 'FAIL prach_shift_FF.lib is empty' $(VIEW_WORK)/bad_handoff.log
+	@echo "handoff_manifest caught the missing view and the empty models"
 
-# Port timing through each timing model against flat timing, at SS and FF
-VIEW_CHECK_CORNERS := SS FF
+# Port timing through each timing model against flat timing of the routed netlist in the same mode
+# A check is MODE_CORNER, and each is timed flat and through its model with the same stand-alone constraints.
+VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),func_$(corner)) $(foreach corner,$(VIEW_SHIFT_CORNERS),shift_$(corner))
 VIEW_CHECK_INPUTS := $(addprefix $(HANDOFF)/,prach.v prach.spef prach.lef) $(VIEW_WORK)/wrapper.v flow/view_check.tcl $(VIEW_TCL)
+view_model_file = $(HANDOFF)/prach_$(if $(filter shift,$(1)),shift_)$(2).lib
 $(VIEW_WORK)/wrapper.v: $(HANDOFF)/prach.v scripts/view_wrapper.py
 	@mkdir -p $(VIEW_WORK)
 	python3 scripts/view_wrapper.py --netlist $< --out $@
 
-# The stem is KIND_CORNER, with KIND flat or model
-$(VIEW_WORK)/check_%.tsv: $(VIEW_CHECK_INPUTS) $(foreach corner,$(VIEW_CHECK_CORNERS),$(HANDOFF)/prach_$(corner).lib $(HANDOFF)/prach_func_$(corner).sdc)
-	@echo "$(call view_mode,$*) timing at $(call view_corner,$*)"
-	VIEW_CHECK_KIND=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(HANDOFF)/prach_$(call view_corner,$*).lib \
-	  VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v VIEW_CHECK_SLACKS=$@ $(PNR) flow/view_check.tcl > $(VIEW_WORK)/check_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/check_$*.log; exit 1; }
-	$(LOG_CHECK) $(VIEW_WORK)/check_$*.log
+define view_check
+$(VIEW_WORK)/check_$(1)_$(2)_$(3).tsv: $(VIEW_CHECK_INPUTS) $(HANDOFF)/prach_$(2)_$(3).sdc $(if $(filter model,$(1)),$(call view_model_file,$(2),$(3)))
+	@echo "$(1) timing of the $(2) mode at $(3)"
+	VIEW_CHECK_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(call view_model_file,$(2),$(3)) \
+	  VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v VIEW_CHECK_SLACKS=$$@ $(PNR) flow/view_check.tcl \
+	  > $(VIEW_WORK)/check_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(VIEW_WORK)/check_$(1)_$(2)_$(3).log; exit 1; }
+	$(LOG_CHECK) $(VIEW_WORK)/check_$(1)_$(2)_$(3).log
+endef
+$(foreach check,$(VIEW_CHECKS),$(foreach kind,flat model,\
+  $(eval $(call view_check,$(kind),$(call view_mode,$(check)),$(call view_corner,$(check))))))
 
-view-check: $(foreach kind,flat model,$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_WORK)/check_$(kind)_$(corner).tsv)) scripts/view_compare.py
-	python3 scripts/view_compare.py $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner) $(VIEW_WORK)/check_flat_$(corner).tsv $(VIEW_WORK)/check_model_$(corner).tsv) \
+view-check: $(foreach check,$(VIEW_CHECKS),$(VIEW_WORK)/check_flat_$(check).tsv $(VIEW_WORK)/check_model_$(check).tsv) scripts/view_compare.py
+	python3 scripts/view_compare.py \
+	  $(foreach check,$(VIEW_CHECKS),--check $(subst _, ,$(check)) $(VIEW_WORK)/check_flat_$(check).tsv $(VIEW_WORK)/check_model_$(check).tsv) \
 	  --out $(VIEW_WORK)/view_check.rst
 
-# Show that the comparison catches an optimistic model: the FF model stands in for SS
-view-check-fails: $(VIEW_WORK)/check_flat_SS.tsv $(HANDOFF)/prach_FF.lib $(VIEW_CHECK_INPUTS) scripts/view_compare.py
-	VIEW_CHECK_KIND=model VIEW_CORNER=SS VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(HANDOFF)/prach_FF.lib VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v \
+# Show that the comparison catches an optimistic model of each mode
+# The FF function model stands in for SS, and the SS shift model comes with its delay and constraint tables cut by a fifth.
+view-check-fails: $(VIEW_WORK)/check_flat_func_SS.tsv $(VIEW_WORK)/check_flat_shift_SS.tsv $(HANDOFF)/prach_FF.lib \
+  $(HANDOFF)/prach_shift_SS.lib $(HANDOFF)/prach_shift_SS.sdc $(VIEW_CHECK_INPUTS) scripts/view_compare.py scripts/scale_liberty.py
+	VIEW_CHECK_KIND=model VIEW_MODE=func VIEW_CORNER=SS VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(HANDOFF)/prach_FF.lib VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v \
 	  VIEW_CHECK_SLACKS=$(VIEW_WORK)/wrong_corner.tsv $(PNR) flow/view_check.tcl > $(VIEW_WORK)/wrong_corner.log 2>&1 || { tail -20 $(VIEW_WORK)/wrong_corner.log; exit 1; }
-	if python3 scripts/view_compare.py --corner SS $(VIEW_WORK)/check_flat_SS.tsv $(VIEW_WORK)/wrong_corner.tsv > $(VIEW_WORK)/wrong_corner_compare.log; then \
+	if python3 scripts/view_compare.py --check func SS $(VIEW_WORK)/check_flat_func_SS.tsv $(VIEW_WORK)/wrong_corner.tsv > $(VIEW_WORK)/wrong_corner_compare.log; then \
 	  echo "view_compare passed the FF model at SS"; exit 1; fi
 	grep 'FAIL' $(VIEW_WORK)/wrong_corner_compare.log
 	@echo "view_compare caught the FF model at SS"
+	python3 scripts/scale_liberty.py --factor 0.8 $(HANDOFF)/prach_shift_SS.lib $(VIEW_WORK)/damaged_shift_SS.lib
+	VIEW_CHECK_KIND=model VIEW_MODE=shift VIEW_CORNER=SS VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(VIEW_WORK)/damaged_shift_SS.lib VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v \
+	  VIEW_CHECK_SLACKS=$(VIEW_WORK)/damaged_shift.tsv $(PNR) flow/view_check.tcl > $(VIEW_WORK)/damaged_shift.log 2>&1 || { tail -20 $(VIEW_WORK)/damaged_shift.log; exit 1; }
+	if python3 scripts/view_compare.py --check shift SS $(VIEW_WORK)/check_flat_shift_SS.tsv $(VIEW_WORK)/damaged_shift.tsv > $(VIEW_WORK)/damaged_shift_compare.log; then \
+	  echo "view_compare passed the damaged shift model"; exit 1; fi
+	grep 'FAIL' $(VIEW_WORK)/damaged_shift_compare.log
+	@echo "view_compare caught the damaged shift model"
 
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/final.def flow/picture.tcl
