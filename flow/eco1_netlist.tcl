@@ -92,7 +92,11 @@ foreach change $changes {
   if {$cell_master eq "NULL"} {
     error "eco netlist: no master $master"
   }
-  lappend new_insts [odb::dbInst_create $block $cell_master $name]
+
+  # Escape the brackets of a register's name as the database does for the released registers
+  # Left plain, the extraction and the DEF read u_detector.edge_first[38] as a bit of a bus.
+  set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+  lappend new_insts [odb::dbInst_create $block $cell_master $escaped]
 }
 
 # Connect the new cells and rewire the changed registers

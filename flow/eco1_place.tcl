@@ -17,7 +17,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 foreach name $new_names {
-  set is_new($name) 1
+  set is_new([string map [list "\[" "\\\[" "\]" "\\\]"] $name]) 1
 }
 set touched {}
 set file [open $::env(FLOW_DIR)/eco1_touched.txt r]
@@ -42,11 +42,13 @@ foreach net $touched {
     odb::dbWire_destroy $wire
     incr rerouted
   }
-  # Reconnect one pin so that the incremental router takes the net as changed
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  # Reconnect one pin of a cell that may be touched, so that the incremental router takes the net as changed
+  foreach iterm [$net getITerms] {
+    if {![[$iterm getInst] isDoNotTouch]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
   }
 }
 

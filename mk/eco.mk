@@ -1,7 +1,7 @@
 # Functional ECO 1 on the routed layout of release 1.0
 # The frozen sources stay as they are; the change is a patch applied to a copy, and the layout starts from build/flow.
 
-ECO := build/eco1
+ECO ?= build/eco1
 ECO_SOURCE := $(ECO)/source
 ECO_FLOW := $(ECO)/flow
 ECO_STAMPS := $(ECO_FLOW)/stamps
@@ -40,12 +40,12 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.sha
 	@grep -E '^(cells|registers|area)' $(ECO)/synth/results.rpt
 
 # The difference between the two synthesized netlists, as cells and connections for the routed design
-$(ECO)/changes.tsv: $(ECO_NETLIST) $(FLOW_NETLIST) $(BUILD)/final.v scripts/eco_patch.py
-	python3 scripts/eco_patch.py --old $(FLOW_NETLIST) --new $(ECO_NETLIST) --routed $(BUILD)/final.v \
+$(ECO)/changes.tsv: $(ECO_NETLIST) $(FLOW_NETLIST) $(BUILD)/final.v $(BUILD)/final.def scripts/eco_patch.py
+	python3 scripts/eco_patch.py --old $(FLOW_NETLIST) --new $(ECO_NETLIST) --routed $(BUILD)/final.v --def $(BUILD)/final.def \
 	  $(addprefix --lib ,$(ECO_LIBS)) --out $@
 
 # Layout stages on the routed database, each from the checkpoint of the one before
-# The routed repair, shift repair and fill stages of the frozen flow run unchanged on the ECO's folder.
+# The shift repair and fill stages of the frozen flow run unchanged on the ECO's folder.
 define eco_stage
 $(ECO_STAMPS)/$(1).sha: $(2) $(3) FORCE
 	@mkdir -p $(ECO_STAMPS)
@@ -60,7 +60,7 @@ endef
 $(eval $(call eco_stage,eco1_netlist,$(BUILD)/final.odb $(ECO)/changes.tsv $(KIT),flow/eco1_netlist.tcl))
 $(eval $(call eco_stage,eco1_place,$(ECO_FLOW)/eco1_netlist.odb $(KIT),flow/eco1_place.tcl))
 $(eval $(call eco_stage,detail_route,$(ECO_FLOW)/eco1_place.odb $(CORNERS) $(SDC_FUNC),flow/eco1_route.tcl))
-$(eval $(call eco_stage,eco,$(ECO_FLOW)/detail_route.odb flow/clock_balance.tcl $(CORNERS) $(SDC_FUNC),flow/eco.tcl))
+$(eval $(call eco_stage,eco,$(ECO_FLOW)/detail_route.odb $(ECO)/changes.tsv $(CORNERS) $(SDC_FUNC),flow/eco1_repair.tcl))
 $(eval $(call eco_stage,shift_eco,$(ECO_FLOW)/eco.odb $(CORNERS) $(SDC_SHIFT),flow/shift_eco.tcl))
 $(eval $(call eco_stage,final,$(ECO_FLOW)/shift_eco.odb $(CORNERS) $(SDC_FUNC),flow/final.tcl))
 $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/final.odb

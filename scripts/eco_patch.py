@@ -11,7 +11,7 @@ import sys
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
 INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z0-9_$\[\].]+)\s*\((.*)\);\s*$", re.S)
-CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)")
 PORT = re.compile(r"^\s*(input|output)\s+(\[[0-9]+:[0-9]+\]\s+)?([A-Za-z0-9_]+)\s*;")
 
 
@@ -33,7 +33,7 @@ def read_library(lib_files):
                 if match:
                     cell = match.group(1)
                     continue
-                match = re.match(r"\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
+                match = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
                 if match:
                     pin = match.group(1)
                     continue
@@ -84,7 +84,7 @@ class Netlist:
                 target = self.inputs if match.group(1) == "input" else self.outputs
                 target.update(bus_bits(match.group(3), match.group(2)))
                 continue
-            if line.strip().startswith(("wire", "endmodule", "//")) or not line.strip():
+            if line.strip().startswith(("wire", "assign", "endmodule", "//")) or not line.strip():
                 if not statement:
                     continue
             statement += line + "\n"
@@ -92,16 +92,25 @@ class Netlist:
                 match = INSTANCE.match(statement.replace("\n", " "))
                 if match:
                     master, name, pins = match.groups()
-                    connections = {pin: unescape(net) for pin, net in CONNECTION.findall(pins)}
+                    connections = {}
+                    for pin, net in CONNECTION.findall(pins):
+                        if net.startswith("{"):
+                            # A bus joined from nets, its most significant bit first
+                            parts = [unescape(part) for part in re.findall(r"\\\S+\s|[^,{}\s]+", net[1:-1])]
+                            for bit, part in enumerate(reversed(parts)):
+                                connections[f"{pin}[{bit}]"] = part
+                        else:
+                            connections[pin] = unescape(net)
                     self.cells[unescape(name)] = (master, connections)
                 statement = ""
         self.driver = {}
         self.sinks = collections.defaultdict(list)
+        self.cells = {name: cell for name, cell in self.cells.items() if cell[1]}
         for name, (master, connections) in self.cells.items():
             if master not in outputs:
                 raise SystemExit(f"eco patch: no Liberty direction for {master}")
             for pin, net in connections.items():
-                if pin in outputs[master]:
+                if pin in outputs[master] or pin.split("[")[0] in outputs[master]:
                     self.driver[net] = (name, pin)
                 else:
                     self.sinks[net].append((name, pin))
@@ -122,7 +131,10 @@ class Netlist:
                 continue
             source = self.driver.get(current)
             if source is None:
-                self.memo[current] = random_word(f"port:{current}") if current in self.inputs else 0
+                if current in self.inputs:
+                    self.memo[current] = random_word(f"port:{current}")
+                else:
+                    self.memo[current] = MASK if current == "1'b1" else 0
                 stack.pop()
                 continue
             name, pin = source
@@ -147,7 +159,8 @@ class Netlist:
 
     def endpoint_inputs(self, name):
         master, connections = self.cells[name]
-        return {pin: net for pin, net in connections.items() if pin not in self.outputs_of[master]}
+        return {pin: net for pin, net in connections.items()
+                if pin not in self.outputs_of[master] and pin.split("[")[0] not in self.outputs_of[master]}
 
 
 def main():
@@ -155,8 +168,10 @@ def main():
     parser.add_argument("--old", required=True, help="synthesized netlist of the frozen design")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--routed", required=True, help="netlist written from the routed database")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed database")
     parser.add_argument("--lib", action="append", required=True, help="Liberty files of the cells")
     parser.add_argument("--prefix", default="eco1", help="name prefix of new cells and nets")
+    parser.add_argument("--max-loads", type=int, default=4, help="new loads that a reused routed net may take")
     parser.add_argument("--out", required=True, help="change list for the layout script")
     arguments = parser.parse_args()
 
@@ -164,16 +179,30 @@ def main():
     print("eco patch: reading the netlists", flush=True)
     old = Netlist(arguments.old, outputs, functions)
     new = Netlist(arguments.new, outputs, functions)
-    routed_nets = set(re.findall(r"^\s*wire\s+(\\\S+|\S+?)\s*;", pathlib.Path(arguments.routed).read_text(), re.M))
-    routed_nets = {unescape(net) for net in routed_nets}
-    print(f"eco patch: {len(old.cells)} cells before, {len(new.cells)} after, {len(routed_nets)} routed nets", flush=True)
+    routed = Netlist(arguments.routed, outputs, functions)
+    print(f"eco patch: {len(old.cells)} cells before, {len(new.cells)} after, {len(routed.cells)} routed", flush=True)
+
+    # Place each routed driver from the DEF, and the changed unit at the mean of its cells
+    places = {}
+    in_components = False
+    for line in pathlib.Path(arguments.def_file).read_text().splitlines():
+        if line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = re.match(r"\s*-\s+(\S+)\s+\S+.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+
+    # Index the routed nets by the value that their cone gives
+    routed_by_value = collections.defaultdict(list)
+    for net, (name, pin) in routed.driver.items():
+        routed_by_value[routed.signature(net)].append(net)
+    for net in routed.inputs:
+        routed_by_value[routed.signature(net)].append(net)
 
     # Compare every register, gate, macro and output by the cones at its inputs
-    old_by_signature = {}
-    for net in old.driver:
-        old_by_signature.setdefault(old.signature(net), net)
-    for net in old.inputs:
-        old_by_signature.setdefault(old.signature(net), net)
     changed = []
     added = []
     for name in sorted(new.cells):
@@ -196,71 +225,101 @@ def main():
     if removed or changed_outputs:
         raise SystemExit("eco patch: removed registers and changed outputs are not handled")
 
+    units = {name.split(".")[0] for name in added + changed}
+    unit_places = [place for name, place in places.items() if name.split(".")[0] in units]
+    if not unit_places:
+        raise SystemExit(f"eco patch: no placed cell of {' '.join(sorted(units))} in the DEF")
+    centre = (sum(x for x, _ in unit_places) / len(unit_places), sum(y for _, y in unit_places) / len(unit_places))
+
+    def distance(net):
+        source = routed.driver.get(net)
+        place = places.get(source[0]) if source else None
+        if place is None:
+            return float("inf")
+        return abs(place[0] - centre[0]) + abs(place[1] - centre[1])
+
     # Copy each changed cone from the new netlist, reusing nets whose cone the routed design already holds
-    lines = []
-    made = {}
-    counter = [0]
+    # A routed net takes at most a few new loads: beyond that the next net of the same value is taken, or the
+    # driver is copied for the new loads, so that the change does not slow the frozen design's paths.
+    def build():
+        lines = []
+        made = {}
+        counter = [0]
+        use = collections.Counter()
 
-    def realize(net):
-        if net in made:
+        def realize(net):
+            if net in made:
+                return made[net]
+            source = new.driver.get(net)
+            if source is None:
+                if net not in new.inputs:
+                    raise SystemExit(f"eco patch: net {net} has no driver")
+                made[net] = f"port:{net}"
+                return made[net]
+            name, pin = source
+            if new.is_leaf(name) and name not in routed.cells:
+                made[net] = f"pin:{name}/{pin}"
+                return made[net]
+            # Take the nearest routed net of the same value that has room, else copy the driver
+            # A register's output has no driver to copy, so its nearest net takes the load regardless.
+            # Constants are never taken from the routed design, whose constant nets are ties of their own
+            value = new.signature(net)
+            candidates = [] if value in (0, MASK) else routed_by_value.get(value, [])
+            roomy = [candidate for candidate in candidates if use[candidate] < arguments.max_loads]
+            if new.is_leaf(name) and not roomy:
+                roomy = candidates
+            if roomy:
+                best = min(roomy, key=lambda candidate: (distance(candidate), candidate))
+                use[best] += 1
+                return f"net:{best}"
+            if new.is_leaf(name):
+                raise SystemExit(f"eco patch: the routed design has no net of {name}/{pin}")
+            master, connections = new.cells[name]
+            counter[0] += 1
+            cell = f"{arguments.prefix}_cell_{counter[0]}"
+            lines.append(f"cell\t{cell}\t{master}")
+            for out_pin in sorted(p for p in connections if p in outputs[master]):
+                made[connections[out_pin]] = f"new:{arguments.prefix}_net_{counter[0]}_{out_pin}"
+                lines.append(f"connect\t{cell}\t{out_pin}\t{made[connections[out_pin]]}")
+            for in_pin, in_net in sorted(connections.items()):
+                if in_pin not in outputs[master]:
+                    lines.append(f"connect\t{cell}\t{in_pin}\t{realize(in_net)}")
             return made[net]
-        source = new.driver.get(net)
-        if source is None:
-            if net not in new.inputs:
-                raise SystemExit(f"eco patch: net {net} has no driver")
-            made[net] = f"port:{net}"
-            return made[net]
-        name, pin = source
-        if new.is_leaf(name):
-            made[net] = f"pin:{name}/{pin}"
-            return made[net]
-        reuse = old_by_signature.get(new.signature(net))
-        if reuse is not None and reuse in routed_nets:
-            made[net] = f"net:{reuse}"
-            return made[net]
-        master, connections = new.cells[name]
-        counter[0] += 1
-        cell = f"{arguments.prefix}_cell_{counter[0]}"
-        lines.append(f"cell\t{cell}\t{master}")
-        for out_pin in sorted(p for p in connections if p in outputs[master]):
-            made[connections[out_pin]] = f"new:{arguments.prefix}_net_{counter[0]}_{out_pin}"
-            lines.append(f"connect\t{cell}\t{out_pin}\t{made[connections[out_pin]]}")
-        for in_pin, in_net in sorted(connections.items()):
-            if in_pin not in outputs[master]:
-                lines.append(f"connect\t{cell}\t{in_pin}\t{realize(in_net)}")
-        return made[net]
 
-    clock_groups = {}
-    for name in added:
-        master, connections = new.cells[name]
-        lines.append(f"register\t{name}\t{master}")
-        for pin in sorted(p for p in connections if p in outputs[master]):
-            made[connections[pin]] = f"pin:{name}/{pin}"
-    for name in added + changed:
-        master, connections = new.cells[name]
-        for pin, net in sorted(new.endpoint_inputs(name).items()):
-            if name in changed and new.signature(net) == old.signature(old.cells[name][1][pin]):
-                continue
-            if pin == "CLK":
-                # Hang a new register beside a register of the same clock cone
-                group = new.signature(net)
-                peers = [peer for peer in old.cells if old.is_leaf(peer) and peer.startswith(name.split(".")[0])
-                         and old.cells[peer][1].get("CLK") and old.signature(old.cells[peer][1]["CLK"]) == group]
-                if not peers:
-                    raise SystemExit(f"eco patch: no register shares the clock of {name}")
-                key = hashlib.sha1(str(group).encode()).hexdigest()[:12]
-                clock_groups.setdefault(key, peers)
-                lines.append(f"clock\t{name}\t{key}")
-                continue
-            lines.append(f"{'connect' if name in added else 'reconnect'}\t{name}\t{pin}\t{realize(net)}")
-    for group, peers in clock_groups.items():
-        lines.append("peers\t" + group + "\t" + "\t".join(peers))
-    for name in added:
-        lines.append(f"scan\t{name}")
+        clock_groups = {}
+        for name in added:
+            master, connections = new.cells[name]
+            lines.append(f"register\t{name}\t{master}")
+            for pin in sorted(p for p in connections if p in outputs[master]):
+                made[connections[pin]] = f"pin:{name}/{pin}"
+        for name in added + changed:
+            master, connections = new.cells[name]
+            for pin, net in sorted(new.endpoint_inputs(name).items()):
+                if name in changed and new.signature(net) == old.signature(old.cells[name][1][pin]):
+                    continue
+                if pin == "CLK":
+                    # Hang a new register beside a register of the same clock cone
+                    group = new.signature(net)
+                    peers = [peer for peer in old.cells if old.is_leaf(peer) and peer.startswith(name.split(".")[0])
+                             and old.cells[peer][1].get("CLK") and old.signature(old.cells[peer][1]["CLK"]) == group]
+                    if not peers:
+                        raise SystemExit(f"eco patch: no register shares the clock of {name}")
+                    key = hashlib.sha1(str(group).encode()).hexdigest()[:12]
+                    clock_groups.setdefault(key, peers)
+                    lines.append(f"clock\t{name}\t{key}")
+                    continue
+                lines.append(f"{'connect' if name in added else 'reconnect'}\t{name}\t{pin}\t{realize(net)}")
+        for group, peers in clock_groups.items():
+            lines.append("peers\t" + group + "\t" + "\t".join(peers))
+        for name in added:
+            lines.append(f"scan\t{name}")
+        return lines, made
+
+    lines, made = build()
 
     pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
     cells = sum(1 for line in lines if line.startswith("cell\t"))
-    reused = sum(1 for net, ref in made.items() if ref.startswith("net:"))
+    reused = len({line.split("\t")[3] for line in lines if line.startswith("connect\t") and "\tnet:" in line})
     print(f"eco patch: {cells} gates copied, {reused} nets of the routed design reused, {len(added)} registers added, "
           f"{len(changed)} registers rewired", flush=True)
     for name in changed:
