@@ -136,10 +136,13 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def scripts/merge_gds.py
 	  $(addprefix --gds ,$(GDS_CELLS)) --top prach --allow-empty 'fakeram.*' --out $@ > $(BUILD)/gds.log 2>&1 || { cat $(BUILD)/gds.log; exit 1; }
 	@cat $(BUILD)/gds.log
 
+# Functional ECO of release 1.1
+include mk/eco.mk
+
 # Hand-off views for the top level
 # Each view has a rule of its own, and the manifest, written last, fails when a view is missing or empty.
 # HANDOFF_LAYOUT is the folder of the routed layout (final.odb, .def, .v, .gds and .spef) that they come from.
-HANDOFF_LAYOUT ?= $(BUILD)
+HANDOFF_LAYOUT ?= $(ECO_FLOW)
 HANDOFF ?= build/handoff
 VIEW_WORK ?= build/views
 VIEW_CORNERS := SS TT FF
@@ -169,7 +172,7 @@ $(HANDOFF)/MANIFEST.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) scripts/hando
 # Copies of the routed layout and the offset schedule
 # A layout outside the flow's folder is not built here, so a missing file of it stops the hand-off.
 $(BUILD)/final.spef: $(BUILD)/final.odb
-$(filter-out $(BUILD)/%,$(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds spef)):
+$(filter-out $(BUILD)/% $(ECO_FLOW)/%,$(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds spef)):
 	@echo "views: $@ is missing, so $(HANDOFF_LAYOUT) holds no routed layout"; exit 1
 $(HANDOFF)/prach.%: $(HANDOFF_LAYOUT)/final.% $(VIEW_WORK)/folders
 	@mkdir -p $(HANDOFF)
@@ -386,6 +389,3 @@ signoff:
 	exit $$status
 
 FORCE:
-
-# Functional ECO of release 1.1
-include mk/eco.mk
