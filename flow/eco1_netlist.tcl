@@ -213,6 +213,16 @@ if {[llength $pending] > 0} {
 }
 
 # Hang each new register on the leaf net of the nearest register of its clock
+# Only nets of the tree's leaf buffers are taken. Some registers sit behind balancing pads of their own, and ten new
+# registers on such a pad came out 30 ps ahead of the mean arrival and broke the skew limit.
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 array set peers {}
 foreach change $changes {
   if {[lindex $change 0] eq "peers"} {
@@ -229,12 +239,18 @@ foreach change $changes {
   set best {}
   set best_distance {}
   foreach peer $peers($group) {
+    if {![leaf_net [[$peer findITerm CLK] getNet]]} {
+      continue
+    }
     lassign [$peer getLocation] px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best_distance eq {} || $distance < $best_distance} {
       set best $peer
       set best_distance $distance
     }
+  }
+  if {$best eq {}} {
+    error "eco netlist: no register of the clock of $name sits on a leaf buffer of the tree"
   }
   [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
 }
