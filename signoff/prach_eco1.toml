@@ -1,12 +1,16 @@
 include = "signoff/prach.limits.toml"
 name = "prach_eco1"
-design = "build/eco1/design.json"
+design = "$eco/design.json"
+
+# The ECO's build folder (make's ECO)
+[vars]
+eco = "build/eco1"
 
 # The ECO layout, built from the routed layout of release 1.0 by make eco-layout eco-gds
 [files]
-synth = "build/eco1/synth/prach.v"
-def = "build/eco1/flow/final.def"
-gds = "build/eco1/flow/final.gds"
+synth = "$eco/synth/prach.v"
+def = "$eco/flow/final.def"
+gds = "$eco/flow/final.gds"
 
 # What the ECO keeps from the routed layout of release 1.0
 # The change adds cells, resizes and buffers cells in repair, and reroutes the nets whose pins changed; the die, the
@@ -75,3 +79,20 @@ reason = "the hold register is stable from before the acknowledge rises until th
 workload = "test=workload"
 sources.VDD = [["M9", 7.76, 25.0], ["M9", 50.96, 25.0], ["M9", 94.16, 25.0], ["M9", 137.36, 25.0], ["M9", 180.56, 25.0], ["M9", 223.76, 25.0], ["M9", 7.76, 75.0], ["M9", 50.96, 75.0], ["M9", 94.16, 75.0], ["M9", 137.36, 75.0], ["M9", 180.56, 75.0], ["M9", 223.76, 75.0], ["M9", 7.76, 125.0], ["M9", 50.96, 125.0], ["M9", 94.16, 125.0], ["M9", 137.36, 125.0], ["M9", 180.56, 125.0], ["M9", 223.76, 125.0], ["M9", 7.76, 175.0], ["M9", 50.96, 175.0], ["M9", 94.16, 175.0], ["M9", 137.36, 175.0], ["M9", 180.56, 175.0], ["M9", 223.76, 175.0]]
 sources.VSS = [["M9", 25.76, 25.0], ["M9", 68.96, 25.0], ["M9", 112.16, 25.0], ["M9", 155.36, 25.0], ["M9", 198.56, 25.0], ["M9", 241.76, 25.0], ["M9", 25.76, 75.0], ["M9", 68.96, 75.0], ["M9", 112.16, 75.0], ["M9", 155.36, 75.0], ["M9", 198.56, 75.0], ["M9", 241.76, 75.0], ["M9", 25.76, 125.0], ["M9", 68.96, 125.0], ["M9", 112.16, 125.0], ["M9", 155.36, 125.0], ["M9", 198.56, 125.0], ["M9", 241.76, 125.0], ["M9", 25.76, 175.0], ["M9", 68.96, 175.0], ["M9", 112.16, 175.0], ["M9", 155.36, 175.0], ["M9", 198.56, 175.0], ["M9", 241.76, 175.0]]
+
+# The ECO's own bounds, derived in runs/22_eco1.rst
+# Synthesis of the changed RTL adds 71 registers and about 430 gates, and repair of the new paths adds at most
+# two buffers for each new register.
+[[goal]]
+figure = "cells_added"
+max = 650
+
+# Every released cell stays locked in its place.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The nets with a pin on a new cell or a removed one, and the two nets of each repair buffer
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
