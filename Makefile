@@ -323,8 +323,8 @@ check-placed-fails: $(BUILD)/placed.def
 # Sign-off's function checks with mutants, the model's self-test, the simulation tests with their deliberate
 # bugs, the flow through placement with equivalence and the early check, and the placed design's own checks.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-SIGNOFF_CI_CORES ?= 8
-CI_TESTS := test-signoff-function test-eco-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
+SIGNOFF_CI_CORES ?= 7
+CI_TESTS := test-signoff-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
   check-design-files synth place equiv-placed early check-placed check-placed-fails \
   test-placed-cells test-placed-scan early-eco
 ci: tools-present
@@ -338,8 +338,17 @@ ci: tools-present
 	test $$failed -eq 0
 ci-tests:
 	@echo $(CI_TESTS)
-test-signoff-function:
-	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES)
+# Both levels run side by side, each with SIGNOFF_CI_CORES, and print their reports in turn.
+test-signoff-function: $(ECO)/design.json
+	@mkdir -p build/signoff
+	status=0; \
+	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) > build/signoff/ci_prach.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/prach_eco1.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
+	  --out build/signoff/prach_eco1_function > build/signoff/ci_prach_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/ci_prach.log build/signoff/ci_prach_eco1.log; \
+	exit $$status
 test-model:
 	python3 model/test_model.py
 test-root-unit test-ring-pair test-reset-x test-faults-own:

@@ -12,7 +12,7 @@ ECO_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nl
   $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 ECO_ENV = FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BUILD)/final.odb ECO_CHANGES=$(ECO)/changes.tsv
 
-.PHONY: eco-source eco-synth eco-layout eco-gds equiv-eco early-eco test-eco-function own-checks-eco
+.PHONY: eco-source eco-synth eco-layout eco-gds equiv-eco early-eco own-checks-eco
 
 # Copy the sources and apply the patches
 eco-source: $(ECO)/design.json
@@ -80,11 +80,9 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def scripts/merge
 equiv-eco: $(ECO_FLOW)/final.v $(ECO_NETLIST)
 	@RTL_FILES="$(ECO_RTL)" LIBERTY="$(SYNTH_REF_LIBS)" $(EQUIV) $(ECO)/equiv $(ECO_FLOW)/final.v $(ECO)/synth scan
 
-# Sign-off's early check on the synthesized netlist of the changed RTL, and its function checks
+# Sign-off's early check on the synthesized netlist of the changed RTL
 early-eco: $(ECO_NETLIST)
 	$(SIGNOFF) run signoff/prach_eco1.toml --early $(ECO_NETLIST)
-test-eco-function: $(ECO)/design.json
-	$(SIGNOFF) run signoff/prach_eco1.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) --out build/signoff/prach_eco1_function
 
 # The project's own checks on the ECO layout, with sign-off's parasitics and DRC of its level
 # The checks' bad inputs are shown on the frozen layout by make own-checks; the scripts are the same.
