@@ -303,9 +303,20 @@ equiv-placed: $(BUILD)/placed.v
 equiv-final: $(BUILD)/final.v
 	@RTL_FILES="$(RTL)" LIBERTY="$(SYNTH_REF_LIBS)" $(EQUIV) $(BUILD)/equiv/final $(BUILD)/final.v $(BUILD)/synth scan
 
+# Run the sign-off command into a log, print its report, and print its verdict in short
+# The verdict line of a partial run counts its passed checks in the form of a test runner's closing line.
+define signoff_logged
+@mkdir -p $(dir $(2))
+@status=0; $(SIGNOFF) run $(1) > $(2) 2>&1 || status=$$?; \
+grep -v '^SIGNOFF ' $(2); \
+verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(2) | tail -1); \
+echo "sign-off verdict: $${verdict:-missing}, log $(2)"; \
+exit $$status
+endef
+
 # Sign-off's early check of constraints and taps on the placed design
 early: $(BUILD)/placed.def
-	$(SIGNOFF) run signoff/prach.toml --early $(BUILD)/placed.def
+	$(call signoff_logged,signoff/prach.toml --early $(BUILD)/placed.def,build/signoff/early_prach.log)
 
 # The placed design against the floorplan and scan targets
 check-placed: $(BUILD)/placed.def
@@ -338,7 +349,8 @@ ci: tools-present
 	test $$failed -eq 0
 ci-tests:
 	@echo $(CI_TESTS)
-# Both levels run side by side, each with SIGNOFF_CI_CORES, and print their reports in turn.
+# Both levels run side by side, each with SIGNOFF_CI_CORES, and print their reports in turn. The verdict line of
+# a partial run is printed in short, since its count of passed checks reads like the closing line of a test runner.
 test-signoff-function: $(ECO)/design.json
 	@mkdir -p build/signoff
 	status=0; \
@@ -347,7 +359,11 @@ test-signoff-function: $(ECO)/design.json
 	  --out build/signoff/prach_eco1_function > build/signoff/ci_prach_eco1.log 2>&1 & eco=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	cat build/signoff/ci_prach.log build/signoff/ci_prach_eco1.log; \
+	for level in prach prach_eco1; do \
+	  grep -v '^SIGNOFF ' build/signoff/ci_$$level.log; \
+	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/ci_$$level.log | tail -1); \
+	  echo "$$level: verdict $${verdict:-missing} on $(SIGNOFF_CI_CHECKS) alone, log build/signoff/ci_$$level.log"; \
+	done; \
 	exit $$status
 test-model:
 	python3 model/test_model.py

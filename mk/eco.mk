@@ -81,8 +81,8 @@ equiv-eco: $(ECO_FLOW)/final.v $(ECO_NETLIST)
 	@RTL_FILES="$(ECO_RTL)" LIBERTY="$(SYNTH_REF_LIBS)" $(EQUIV) $(ECO)/equiv $(ECO_FLOW)/final.v $(ECO)/synth scan
 
 # Sign-off's early check on the synthesized netlist of the changed RTL
-early-eco: $(ECO_NETLIST)
-	$(SIGNOFF) run signoff/prach_eco1.toml --early $(ECO_NETLIST)
+early-eco: $(ECO_NETLIST) $(ECO)/design.json
+	$(call signoff_logged,signoff/prach_eco1.toml --early $(ECO_NETLIST),build/signoff/early_prach_eco1.log)
 
 # The project's own checks on the ECO layout, with sign-off's parasitics and DRC of its level
 # The checks' bad inputs are shown on the frozen layout by make own-checks; the scripts are the same.
