@@ -278,6 +278,87 @@ Changes made during design
        ``tool:`` row.
      - ``scripts/macro_pin_windows.py`` and ``make drc-seeds`` (run 18).
 
+Review of the boundary rule
+---------------------------
+
+The detector's boundary rule of release 1.1 (see :doc:`specification`,
+*Detector*) changes the architecture, so its draft was read against the
+requirements and the specification alone, with concrete profiles worked
+through the formulas. The draft applied the rule at every ``CYCLIC_SHIFT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - At ``N`` 2 (window 1 is bins 1022 and 1023, window 0 bins 0 and 1,
+       bin 2 in no window) with ``P[1023] = 100``, ``P[0] = 110`` and
+       ``P[2] = 500``, window 0 fails the sidelobe rule and the draft removed
+       window 1, so the preamble was lost. The same holds at ``N`` 1, 3 and
+       4, whose windows hold four bins or fewer.
+     - serious
+     - The rule applies for ``N`` of 5 and above, where the four bins beside
+       the kept peak lie in the two windows and cannot fail it.
+     - ``model/test_model.py`` (the ``N`` 2 profile keeps release 1.0's
+       reports, and fails with the rule at every ``N``).
+   * - B2
+     - At ``N`` 1, windows 0, 1 and 2 are the single bins 0, 1023 and 1022.
+       With powers 120, 110 and 100 the draft removed window 2 in favour of
+       window 1, which it removed in favour of window 0.
+     - minor
+     - Covered by the fix of B1: no window of one bin takes the rule.
+     - As B1.
+   * - B3
+     - "Applied on top of the sidelobe rule and the threshold" could mean
+       that the rule acts only among peaks that passed those rules. The two
+       readings differ at ``N`` 1 to 4.
+     - minor
+     - The specification says that the rule looks only at where the two
+       peaks lie and at the two facing powers.
+     - ``boundary`` and ``boundary_b``; with B1's fix the readings agree.
+   * - B4
+     - The draft named a boundary between window 0 and window ``W - 1``. For
+       every ``N`` window ``W - 1`` starts at least two bins above window 0's
+       end, because 839 is prime.
+     - note
+     - The specification states that these windows never meet. The detector
+       handles them as any other pair, so nothing changes in the RTL.
+     - ``model/test_model.py`` (63, 31 and 17 boundaries at ``N`` 13, 26
+       and 46).
+   * - B5
+     - W = 1 holds for ``N`` 0 and for 420 to 839, not for ``N`` 0 alone.
+     - note
+     - Stated in the specification. A single window has no boundary.
+     - ``model/test_model.py`` (one window).
+   * - B6
+     - Profile bins clamped at ``2**32 - 1`` are equal, so the rule keeps the
+       last-bin peak, and the profile's clamp does not set bit 58.
+     - note
+     - None in the rule. The specification states that only ``sat16`` clamps
+       set bit 58.
+     - ``scaling`` (a run of its own, outside the sign-off list).
+   * - B7
+     - Two preambles 1.5 samples apart in delay can give facing edge peaks and
+       one report, while "two or more bins apart" read as delays promised two.
+     - minor
+     - The specification gives the distances between peak bins and says so.
+     - ``boundary_b`` (two preambles two bins apart, both reported).
+   * - B8
+     - The occasion-end report's count was described as detections; a peak
+       that the rule removes is no detection report.
+     - note
+     - The interface says that the count is of detection reports and that a
+       removed peak is not counted.
+     - ``boundary`` (end report counts compared with the model).
+
+The boundary runs fail on the release 1.0 detector and pass on release 1.1
+(run 21).
+
 Status at release 1.0
 ---------------------
 

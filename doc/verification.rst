@@ -204,9 +204,16 @@ Known weaknesses
   ``sidelobe`` case, which lies in window 1's last bin facing window 0's peak.
   On release 1.1 the ``sidelobe`` run therefore shows only the bound at
   distance 3 and 4 on its own, and no longer the bound at distance 1 and 2.
-* For ``N_cs`` under 5, where a window can hold fewer than 5 bins, the
-  sidelobe rule can remove the stronger of two facing edge peaks after the
-  boundary rule has removed the weaker. No run has ``N_cs`` from 1 to 12.
+* The boundary rule applies from ``N_cs`` 5, because with windows of four bins
+  or fewer the sidelobe rule could remove the kept peak. The model's self-test
+  shows the ``N_cs`` 2 case, but no testbench run has ``N_cs`` from 1 to 12,
+  so the RTL's bound at 5 is shown by no run.
+* The mutant draw of the ECO level (``prach_eco1``) landed no mutant in the
+  boundary rule's new registers, so the mutant figures say nothing about the
+  boundary runs' strength. The boundary runs fail on the release 1.0 detector
+  (run 21).
+* With the two boundary runs the bench takes about 56 s run one at a time on a
+  loaded machine, over the 40 s that the sign-off command advises.
 * Counter wrap at 65536 and the occasion number's wrap at 64 are not tested.
 * The sign-off runs start the RTL from zeros; random start states are left to
   the gate-level runs of the sign-off command.
@@ -220,9 +227,15 @@ Known weaknesses
   testbench (``make test-root-unit``, in CI), not by the sign-off's benches.
 * The DRC deck of the sign-off command runs on a fifth of the windows in each
   draw. Three draws were run on the released layout, not every window.
-* The Liberty models were compared with flat timing at SS and FF only, in the
-  function mode. No shift-mode model is written, and the TT model is not
-  compared.
+* The Liberty models are compared with flat timing in the function mode at
+  SS, TT and FF and in scan shift at SS and FF. No shift model is written at
+  TT.
+* Flat timing of the routed netlist with the stand-alone shift SDC at FF reads
+  -3.86 ps of hold from ``smp_q[15]`` into ``u_ingress.sample_q[15]`` on the
+  release 1.0 layout, and the FF shift model reads the same, where the
+  sign-off command reads +3.9 ps (run 19). The gap of 7.8 ps was not traced.
+  A chip that times scan shift through the FF shift model sees this path
+  fail.
 * The stand-alone SDC leave out the clock reconvergence credit that the
   block's own tree gives its port paths (up to 50 ps), so they read the ports
   more pessimistically than the project's constraints.
