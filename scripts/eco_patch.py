@@ -16,8 +16,10 @@ PORT = re.compile(r"^\s*(input|output)\s+(\[[0-9]+:[0-9]+\]\s+)?([A-Za-z0-9_]+)\
 
 
 def unescape(name):
+    # Drop the escape of a name and of the brackets inside it, which the routed netlist keeps
     name = name.strip()
-    return name[1:] if name.startswith("\\") else name
+    name = name[1:] if name.startswith("\\") else name
+    return name.replace("\\[", "[").replace("\\]", "]")
 
 
 def read_library(lib_files):
@@ -47,7 +49,10 @@ def read_library(lib_files):
     return outputs, functions
 
 
-WIDTH = 512
+WIDTH = 2048
+
+# Cones whose value is nearly constant over the random words tell little apart, so their nets are not reused
+SPARSE = 64
 MASK = (1 << WIDTH) - 1
 
 
@@ -262,9 +267,12 @@ def main():
                 return made[net]
             # Take the nearest routed net of the same value that has room, else copy the driver
             # A register's output has no driver to copy, so its nearest net takes the load regardless.
-            # Constants are never taken from the routed design, whose constant nets are ties of their own
+            # Constants and nearly constant cones are copied, because 2,048 random words cannot tell two
+            # rare decodes apart: two registers of the first build read a wrong decode this way.
             value = new.signature(net)
-            candidates = [] if value in (0, MASK) else routed_by_value.get(value, [])
+            ones = bin(value).count("1")
+            informative = SPARSE <= ones <= WIDTH - SPARSE
+            candidates = routed_by_value.get(value, []) if informative or new.is_leaf(name) else []
             roomy = [candidate for candidate in candidates if use[candidate] < arguments.max_loads]
             if new.is_leaf(name) and not roomy:
                 roomy = candidates
