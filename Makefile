@@ -396,7 +396,9 @@ drc-seeds: $(BUILD)/final.gds $(BUILD)/final.def
 # Rebuild from synthesis to GDS, then run the whole sign-off and the own checks
 # The own checks run whatever the verdict, and the target fails when either fails. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 # Both levels are built first, then signed off side by side with SIGNOFF_CORES each.
+# SIGNOFF_ECO_FLAGS goes to the ECO level alone; --release there makes its run the release run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_ECO_FLAGS ?=
 SIGNOFF_CORES ?= 4
 signoff:
 	$(MAKE) clean-flow
@@ -405,7 +407,7 @@ signoff:
 	@mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/prach.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run signoff/prach_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_eco1.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run signoff/prach_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_eco1.log 2>&1 & eco=$$!; \
 	wait $$base || status=$$?; \
 	wait $$eco || status=$$?; \
 	cat build/signoff/prach.log build/signoff/prach_eco1.log; \
