@@ -369,3 +369,13 @@ cleared with the kit's SRAM abstracts, so the item stands as a ``tool:`` row
 and the release run fails on it alone (run 20). The weaknesses that remain in
 the verification are listed in the verification document, *Known
 weaknesses*.
+
+Status at release 1.1
+---------------------
+
+Findings B1 to B8 of the boundary rule have their fixes in the specification,
+the model and the patched RTL of release 1.1 (commit 4a265e6). Their tests
+passed in run 25: the model's self-test, and the ``boundary`` and
+``boundary_b`` runs in the ECO level's bench. The findings of the plan stand
+as at release 1.0, and C4 stays open at both levels.
+

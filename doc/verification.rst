@@ -69,7 +69,8 @@ detector, whose reports match that listing as far as each run received them
 in Verilator on a shared machine, the twelve took 56 s together, of which the
 boundary runs took 4.3 s and 2.2 s. The ten runs of release 1.0 took 47 s on
 the same machine. Both totals exceed the 40 s that the sign-off command
-advises, and the sign-off's bench check was not run on release 1.1.
+advises. The sign-off command's bench check passed all twelve runs on the
+ECO level (run 25).
 
 Cycle count of the workload
 ---------------------------

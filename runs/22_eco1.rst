@@ -7,8 +7,8 @@ release 1.0 as a functional ECO. The frozen sources stay as they are:
 patches a copy (``eco/eco1_rtl.patch``, ``eco/eco1_tests.patch``), synthesizes
 it with the frozen script and builds the ECO layout in ``build/eco1`` from
 ``build/flow/final.odb``. The figures below come from ``make eco-layout
-eco-gds FLOW_THREADS=8``, which gave a DEF identical byte for byte in the
-working tree and in the clean clone of run 25 (commit d968a25).
+eco-gds FLOW_THREADS=8`` at commit 4a265e6, the commit of release 1.1, which
+builds the same layout in the clean clone of run 25.
 
 Stages
 ------
@@ -19,18 +19,18 @@ Stage               What it does                                                
 synthesis           The patched RTL with ``tools/synth.tcl``: 86,270 cells,         ``eco1/synth/prach.v``
                     17,477 registers (release 1.0: 85,773 and 17,406)
 patch               ``scripts/eco_patch.py`` simulates every cone of both           ``eco1/changes.tsv``
-                    netlists and of the routed one from the same 512 random
+                    netlists and of the routed one from the same 2,048 random
                     words at registers, macro outputs and ports. 71 registers
                     are new and one changes
                     (``u_detector.candidate_side_clear``). Their cones are
-                    copied, 424 gates, reusing 198 routed nets of the same
+                    copied, 426 gates, reusing 196 routed nets of the same
                     value nearest the detector, at most four new loads each
 ``eco1_netlist``    Adds the cells, rewires the changed register, removes           ``eco1_netlist.odb``
                     the one gate left driving nothing, stitches the new
                     registers into the scan chains and hangs them on the
                     clock tree
 ``eco1_place``      Legalizes the new cells with every released cell locked,        ``eco1_place.odb``
-                    removes the wires of the 742 nets whose pins changed and
+                    removes the wires of the 747 nets whose pins changed and
                     routes them globally
 ``eco1_route``      Routes those nets in detail (0 markers)                         ``detail_route.odb``
 ``eco1_repair``     Repairs slew, setup (to 15 ps) and hold (to 5 ps) with          ``eco.odb``
@@ -51,8 +51,8 @@ shift takes as many cycles as before. Each new register hangs on the leaf
 net of the nearest detector register with the same clock; only leaf buffers
 of the tree are taken.
 
-Three attempts
---------------
+Four builds
+-----------
 
 The first build reused every routed net of the same cone and repaired with
 the frozen flow's routed repair stage (``flow/eco.tcl``). Two nets, a reset
@@ -69,8 +69,16 @@ The second build read the buses, never reused constants, capped new loads
 at four a net, escaped the names and held every released cell during repair.
 The repair reached +18.4 ps, but ten new registers had joined a balancing
 pad's net and came out 30 ps ahead of the mean clock arrival: skew at SS was
-80.1 ps against the limit of 80. The third build takes only nets of the
-tree's leaf buffers, and gives the figures below.
+80.1 ps against the limit of 80. The third build took only nets of the
+tree's leaf buffers. Its whole sign-off, stopped after 22 minutes, had
+passed every check it reached but ``equiv``: two new registers, ``edge_first[27]`` and ``edge_first[57]``, read a wrong
+write decode. A decode of one window out of 64, ANDed with the sweep and
+emit terms, is 1 on almost none of the random words, so it matched another
+rare net of the routed design; the routed netlist's escaped register names
+had also given its registers other random words than the synthesized ones.
+The fourth build drops those escapes, draws 2,048 random words and copies
+every cone whose value has fewer than 64 ones or zeros. It gives the figures
+below, and sign-off's ``equiv`` proved it (run 25).
 
 Figures
 -------
@@ -80,19 +88,19 @@ On the router's own extraction, at the end of each stage:
 ============================  ===============  =====================  ==============
 Figure                        Release 1.0      ECO before repair      ECO final
 ============================  ===============  =====================  ==============
-Setup, func, SS               +18.6 ps         -146.8 ps              +15.1 ps
-Hold, func, FF                +14.8 ps         -21.4 ps               +14.2 ps
-Hold, func, SS                +38.8 ps         -10.9 ps               +38.8 ps
-Setup, shift, SS              +3,326.4 ps                             +3,326.1 ps
-Hold, shift, FF               +5.8 ps                                 +5.9 ps
-Hold, shift, SS               +24.8 ps                                +24.9 ps
-Cells                         106,795          107,289                107,363
-Standard-cell area            15,561.5 um2     15,624.5 um2           15,629.1 um2
+Setup, func, SS               +18.6 ps         -159.8 ps              +15.4 ps
+Hold, func, FF                +14.8 ps         -16.0 ps               +14.8 ps
+Hold, func, SS                +38.8 ps         -1.6 ps                +38.8 ps
+Setup, shift, SS              +3,326.4 ps                             +3,325.9 ps
+Hold, shift, FF               +5.8 ps                                 +5.5 ps
+Hold, shift, SS               +24.8 ps                                +24.8 ps
+Cells                         106,795          107,291                107,354
+Standard-cell area            15,561.5 um2     15,624.7 um2           15,628.6 um2
 Hold buffers                  5.99%            5.97%                  5.99%
 ============================  ===============  =====================  ==============
 
-The repair inserted 72 hold buffers and 2 slew buffers and sized 61 new cells
-(59 of them to another threshold flavour). Sign-off's figures of the ECO
+The repair inserted 62 hold buffers and 1 slew buffer and sized 55 new cells
+(51 of them to another threshold flavour). Sign-off's figures of the ECO
 layout, and the frozen check's counts of cells added, removed, resized and
 moved and nets rerouted, are in run 25.
 
@@ -104,7 +112,7 @@ Synthesis of the changed RTL adds 497 cells, 71 of them registers, so the
 copied cones hold at most about 430 gates; repair of the new paths adds at
 most two buffers a new register (142). That gives ``cells_added`` at most
 650. Every released cell is locked in each legalization, so ``cells_moved``
-is 0. The rerouted nets are the 742 whose pins the change touched, at most
+is 0. The rerouted nets are the 747 whose pins the change touched, at most
 two for each repair buffer (148), and the few nets that legalization of the
 repair's cells moves, so ``nets_rerouted`` is at most 1,000.
 

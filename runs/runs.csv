@@ -20,6 +20,6 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 19_closure_signoff,whole sign-off,85765,106871,24.0,0,3.9,0,0,15561.5,61.53,SIGNOFF OPEN: every check passes but drc M4.S.2 at the SRAM pins (tool row); own checks pass; drc draws 2 and 3 all marked; runs/signoff.csv recorded
 20_release,release,85765,106871,24.0,0,3.9,0,0,15561.5,61.53,release 1.0 at 9343913: make signoff OPEN; make handoff complete; signoff --release FAIL on the M4.S.2 tool row alone
 21_boundary_rule,testbench,,,,,,,,,,boundary runs fail on the 1.0 detector (25 and 12 errors) and pass on 1.1; ten 1.0 runs pass on both
-22_eco1,ECO to GDS,86270,107363,15.1,0,14.2,,0,15629.1,61.66,third build: 495 cells added by the change and 74 by repair; released cells held; skew back to 30.9 ps after leaf-only clock hookup; router's extraction
+22_eco1,ECO to GDS,86270,107354,15.4,0,14.8,,0,15628.6,61.66,fourth build: 497 cells added by the change and 63 by repair; released cells held; leaf-only clock hookup; nearly constant cones copied after a failed equiv; router's extraction
 23_clock_annotation,own check,,,,,,,,,,427 drivers without parasitics are outputs with no load; the clock check now fails on a clock net without parasitics
 24_ci_output,CI,,,,,,,,,,CI output ends on its summary with nothing after it; runner-like progress lines reworded; partial sign-off verdicts printed in short
