@@ -8,17 +8,63 @@ over the register ring at the north edge. This page covers what you need to
 place the two copies, connect them, clock and power them and time them at
 the chip level. The ports and their behaviour are in :doc:`interface`.
 
-The block is not signed off. One sign-off item is open (see *Open sign-off
-item*). Every figure measured on the layout stands in the tables under
-*Figures*, taken from the run record *Whole sign-off after closure*
-(run 19). The text gives limits and rules only, so that a later run changes
-those tables and nothing else.
+The block is not signed off. One sign-off item is open at both levels (see
+*Open sign-off item*), and the ECO layout of release 1.1 fails the slew
+limit at the scan enable pins of its 71 new registers (445.7 ps against
+320 ps at SS, run 25), which matters in scan shift only. Every figure measured on the layout stands in the tables under
+*Figures*, taken from the run record *Release 1.1* (run 25), with those of
+release 1.0 (run 19) beside them. The text gives limits and rules only, so
+that a later run changes those tables and nothing else.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is a functional ECO of the routed release 1.0 layout. It adds the
+detector's boundary rule: of two window peaks that face each other across a
+cyclic-shift window boundary, only the stronger is reported (see
+:doc:`specification`, *Detector*, and :doc:`interface`, detection report).
+For the chip this means:
+
+* The ports, their pins and their shapes are the same. The abstract LEF of
+  release 1.1 is identical to that of release 1.0, and so are the die, the
+  supply straps and the obstructions.
+* The detection report keeps every field and its meaning. A preamble split
+  between two windows now gives one report, in the window whose edge bin
+  holds more power, so the fronthaul sees fewer reports and the occasion-end
+  count drops by the same number. Near the split, the reported window can be
+  the neighbour of the one that the UE used, with delay 0 or the window's
+  last delay.
+* The views are made from the ECO layout. The scan shift mode now has its own
+  Liberty models at SS and FF (``prach_shift_SS.lib``, ``prach_shift_FF.lib``).
+* The 71 registers of the rule joined scan chains 12 to 14, which grew by 21,
+  25 and 25 flip-flops to even lengths, so those three chains no longer invert
+  their data. Update the tester's expected patterns. The longest chain is
+  still chain 15.
+* Flat timing at the ports moved by at most 7.4 ps, all of it on hold, as in
+  the table below, where a positive change is more slack. No interface lost
+  setup slack by more than 0.6 ps.
+
+==========================  ==============  ======================  ==============
+Interface                   Mode, corner    Release 1.0 (ps)        Change (ps)
+==========================  ==============  ======================  ==============
+``rpt_ready`` hold          func, SS        +91.14                  -7.42
+``rpt_ready`` hold          func, TT        +71.53                  -3.71
+``rpt_ready`` hold          func, FF        +43.42                  -2.91
+tester inputs hold          shift, SS       +36.91                  -7.32
+reports out setup           func, SS        +152.85                 -0.54
+Every other interface       all             as in release 1.0       within 0.6
+==========================  ==============  ======================  ==============
+
+These are flat timing of each routed netlist with the project's constraints
+and its own SPEF (``make view-check`` on each layout). The shift-mode hold of
+the tester inputs at FF reads -3.88 ps there on both layouts (see *Port
+timing*).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
-layout, and ``make view-check`` times the ports through each timing model
+layout of the ECO, and ``make view-check`` times the ports through each timing model
 against flat timing of the routed netlist in the same mode:
 
 ==============================  ==============  ====================================================
@@ -142,6 +188,13 @@ from a register close to the east edge. Time the real ports at the chip with
 the Liberty views, which hold the block's own delays, rather than with the
 budgets.
 
+In scan shift at FF, flat timing of the routed netlist with the project's
+shift constraints, and the FF shift model, read -3.88 ps of hold from
+``smp_q[15]`` into ``u_ingress.sample_q[15]`` on both releases, where the
+sign-off command reads a positive slack (*Figures*). The difference was not
+traced. Give the tester's inputs at least 5 ps more hold than the 3.0 ns
+budget, or time scan shift at the chip with the sign-off command's rules.
+
 Resets
 ------
 
@@ -228,7 +281,8 @@ clocks every flip-flop, and chain ``i`` shifts from ``scan_in[i]`` to
 Chains       Clock         Flip-flops
 ===========  ============  =====================================================
 0 to 14      core_clk      The ``core_clk`` flip-flops, in 15 stripes of equal
-                           count from west to east
+                           count from west to east; chains 12 to 14 also hold
+                           the 71 registers that release 1.1 added
 15           ring_clk      The ``ring_clk`` flip-flops of the ring node
 ===========  ============  =====================================================
 
@@ -265,32 +319,33 @@ other marker is a real fault.
 Figures
 -------
 
-Figures of run 19, the routed layout of commit 9343913:
+Figures of release 1.1 (run 25, the ECO layout of commit 4a265e6) and of
+release 1.0 (run 19, commit 9343913):
 
-====================================================  ==================================
-Figure                                                Run 19
-====================================================  ==================================
-Cells, synthesized and placed (macros apart)          85,765 and 106,871
-``core_clk`` insertion delay at SS (limit 350 ps)     342.6 ps, 373.5 ps with late derate
-``core_clk`` mean flip-flop arrival, SS and FF        323.3 ps and 223.2 ps
-Skew among flip-flops, SS and FF (limit 80 ps)        31.3 ps and 24.3 ps
-SRAM offsets at SS (82 ps scheduled)                  75.0 to 84.8 ps
-SRAM offsets at FF (55 ps scheduled)                  60.1 to 62.2 ps
-Setup slack, func, SS / TT / FF                       +24.0 / +153.3 / +205.3 ps
-Hold slack, func, SS / TT / FF                        +38.7 / +22.9 / +13.9 ps
-Setup slack, shift, SS / TT / FF                      +3410.8 / +3595.4 / +3697.1 ps
-Hold slack, shift, SS / TT / FF                       +24.7 / +16.7 / +3.9 ps
-Static drop, worse rail (limit 3%)                    1.88% (13.2 mV)
-Share of the drop limit left to the chip              1.12% (7.8 mV)
-Power on the workload at TT                           89.4 mW, 62.5 mW of it the SRAMs
-Scan chain lengths                                    1,074 (chain 0), 1,075 (chains 1 to
-                                                      14), 1,278 (chain 15)
-Chains that invert their data                         1 to 14
-DRC markers (M4.S.2, all at SRAM pins)                102
-Timing models against flat port timing                within 0.71 ps (model pessimistic)
-====================================================  ==================================
+====================================================  ===================================  ==================================
+Figure                                                Run 25, release 1.1                  Run 19, release 1.0
+====================================================  ===================================  ==================================
+Cells, synthesized and placed (macros apart)          86,285 and 107,430                   85,765 and 106,871
+``core_clk`` insertion delay at SS (limit 350 ps)     342.6 ps, 373.5 ps late              342.6 ps, 373.5 ps with late derate
+``core_clk`` mean flip-flop arrival, SS and FF        323.5 ps and 223.4 ps                323.3 ps and 223.2 ps
+Skew among flip-flops, SS and FF (limit 80 ps)        30.9 ps and 24.4 ps                  31.3 ps and 24.3 ps
+SRAM offsets at SS (82 ps scheduled)                  75.3 to 85.0 ps                      75.0 to 84.8 ps
+SRAM offsets at FF (55 ps scheduled)                  60.3 to 62.3 ps                      60.1 to 62.2 ps
+Setup slack, func, SS / TT / FF                       +23.0 / +153.6 / +205.9 ps           +24.0 / +153.3 / +205.3 ps
+Hold slack, func, SS / TT / FF                        +38.7 / +22.9 / +14.1 ps             +38.7 / +22.9 / +13.9 ps
+Setup slack, shift, SS / TT / FF                      +5639.8 / +6057.1 / +6288.8 ps       +3410.8 / +3595.4 / +3697.1 ps
+Hold slack, shift, SS / TT / FF                       +24.1 / +12.0 / +3.8 ps              +24.7 / +16.7 / +3.9 ps
+Static drop, worse rail (limit 3%)                    1.90% (13.3 mV)                      1.88% (13.2 mV)
+Share of the drop limit left to the chip              1.10%                                1.12% (7.8 mV)
+Power on the workload at TT                           89.5 mW                              89.4 mW, 62.5 mW of it the SRAMs
+Scan chain lengths                                    1,074 (0), 1,075 (1 to 11), 1,096      1,074 (chain 0), 1,075 (chains 1
+                                                      (12), 1,100 (13, 14), 1,278 (15)     to 14), 1,278 (chain 15)
+Chains that invert their data                         1 to 11                              1 to 14
+DRC markers (M4.S.2, all at SRAM pins)                102                                  102
+Timing models against flat port timing                within 0.74 ps (model pessimistic)   within 0.71 ps (model pessimistic)
+====================================================  ===================================  ==================================
 
-Pin positions in run 19's DEF, in um from the lower-left corner of the die.
+Pin positions in the DEF of runs 19 and 25, which are the same, in um from the lower-left corner of the die.
 Pins on the south edge are at y = 0.042, on the north edge at y = 203.808,
 on the west edge at x = 0.042 and on the east edge at x = 263.586:
 

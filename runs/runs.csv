@@ -23,3 +23,4 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 22_eco1,ECO to GDS,86270,107354,15.4,0,14.8,,0,15628.6,61.66,fourth build: 497 cells added by the change and 63 by repair; released cells held; leaf-only clock hookup; nearly constant cones copied after a failed equiv; router's extraction
 23_clock_annotation,own check,,,,,,,,,,427 drivers without parasitics are outputs with no load; the clock check now fails on a clock net without parasitics
 24_ci_output,CI,,,,,,,,,,CI output ends on its summary with nothing after it; runner-like progress lines reworded; partial sign-off verdicts printed in short
+25_release_1_1,whole sign-off both levels,86285,107430,23.0,0,14.1,0,0,15628.6,61.66,release 1.1 at 4a265e6: prach SIGNOFF OPEN (drc tool row); prach_eco1 SIGNOFF FAIL (SE slew 445.7 ps at 39 new registers; drc tool row); equiv proved; handoff and view-check pass; release run not run

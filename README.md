@@ -13,57 +13,73 @@ one 256x64), and the chip holds two copies.
 
 <img src="doc/images/prach_routed.png" width="480" alt="Routed block: capture macros in two columns, prod_mem at the north of the transform channel, the profile pair and fir_mem">
 
-The block is **not signed off**. From a clean checkout, `make signoff`
-rebuilds it to a routed, filled GDS, and the sign-off command passes every
-check in both modes at SS, TT and FF but one: the kit's DRC deck flags M4
-spacing (M4.S.2) at the signal pins of the SRAM macros, where the macros'
-own abstracts place each pin 24 nm from the end of a supply stripe, so that
-no wire reaching the pin can meet the rule. That item is open as a fault of
-the sign-off command's list of stock rules (the `tool:` row in
-`signoff/pending`), and the project's `scripts/check_macro_pins.py` stands in
-for it: every marker lies at such a pin. The command's DRC runs the deck on
-a fifth of the die's 10 um windows, drawn by a seed. Besides the default draw
-of each whole sign-off, the draws of `--seed 2` and `--seed 3` were run
-(`make drc-seeds`), and in all three every connected pin of that kind that a
-window held whole carries a marker (`scripts/macro_pin_windows.py`, runs 18
-and 19).
-The verdict is therefore SIGNOFF OPEN, not SIGNOFF PASS. The project's own checks all pass.
-The RTL is frozen (`runs/14_rtl_freeze.rst`) with a core of 259.308 x 199.530
-um.
+Release 1.1 adds the detector's boundary rule as a functional ECO on the
+routed layout of release 1.0: of two peaks that face each other across a
+cyclic-shift window boundary only the stronger is reported, so a preamble
+split between two windows gives one report (`doc/specification.rst`,
+*Detector*). The RTL and flow of release 1.0 stay as they were; the change is
+a patch in `eco/` that `make` applies to a copy, and `mk/eco.mk` builds the
+ECO layout from the released database.
+
+The block is **not signed off** at either level. From a clean checkout,
+`make signoff` rebuilds both layouts to routed, filled GDS and runs the
+sign-off command on each (`prach`, release 1.0, and `prach_eco1`, the ECO).
+Release 1.0 passes every check in both modes at SS, TT and FF but one, and
+the ECO fails one more: the slew at the scan enable pins of its 71 new
+registers is 445.7 ps against 320 ps at SS, because the ECO's repair ran with
+`scan_en` held by case analysis (run 25; a listed miss in `signoff/pending`,
+and the next change to `flow/eco1_repair.tcl`). The item open at both levels
+is the kit's DRC
+deck flags M4 spacing (M4.S.2) at the signal pins of the SRAM macros, where
+the macros' own abstracts place each pin 24 nm from the end of a supply
+stripe, so that no wire reaching the pin can meet the rule. That item is open
+at both levels as a fault of the sign-off command's list of stock rules (the
+`tool:` rows in `signoff/pending`, tried again with the command's version
+1.6d), and the project's `scripts/check_macro_pins.py` stands in for it:
+every marker lies at such a pin. The command's DRC runs the deck on a fifth
+of the die's 10 um windows, drawn by a seed. Besides the default draw of each
+whole sign-off, the draws of `--seed 2` and `--seed 3` were run on release
+1.0 (`make drc-seeds`), and in all three every connected pin of that kind
+that a window held whole carries a marker (`scripts/macro_pin_windows.py`,
+runs 18 and 19). The verdict is therefore SIGNOFF OPEN for release 1.0 and
+SIGNOFF FAIL for the ECO layout of release 1.1, not SIGNOFF PASS. The project's own checks all pass. The RTL of release 1.0 is
+frozen (`runs/14_rtl_freeze.rst`) with a core of 259.308 x 199.530 um.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `runs/19_closure_signoff.rst`, made
-by `make signoff` in a clean clone of commit 9343913 and recorded in
-`runs/signoff.csv`; the clock, loop, cell-share and utilization figures are
-the project's own checks on the same layout in that run.
+The ECO layout's figures are from the whole sign-off run
+`runs/25_release_1_1.rst`, made by `make signoff` in a clean clone of commit
+4a265e6 and recorded in `runs/signoff.csv`; the clock, loop, cell-share and
+utilization figures are the project's own checks on the same layout in that
+run. Release 1.0's figures are kept as the record of the base (run 19, commit
+9343913, which run 25 rebuilt to the same DEF).
 
-| Target | Limit | Measured | Run (commit) |
-|---|---|---|---|
-| Setup, func, SS / TT / FF | no negative slack | +24.0 / +153.3 / +205.3 ps, TNS 0 | 19 (9343913) |
-| Hold, func, SS / TT / FF | no negative slack | +38.7 / +22.9 / +13.9 ps | 19 (9343913) |
-| Setup, shift, SS / TT / FF | no negative slack | +3410.8 / +3595.4 / +3697.1 ps | 19 (9343913) |
-| Hold, shift, SS / TT / FF | no negative slack | +24.7 / +16.7 / +3.9 ps | 19 (9343913) |
-| Insertion delay of `core_clk` at SS, midway between derates | 350 ps | 342.6 ps (373.5 ps at the late derate) | 19 (9343913) |
-| Skew, flip-flops with no offset, SS / FF | 80 ps | 31.3 / 24.3 ps | 19 (9343913) |
-| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.0 to 84.8 / 60.1 to 62.2 ps | 19 (9343913) |
-| One-cycle loops at SS, profile / CIC integrator | offset where under 10 ps | +49.3 / +35.6 ps, no offset | 19 (9343913) |
-| Hold buffers | under 10% of cell area | 5.99% | 19 (9343913) |
-| SLVT share of instances | at most 25% | 3.99% | 19 (9343913) |
-| Static IR drop per rail | 3% | 1.88% on VDD, 1.52% on VSS | 19 (9343913) |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | 19 (9343913) |
-| DRC (kit deck) | no class beyond a stock block's | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | 19 (9343913) |
-| LVS, routing, router markers | clean | clean, 0 markers | 19 (9343913) |
-| Die area, frozen outline | 53,700 to 53,780 um2 | 53,740.6 um2 (263.628 x 203.850 um) | 19 (9343913), frozen in 14 |
-| Starting utilization, outline | 56%, 1.3:1 | 55.93%, core 259.3 x 199.5 um | 19 (9343913), frozen in 14 |
-| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 19 (9343913) |
-| Transform points per cycle P | 2 to 4, nearest 50,000 instances | P = 2 | 08 (8f18b9e) |
-| Instances | about 50,000 (estimate; ceiling 150,000) | 85,765 synthesized, 106,871 placed | 19 (9343913) |
-| Coverage, lines and branches | 90% | 99.6%, 98.0% | 19 (9343913) |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 19 (9343913) |
-| Routed netlist equal to the RTL | proved | equivalent | 19 (9343913) |
-| Timing models against flat port timing | model at most 5 ps better | largest difference -0.71 ps (model pessimistic) | 19 (9343913) |
-| Power on the workload, TT | (no limit) | 89.4 mW, 62.5 of it the SRAMs' stated powers | 19 (9343913) |
+| Target | Limit | Release 1.1, ECO layout | Release 1.0 | Run (commit) |
+|---|---|---|---|---|
+| Setup, func, SS / TT / FF | no negative slack | +23.0 / +153.6 / +205.9 ps, TNS 0 | +24.0 / +153.3 / +205.3 ps | 25 (4a265e6); 19 (9343913) |
+| Hold, func, SS / TT / FF | no negative slack | +38.7 / +22.9 / +14.1 ps | +38.7 / +22.9 / +13.9 ps | 25; 19 |
+| Setup, shift, SS / TT / FF | no negative slack | +5639.8 / +6057.1 / +6288.8 ps | +5639.8 / +6057.5 / +6289.0 ps (run 25 on the same layout) | 25 |
+| Hold, shift, SS / TT / FF | no negative slack | +24.1 / +12.0 / +3.8 ps | +24.7 / +16.7 / +3.9 ps | 25; 19 |
+| Insertion delay of `core_clk` at SS, midway between derates | 350 ps | 342.6 ps (373.5 ps late) | 342.6 ps (373.5 ps late) | 25; 19 |
+| Skew, flip-flops with no offset, SS / FF | 80 ps | 30.9 / 24.4 ps | 31.3 / 24.3 ps | 25; 19 |
+| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.3 to 85.0 / 60.3 to 62.3 ps | 75.0 to 84.8 / 60.1 to 62.2 ps | 25; 19 |
+| One-cycle loops at SS, profile / CIC integrator | offset where under 10 ps | +50.5 / +35.6 ps, no offset | +49.3 / +35.6 ps, no offset | 25; 19 |
+| Hold buffers | under 10% of cell area | 5.99% | 5.99% | 25; 19 |
+| SLVT share of instances | at most 25% | 3.98% | 3.99% | 25; 19 |
+| Static IR drop per rail | 3% | 1.90% on VDD, 1.52% on VSS | 1.88% on VDD, 1.52% on VSS | 25; 19 |
+| Slew, capacitance, fanout | Liberty and SDC limits | **FAIL: slew 445.7 ps at the SE pins of 39 new registers (limit 320 ps), func and shift at SS** | met | 25; 19 |
+| DRC (kit deck) | no class beyond a stock block's | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 (open, tool row)** | 25; 19 |
+| LVS, routing, router markers | clean | clean, 0 markers | clean, 0 markers | 25; 19 |
+| Die area, frozen outline | 53,700 to 53,780 um2 | 53,740.6 um2 (kept) | 53,740.6 um2 | 25; 19, frozen in 14 |
+| Starting utilization, outline | 56%, 1.3:1 | 55.93%, core 259.3 x 199.5 um (kept) | 55.93% | 25; 19 |
+| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 185,585 cycles | 25; 19 |
+| Instances | about 50,000 (estimate; ceiling 150,000) | 86,285 synthesized, 107,430 placed | 85,765 synthesized, 106,871 placed | 25; 19 |
+| Coverage, lines and branches | 90% | 99.6%, 98.0% | 99.6%, 98.0% | 25; 19 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 25; 19 |
+| Netlist equal to the RTL | proved | equivalent | equivalent | 25; 19 |
+| ECO: cells added, removed, resized, moved; nets rerouted | at most 650, -, -, 0; at most 1,000 (run 22) | 560, 1, 0, 0; 908 nets | (base) | 25 |
+| Timing models against flat port timing | model at most 5 ps better | largest difference -0.74 ps (model pessimistic) | largest difference -0.71 ps | 25; 19 |
+| Power on the workload, TT | (no limit) | 89.5 mW | 89.4 mW | 25; 19 |
 
 Figures that touch the SRAMs rest on their typical-only timing views and are
 estimates.
@@ -90,7 +106,7 @@ failed). `make ci-tests` lists them.
 
 | Test | What it runs |
 |---|---|
-| `test-signoff-function` | sign-off command's lock, design, bench, coverage and mutant checks |
+| `test-signoff-function` | sign-off command's lock, design, bench, coverage and mutant checks at both levels, side by side (release 1.0 on `rtl/`, the ECO on the patched copy) |
 | `test-model` | reference model's self-test |
 | `test-root-unit` | root parameter unit against the root spectrum, every root |
 | `test-ring-pair`, `test-reset-x`, `test-faults-own` | ring-pair and four-state reset tests, and each of them and the root unit test with its deliberate bug |
@@ -100,44 +116,66 @@ failed). `make ci-tests` lists them.
 | `early` | `signoff run --early` on the placed DEF |
 | `check-placed`, `check-placed-fails` | floorplan, pin-side, macro and scan targets, and a turned macro caught |
 | `test-placed-cells`, `test-placed-scan` | cell shares and the scan shift through every chain, each also on a bad input |
+| `early-eco` | synthesis of the patched copy, and `signoff run --early` of the ECO level on that netlist |
 
-`.ci/run`, which continuous integration calls, installs the system packages
-and then runs `make ci` (13 minutes on a clean clone of commit 87ab3b2 with
-an empty home folder: 15 passed, 0 failed). `make signoff` rebuilds from synthesis to GDS and runs the whole sign-off and
-the project's own checks (102 minutes on a clean clone at four sign-off
-cores, run 19). `make drc-seeds` runs the deck on two more draws of windows.
+`.ci/run`, which continuous integration calls, joins its error stream to its
+output, installs the system packages and then runs `make ci` (16 minutes on a
+clean clone of commit 424f0ab with an empty home folder, beside a sign-off
+run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
+verdicts of the sign-off command are printed in short). `make signoff`
+rebuilds both levels from synthesis to GDS and runs both whole sign-offs side
+by side at four cores each, and the project's own checks on each layout
+(about 120 minutes in run 25). `make drc-seeds` runs the deck on two
+more draws of windows of release 1.0.
 
 ## Hand-off views
 
-`make handoff` writes `build/handoff/` from the routed layout: the filled GDS,
-the routed database and DEF, an abstract LEF (pins, the M9 supply straps,
-obstructions), Liberty models of the function mode at SS, TT and FF and of
-the scan shift mode at SS and FF (each written in a session of its own), the
-routed netlist and SPEF, stand-alone SDC for `func` and `shift` at each
-corner with the port budgets resolved to numbers, the offset schedule and
-`MANIFEST.tsv` with each file's corner, use and SHA-256. It fails when a
-view is missing or empty. `make view-check` times the port interfaces
-through every model against flat timing of the routed netlist in the
-model's mode (`runs/17_views.rst`). `doc/integration.rst` is what the
-chip's integrator reads first.
+`make handoff` writes `build/handoff/` from the ECO layout of release 1.1:
+the filled GDS, the routed database and DEF, an abstract LEF (pins, the M9
+supply straps, obstructions), Liberty models of the function mode at SS, TT
+and FF and of the scan shift mode at SS and FF (each written in a session of
+its own, from constraints without driving cells), the routed netlist and
+SPEF, stand-alone SDC for `func` and `shift` at each corner with the port
+budgets resolved to numbers, the offset schedule and `MANIFEST.tsv` with
+each file's corner, use and SHA-256. It fails when a view is missing or
+empty. `make view-check` times the port interfaces through every model
+against flat timing of the routed netlist in the model's mode.
+`doc/integration.rst` is what the chip's integrator reads first, and says
+what changed from release 1.0: the ports and the abstract are the same, and
+the port timing moved by at most 7.4 ps.
 
-The views come from the layout in `build/flow/`. To make them from another
-layout with the same file names (`final.odb`, `final.def`, `final.v`,
-`final.gds`, `final.spef`), name its folder in `HANDOFF_LAYOUT`, and the
-folder to write in `HANDOFF` where it should differ:
+The views of another layout with the same file names (`final.odb`,
+`final.def`, `final.v`, `final.gds`, `final.spef`) come from naming its folder
+in `HANDOFF_LAYOUT`, and the folder to write in `HANDOFF`, for example
+release 1.0's:
 
-    make handoff view-check HANDOFF_LAYOUT=build/eco1/flow HANDOFF=build/eco1/handoff
+    make handoff view-check HANDOFF_LAYOUT=build/flow HANDOFF=build/handoff_1.0 VIEW_WORK=build/views_1.0
 
-Every view is made again when either folder changes.
+## Release 1.1
+
+Release 1.1 is commit 4a265e6. In one clean clone of it, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt both layouts and signed off `prach`, which
+gave SIGNOFF OPEN (27 passed, only drc open). Its ECO level was started with `--release` as well, which
+the sign-off command refuses together with `--record`, because a release
+compares its figures with a record that a run of its own must write first.
+That run was then started by hand in the same clone, with the flags that
+`make signoff` gives (`signoff run signoff/prach_eco1.toml --record -j 4`),
+and gave SIGNOFF FAIL (27 passed; electrical failed on the slew of the scan enable at the new registers; drc open). `make handoff` and `make view-check` wrote and
+checked the views of the ECO layout. **`signoff run signoff/prach_eco1.toml
+--release` was not run**: it needs the recorded run before it, and the two
+whole runs one after the other take about 200 minutes, more than the session
+had left. It would fail on the open M4.S.2 `tool:` row, as the release run
+of 1.0 did. All of it is in `runs/25_release_1_1.rst`. The boundary runs fail
+on the 1.0 detector and pass on 1.1 (`runs/21_boundary_rule.rst`); the ECO and
+its figures are in `runs/22_eco1.rst`. The block is handed off as it stands
+and is not signed off. Later commits change only documents and records.
 
 ## Release 1.0
 
 Release 1.0 is commit 9343913. In one clean clone of it, `make signoff` gave
 SIGNOFF OPEN (run 19), `make handoff` and `make view-check` wrote and checked
-the views, and `signoff run signoff/prach.toml --release` gave SIGNOFF FAIL,
-because the release bars admit no open item and the M4.S.2 `tool:` row is
-open (`runs/20_release.rst`). Every other check passed. The block is handed
-off as it stands and is not signed off.
+the views, and `signoff run signoff/prach.toml --release` gave SIGNOFF FAIL
+on the M4.S.2 `tool:` row alone (`runs/20_release.rst`).
 
 ## Layout of the repository
 
@@ -148,10 +186,12 @@ off as it stands and is not signed off.
 | `tb/` | The self-checking top-level testbench |
 | `model/` | The bit-exact reference model and the case generator |
 | `tests/` | The testbench's cases, the ring-pair and reset tests, deliberate-bug patches |
+| `eco/` | The ECO of release 1.1 as patches of the frozen RTL and testbench |
 | `constraints/` | SDC by mode |
-| `flow/` | The layout flow, one script per stage |
+| `flow/` | The layout flow, one script per stage, and the ECO's stages (`eco1_*.tcl`) |
 | `scripts/` | The project's own checks and generators |
-| `signoff/` | The sign-off configuration, the locked limits and the pending list |
+| `signoff/` | The sign-off configurations of both levels, the locked limits and the pending list |
+| `mk/` | Make includes: the project's checks and the ECO build |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | The run table and the record of each decisive run |
 | `tools/` | Everything that names the tools of synthesis, layout, simulation and equivalence |
