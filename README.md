@@ -119,8 +119,8 @@ failed). `make ci-tests` lists them.
 | `early-eco` | synthesis of the patched copy, and `signoff run --early` of the ECO level on that netlist |
 
 `.ci/run`, which continuous integration calls, joins its error stream to its
-output, installs the system packages and then runs `make ci` (16 minutes on a
-clean clone of commit 424f0ab with an empty home folder, beside a sign-off
+output, installs the system packages and then runs `make ci` (14 minutes on a
+clean clone of commit 4a265e6 with an empty home folder, beside a sign-off
 run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
 verdicts of the sign-off command are printed in short). `make signoff`
 rebuilds both levels from synthesis to GDS and runs both whole sign-offs side
