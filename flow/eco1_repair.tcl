@@ -45,14 +45,19 @@ foreach net [$block getNets] {
   }
   $net setDoNotTouch 1
   lappend held_nets $net
+  set is_held([$net getName]) 1
 }
 puts "eco repair: [llength $held_insts] cells and [llength $held_nets] nets held"
 
 # Repair slew, setup and hold on the changed logic, and route what changed
+# The test pins are freed for the slew repair, as in the frozen flow, because the function mode holds scan_en at 0
+# and the timer then sees no slew on the scan enable nets that took the new registers.
 # The new paths are repaired to 15 ps of setup and 5 ps of hold, near the 18.6 ps and 14.8 ps that the released
 # design keeps on this extraction, because sign-off's extraction and derates differ by a few ps.
 global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 5
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 15 -skip_buffer_removal
 repair_timing -hold -hold_margin 5
 
@@ -89,6 +94,50 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage eco
 report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1 > $reports/eco_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1 >> $reports/eco_paths.rpt
+
+# Check slew, capacitance and fanout on the nets that the change and its repair touched, in both modes
+# Each mode's constants hide some nets from the timer, so the test pins are set as in the function mode, then as in
+# scan shift. The report gives the worst slew on those nets and every violation that lies on one of them.
+set checked_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![info exists is_held([$net getName])]} {
+    lappend checked_nets [$net getName]
+    set is_checked([$net getName]) 1
+  }
+}
+set file [open $reports/eco1_electrical.rpt w]
+puts $file "nets checked [llength $checked_nets]"
+foreach {mode level} {func 0 shift 1} {
+  set_case_analysis $level [get_ports {test_mode scan_en}]
+  set worst 0.0
+  set worst_pin none
+  foreach name $checked_nets {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set over 0
+  foreach line [split $text "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] < 4 || [string first / [lindex $words 0]] < 0} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $words 0]]]
+    if {$net ne "" && [info exists is_checked([get_full_name $net])]} {
+      puts $file "$mode violation: [join $words { }]"
+      incr over
+    }
+  }
+  puts $file [format "%s: worst slew %.1f ps at %s, %d violations" $mode $worst $worst_pin $over]
+  puts [format "eco repair: %s mode, worst slew on the changed nets %.1f ps at %s, %d violations" $mode $worst $worst_pin $over]
+}
+close $file
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Hand the repaired change to the shift repair under its input's name
 save_stage eco
