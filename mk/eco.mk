@@ -12,7 +12,7 @@ ECO_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nl
   $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 ECO_ENV = FLOW_DIR=$(ECO_FLOW) ECO_BASE_DB=$(BUILD)/final.odb ECO_CHANGES=$(ECO)/changes.tsv
 
-.PHONY: eco-source eco-synth eco-layout eco-gds equiv-eco early-eco own-checks-eco
+.PHONY: eco-source eco-synth eco-layout eco-gds equiv-eco early-eco own-checks-eco drc-seeds-eco
 
 # Copy the sources and apply the patches
 eco-source: $(ECO)/design.json
@@ -91,3 +91,10 @@ own-checks-eco: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v 
 	  CHECK_FLOORPLAN_DEF=$(BUILD)/floorplan.def LOOP_PARASITICS=build/signoff/prach_eco1/parasitics \
 	  CHECK_VIOLATIONS=build/signoff/prach_eco1/drc/violations.txt MACRO_PIN_DRC=build/signoff/prach_eco1/drc
 	$(MAKE) -f tools/sim.mk test-reset-x-eco
+
+# The deck's further draws of windows on the ECO layout, and the macro pins that they hold
+drc-seeds-eco: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.def $(ECO)/design.json
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/prach_eco1.toml --only drc --seed $$seed -j $(DRC_CORES) --out build/signoff/drc_eco_seed$$seed; \
+	  $(MAKE) -f mk/checks.mk macro-pin-windows MACRO_PIN_DRC=build/signoff/drc_eco_seed$$seed/drc CHECK_LAYOUT_DEF=$(ECO_FLOW)/final.def; \
+	done

@@ -13,12 +13,16 @@ def = "$eco/flow/final.def"
 gds = "$eco/flow/final.gds"
 
 # What the ECO keeps from the routed layout of release 1.0
-# The change adds cells, resizes and buffers cells in repair, and reroutes the nets whose pins changed; the die, the
-# core, the pins and their order stay as they were.
+# The change adds cells, resizes and buffers only its own cells, and reroutes the nets whose pins changed; the die,
+# the core, the pins and their order stay as they were, and every released cell keeps its place and its clock.
+# The command takes one except list and one reason for all kept items: _147913_ is the only released cell removed
+# (the AO32 gate whose sole load, the old input of candidate_side_clear, the patch rewired), and the 71 new
+# registers of the boundary rule are the only new sinks of the clock tree, each on an existing leaf net.
 [frozen]
 start = "build/flow/final.def"
-keep = ["outline", "pins", "pin_order", "ports"]
-reason = "a functional ECO on the released layout keeps the block's abstract, so the top level is not touched"
+keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
+except = ["_147913_", "u_detector.edge_first*", "u_detector.bin_next_greater$_SDFF_PP0_", "u_detector.bin_prev_not_less$_SDFF_PP0_", "u_detector.peak_faced$_SDFFE_PP0P_", "u_detector.peak_first$_SDFFE_PP0P_", "u_detector.peak_latest$_SDFF_PP0_", "u_detector.peak_next_greater$_SDFFE_PP0P_", "u_detector.wrap_last$_SDFFE_PP0P_"]
+reason = "a functional ECO on the released layout keeps the block's abstract, so the top level is not touched, and keeps every released cell in its place and on its clock net; the patch removes one gate that lost its only load and adds 71 registers on existing leaf clock nets"
 
 [[mode]]
 name = "func"
