@@ -7,11 +7,12 @@ set project_sdc $::env(VIEW_PROJECT_SDC)
 set sdc_file $::env(VIEW_SDC_OUT)
 
 # Time the routed layout in this mode
+# The parasitics come first, so that each port budget picks its reference register on the extracted clock tree.
 read_db $::env(VIEW_LAYOUT)/final.odb
+read_spef $::env(VIEW_LAYOUT)/final.spef
 set ::clock_tree_built 1
 read_sdc $project_sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_LAYOUT)/final.spef
 
 # Record the port slacks for the read-back check
 # Pessimism removal is off here, because the reference register's clock path shares the tree with the

@@ -5,11 +5,13 @@ source [file dirname [info script]]/view_corner.tcl
 # Time the routed layout on its extracted wires
 # The constraints come without their driving cells. A view that counts the clock port's driver into every
 # arc reads hold better at the top than flat timing does, because the top adds its own driver.
+# The parasitics are read before the constraints, because each port budget picks its reference register from
+# the clock arrivals at the time the constraints are read.
 read_db $::env(VIEW_LAYOUT)/final.odb
+read_spef $::env(VIEW_LAYOUT)/final.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_LAYOUT)/final.spef
 report_parasitic_annotation
 
 # Write this corner's model
