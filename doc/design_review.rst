@@ -182,7 +182,8 @@ Each was turned into a test and settled in the specification.
      - A window's peak within two bins of a bin with more than four times
        its power is not reported (the specification's detector).
      - ``sidelobe`` case; the model shows that it would be reported without
-       the rule.
+       the rule. From release 1.1, where the boundary rule removes that
+       sidelobe, ``sidelobe_near`` shows the bound at one and two bins.
    * - S3
      - No scaling rule for the 16-bit transforms: unscaled, a preamble of
        amplitude 1,500 overflows the FFT; at a quarter per pass a weak
@@ -305,7 +306,8 @@ through the formulas. The draft applied the rule at every ``CYCLIC_SHIFT``.
      - The rule applies for ``N`` of 5 and above, where the four bins beside
        the kept peak lie in the two windows and cannot fail it.
      - ``model/test_model.py`` (the ``N`` 2 profile keeps release 1.0's
-       reports, and fails with the rule at every ``N``).
+       reports, and fails with the rule at every ``N``), and
+       ``boundary_five`` (facing edge peaks at ``N`` 4 and 5).
    * - B2
      - At ``N`` 1, windows 0, 1 and 2 are the single bins 0, 1023 and 1022.
        With powers 120, 110 and 100 the draft removed window 2 in favour of
@@ -341,7 +343,8 @@ through the formulas. The draft applied the rule at every ``CYCLIC_SHIFT``.
      - note
      - None in the rule. The specification states that only ``sat16`` clamps
        set bit 58.
-     - ``scaling`` (a run of its own, outside the sign-off list).
+     - ``scaling`` (a run of its own, outside the sign-off list) for bit 58,
+       and ``boundary_five`` for a tie of two saturated facing bins.
    * - B7
      - Two preambles 1.5 samples apart in delay can give facing edge peaks and
        one report, while "two or more bins apart" read as delays promised two.

@@ -36,9 +36,12 @@ class Terminal:
     # Input samples added to the start, 48 to a quarter sample
     offset: int = 0
 
-    # False for the weaker of two edge peaks that face each other across a
-    # window boundary, which only the boundary rule removes
+    # False for a preamble that the sidelobe or the boundary rule removes, or
+    # that is not the peak of its window
     reported: bool = True
+
+    # Complex factor of the preamble in a shared waveform
+    amplitude: complex = 1.0
 
 
 @dataclasses.dataclass
@@ -98,7 +101,7 @@ def shared_waveform(terminals, cyclic_shift, start_offset):
     for terminal in terminals:
         samples = sequence_samples(terminal.root, terminal.preamble * cyclic_shift)
         advance = ALIGNED_START_OFFSET - CYCLIC_PREFIX - start_offset - terminal.delay
-        total += samples[(index + advance) % model.POINTS]
+        total += terminal.amplitude * samples[(index + advance) % model.POINTS]
     total *= SHARED_SCALE
     largest = max(np.abs(total.real).max(), np.abs(total.imag).max())
     if largest > 32767:
@@ -302,6 +305,91 @@ def check_boundary(run):
     print(f"    {extras} reports more without the boundary rule")
 
 
+def removing_distances(profile, peak):
+    power = int(profile[peak])
+    return sorted({distance for distance, factor in model.SIDELOBE_FACTORS.items() for sign in (-1, 1)
+                   if int(profile[(peak + sign * distance) % model.POINTS]) > factor * power})
+
+
+def slot_profiles(occasion, capture):
+    profiles = []
+    detect = model.detect
+
+    def keep(profile, *arguments, **options):
+        profiles.append(profile.copy())
+        return detect(profile, *arguments, **options)
+    model.detect = keep
+    try:
+        model.process(occasion, dict(capture), 0)
+    finally:
+        model.detect = detect
+    return profiles
+
+
+def check_sidelobe_near(run):
+    # The sidelobe rule alone removes the weak peak at one bin and at two bins,
+    # and the boundary rule changes nothing
+    occasion = run.occasions[0]
+    kept = run.results[0].detections
+    plain = model.process(occasion, dict(run.captures[0]), 0, boundary_rule=False)
+    require(plain.detections == kept, "the boundary rule removes nothing")
+    profiles = slot_profiles(occasion, run.captures[0])
+    _, last = window_edges(occasion.cyclic_shift, 3)
+    unruled = model.process(occasion, dict(run.captures[0]), 0, sidelobe_rule=False).detections
+    extra = [(slot, detection) for slot, detection in unruled if (slot, detection) not in kept]
+    for slot, detection in extra:
+        peak = peak_bin(occasion, detection)
+        print(f"    without the sidelobe rule: slot {slot} preamble {detection.window} delay {detection.delay},"
+              f" {decibels(detection.power / detection.floor):.1f} dB over the floor, removed by the bound at"
+              f" {removing_distances(profiles[slot], peak)} bins")
+    removed = {slot: removing_distances(profiles[slot], peak_bin(occasion, detection)) for slot, detection in extra
+               if peak_bin(occasion, detection) == last}
+    require(removed == {0: [1], 2: [2]}, "the bound at one bin alone removes slot 0's peak, at two bins slot 2's")
+    reported = {slot for slot, detection in kept if peak_bin(occasion, detection) == last}
+    require(reported == {1, 3}, "slots 1 and 3 report the stronger peak in the last bin of window 3")
+    require(int(profiles[1][last + 1]) > int(profiles[1][last]),
+            "slot 1's reported peak has a greater neighbour in window 2")
+
+
+def check_bound(run):
+    # At N_cs 4 the rule would remove a peak of each facing pair, at N_cs 5 it
+    # must, and each occasion depends on where the rule starts
+    for number, occasion in enumerate(run.occasions):
+        kept = run.results[number].detections
+        plain = model.process(occasion, dict(run.captures[number]), number, boundary_rule=False).detections
+        bound = model.BOUNDARY_MIN_SHIFT
+        moved = []
+        try:
+            for start in (bound - 1, bound + 1):
+                model.BOUNDARY_MIN_SHIFT = start
+                moved.append(model.process(occasion, dict(run.captures[number]), number).detections)
+        finally:
+            model.BOUNDARY_MIN_SHIFT = bound
+        changed = [start for start, detections in zip((bound - 1, bound + 1), moved) if detections != kept]
+        print(f"    occasion {number}, N_cs {occasion.cyclic_shift}: {len(kept)} detections, {len(plain)} without"
+              f" the rule, reports change with the rule from N_cs {changed}")
+        if occasion.cyclic_shift < bound:
+            require(plain == kept and changed == [bound - 1], f"occasion {number} reports both peaks of each facing pair")
+        else:
+            require(len(plain) > len(kept) and changed == [bound + 1],
+                    f"occasion {number} reports one peak of each facing pair")
+
+    # Each one-sided edge peak of occasion 1 has the greater bin across the boundary
+    profiles = slot_profiles(run.occasions[1], run.captures[1])
+    first, last = window_edges(run.occasions[1].cyclic_shift, 3)
+    reported = {(slot, detection.window, detection.delay) for slot, detection in run.results[1].detections}
+    require({(4, 3, 0), (5, 3, last - first)} <= reported
+            and int(profiles[4][first - 1]) >= int(profiles[4][first]) and int(profiles[5][last + 1]) > int(profiles[5][last]),
+            "occasion 1 reports window 3's edge peaks beside greater bins of windows that peak inside")
+
+    # Both facing bins of the last occasion hold the same power
+    tie = slot_profiles(run.occasions[2], run.captures[2])[0]
+    _, last = window_edges(run.occasions[2].cyclic_shift, 5)
+    require(int(tie[last]) == int(tie[last + 1]), f"occasion 2 ties at bins {last} and {last + 1}, power {tie[last]}")
+    require([(slot, detection.window, detection.delay) for slot, detection in run.results[2].detections]
+            == [(0, 5, last - window_edges(5, 5)[0])], "occasion 2 reports the last-bin peak alone")
+
+
 def check_masked(run):
     leftover = run.buffers[0][0]
     buffer = {0: leftover, 1: run.captures[2][1]}
@@ -390,6 +478,69 @@ def edge(root, preamble, delay, quarter, levels, reported=True):
                     reported=reported)
 
 
+def at_bin(root, preamble, position, cyclic_shift, gain, level=0.0, phase=1, reported=True):
+    # Place the peak at a profile position to the nearest quarter sample, at a
+    # level in dB and a phase of the shared waveform
+    start = model.windows(cyclic_shift)[preamble][0]
+    shift = preamble * cyclic_shift
+    rounding = model.rounded_shift(shift) - shift * model.POINTS / model.SUBCARRIERS
+    delay, quarter = divmod(round(4 * (position - start - CAPTURE_LAG - rounding)), 4)
+    return Terminal(root, preamble, delay, (gain, gain, 0, 0), offset=QUARTER * quarter, reported=reported,
+                    amplitude=10 ** (level / 20) * phase)
+
+
+def window_edges(cyclic_shift, window):
+    bins = model.windows(cyclic_shift)[window][1]
+    return int(bins[0]), int(bins[-1])
+
+
+def near_sidelobes(cyclic_shift, gain):
+    # A weak peak in the last bin of window 3 beside window 2, removed by the
+    # bound at one bin (slot 0) and at two bins (slot 2), and reported once
+    # it is stronger (slots 1 and 3). Window 2 peaks inside in every slot.
+    first, _ = window_edges(cyclic_shift, 2)
+    _, last = window_edges(cyclic_shift, 3)
+    terminals = []
+    for root, level, phase in ((129, -11, 1j), (710, -3, 1j)):
+        terminals += [at_bin(root, 2, first, cyclic_shift, gain, reported=False),
+                      at_bin(root, 2, first + 5, cyclic_shift, gain, 6),
+                      at_bin(root, 3, last, cyclic_shift, gain, level, phase, reported=level > -6)]
+    for root, level in ((22, -12), (817, -3)):
+        terminals += [at_bin(root, 2, first + 1, cyclic_shift, gain),
+                      at_bin(root, 3, last, cyclic_shift, gain, level, reported=level > -6)]
+    return terminals
+
+
+def facing_pairs(cyclic_shift, gain, ruled):
+    # Edge peaks 2 to 4 dB apart at facing bins, the lower window stronger
+    # (slot 0), the upper one stronger (slot 1), and across the wrap both ways
+    # (slots 2 and 3). Without the boundary rule both of each pair are reported.
+    _, last3 = window_edges(cyclic_shift, 3)
+    _, last6 = window_edges(cyclic_shift, 6)
+    pairs = [(129, 3, last3, 2), (129, 2, last3 + 1, 0), (710, 6, last6, 0), (710, 5, last6 + 1, 2),
+             (22, 1, 1023, 0), (22, 0, 1024, 2), (817, 1, 1023, 4), (817, 0, 1024, 0)]
+    return [at_bin(root, preamble, position, cyclic_shift, gain, level, reported=level > 0 or not ruled)
+            for root, preamble, position, level in pairs]
+
+
+def one_sided_edges(cyclic_shift, gain):
+    # A first-bin peak of window 3 beside a greater bin of window 4, which
+    # peaks inside (slot 4), and a last-bin peak of window 3 beside a greater
+    # bin of window 2, which peaks inside (slot 5). Both are reported.
+    first, last = window_edges(cyclic_shift, 3)
+    return [at_bin(25, 3, first - 0.5, cyclic_shift, gain), at_bin(25, 4, first - 5, cyclic_shift, gain, 6),
+            at_bin(814, 3, last + 0.75, cyclic_shift, gain), at_bin(814, 2, last + 6, cyclic_shift, gain, 6)]
+
+
+def saturated_tie(cyclic_shift, gain):
+    # Facing peaks of windows 5 and 4 that saturate the inverse transform,
+    # turned so that both bins read (-32768, -32768) and tie. The last-bin
+    # peak is kept.
+    _, last = window_edges(cyclic_shift, 5)
+    return [at_bin(34, 5, last, cyclic_shift, gain, phase=np.exp(1.25j * np.pi)),
+            at_bin(34, 4, last + 1, cyclic_shift, gain, phase=np.exp(0.25j * np.pi), reported=False)]
+
+
 # Levels by quarter-sample offset, the last or the first one stronger
 RISING = (80, 88, 88, 100)
 FALLING = (100, 88, 88, 80)
@@ -464,6 +615,18 @@ CASES = {
                 edge(1, 14, 29, 3, FALLING), edge(1, 13, 0, 0, FALLING)],
              roots=ROOTS_26, cyclic_shift=26, seed=83, noise_shift=5, shared=True),
     ],
+    "sidelobe_near": [
+        Plan(terminals=near_sidelobes(13, 60), roots=[129, 710, 22, 817], seed=91, noise_shift=6, shared=True),
+    ],
+    "boundary_five": [
+        Plan(terminals=facing_pairs(4, 60, False) + [at_bin(25, 8, window_edges(4, 8)[1], 4, 60),
+                                                     at_bin(25, 7, window_edges(4, 8)[1] + 1, 4, 60, -9,
+                                                            reported=False)],
+             roots=[129, 710, 22, 817, 25], cyclic_shift=4, seed=92, noise_shift=6, shared=True),
+        Plan(terminals=facing_pairs(5, 60, True) + one_sided_edges(5, 60),
+             roots=[129, 710, 22, 817, 25, 814], cyclic_shift=5, seed=93, noise_shift=6, shared=True),
+        Plan(terminals=saturated_tie(5, 240), roots=[34], cyclic_shift=5, seed=94, noise_shift=6, shared=True),
+    ],
     "root_values": [
         Plan(terminals=[], roots=ROOTS_16, root_count=20, threshold=0x0700, seed=71, noise_shift=4,
              noise_reports=True),
@@ -479,6 +642,8 @@ CHECKS = {
     "root_values": check_root_values,
     "boundary": check_boundary,
     "boundary_b": check_boundary,
+    "sidelobe_near": check_sidelobe_near,
+    "boundary_five": check_bound,
 }
 
 
