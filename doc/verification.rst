@@ -16,9 +16,11 @@ Testbench runs
 
 Each run is selected by ``+test=NAME``. A run of a case folder takes
 ``+ready=high``, ``toggle`` or ``random`` (the default) for ``rpt_ready``. The
-sign-off command runs the twelve below in the simulator that it uses, and
-each also passes in the project's four-state simulator with the release 1.1
-detector.
+sign-off command runs the twelve below in the simulator that it uses. Each
+also passes in the project's four-state simulator with the release 1.1
+detector. There the ``boundary`` run took 2.0 s and the ``boundary_b`` run
+1.2 s, build included, with the plusargs of the list, and both gave the same
+reports as in Verilator.
 
 ==================  ==============================================================
 Run                 What it shows
@@ -46,31 +48,64 @@ Run                 What it shows
 ``masked_antenna``  Buffer reuse with antenna 0 masked (S1)
 ``root_values``     Every bit of every root slot at 0 and at 1, each slot
                     reporting noise peaks
-``boundary``        The boundary rule at ``N_cs`` 13 and 46, ``rpt_ready`` high:
-                    preambles whose delay steps by a quarter sample across
-                    window boundaries, the wrap between windows 1 and 0 among
-                    them, and two preambles at facing edge bins
-``boundary_b``      The boundary rule at ``N_cs`` 26 with ``rpt_ready`` toggling:
+``boundary``        The cases ``boundary`` and ``boundary_five`` with ``rpt_ready``
+                    high. The boundary rule at ``N_cs`` 13 and 46: preambles
+                    whose delay steps by a quarter sample across window
+                    boundaries, the wrap between windows 1 and 0 among them,
+                    and two preambles at facing edge bins. The rule's start:
+                    facing edge peaks at ``N_cs`` 4, all reported, and at 5,
+                    one of each pair reported, both ways across the wrap,
+                    edge peaks beside greater bins of windows that peak
+                    inside, and a tie of two saturated facing bins
+``boundary_b``      The cases ``boundary_b`` and ``sidelobe_near`` with
+                    ``rpt_ready`` toggling. The boundary rule at ``N_cs`` 26:
                     the same steps, two preambles at facing edge bins and two
-                    preambles two bins apart
+                    preambles two bins apart. The sidelobe bound at one bin
+                    and at two bins beside a window that peaks inside, with
+                    no facing edge peaks, and the weak peak reported when it
+                    stands above the bound
 ==================  ==============================================================
+
+A case run takes a list of case names joined by commas (for example
+``+test=boundary,boundary_five``) and runs the cases one after the other
+without a reset. The two boundary runs use this because the sign-off
+command accepts at most twelve runs, and the list already holds twelve. The
+runs keep the names of their first case.
 
 The ``scaling`` and ``config_limits`` cases (saturation with and without
 ``SCALE``, S3; ``ROOT_COUNT`` 0 and over 16, mask 0, ``CYCLIC_SHIFT`` over
 839, roots 0 and 839) pass as runs of their own but are not in the sign-off
 list, to keep its runs short.
 
-Each boundary run sends one occasion of a case folder per ``N_cs`` on one
-antenna, so that it stays short. Without the boundary rule the model sends
-13 and 6 detection reports more, and the two runs fail on the release 1.0
-detector, whose reports match that listing as far as each run received them
-(27 and 15 reports, among them the end report of occasion 0 with a count of
-14 for 9). The release 1.1 detector passes all twelve runs. Run one at a time
-in Verilator on a shared machine, the twelve took 56 s together, of which the
-boundary runs took 4.3 s and 2.2 s. The ten runs of release 1.0 took 47 s on
-the same machine. Both totals exceed the 40 s that the sign-off command
-advises. The sign-off command's bench check passed all twelve runs on the
-ECO level (run 25).
+Each boundary case sends one occasion per ``N_cs`` on one antenna, so that
+the runs stay short. Without the boundary rule the model sends 13 and 6
+detection reports more in ``boundary`` and ``boundary_b``, and 5 more in
+``boundary_five``. ``sidelobe_near`` gives the same reports with and without
+the rule. Each case was also run alone. The release 1.1 detector passes all
+of them, and the release 1.0 detector gives:
+
+====================================  ===========  ===============================
+Run                                   Release 1.1  Release 1.0
+====================================  ===========  ===============================
+``boundary,boundary_five`` (list)     pass         fail, 31 errors (the bench's
+                                                   limit)
+``boundary_b,sidelobe_near`` (list)   pass         fail, 15 errors
+``boundary_five`` alone               pass         fail, 12 errors, all in the
+                                                   occasions at ``N_cs`` 5
+``sidelobe_near`` alone               pass         pass, as expected, because the
+                                                   rule does not act in it
+====================================  ===========  ===============================
+
+The ``N_cs`` 4 occasion of ``boundary_five`` also passes on release 1.0,
+because the rule does not act below ``N_cs`` 5. Run one at a time in
+Verilator on a shared machine, the twelve runs took 56 s together before
+the two new cases were added, of which the boundary runs took 4.3 s and
+2.2 s. With them, the twelve took 67 s, of which the two boundary runs
+took 10.6 s and 4.4 s. The ten runs of release 1.0 took 47 s on the
+same machine. Both levels exceed the 40 s that the sign-off command advises.
+The sign-off command's bench check passed the twelve runs of the earlier
+list on the ECO level (run 25). The list with the new cases has not been
+through the sign-off command.
 
 Cycle count of the workload
 ---------------------------
@@ -164,8 +199,43 @@ Mutant, check                  Design               Mutant
 96, the ten bench runs         pass                 pass
 =============================  ===================  ===================
 
-Two control mutants survive. Neither can change a port of the block, and
-each stays listed:
+Each mutant below of the release 1.1 boundary rule was applied by hand, one
+at a time, to a copy of the patched RTL (``rtl/prach_detector.sv`` of the
+ECO's source folder, as ``make eco-source`` writes it) and run through all
+twelve runs of the list in Verilator. The unchanged copy, built the same way,
+passes all twelve. Every mutant is caught, and only by the two boundary runs.
+The other ten runs, ``sidelobe`` among them, pass on every mutant. The first
+five are caught only by the cases ``boundary_five`` and ``sidelobe_near``,
+and pass every check of ``boundary`` and ``boundary_b``. The table gives the
+errors of each boundary run and the case that they fall in. A count of 31 is
+the bench's limit, at which the run stops.
+
+========  ==================================================  =======================  =======================
+Line      Change                                              ``boundary`` run         ``boundary_b`` run
+========  ==================================================  =======================  =======================
+373       Tie to the first-bin peak: ``neighbourhood[5] >=    fail, 2 (all in          pass
+          center_power`` becomes ``>``                        ``boundary_five``)
+474       Rule from ``N_cs`` 4: ``cyclic_shift < 10'd5``      fail, 17 (all in         pass
+          becomes ``10'd4``                                   ``boundary_five``)
+474       Rule from ``N_cs`` 6: ``10'd5`` becomes ``10'd6``   fail, 12 (all in         pass
+                                                              ``boundary_five``)
+474       Upper window's edge not tested: ``&&                fail, 5 (all in          fail, 6 (all in
+          first_faces`` removed                               ``boundary_five``)       ``sidelobe_near``)
+497       Lower window's edge not tested: ``&&                fail, 6 (all in          pass
+          last_faces`` removed from ``peak_faced``            ``boundary_five``)
+471, 473  Wrap between windows 1 and 0 dropped: the           fail, 31 (in both        fail, 10 (7 in
+          ``wrap_last`` and ``edge_first[0]`` terms           cases)                   ``boundary_b``, 3 in
+          become ``1'b0``                                                              ``sidelobe_near``)
+374       Wrong bin: ``neighbourhood[3] > center_power``      fail, 31 (in both        fail, 12 (9 in
+          reads ``neighbourhood[2]``                          cases)                   ``boundary_b``, 3 in
+                                                                                       ``sidelobe_near``)
+373       Wrong bin: ``neighbourhood[5] >= center_power``     fail, 31 (in both        fail, 10 (7 in
+          reads ``neighbourhood[6]``                          cases)                   ``boundary_b``, 3 in
+                                                                                       ``sidelobe_near``)
+========  ==================================================  =======================  =======================
+
+Two control mutants of release 1.0 survive. Neither can change a port of the
+block, and each stays listed:
 
 * ``prach_correlator_root.sv`` line 129, the condition of the ``SCALE``
   step inverted. The root unit's ``phase_start`` then loads in every state
@@ -204,17 +274,22 @@ Known weaknesses
 * The boundary rule also removes the sidelobe of occasion 0 of the
   ``sidelobe`` case, which lies in window 1's last bin facing window 0's peak.
   On release 1.1 the ``sidelobe`` run therefore shows only the bound at
-  distance 3 and 4 on its own, and no longer the bound at distance 1 and 2.
-* The boundary rule applies from ``N_cs`` 5, because with windows of four bins
-  or fewer the sidelobe rule could remove the kept peak. The model's self-test
-  shows the ``N_cs`` 2 case, but no testbench run has ``N_cs`` from 1 to 12,
-  so the RTL's bound at 5 is shown by no run.
+  distance 3 and 4. The bound at distance 1 and 2 is shown by
+  ``sidelobe_near`` in the ``boundary_b`` run instead.
+* The boundary rule's start at ``N_cs`` 5 is shown at ``N_cs`` 4 and 5 alone.
+  No run has ``N_cs`` 1 to 3 or 6 to 12, and the model's self-test alone shows
+  the ``N_cs`` 2 profile of the specification.
 * The mutant draw of the ECO level (``prach_eco1``) landed no mutant in the
-  boundary rule's new registers, so the mutant figures say nothing about the
-  boundary runs' strength. The boundary runs fail on the release 1.0 detector
-  (run 21).
-* With the two boundary runs the bench takes about 56 s run one at a time on a
-  loaded machine, over the 40 s that the sign-off command advises.
+  boundary rule's new registers. The eight mutants applied by hand (see
+  *Coverage and mutants*) were run through the whole bench list in Verilator,
+  but not in the four-state simulator or the sign-off command's mutant check.
+  Only the two boundary runs catch them, and five of them only through the
+  cases ``boundary_five`` and ``sidelobe_near``.
+* The tie of the boundary rule is shown with two IFFT outputs saturated at
+  (-32768, -32768) on one antenna. No run ties two facing bins at the
+  profile's clamp of ``2**32 - 1``.
+* With the two boundary runs the bench takes 67 s run one at a time
+  on a loaded machine, over the 40 s that the sign-off command advises.
 * Counter wrap at 65536 and the occasion number's wrap at 64 are not tested.
 * The sign-off runs start the RTL from zeros; random start states are left to
   the gate-level runs of the sign-off command.
@@ -227,16 +302,18 @@ Known weaknesses
 * The inverted ``SCALE`` condition is caught only by the root unit's
   testbench (``make test-root-unit``, in CI), not by the sign-off's benches.
 * The DRC deck of the sign-off command runs on a fifth of the windows in each
-  draw. Three draws were run on the released layout, not every window.
+  draw. Three draws were run on each released layout, not every window.
 * The Liberty models are compared with flat timing in the function mode at
   SS, TT and FF and in scan shift at SS and FF. No shift model is written at
   TT.
-* Flat timing of the routed netlist with the stand-alone shift SDC at FF reads
-  -3.86 ps of hold from ``smp_q[15]`` into ``u_ingress.sample_q[15]`` on the
-  release 1.0 layout, and the FF shift model reads the same, where the
-  sign-off command reads +3.9 ps (run 19). The gap of 7.8 ps was not traced.
-  A chip that times scan shift through the FF shift model sees this path
-  fail.
+* The views of release 1.0 read -3.86 ps of shift hold at FF from
+  ``smp_q[15]`` into ``u_ingress.sample_q[15]``, where the sign-off command
+  reads +3.9 ps, because their scripts read the constraints before the
+  parasitics and so counted the port budgets from a register 7 ps early of
+  the mean (run 27). From release 1.1.1 the views read +2.6 ps there and
+  +2.3 ps at ``rpt_ready``. The frozen flow's own stages still read their
+  constraints first, and no check compares the register that the flow picked
+  with the sign-off command's.
 * The stand-alone SDC leave out the clock reconvergence credit that the
   block's own tree gives its port paths (up to 50 ps), so they read the ports
   more pessimistically than the project's constraints.

@@ -24,3 +24,6 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 23_clock_annotation,own check,,,,,,,,,,427 drivers without parasitics are outputs with no load; the clock check now fails on a clock net without parasitics
 24_ci_output,CI,,,,,,,,,,CI output ends on its summary with nothing after it; runner-like progress lines reworded; partial sign-off verdicts printed in short
 25_release_1_1,whole sign-off both levels,86285,107430,23.0,0,14.1,0,0,15628.6,61.66,release 1.1 at 4a265e6: prach SIGNOFF OPEN (drc tool row); prach_eco1 SIGNOFF FAIL (SE slew 445.7 ps at 39 new registers; drc tool row); equiv proved; handoff and view-check pass; release run not run
+26_scan_enable_repair,ECO to GDS,86285,107355,23.0,0,14.1,,0,15628.7,61.66,ECO repair frees test_mode and scan_en for repair_design: SE slew 445.7 to 252.1 ps; frozen table keeps placement and clock_tree with 72 exceptions; cells added 561 and nets rerouted 911
+27_port_reference,hand-off views,,,,,2.3,,,,,views read parasitics before constraints: shift hold at FF on smp_q[15] -3.88 to +2.6 ps in the model and stand-alone SDC; sign-off +3.9 ps unchanged
+28_boundary_tests,testbench,,,,,,,,,,sidelobe_near and boundary_five cases: pass on 1.1; boundary runs fail on 1.0 (31 and 15 errors); eight hand-applied mutants all caught
