@@ -19,17 +19,17 @@ prach,wire_length_um,756581
 prach_eco1,bench_cycles,1.31414e+06
 prach_eco1,bench_occasion_cycles,185585
 prach_eco1,bench_points_per_cycle,2
-prach_eco1,cell_area_um2,15632
+prach_eco1,cell_area_um2,15632.1
 prach_eco1,core_area_um2,51739.7
 prach_eco1,die_area_um2,53740.6
 prach_eco1,excepted_endpoints,844
 prach_eco1,exceptions,15
-prach_eco1,hold_slack_ns,0.00383
+prach_eco1,hold_slack_ns,0.003832
 prach_eco1,max_delays_ns,10.8138
 prach_eco1,occasion_cycles_at_two_points,185585
 prach_eco1,period_ns,0.8138
 prach_eco1,power_mw,89.5315
-prach_eco1,setup_slack_ns,0.022958
+prach_eco1,setup_slack_ns,0.022999
 prach_eco1,synth_cells,86285
 prach_eco1,timed_endpoints,73194
-prach_eco1,wire_length_um,763330
+prach_eco1,wire_length_um,763328
