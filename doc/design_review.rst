@@ -382,3 +382,12 @@ passed in run 25: the model's self-test, and the ``boundary`` and
 ``boundary_b`` runs in the ECO level's bench. The findings of the plan stand
 as at release 1.0, and C4 stays open at both levels.
 
+
+Status at release 1.1.1
+-----------------------
+
+Release 1.1.1 (commit 84b1ace) changes no finding. Finding B1's bound at
+``N`` 5 and the tie of B6 now have runs of their own (``boundary_five``), and
+S2's bound at one and two bins has ``sidelobe_near`` again. Every covering
+test and run passed in the whole sign-off of run 29 at both levels, and C4
+stays open at both levels.

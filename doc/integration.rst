@@ -9,12 +9,10 @@ place the two copies, connect them, clock and power them and time them at
 the chip level. The ports and their behaviour are in :doc:`interface`.
 
 The block is not signed off. One sign-off item is open at both levels (see
-*Open sign-off item*), and the ECO layout of release 1.1 fails the slew
-limit at the scan enable pins of its 71 new registers (445.7 ps against
-320 ps at SS, run 25), which matters in scan shift only. Every figure measured on the layout stands in the tables under
-*Figures*, taken from the run record *Release 1.1* (run 25), with those of
-release 1.0 (run 19) beside them. The text gives limits and rules only, so
-that a later run changes those tables and nothing else.
+*Open sign-off item*). Every figure measured on the layout stands in the
+tables under *Figures*, taken from the run record *Release 1.1.1* (run 29),
+with those of release 1.0 (run 19) beside them. The text gives limits and
+rules only, so that a later run changes those tables and nothing else.
 
 Changes in release 1.1
 ----------------------
@@ -40,25 +38,43 @@ For the chip this means:
   25 and 25 flip-flops to even lengths, so those three chains no longer invert
   their data. Update the tester's expected patterns. The longest chain is
   still chain 15.
-* Flat timing at the ports moved by at most 7.4 ps, all of it on hold, as in
-  the table below, where a positive change is more slack. No interface lost
-  setup slack by more than 0.6 ps.
+* Flat timing at the ports moved by at most 9.5 ps from release 1.0, all of
+  it on hold, as in the table below, where a positive change is more slack.
+  No interface lost setup slack by more than 0.7 ps.
 
 ==========================  ==============  ======================  ==============
 Interface                   Mode, corner    Release 1.0 (ps)        Change (ps)
 ==========================  ==============  ======================  ==============
-``rpt_ready`` hold          func, SS        +91.14                  -7.42
-``rpt_ready`` hold          func, TT        +71.53                  -3.71
-``rpt_ready`` hold          func, FF        +43.42                  -2.91
-tester inputs hold          shift, SS       +36.91                  -7.32
-reports out setup           func, SS        +152.85                 -0.54
-Every other interface       all             as in release 1.0       within 0.6
+``rpt_ready`` hold          func, SS        +75.66                  -8.29
+``rpt_ready`` hold          func, TT        +58.58                  -5.11
+``rpt_ready`` hold          func, FF        +51.17                  -3.77
+tester inputs hold          shift, SS       +30.21                  -9.54
+tester inputs hold          shift, FF       +2.30                   +0.04
+Every other interface       all             as in release 1.0       within 1.5
 ==========================  ==============  ======================  ==============
 
 These are flat timing of each routed netlist with the project's constraints
-and its own SPEF (``make view-check`` on each layout). The shift-mode hold of
-the tester inputs at FF reads -3.88 ps there on both layouts (see *Port
-timing*).
+and its own SPEF, from ``make view-check`` on each layout with the view
+scripts of release 1.1.1 (run 29). They differ from the figures that release
+1.1 gave for the same layouts, because those views counted the port budgets
+from another register (see *Changes in release 1.1.1*).
+
+Changes in release 1.1.1
+------------------------
+
+Release 1.1.1 is the ECO of release 1.1 with two fixes, and the same
+function, ports and abstract:
+
+* The scan enable nets that took the 71 new registers are buffered. In
+  release 1.1 they reached 445.7 ps of slew at SS against the 320 ps limit,
+  which mattered in scan shift only. The ECO's repair added two buffers and
+  resized one of its own cells, and moved no released cell.
+* The timing views and stand-alone SDC count each port budget from a
+  register on the mean clock arrival of the extracted tree. Those of release
+  1.1 picked the register before reading the parasitics, one 7 ps early of
+  the mean, and read -3.88 ps of shift hold at FF on ``smp_q[15]``. The
+  views of release 1.1.1 read a positive hold there, as the sign-off command
+  does, and need no extra hold from the tester (see *Port timing*).
 
 Hand-off views
 --------------
@@ -188,12 +204,13 @@ from a register close to the east edge. Time the real ports at the chip with
 the Liberty views, which hold the block's own delays, rather than with the
 budgets.
 
-In scan shift at FF, flat timing of the routed netlist with the project's
-shift constraints, and the FF shift model, read -3.88 ps of hold from
-``smp_q[15]`` into ``u_ingress.sample_q[15]`` on both releases, where the
-sign-off command reads a positive slack (*Figures*). The difference was not
-traced. Give the tester's inputs at least 5 ps more hold than the 3.0 ns
-budget, or time scan shift at the chip with the sign-off command's rules.
+The views of releases 1.0 and 1.1 read -3.88 ps of hold in scan shift at
+FF from ``smp_q[15]`` into ``u_ingress.sample_q[15]``, because their
+stand-alone SDC and shift models count the tester inputs from a register
+7 ps early of the mean clock arrival. If you time scan shift with those
+views, give the tester's inputs at least 5 ps more hold than the 3.0 ns
+budget. The views of release 1.1.1 count from a register on the mean and
+need no extra hold.
 
 Resets
 ------
@@ -309,7 +326,8 @@ passes only when every marker lies between an SRAM signal pin and the end of
 its row's supply stripe. The sign-off deck runs on a fifth of the block's
 10 um windows, drawn by a seed. In the default draw and the draws of seeds 2
 and 3, every connected pin of that kind that a window held whole carried a
-marker (``scripts/macro_pin_windows.py``, runs 18 and 19).
+marker, on both layouts (``scripts/macro_pin_windows.py``, runs 18 and 19
+for release 1.0, run 29 for the ECO layout).
 
 Expect the same markers in the chip's DRC at the SRAM pins of both copies,
 and judge them the same way. A marker belongs to this item only where it lies
@@ -319,33 +337,34 @@ other marker is a real fault.
 Figures
 -------
 
-Figures of release 1.1 (run 25, the ECO layout of commit 4a265e6) and of
+Figures of release 1.1.1 (run 29, the ECO layout of commit 84b1ace) and of
 release 1.0 (run 19, commit 9343913):
 
 ====================================================  ===================================  ==================================
-Figure                                                Run 25, release 1.1                  Run 19, release 1.0
+Figure                                                Run 29, release 1.1.1                Run 19, release 1.0
 ====================================================  ===================================  ==================================
-Cells, synthesized and placed (macros apart)          86,285 and 107,430                   85,765 and 106,871
+Cells, synthesized and placed (macros apart)          86,285 and 107,431                   85,765 and 106,871
 ``core_clk`` insertion delay at SS (limit 350 ps)     342.6 ps, 373.5 ps late              342.6 ps, 373.5 ps with late derate
 ``core_clk`` mean flip-flop arrival, SS and FF        323.5 ps and 223.4 ps                323.3 ps and 223.2 ps
 Skew among flip-flops, SS and FF (limit 80 ps)        30.9 ps and 24.4 ps                  31.3 ps and 24.3 ps
 SRAM offsets at SS (82 ps scheduled)                  75.3 to 85.0 ps                      75.0 to 84.8 ps
 SRAM offsets at FF (55 ps scheduled)                  60.3 to 62.3 ps                      60.1 to 62.2 ps
-Setup slack, func, SS / TT / FF                       +23.0 / +153.6 / +205.9 ps           +24.0 / +153.3 / +205.3 ps
+Setup slack, func, SS / TT / FF                       +23.0 / +153.6 / +206.0 ps           +24.0 / +153.3 / +205.3 ps
 Hold slack, func, SS / TT / FF                        +38.7 / +22.9 / +14.1 ps             +38.7 / +22.9 / +13.9 ps
-Setup slack, shift, SS / TT / FF                      +5639.8 / +6057.1 / +6288.8 ps       +3410.8 / +3595.4 / +3697.1 ps
-Hold slack, shift, SS / TT / FF                       +24.1 / +12.0 / +3.8 ps              +24.7 / +16.7 / +3.9 ps
+Setup slack, shift, SS / TT / FF                      +3410.4 / +3595.1 / +3696.8 ps       +3410.8 / +3595.4 / +3697.1 ps
+Hold slack, shift, SS / TT / FF                       +24.1 / +12.2 / +3.8 ps              +24.7 / +16.7 / +3.9 ps
+Worst slew at SS (limit 320 ps)                       277.7 ps                             277.7 ps
 Static drop, worse rail (limit 3%)                    1.90% (13.3 mV)                      1.88% (13.2 mV)
 Share of the drop limit left to the chip              1.10%                                1.12% (7.8 mV)
 Power on the workload at TT                           89.5 mW                              89.4 mW, 62.5 mW of it the SRAMs
-Scan chain lengths                                    1,074 (0), 1,075 (1 to 11), 1,096      1,074 (chain 0), 1,075 (chains 1
+Scan chain lengths                                    1,074 (0), 1,075 (1 to 11), 1,096    1,074 (chain 0), 1,075 (chains 1
                                                       (12), 1,100 (13, 14), 1,278 (15)     to 14), 1,278 (chain 15)
 Chains that invert their data                         1 to 11                              1 to 14
 DRC markers (M4.S.2, all at SRAM pins)                102                                  102
 Timing models against flat port timing                within 0.74 ps (model pessimistic)   within 0.71 ps (model pessimistic)
 ====================================================  ===================================  ==================================
 
-Pin positions in the DEF of runs 19 and 25, which are the same, in um from the lower-left corner of the die.
+Pin positions in the DEF of runs 19 and 29, which are the same, in um from the lower-left corner of the die.
 Pins on the south edge are at y = 0.042, on the north edge at y = 203.808,
 on the west edge at x = 0.042 and on the east edge at x = 263.586:
 
