@@ -103,9 +103,10 @@ the two new cases were added, of which the boundary runs took 4.3 s and
 2.2 s. With them, the twelve took 67 s, of which the two boundary runs
 took 10.6 s and 4.4 s. The ten runs of release 1.0 took 47 s on the
 same machine. Both levels exceed the 40 s that the sign-off command advises.
-The sign-off command's bench check passed the twelve runs of the earlier
-list on the ECO level (run 25). The list with the new cases has not been
-through the sign-off command.
+The sign-off command's bench check passed the twelve runs of the list with
+the new cases at the ECO level in run 29, and gave their total as 45 s
+(57 s in run 28, beside other work), and the ten runs of release 1.0 at its
+own level.
 
 Cycle count of the workload
 ---------------------------
@@ -288,8 +289,9 @@ Known weaknesses
 * The tie of the boundary rule is shown with two IFFT outputs saturated at
   (-32768, -32768) on one antenna. No run ties two facing bins at the
   profile's clamp of ``2**32 - 1``.
-* With the two boundary runs the bench takes 67 s run one at a time
-  on a loaded machine, over the 40 s that the sign-off command advises.
+* With the two boundary runs the bench takes 45 s in the sign-off command
+  (run 29) and 67 s run one at a time on a loaded machine, over the 40 s that
+  the command advises.
 * Counter wrap at 65536 and the occasion number's wrap at 64 are not tested.
 * The sign-off runs start the RTL from zeros; random start states are left to
   the gate-level runs of the sign-off command.

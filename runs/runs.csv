@@ -27,3 +27,4 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 26_scan_enable_repair,ECO to GDS,86285,107355,23.0,0,14.1,,0,15628.7,61.66,ECO repair frees test_mode and scan_en for repair_design: SE slew 445.7 to 252.1 ps; frozen table keeps placement and clock_tree with 72 exceptions; cells added 561 and nets rerouted 911
 27_port_reference,hand-off views,,,,,2.3,,,,,views read parasitics before constraints: shift hold at FF on smp_q[15] -3.88 to +2.6 ps in the model and stand-alone SDC; sign-off +3.9 ps unchanged
 28_boundary_tests,testbench,,,,,,,,,,sidelobe_near and boundary_five cases: pass on 1.1; boundary runs fail on 1.0 (31 and 15 errors); eight hand-applied mutants all caught
+29_release_1_1_1,whole sign-off both levels,86285,107431,23.0,0,14.1,0,0,15628.7,61.66,release 1.1.1 at 84b1ace: prach and prach_eco1 SIGNOFF OPEN (drc tool rows only); record 33a997f; release run SIGNOFF FAIL on the M4.S.2 tool row alone; handoff and view-check pass; ECO DRC draws 2 and 3 as release 1.0

@@ -19,67 +19,67 @@ cyclic-shift window boundary only the stronger is reported, so a preamble
 split between two windows gives one report (`doc/specification.rst`,
 *Detector*). The RTL and flow of release 1.0 stay as they were; the change is
 a patch in `eco/` that `make` applies to a copy, and `mk/eco.mk` builds the
-ECO layout from the released database.
+ECO layout from the released database. Release 1.1.1 buffers the scan enable
+nets that the ECO's new registers joined, and writes the hand-off views with
+each port budget counted from a register on the extracted clock tree's mean.
 
 The block is **not signed off** at either level. From a clean checkout,
 `make signoff` rebuilds both layouts to routed, filled GDS and runs the
 sign-off command on each (`prach`, release 1.0, and `prach_eco1`, the ECO).
-Release 1.0 passes every check in both modes at SS, TT and FF but one, and
-the ECO fails one more: the slew at the scan enable pins of its 71 new
-registers is 445.7 ps against 320 ps at SS, because the ECO's repair ran with
-`scan_en` held by case analysis (run 25; a listed miss in `signoff/pending`,
-and the next change to `flow/eco1_repair.tcl`). The item open at both levels
-is the kit's DRC
-deck flags M4 spacing (M4.S.2) at the signal pins of the SRAM macros, where
-the macros' own abstracts place each pin 24 nm from the end of a supply
-stripe, so that no wire reaching the pin can meet the rule. That item is open
-at both levels as a fault of the sign-off command's list of stock rules (the
-`tool:` rows in `signoff/pending`, tried again with the command's version
-1.6d), and the project's `scripts/check_macro_pins.py` stands in for it:
-every marker lies at such a pin. The command's DRC runs the deck on a fifth
-of the die's 10 um windows, drawn by a seed. Besides the default draw of each
-whole sign-off, the draws of `--seed 2` and `--seed 3` were run on release
-1.0 (`make drc-seeds`), and in all three every connected pin of that kind
-that a window held whole carries a marker (`scripts/macro_pin_windows.py`,
-runs 18 and 19). The verdict is therefore SIGNOFF OPEN for release 1.0 and
-SIGNOFF FAIL for the ECO layout of release 1.1, not SIGNOFF PASS. The project's own checks all pass. The RTL of release 1.0 is
-frozen (`runs/14_rtl_freeze.rst`) with a core of 259.308 x 199.530 um.
+Both levels pass every check in both modes at SS, TT and FF but one, and
+give SIGNOFF OPEN (run 29). The open item is the kit's DRC deck flagging M4
+spacing (M4.S.2) at the signal pins of the SRAM macros, where the macros' own
+abstracts place each pin 24 nm from the end of a supply stripe, so that no
+wire reaching the pin can meet the rule. It is open at both levels as a
+fault of the sign-off command's list of stock rules (the `tool:` rows in
+`signoff/pending`, tried again with the command's version 1.6d), and the
+project's `scripts/check_macro_pins.py` stands in for it: every marker lies
+at such a pin. The command's DRC runs the deck on a fifth of the die's 10 um
+windows, drawn by a seed. Besides the default draw of each whole sign-off,
+the draws of `--seed 2` and `--seed 3` were run on both layouts (`make
+drc-seeds`, `make drc-seeds-eco`), and in all three every connected pin of
+that kind that a window held whole carries a marker
+(`scripts/macro_pin_windows.py`, runs 19 and 29). The verdict is therefore
+SIGNOFF OPEN, not SIGNOFF PASS, and the release run fails on that row alone.
+The project's own checks all pass. The RTL of release 1.0 is frozen
+(`runs/14_rtl_freeze.rst`) with a core of 259.308 x 199.530 um.
 
 ## Targets and results
 
 The ECO layout's figures are from the whole sign-off run
-`runs/25_release_1_1.rst`, made by `make signoff` in a clean clone of commit
-4a265e6 and recorded in `runs/signoff.csv`; the clock, loop, cell-share and
-utilization figures are the project's own checks on the same layout in that
-run. Release 1.0's figures are kept as the record of the base (run 19, commit
-9343913, which run 25 rebuilt to the same DEF).
+`runs/29_release_1_1_1.rst`, made by `make signoff` in a clean clone of
+commit 84b1ace and recorded in `runs/signoff.csv` (commit 33a997f); the
+clock, loop, cell-share and utilization figures are the project's own checks
+on the same layout in that run. Release 1.0's figures are kept as the record
+of the base (run 19, commit 9343913). Run 29 rebuilt it to the same DEF and
+gave the same figures.
 
-| Target | Limit | Release 1.1, ECO layout | Release 1.0 | Run (commit) |
+| Target | Limit | Release 1.1.1, ECO layout | Release 1.0 | Run (commit) |
 |---|---|---|---|---|
-| Setup, func, SS / TT / FF | no negative slack | +23.0 / +153.6 / +205.9 ps, TNS 0 | +24.0 / +153.3 / +205.3 ps | 25 (4a265e6); 19 (9343913) |
-| Hold, func, SS / TT / FF | no negative slack | +38.7 / +22.9 / +14.1 ps | +38.7 / +22.9 / +13.9 ps | 25; 19 |
-| Setup, shift, SS / TT / FF | no negative slack | +5639.8 / +6057.1 / +6288.8 ps | +5639.8 / +6057.5 / +6289.0 ps (run 25 on the same layout) | 25 |
-| Hold, shift, SS / TT / FF | no negative slack | +24.1 / +12.0 / +3.8 ps | +24.7 / +16.7 / +3.9 ps | 25; 19 |
-| Insertion delay of `core_clk` at SS, midway between derates | 350 ps | 342.6 ps (373.5 ps late) | 342.6 ps (373.5 ps late) | 25; 19 |
-| Skew, flip-flops with no offset, SS / FF | 80 ps | 30.9 / 24.4 ps | 31.3 / 24.3 ps | 25; 19 |
-| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.3 to 85.0 / 60.3 to 62.3 ps | 75.0 to 84.8 / 60.1 to 62.2 ps | 25; 19 |
-| One-cycle loops at SS, profile / CIC integrator | offset where under 10 ps | +50.5 / +35.6 ps, no offset | +49.3 / +35.6 ps, no offset | 25; 19 |
-| Hold buffers | under 10% of cell area | 5.99% | 5.99% | 25; 19 |
-| SLVT share of instances | at most 25% | 3.98% | 3.99% | 25; 19 |
-| Static IR drop per rail | 3% | 1.90% on VDD, 1.52% on VSS | 1.88% on VDD, 1.52% on VSS | 25; 19 |
-| Slew, capacitance, fanout | Liberty and SDC limits | **FAIL: slew 445.7 ps at the SE pins of 39 new registers (limit 320 ps), func and shift at SS** | met | 25; 19 |
-| DRC (kit deck) | no class beyond a stock block's | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 (open, tool row)** | 25; 19 |
-| LVS, routing, router markers | clean | clean, 0 markers | clean, 0 markers | 25; 19 |
-| Die area, frozen outline | 53,700 to 53,780 um2 | 53,740.6 um2 (kept) | 53,740.6 um2 | 25; 19, frozen in 14 |
-| Starting utilization, outline | 56%, 1.3:1 | 55.93%, core 259.3 x 199.5 um (kept) | 55.93% | 25; 19 |
-| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 185,585 cycles | 25; 19 |
-| Instances | about 50,000 (estimate; ceiling 150,000) | 86,285 synthesized, 107,430 placed | 85,765 synthesized, 106,871 placed | 25; 19 |
-| Coverage, lines and branches | 90% | 99.6%, 98.0% | 99.6%, 98.0% | 25; 19 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 25; 19 |
-| Netlist equal to the RTL | proved | equivalent | equivalent | 25; 19 |
-| ECO: cells added, removed, resized, moved; nets rerouted | at most 650, -, -, 0; at most 1,000 (run 22) | 560, 1, 0, 0; 908 nets | (base) | 25 |
-| Timing models against flat port timing | model at most 5 ps better | largest difference -0.74 ps (model pessimistic) | largest difference -0.71 ps | 25; 19 |
-| Power on the workload, TT | (no limit) | 89.5 mW | 89.4 mW | 25; 19 |
+| Setup, func, SS / TT / FF | no negative slack | +23.0 / +153.6 / +206.0 ps, TNS 0 | +24.0 / +153.3 / +205.3 ps | 29 (84b1ace); 19 (9343913) |
+| Hold, func, SS / TT / FF | no negative slack | +38.7 / +22.9 / +14.1 ps | +38.7 / +22.9 / +13.9 ps | 29; 19 |
+| Setup, shift, SS / TT / FF | no negative slack | +3410.4 / +3595.1 / +3696.8 ps | +3410.8 / +3595.4 / +3697.1 ps | 29; 19 |
+| Hold, shift, SS / TT / FF | no negative slack | +24.1 / +12.2 / +3.8 ps | +24.7 / +16.7 / +3.9 ps | 29; 19 |
+| Insertion delay of `core_clk` at SS, midway between derates | 350 ps | 342.6 ps (373.5 ps late) | 342.6 ps (373.5 ps late) | 29; 19 |
+| Skew, flip-flops with no offset, SS / FF | 80 ps | 30.9 / 24.4 ps | 31.3 / 24.3 ps | 29; 19 |
+| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.3 to 85.0 / 60.3 to 62.3 ps | 75.0 to 84.8 / 60.1 to 62.2 ps | 29; 19 |
+| One-cycle loops at SS, profile / CIC integrator | offset where under 10 ps | +50.5 / +35.6 ps, no offset | +49.3 / +35.6 ps, no offset | 29; 19 |
+| Hold buffers | under 10% of cell area | 5.99% | 5.99% | 29; 19 |
+| SLVT share of instances | at most 25% | 3.98% | 3.99% | 29; 19 |
+| Static IR drop per rail | 3% | 1.90% on VDD, 1.52% on VSS | 1.88% on VDD, 1.52% on VSS | 29; 19 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 277.7 ps (limit 320 ps), 252.1 ps at the new registers' scan enable | met | 29; 19 |
+| DRC (kit deck) | no class beyond a stock block's | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 (open, tool row)** | 29; 19 |
+| LVS, routing, router markers | clean | clean, 0 markers | clean, 0 markers | 29; 19 |
+| Die area, frozen outline | 53,700 to 53,780 um2 | 53,740.6 um2 (kept) | 53,740.6 um2 | 29; 19, frozen in 14 |
+| Starting utilization, outline | 56%, 1.3:1 | 55.93%, core 259.3 x 199.5 um (kept) | 55.93% | 29; 19 |
+| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 185,585 cycles | 29; 19 |
+| Instances | about 50,000 (estimate; ceiling 150,000) | 86,285 synthesized, 107,431 placed | 85,765 synthesized, 106,871 placed | 29; 19 |
+| Coverage, lines and branches | 90% | 99.7%, 98.4% | 99.6%, 98.0% | 29; 19 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29; 19 |
+| Netlist equal to the RTL | proved | equivalent | equivalent | 29; 19 |
+| ECO: cells added, removed, resized, moved; nets rerouted | at most 650, -, -, 0; at most 1,000 (run 22) | 561, 1, 0, 0; 911 nets; placement and clock tree kept but for the removed gate and the 71 new sinks | (base) | 29 |
+| Timing models against flat port timing | model at most 5 ps better | largest difference -0.74 ps (model pessimistic) | largest difference -0.71 ps | 29; 19 |
+| Power on the workload, TT | (no limit) | 89.5 mW | 89.4 mW | 29; 19 |
 
 Figures that touch the SRAMs rest on their typical-only timing views and are
 estimates.
@@ -122,15 +122,19 @@ failed). `make ci-tests` lists them.
 output, installs the system packages and then runs `make ci` (14 minutes on a
 clean clone of commit 4a265e6 with an empty home folder, beside a sign-off
 run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
-verdicts of the sign-off command are printed in short). `make signoff`
-rebuilds both levels from synthesis to GDS and runs both whole sign-offs side
-by side at four cores each, and the project's own checks on each layout
-(about 120 minutes in run 25). `make drc-seeds` runs the deck on two
-more draws of windows of release 1.0.
+verdicts of the sign-off command are printed in short). `make ci` on a clean
+clone of commit 4fb4032, with the sign-off command given 3 cores a level
+beside a whole sign-off, gave 16 passed, 0 failed. The longer bench list of
+release 1.1.1 makes the mutant check of the sign-off command slower, and
+that run's time says nothing about the 7 cores that CI gives it. `make
+signoff` rebuilds both levels from synthesis to GDS and runs both whole
+sign-offs side by side at four cores each, and the project's own checks on
+each layout (128 minutes in run 29). `make drc-seeds` and `make
+drc-seeds-eco` run the deck on two more draws of windows of each layout.
 
 ## Hand-off views
 
-`make handoff` writes `build/handoff/` from the ECO layout of release 1.1:
+`make handoff` writes `build/handoff/` from the ECO layout of release 1.1.1:
 the filled GDS, the routed database and DEF, an abstract LEF (pins, the M9
 supply straps, obstructions), Liberty models of the function mode at SS, TT
 and FF and of the scan shift mode at SS and FF (each written in a session of
@@ -142,7 +146,7 @@ empty. `make view-check` times the port interfaces through every model
 against flat timing of the routed netlist in the model's mode.
 `doc/integration.rst` is what the chip's integrator reads first, and says
 what changed from release 1.0: the ports and the abstract are the same, and
-the port timing moved by at most 7.4 ps.
+the port timing moved by at most 9.5 ps, all of it on hold.
 
 The views of another layout with the same file names (`final.odb`,
 `final.def`, `final.v`, `final.gds`, `final.spef`) come from naming its folder
@@ -150,6 +154,24 @@ in `HANDOFF_LAYOUT`, and the folder to write in `HANDOFF`, for example
 release 1.0's:
 
     make handoff view-check HANDOFF_LAYOUT=build/flow HANDOFF=build/handoff_1.0 VIEW_WORK=build/views_1.0
+
+## Release 1.1.1
+
+Release 1.1.1 is commit 84b1ace. It closes the ECO level to the state of
+release 1.0: the ECO's repair buffers the scan enable nets of the new
+registers (`runs/26_scan_enable_repair.rst`), its frozen table also keeps
+the released placement and clock tree, the hand-off views count the port
+budgets from a register on the extracted tree's mean
+(`runs/27_port_reference.rst`), and two new cases test the sidelobe bound
+beside inside peaks and the boundary rule's start at `N_cs` 5, with eight
+mutants of the rule applied by hand (`runs/28_boundary_tests.rst`). In one
+clean clone of 84b1ace, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF
+OPEN at both levels (27 and 28 passed; drc open on the M4.S.2 `tool:` rows)
+and every own check passed; its record is commit 33a997f. In a clean clone of
+33a997f, `signoff run signoff/prach_eco1.toml --release` gave SIGNOFF FAIL on the M4.S.2 `tool:` row alone (29 passed, the record check among them), as the release run of 1.0 did.
+`make handoff` and `make view-check` wrote and checked the views of the ECO
+layout. All of it is in `runs/29_release_1_1_1.rst`. The block is handed off
+as it stands and is not signed off.
 
 ## Release 1.1
 
@@ -168,7 +190,7 @@ had left. It would fail on the open M4.S.2 `tool:` row, as the release run
 of 1.0 did. All of it is in `runs/25_release_1_1.rst`. The boundary runs fail
 on the 1.0 detector and pass on 1.1 (`runs/21_boundary_rule.rst`); the ECO and
 its figures are in `runs/22_eco1.rst`. The block is handed off as it stands
-and is not signed off. Later commits change only documents and records.
+and is not signed off. Release 1.1.1 followed it.
 
 ## Release 1.0
 
