@@ -122,14 +122,12 @@ failed). `make ci-tests` lists them.
 output, installs the system packages and then runs `make ci` (14 minutes on a
 clean clone of commit 4a265e6 with an empty home folder, beside a sign-off
 run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
-verdicts of the sign-off command are printed in short). `make ci` on a clean
-clone of commit 4fb4032, with the sign-off command given 3 cores a level
-beside a whole sign-off, gave 16 passed, 0 failed. The longer bench list of
-release 1.1.1 makes the mutant check of the sign-off command slower, and
-that run's time says nothing about the 7 cores that CI gives it. `make
-signoff` rebuilds both levels from synthesis to GDS and runs both whole
-sign-offs side by side at four cores each, and the project's own checks on
-each layout (128 minutes in run 29). `make drc-seeds` and `make
+verdicts of the sign-off command are printed in short). `make ci` on a clean clone of
+commit 8c1ea1a with an empty home folder, alone on the machine, gave 16
+passed, 0 failed in 14 minutes, with the longer bench list of release 1.1.1.
+`make signoff` rebuilds both levels from synthesis to GDS and runs both
+whole sign-offs side by side at four cores each, and the project's own
+checks on each layout (128 minutes in run 29). `make drc-seeds` and `make
 drc-seeds-eco` run the deck on two more draws of windows of each layout.
 
 ## Hand-off views
