@@ -24,6 +24,10 @@ export FLOW_NETLIST := $(BUILD)/synth/prach.v
 # Core width and height in um, frozen at RTL freeze (run 14); empty sizes it from the netlist
 CORE_SIZE ?= 259.308 199.530
 export FLOW_CORE_SIZE := $(CORE_SIZE)
+# Starting utilization for a core sized from the netlist; empty keeps the floorplan script's 56% of release 1.0
+FLOW_UTILIZATION ?=
+export FLOW_UTILIZATION
+FLOORPLAN_SETTINGS := $(CORE_SIZE)$(if $(FLOW_UTILIZATION), utilization $(FLOW_UTILIZATION))
 
 .PHONY: all readme-picture synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
 	handoff check-design-files ci ci-tests test-signoff-function test-model test-root-unit test-ring-pair test-reset-x \
@@ -45,7 +49,7 @@ $(STAMPS)/floorplan.sha: $(FLOW_NETLIST) $(STAMPS)/core_size flow/floorplan.tcl 
 	$(stamp)
 $(STAMPS)/core_size: FORCE
 	@mkdir -p $(STAMPS)
-	@echo '$(CORE_SIZE)' | cmp -s - $@ || echo '$(CORE_SIZE)' > $@
+	@echo '$(FLOORPLAN_SETTINGS)' | cmp -s - $@ || echo '$(FLOORPLAN_SETTINGS)' > $@
 $(STAMPS)/scan.sha: $(BUILD)/floorplan.odb flow/scan_swap.tcl $(KIT) $(SDC_FUNC) FORCE
 	$(stamp)
 $(STAMPS)/grid.sha: $(BUILD)/scan.odb flow/grid.tcl $(KIT) $(SDC_FUNC) FORCE
@@ -82,6 +86,8 @@ check-design-files:
 
 # Synthesis at the slow corner
 synth: $(FLOW_NETLIST)
+# The derivative's flow takes the ECO's netlist, which mk/eco.mk builds
+ifeq ($(FLOW_NETLIST),$(BUILD)/synth/prach.v)
 $(FLOW_NETLIST): $(STAMPS)/synth.sha | check-design-files
 	@mkdir -p $(BUILD)/synth
 	@echo "synthesis of $(words $(RTL)) RTL files"
@@ -89,6 +95,7 @@ $(FLOW_NETLIST): $(STAMPS)/synth.sha | check-design-files
 	$(LOG_CHECK) $(BUILD)/synth/synth.log
 	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(BUILD)/synth/results.rpt
 	@python3 scripts/count_cells.py $(BUILD)/synth/cells.rpt | tee $(BUILD)/synth/count.txt
+endif
 
 # Layout stages, each from the checkpoint of the one before
 define layout_stage
@@ -138,6 +145,9 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def scripts/merge_gds.py
 
 # Functional ECO of release 1.1
 include mk/eco.mk
+
+# Derivative at 64% starting utilization, release 1.2
+include mk/dense.mk
 
 # Hand-off views for the top level
 # Each view has a rule of its own, and the manifest, written last, fails when a view is missing or empty.

@@ -37,11 +37,37 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_
 # HB4xp67 stays barred, because the router left corner-spacing markers at its input pin.
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 
-# Load a checkpoint with its constraints
+# Whether the constraints are read only once the clock tree's wires are timed
+# Each port budget picks its reference register from the clock arrivals at the time the constraints are read. The
+# derivative's flow sets FLOW_SDC_AFTER_PARASITICS, so that every stage after the tree reads them after the estimate,
+# the extraction or the parasitics, as sign-off does. Unset (the release layouts), a stage reads them on loading.
+proc sdc_after_parasitics {} {
+  expr {[info exists ::env(FLOW_SDC_AFTER_PARASITICS)] && $::env(FLOW_SDC_AFTER_PARASITICS) eq "1"}
+}
+
+# Load a checkpoint with its constraints; after the tree, in a flow that reads them late, without
 proc load_stage {odb_file} {
   read_db $odb_file
-  read_sdc $::env(FLOW_SDC)
+  if {![sdc_after_parasitics] || ![info exists ::clock_tree_built]} {
+    read_sdc $::env(FLOW_SDC)
+  }
   source $::platform/setRC.tcl
+}
+
+# Propagate the clocks where the constraints are read on loading
+proc propagate_loaded {} {
+  if {![sdc_after_parasitics]} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Read the constraints once the wires are timed, in a flow that reads them late
+proc read_sdc_timed {sdc} {
+  if {[sdc_after_parasitics]} {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    puts "constraints $sdc read after the parasitics"
+  }
 }
 
 # Write a checkpoint and its DEF

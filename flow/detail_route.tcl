@@ -4,7 +4,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/reports.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_DIR)/global_route.odb
-set_propagated_clock [all_clocks]
+propagate_loaded
 set reports $::env(FLOW_DIR)/reports
 
 set_routing_layers -signal M2-M7 -clock M6-M7

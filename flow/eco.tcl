@@ -5,7 +5,7 @@ source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_balance.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_DIR)/detail_route.odb
-set_propagated_clock [all_clocks]
+propagate_loaded
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 
@@ -13,6 +13,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Time the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc_timed $::env(FLOW_SDC)
 report_stage eco_before
 
 # Measure the macro offset, the ring tree and the slack on the routed wires

@@ -4,7 +4,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/reports.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_DIR)/shift_eco.odb
-set_propagated_clock [all_clocks]
+propagate_loaded
 set reports $::env(FLOW_DIR)/reports
 
 # Fill every gap in the rows
@@ -32,6 +32,7 @@ write_verilog $::env(FLOW_DIR)/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
 read_spef $::env(FLOW_DIR)/final.spef
+read_sdc_timed $::env(FLOW_SDC)
 report_stage final
 report_clock_latency -digits 1 > $reports/final_latency.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1 > $reports/final_paths.rpt

@@ -27,8 +27,12 @@ foreach inst [$block getInsts] {
 puts [format "netlist: %.1f um2 of cells, %.1f um2 of macros" $cell_area $macro_area]
 
 # Size the core at the starting utilization and aspect ratio
-# Taps are about 0.4% of the core on this kit, so they are counted in the utilization.
+# Taps are about 0.4% of the core on this kit, so they are counted in the utilization. The utilization is 56%
+# (release 1.0) unless FLOW_UTILIZATION gives another, as the derivative's flow does.
 set utilization 0.56
+if {[info exists ::env(FLOW_UTILIZATION)] && $::env(FLOW_UTILIZATION) ne ""} {
+  set utilization $::env(FLOW_UTILIZATION)
+}
 set aspect 1.3
 set tap_share 0.004
 set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]

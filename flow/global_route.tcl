@@ -4,7 +4,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/reports.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_DIR)/shift_hold.odb
-set_propagated_clock [all_clocks]
+propagate_loaded
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 
@@ -16,6 +16,7 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt -verbo
 
 # Repair setup and hold on the routed estimates, then route the changes
 estimate_parasitics -global_routing
+read_sdc_timed $::env(FLOW_SDC)
 repair_design
 # Keep the buffers of the shift-mode hold repair, which the functional constraints see as idle
 repair_timing -setup -setup_margin 5 -skip_buffer_removal

@@ -6,7 +6,12 @@ load_stage $::env(FLOW_DIR)/clock_tree.odb
 set block [ord::get_db_block]
 
 # Count port budgets from the built tree
+# A flow that reads the constraints late estimates the tree's wires first.
 set ::clock_tree_built 1
+if {[sdc_after_parasitics]} {
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  estimate_parasitics -placement
+}
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 

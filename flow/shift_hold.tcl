@@ -4,13 +4,16 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/reports.tcl
 set ::clock_tree_built 1
 read_db $::env(FLOW_DIR)/post_tree.odb
-read_sdc $::env(FLOW_SHIFT_SDC)
+if {![sdc_after_parasitics]} {
+  read_sdc $::env(FLOW_SHIFT_SDC)
+}
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
+propagate_loaded
 set reports $::env(FLOW_DIR)/reports
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 estimate_parasitics -placement
+read_sdc_timed $::env(FLOW_SHIFT_SDC)
 
 # Repair hold where scan_clk reaches both trees
 # In shift mode one clock drives the core and ring trees, so the crossings, the reset pins and the ring outputs get hold checks that the functional mode does not have.

@@ -6,8 +6,14 @@ import re
 import sys
 
 LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
-UTILIZATION = 56.0
+# Floorplan targets of each layout: starting utilization in % and die area in um2
+# Release 1.0 (and its ECO) was sized at 56%; the derivative prach_dense at 64% (doc/floorplan.rst).
+TARGETS = {
+    "release": {"utilization": 56.0, "die_area": 53740.6},
+    "dense": {"utilization": 64.0, "die_area": 47149.1},
+}
 UTILIZATION_TOLERANCE = 1.0
+DIE_AREA_TOLERANCE = 40.0
 HALO = 2.0
 CHAINS = 16
 RING_CHAIN = 15
@@ -104,7 +110,7 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def check_floorplan(failures, floorplan_def, sizes):
+def check_floorplan(failures, floorplan_def, sizes, targets):
     print(f"check_placed: floorplan {floorplan_def}")
     die, rows, components, _, _ = read_def(floorplan_def)
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
@@ -118,8 +124,13 @@ def check_floorplan(failures, floorplan_def, sizes):
         used += width * height
     utilization = 100.0 * used / core_area
     print(f"  utilization {utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
-    failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"utilization {utilization:.2f}% is not {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    target = targets["utilization"]
+    failures.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                   f"utilization {utilization:.2f}% is not {target} +/- {UTILIZATION_TOLERANCE}")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    print(f"  die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {die_area:.1f} um2")
+    failures.check(abs(die_area - targets["die_area"]) <= DIE_AREA_TOLERANCE,
+                   f"die area {die_area:.1f} um2 is not {targets['die_area']} +/- {DIE_AREA_TOLERANCE}")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     print(f"  aspect {aspect:.3f}")
     failures.check(abs(aspect - 1.3) <= 0.02, f"aspect {aspect:.3f} is not 1.3")
@@ -307,13 +318,15 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--targets", choices=sorted(TARGETS), default="release")
     args = parser.parse_args()
     for path in (args.floorplan, args.placed):
         if not os.path.exists(path):
             sys.exit(f"check_placed: {path} is missing")
     failures = Failures()
     sizes = read_lef_sizes()
-    check_floorplan(failures, args.floorplan, sizes)
+    print(f"check_placed: targets of the {args.targets} floorplan")
+    check_floorplan(failures, args.floorplan, sizes, TARGETS[args.targets])
     components, nets = check_placed(failures, args.placed, sizes)
     check_chains(failures, components, nets)
     check_settings(failures, args.flow)

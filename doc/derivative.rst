@@ -1,0 +1,187 @@
+Derivative prach_dense: plan
+============================
+
+``prach_dense`` (release 1.2) is the function of release 1.1.1 at a smaller
+outline. It keeps the detector of release 1.1 (the RTL and tests that
+``make eco-source`` patches), the eight macros, the ports, the pin sides, the
+clocks, the modes and every target of :doc:`specification`, and changes only
+the starting utilization, from 56% to 64%. It is a new layout from the
+synthesized netlist, not an ECO: the netlist is the ECO's synthesis of the
+patched source with the script and constraints of release 1.0, and every
+layout stage runs again in ``build/dense`` through the flow scripts of
+release 1.0 (``mk/dense.mk``). Releases 1.0 and 1.1.1 stay as they are.
+
+The figures below marked "trial 1" come from the first run of the
+derivative's flow (``runs/30_dense_floorplan.rst``); the others are derived
+from the netlist, the kit's LEF and the floorplan script.
+
+Outline
+-------
+
+The floorplan script sizes the core from the netlist at the starting
+utilization and a 1.3:1 aspect, counting taps as 0.4% of the core, and rounds
+it to the placement grid (0.054 um sites, 0.270 um rows).
+
+=========================================  =======================  =======================
+Figure                                     Release 1.0 and 1.1.1    prach_dense
+=========================================  =======================  =======================
+Netlist (cells and macros, synthesis)      28,753.2 um2 (1.0)       28,808.0 um2 (1.1 source)
+Starting utilization                       56%                      64%
+Core                                       259.308 x 199.530 um     242.676 x 186.570 um
+Die (2.16 um margin)                       263.628 x 203.850 um     246.996 x 190.890 um
+Die area                                   53,740.6 um2             47,149.1 um2 (-12.3%)
+Utilization at the floorplan, taps in      55.93%                   64.01%
+=========================================  =======================  =======================
+
+The derivative's outline is frozen at these figures once its floorplan is
+judged at placement and global route, and sign-off holds it by a goal on the
+die area of 47,149.1 +/- 40 um2.
+
+Macros and channels
+-------------------
+
+The columns stay where the base put them, as shares of the core width, and
+every macro keeps its orientation and the edge its pins face:
+
+===========================  ====================  ======  ===========  ==============
+Macro                        x (um), lower left    Orient  Pins face    y (um)
+===========================  ====================  ======  ===========  ==============
+``fir_mem`` (16.72 x 42)     2.160                 MY      east         2.16
+``cap_mem`` b0 (33.25 x 84)  48.492                MY      east         2.16, 104.688
+``prod_mem`` (16.72 x 84)    115.128               R0      west         104.688
+``cap_mem`` b1 (33.25 x 84)  164.700               R0      west         2.16, 104.688
+``pdp_mem`` (16.72 x 84)     205.740               MY      east         2.16, 104.688
+===========================  ====================  ======  ===========  ==============
+
+============================================  ===========  ===========  ==================================
+Channel (edge to edge, um)                    Release 1.0  prach_dense  Holds
+============================================  ===========  ===========  ==================================
+``fir_mem`` east to ``cap_mem`` b0 west       32.8         29.6         FIR, NCO, CIC, ingress
+``cap_mem`` b0 pins to ``prod_mem`` pins      38.5         33.4         engine lanes, capture switch
+``prod_mem`` back to ``cap_mem`` b1 pins      35.7         32.9         engine lanes, capture switch
+``cap_mem`` b0 pins to b1 pins, south half    90.9         83.0         transform engine, sequencer
+``cap_mem`` b1 back to ``pdp_mem`` back       10.5         7.8          halos only (no rows)
+``pdp_mem`` pins to the core's east edge      25.1         22.4         combiner, detector, report queue
+Gap between the stacked macros of a column    31.5         18.5         read and write wires across
+============================================  ===========  ===========  ==================================
+
+Every macro has a 2 um halo, and a soft blockage 6 um wide beyond the halo
+on its pin edge keeps the global placer's logic out of the pin channel, as in
+release 1.0. Row pieces under 10 um are dropped, so the channel behind
+``cap_mem`` b1 and ``pdp_mem`` holds no cells.
+
+The capture and profile columns stack two 84 um macros with their halos:
+172 um of the core's 186.57 um, which leaves a gap of 18.5 um between the two
+macros of a column (14.5 um of rows inside the halos). The floorplan script
+stops below 172 um. A further shrink at 1.3:1 reaches that floor at a core
+of about 224 x 172 um, a starting utilization of about 75%; below it the
+capture columns no longer fit, whatever the density.
+
+Pin channels and hold buffers
+-----------------------------
+
+Each macro's inputs need about 50 ps of hold at every corner, which the
+early macro clock gives in part and delay cells beside the pins give the
+rest. The capture macro has 267 inputs on its 84 um pin edge, ``prod_mem``
+and ``pdp_mem`` 139 each, ``fir_mem`` 75. The pin channel (halo and soft
+blockage, 8 um by the macro's height) is 672 um2 for each 84 um macro. In
+release 1.0 the routed layout held 516 delay cells within 10 um of the eight
+pin edges, at most 94 beside one macro. In trial 1 the derivative held 942,
+at most 186 beside one macro (``pdp_mem1``); at 0.087 um2 for an
+``HB3xp67`` those take 16 um2, 2.4% of that macro's channel. The risk is sharper
+than in the base because the engine channels are 3 to 5 um narrower and the
+same paths end in fewer free rows; the plan keeps the channel widths and
+measures the hold-buffer share (under 10% of standard-cell area) and the
+macro inputs' routed hold at FF at every run.
+
+Capture macros' read ports
+--------------------------
+
+Each capture macro drives 256 read bits from its pin edge into the engine
+channel. With the pins of ``cap_mem`` b0 at x = 81.74 um and ``prod_mem``'s
+at 115.13 um, the channel is 33.4 um wide and offers about 2,100 vertical
+tracks on M3, M5 and M7 (pitches of 36, 48 and 64 nm), before the straps
+take their share, for the 523 signal pins of ``cap_mem`` b0p1 and the 267 of
+``prod_mem`` that open into it in the north half. In trial
+1 global routing ended without overflow, its tightest window at the east
+pin edge of ``cap_mem`` b0 at 114% of what detailed routing can fill, and
+1.9% of the die above 100%.
+
+Pins
+----
+
+The pins keep their sides: ``smp_*`` west (36), ``rpt_*`` east (66),
+``ring_*`` north (20), and ``core_clk``, ``core_rst_n``, ``scan_clk``,
+``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` south (37). The pin
+placer sets them at 0.432 um or more apart (M4 on the west and east edges, M5
+on the north and south), where the shorter edges (190.9 um and 247.0 um)
+still hold over 400 slots each. ``core_clk`` stays below the transform
+channel. Every pin moves, because the pin placer places them by wire length
+on the new outline; the chip reads their positions from the derivative's
+abstract.
+
+Power grid and bumps
+--------------------
+
+The grid is release 1.0's, strap for strap, from the core's lower-left
+corner: rails on M1 and M2, M5 and M6 straps at a 5.4 um pitch, M7 straps at
+21.6 um, and M8 and M9 straps of 2.0 um at 10.8 um, the M9 straps being the
+supply pins. The smaller core has 45 M9 straps (base: 49).
+
+The chip's bump array is the base's: a bump on every fourth M9 strap of each
+net (43.2 um apart) and every 50 um along it, anchored at the die's
+south-west corner. VDD bumps stand at x = 7.76 + 43.2 k um and VSS bumps at
+x = 25.76 + 43.2 k um, at y = 25, 75, 125 and 175 um. The derivative's die
+still holds six columns and four rows of each rail's bumps (the last VSS
+column at 241.76 um, inside the 244.84 um east edge of the core; the top row
+at 175 um, under the 188.73 um north edge), so the count is the base's.
+
+The power stays about the same (89.5 mW on the workload in release 1.1.1),
+on 12.3% less area, so the power density rises by a factor of 1.14. With the
+same bumps and straps, the static drop scales with the current drawn
+between two bumps, which follows the density: about 1.90 x 1.14 = 2.2% on
+VDD and 1.52 x 1.14 = 1.7% on VSS, against the limit of 3% per rail.
+
+Clock tree and offsets
+----------------------
+
+The tree is built by the same script: eight roots at the centre of the
+core, a flop trunk and a gate trunk to each quadrant, taps and hubs, leaves
+in SLVT, then padding of the groups to within 20 ps of the latest. The
+trunks are shorter (the core is 16.6 um narrower and 13.0 um lower), so the
+insertion delay is expected a little below the base's 342.6 ps, against the
+limit of 350 ps, and the skew near its 30.9 ps.
+
+The SRAM offset schedule is set again on the derivative's wires, from its
+read and write paths at SS and its macro-input hold at FF
+(``constraints/clock_offsets_dense.rst``), each offset within 15 ps of its
+schedule and at most 100 ps. The two one-cycle loops (the profile add and
+the integrator add) are measured again on the derivative's extracted
+parasitics and must keep more than 10 ps of setup slack at SS.
+
+Timing
+------
+
+Every stage after the tree reads the constraints after the parasitics, the
+estimate or the extraction (``FLOW_SDC_AFTER_PARASITICS``), so that the port
+budgets pick their reference register from the same arrivals as sign-off.
+The shift repair then counts the tester inputs' hold from that register. A
+port's capture pin is also a functional input, so each delay cell there costs
+about 80 ps of setup at SS for about 15 ps of hold at FF; the derivative pads
+such pins to their deficit with a 2 ps guard (``FLOW_PORT_PAD_GUARD``), where
+release 1.0 kept 10 ps. In trial 1, two cells at ``rpt_ready``'s capture pin
+``u_report_queue.read_pointer[0]`` (a shift hold deficit of 10.2 ps) left
+functional setup at -7.9 ps; one cell left +33.9 ps.
+
+What the chip sees change
+-------------------------
+
+* Outline: the die is 246.996 x 190.890 um (base: 263.628 x 203.850 um).
+* Abstract: a new LEF, with the new size, pin positions and M9 supply pins.
+* Pin positions: every signal pin moves along its own edge; sides and
+  layers stay.
+* Straps and bumps: the same M9 strap pitch and the same bump pattern,
+  anchored at the die's south-west corner, with six columns and four rows
+  a rail as before.
+* Port timing: the derivative's timing models and stand-alone constraints,
+  compared port by port with release 1.1.1's in :doc:`integration`.

@@ -1,0 +1,68 @@
+# Derivative prach_dense, release 1.2: the function of release 1.1.1 at 64% starting utilization
+# The derivative is a new layout from the ECO's netlist, that is the synthesis of the patched source with the script
+# and constraints of release 1.0, through the same flow scripts in a build folder of its own. Each target below runs
+# this Makefile again with the derivative's settings; every setting left out keeps release 1.0's value.
+
+DENSE ?= build/dense
+# Core width and height in um, frozen from the floorplan script's sizing at 64% (runs/30_dense_floorplan.rst)
+DENSE_CORE_SIZE ?=
+DENSE_UTILIZATION := 0.64
+DENSE_MAKE = $(MAKE) --no-print-directory BUILD=$(DENSE) FLOW_NETLIST=$(ECO_NETLIST) CORE_SIZE='$(DENSE_CORE_SIZE)' \
+  FLOW_UTILIZATION=$(DENSE_UTILIZATION) FLOW_SDC_AFTER_PARASITICS=1 FLOW_PORT_PAD_GUARD=2 ECO=$(ECO)
+
+.PHONY: dense-place dense-route dense-layout dense-gds dense-picture equiv-dense early-dense early-dense-placed \
+  check-placed-dense check-placed-dense-fails own-checks-dense drc-seeds-dense
+
+# Through detailed placement, with the placed picture
+dense-place: $(ECO_NETLIST)
+	$(DENSE_MAKE) place picture
+
+# Through the clock tree and global route
+dense-route: $(ECO_NETLIST)
+	$(DENSE_MAKE) $(DENSE)/global_route.odb
+	@cat $(DENSE)/reports/global_route_summary.rpt
+
+# Through fill, with the routed picture
+dense-layout: $(ECO_NETLIST)
+	$(DENSE_MAKE) final
+
+dense-gds: $(ECO_NETLIST)
+	$(DENSE_MAKE) gds
+
+# Equivalence of the derivative's routed netlist with the patched RTL
+equiv-dense: $(ECO_NETLIST)
+	$(DENSE_MAKE) $(DENSE)/final.v
+	@RTL_FILES="$(ECO_RTL)" LIBERTY="$(SYNTH_REF_LIBS)" $(EQUIV) $(DENSE)/equiv $(DENSE)/final.v $(ECO)/synth scan
+
+# Sign-off's early check on the derivative's placed DEF
+early-dense-placed: $(ECO_NETLIST) $(ECO)/design.json
+	$(DENSE_MAKE) $(DENSE)/placed.def
+	$(call signoff_logged,signoff/prach_dense.toml --early $(DENSE)/placed.def,build/signoff/early_prach_dense.log)
+
+# The placed derivative against its own floorplan targets
+check-placed-dense: $(ECO_NETLIST)
+	$(DENSE_MAKE) $(DENSE)/placed.def
+	python3 scripts/check_placed.py --floorplan $(DENSE)/floorplan.def --placed $(DENSE)/placed.def --targets dense
+
+# Show that the derivative's check catches a placement at release 1.0's utilization
+check-placed-dense-fails: $(ECO_NETLIST)
+	$(DENSE_MAKE) $(DENSE)/placed.def
+	if python3 scripts/check_placed.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def --targets dense \
+	  > $(DENSE)/wrong_outline.log; then echo "check_placed passed release 1.0's placement against the derivative's targets"; exit 1; fi
+	grep 'FAIL utilization' $(DENSE)/wrong_outline.log
+	@echo "check_placed caught the outline of release 1.0"
+
+# The project's own checks on the derivative's layout, with the parasitics and DRC of its sign-off run
+own-checks-dense: $(ECO_NETLIST) $(ECO)/design.json
+	$(DENSE_MAKE) $(DENSE)/final.odb $(DENSE)/final.def $(DENSE)/final.v
+	$(MAKE) -f mk/checks.mk checks macro-pin-windows CHECK_FLOW=$(DENSE) CHECK_DIR=$(DENSE)/checks \
+	  CHECK_FLOORPLAN_DEF=$(DENSE)/floorplan.def LOOP_PARASITICS=build/signoff/prach_dense/parasitics \
+	  CHECK_VIOLATIONS=build/signoff/prach_dense/drc/violations.txt MACRO_PIN_DRC=build/signoff/prach_dense/drc
+
+# The deck's further draws of windows on the derivative's layout, and the macro pins that they hold
+drc-seeds-dense: $(ECO_NETLIST) $(ECO)/design.json
+	$(DENSE_MAKE) $(DENSE)/final.gds $(DENSE)/final.def
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/prach_dense.toml --only drc --seed $$seed -j $(DRC_CORES) --out build/signoff/drc_dense_seed$$seed; \
+	  $(MAKE) -f mk/checks.mk macro-pin-windows MACRO_PIN_DRC=build/signoff/drc_dense_seed$$seed/drc CHECK_LAYOUT_DEF=$(DENSE)/final.def; \
+	done
