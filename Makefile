@@ -27,7 +27,10 @@ export FLOW_CORE_SIZE := $(CORE_SIZE)
 # Starting utilization for a core sized from the netlist; empty keeps the floorplan script's 56% of release 1.0
 FLOW_UTILIZATION ?=
 export FLOW_UTILIZATION
-FLOORPLAN_SETTINGS := $(CORE_SIZE)$(if $(FLOW_UTILIZATION), utilization $(FLOW_UTILIZATION))
+FLOORPLAN_SETTINGS := $(CORE_SIZE)$(if $(FLOW_UTILIZATION), utilization $(FLOW_UTILIZATION))$(if $(FLOW_RING_PIN_SPAN), ring pins $(FLOW_RING_PIN_SPAN))
+# A derivative's settings of the later stages, held by a stamp of their own; empty for the release layouts
+FLOW_SETTINGS := $(strip $(foreach name,FLOW_RING_REGION FLOW_SDC_AFTER_PARASITICS FLOW_PAD_STEP,$(if $($(name)),$(name)=$($(name)))))
+SETTINGS_STAMP := $(if $(FLOW_SETTINGS),$(STAMPS)/settings)
 
 .PHONY: all readme-picture synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
 	handoff check-design-files ci ci-tests test-signoff-function test-model test-root-unit test-ring-pair test-reset-x \
@@ -50,31 +53,34 @@ $(STAMPS)/floorplan.sha: $(FLOW_NETLIST) $(STAMPS)/core_size flow/floorplan.tcl 
 $(STAMPS)/core_size: FORCE
 	@mkdir -p $(STAMPS)
 	@echo '$(FLOORPLAN_SETTINGS)' | cmp -s - $@ || echo '$(FLOORPLAN_SETTINGS)' > $@
+$(STAMPS)/settings: FORCE
+	@mkdir -p $(STAMPS)
+	@echo '$(FLOW_SETTINGS)' | cmp -s - $@ || echo '$(FLOW_SETTINGS)' > $@
 $(STAMPS)/scan.sha: $(BUILD)/floorplan.odb flow/scan_swap.tcl $(KIT) $(SDC_FUNC) FORCE
 	$(stamp)
 $(STAMPS)/grid.sha: $(BUILD)/scan.odb flow/grid.tcl $(KIT) $(SDC_FUNC) FORCE
 	$(stamp)
-$(STAMPS)/global.sha: $(BUILD)/grid.odb flow/global_place.tcl $(KIT) $(SDC_FUNC) FORCE
+$(STAMPS)/global.sha: $(BUILD)/grid.odb flow/global_place.tcl $(KIT) $(SDC_FUNC) $(SETTINGS_STAMP) FORCE
 	$(stamp)
 $(STAMPS)/stitched.sha: $(BUILD)/global.odb flow/scan_stitch.tcl $(KIT) $(SDC_FUNC) FORCE
 	$(stamp)
 $(STAMPS)/placed.sha: $(BUILD)/stitched.odb flow/detail_place.tcl $(KIT) $(SDC_FUNC) FORCE
 	$(stamp)
-$(STAMPS)/clock_tree.sha: $(BUILD)/placed.odb flow/clock_tree.tcl flow/clock_balance.tcl $(CORNERS) $(SDC_FUNC) FORCE
+$(STAMPS)/clock_tree.sha: $(BUILD)/placed.odb flow/clock_tree.tcl flow/clock_balance.tcl $(CORNERS) $(SDC_FUNC) $(SETTINGS_STAMP) FORCE
 	$(stamp)
-$(STAMPS)/post_tree.sha: $(BUILD)/clock_tree.odb flow/post_tree.tcl $(CORNERS) $(SDC_FUNC) FORCE
+$(STAMPS)/post_tree.sha: $(BUILD)/clock_tree.odb flow/post_tree.tcl $(CORNERS) $(SDC_FUNC) $(SETTINGS_STAMP) FORCE
 	$(stamp)
-$(STAMPS)/shift_hold.sha: $(BUILD)/post_tree.odb flow/shift_hold.tcl $(CORNERS) $(SDC_SHIFT) FORCE
+$(STAMPS)/shift_hold.sha: $(BUILD)/post_tree.odb flow/shift_hold.tcl $(CORNERS) $(SDC_SHIFT) $(SETTINGS_STAMP) FORCE
 	$(stamp)
-$(STAMPS)/global_route.sha: $(BUILD)/shift_hold.odb flow/global_route.tcl $(CORNERS) $(SDC_FUNC) FORCE
+$(STAMPS)/global_route.sha: $(BUILD)/shift_hold.odb flow/global_route.tcl $(CORNERS) $(SDC_FUNC) $(SETTINGS_STAMP) FORCE
 	$(stamp)
-$(STAMPS)/detail_route.sha: $(BUILD)/global_route.odb flow/detail_route.tcl $(CORNERS) $(SDC_FUNC) FORCE
+$(STAMPS)/detail_route.sha: $(BUILD)/global_route.odb flow/detail_route.tcl $(CORNERS) $(SDC_FUNC) $(SETTINGS_STAMP) FORCE
 	$(stamp)
-$(STAMPS)/eco.sha: $(BUILD)/detail_route.odb flow/eco.tcl flow/clock_balance.tcl $(CORNERS) $(SDC_FUNC) FORCE
+$(STAMPS)/eco.sha: $(BUILD)/detail_route.odb flow/eco.tcl flow/clock_balance.tcl $(CORNERS) $(SDC_FUNC) $(SETTINGS_STAMP) FORCE
 	$(stamp)
-$(STAMPS)/shift_eco.sha: $(BUILD)/eco.odb flow/shift_eco.tcl $(CORNERS) $(SDC_SHIFT) FORCE
+$(STAMPS)/shift_eco.sha: $(BUILD)/eco.odb flow/shift_eco.tcl $(CORNERS) $(SDC_SHIFT) $(SETTINGS_STAMP) FORCE
 	$(stamp)
-$(STAMPS)/final.sha: $(BUILD)/shift_eco.odb flow/final.tcl $(CORNERS) $(SDC_FUNC) FORCE
+$(STAMPS)/final.sha: $(BUILD)/shift_eco.odb flow/final.tcl $(CORNERS) $(SDC_FUNC) $(SETTINGS_STAMP) FORCE
 	$(stamp)
 
 # Check that design.json lists every RTL file
@@ -187,7 +193,8 @@ $(filter-out $(BUILD)/% $(ECO_FLOW)/%,$(addprefix $(HANDOFF_LAYOUT)/final.,odb d
 $(HANDOFF)/prach.%: $(HANDOFF_LAYOUT)/final.% $(VIEW_WORK)/folders
 	@mkdir -p $(HANDOFF)
 	cp $< $@
-$(HANDOFF)/clock_offsets.rst: constraints/clock_offsets.rst
+HANDOFF_SCHEDULE ?= constraints/clock_offsets.rst
+$(HANDOFF)/clock_offsets.rst: $(HANDOFF_SCHEDULE) $(VIEW_WORK)/folders
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -342,12 +349,13 @@ check-placed-fails: $(BUILD)/placed.def
 
 # The tests that CI runs, one make target each, in order
 # Sign-off's function checks with mutants, the model's self-test, the simulation tests with their deliberate
-# bugs, the flow through placement with equivalence and the early check, and the placed design's own checks.
+# bugs, the flow through placement with equivalence and the early check, the placed design's own checks, and the
+# derivative's flow through placement with its placement check and the early check on its placed DEF.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_CORES ?= 7
 CI_TESTS := test-signoff-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
   check-design-files synth place equiv-placed early check-placed check-placed-fails \
-  test-placed-cells test-placed-scan early-eco
+  test-placed-cells test-placed-scan early-eco dense-place check-placed-dense check-placed-dense-fails early-dense-placed
 ci: tools-present
 	@passed=0; failed=0; \
 	for test in $(CI_TESTS); do \
@@ -385,7 +393,7 @@ test-placed-scan: $(BUILD)/placed.v
 	$(MAKE) -f mk/checks.mk check-scan check-scan-fails CHECK_NETLIST=$(BUILD)/placed.v
 
 clean-flow:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD) $(ECO) $(DENSE)
 
 # The project's own checks of what sign-off does not measure, on the final layout, each also on a bad input
 own-checks: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
@@ -405,24 +413,30 @@ drc-seeds: $(BUILD)/final.gds $(BUILD)/final.def
 
 # Rebuild from synthesis to GDS, then run the whole sign-off and the own checks
 # The own checks run whatever the verdict, and the target fails when either fails. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-# Both levels are built first, then signed off side by side with SIGNOFF_CORES each.
-# SIGNOFF_ECO_FLAGS goes to the ECO level alone; --release there makes its run the release run.
+# All three levels are built first, then signed off side by side with SIGNOFF_CORES each.
+# SIGNOFF_ECO_FLAGS and SIGNOFF_DENSE_FLAGS go to one level alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
-SIGNOFF_CORES ?= 4
+SIGNOFF_DENSE_FLAGS ?=
+SIGNOFF_CORES ?= 5
+SIGNOFF_LEVELS := prach prach_eco1 prach_dense
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds final
 	$(MAKE) eco-layout eco-gds
+	$(MAKE) dense-layout dense-gds
 	@mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/prach.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run signoff/prach_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_eco1.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run signoff/prach_dense.toml $(SIGNOFF_FLAGS) $(SIGNOFF_DENSE_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_dense.log 2>&1 & dense=$$!; \
 	wait $$base || status=$$?; \
 	wait $$eco || status=$$?; \
-	cat build/signoff/prach.log build/signoff/prach_eco1.log; \
+	wait $$dense || status=$$?; \
+	for level in $(SIGNOFF_LEVELS); do cat build/signoff/$$level.log; done; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) own-checks-dense || status=1; \
 	exit $$status
 
 FORCE:

@@ -80,15 +80,20 @@ capture columns no longer fit, whatever the density.
 Pin channels and hold buffers
 -----------------------------
 
-Each macro's inputs need about 50 ps of hold at every corner, which the
-early macro clock gives in part and delay cells beside the pins give the
-rest. The capture macro has 267 inputs on its 84 um pin edge, ``prod_mem``
-and ``pdp_mem`` 139 each, ``fir_mem`` 75. The pin channel (halo and soft
-blockage, 8 um by the macro's height) is 672 um2 for each 84 um macro. In
-release 1.0 the routed layout held 516 delay cells within 10 um of the eight
-pin edges, at most 94 beside one macro. In trial 1 the derivative held 942,
-at most 186 beside one macro (``pdp_mem1``); at 0.087 um2 for an
-``HB3xp67`` those take 16 um2, 2.4% of that macro's channel. The risk is sharper
+Each macro's inputs need 50 ps of hold, which the early macro clock gives
+in part and delay cells beside the pins give the rest. The figure is an
+estimate: the kit gives each macro one typical view (0.7 V, 25 C), with the
+same 50 ps setup and hold and 218 ps read at every corner, and the
+constraints derate it by 10%. The capture macro has 267 inputs on its 84 um
+pin edge, ``prod_mem`` and ``pdp_mem`` 139 each, ``fir_mem`` 75. The inputs
+stand in the upper half of each edge (about 44 um), the read outputs in the
+lower. The 2 um halo is a hard blockage, so delay cells sit in the 6 um soft
+strip beside the inputs, about 265 um2 a macro. In release 1.0 the routed
+layout held 516 delay cells within 10 um of the eight pin edges, at most 94
+beside one macro. In trial 1 the derivative held 942, at most 186 beside one
+macro (``pdp_mem1``); at 0.087 um2 for an ``HB3xp67`` those take 16 um2, 6.1%
+of that strip. Two cells on each of the 266 data inputs of a capture macro
+would take 18%. The risk is sharper
 than in the base because the engine channels are 3 to 5 um narrower and the
 same paths end in fewer free rows; the plan keeps the channel widths and
 measures the hold-buffer share (under 10% of standard-cell area) and the
@@ -98,14 +103,19 @@ Capture macros' read ports
 --------------------------
 
 Each capture macro drives 256 read bits from its pin edge into the engine
-channel. With the pins of ``cap_mem`` b0 at x = 81.74 um and ``prod_mem``'s
-at 115.13 um, the channel is 33.4 um wide and offers about 2,100 vertical
-tracks on M3, M5 and M7 (pitches of 36, 48 and 64 nm), before the straps
-take their share, for the 523 signal pins of ``cap_mem`` b0p1 and the 267 of
-``prod_mem`` that open into it in the north half. In trial
-1 global routing ended without overflow, its tightest window at the east
-pin edge of ``cap_mem`` b0 at 114% of what detailed routing can fill, and
-1.9% of the die above 100%.
+channel. Every signal pin of the macro is an M4 stub on that edge, and the
+macro blocks M1 to M4 over its whole area, so each wire leaves on M4 and
+turns inside the 8 um pin channel. The 256 read outputs stand in the lowest
+36.7 um of the edge at a 0.144 um pitch (every third M4 track). Across that
+channel the vertical layers give 8/0.036 + 8/0.048 + 8/0.064 = 514 tracks on
+M3, M5 and M7 for each track height, before the cells' own M3 and the M5 and
+M7 straps (0.12 um every 5.4 um on M5, 0.544 um every 21.6 um on M7). This is
+the pinch of the read ports, not the 33.4 um channel as a whole, and M5 to M7
+can also pass over the macro. In trial 1 global routing ended without
+overflow, its tightest window at the east pin edge of ``cap_mem`` b0 at 114%
+of what detailed routing can fill, and 1.9% of the die above 100%; detailed
+routing then ended with no marker. The outline is frozen only with no
+overflow at global route and no marker after detailed routing.
 
 Pins
 ----
@@ -126,7 +136,7 @@ Power grid and bumps
 The grid is release 1.0's, strap for strap, from the core's lower-left
 corner: rails on M1 and M2, M5 and M6 straps at a 5.4 um pitch, M7 straps at
 21.6 um, and M8 and M9 straps of 2.0 um at 10.8 um, the M9 straps being the
-supply pins. The smaller core has 45 M9 straps (base: 49).
+supply pins. The smaller core has 45 M9 straps (base: 48).
 
 The chip's bump array is the base's: a bump on every fourth M9 strap of each
 net (43.2 um apart) and every 50 um along it, anchored at the die's
@@ -136,11 +146,14 @@ still holds six columns and four rows of each rail's bumps (the last VSS
 column at 241.76 um, inside the 244.84 um east edge of the core; the top row
 at 175 um, under the 188.73 um north edge), so the count is the base's.
 
-The power stays about the same (89.5 mW on the workload in release 1.1.1),
-on 12.3% less area, so the power density rises by a factor of 1.14. With the
-same bumps and straps, the static drop scales with the current drawn
-between two bumps, which follows the density: about 1.90 x 1.14 = 2.2% on
-VDD and 1.52 x 1.14 = 1.7% on VSS, against the limit of 3% per rail.
+The power stays about the same (89.5 mW on the workload in release 1.1.1,
+of which the macros draw at most 35 mW). The die shrinks by 12.3%, a factor
+of 1.14 in density, but the macros keep their area, so the logic's share
+(about 54.5 mW) goes from 32,750 to 26,292 um2 of rows, a factor of 1.25.
+With the same bumps and straps, the static drop follows the current drawn
+between two bumps, which follows the density of the logic under them: about
+1.90 x 1.25 = 2.4% on VDD and 1.52 x 1.25 = 1.9% on VSS, against the limit
+of 3% per rail.
 
 Clock tree and offsets
 ----------------------
@@ -167,11 +180,13 @@ estimate or the extraction (``FLOW_SDC_AFTER_PARASITICS``), so that the port
 budgets pick their reference register from the same arrivals as sign-off.
 The shift repair then counts the tester inputs' hold from that register. A
 port's capture pin is also a functional input, so each delay cell there costs
-about 80 ps of setup at SS for about 15 ps of hold at FF; the derivative pads
-such pins to their deficit with a 2 ps guard (``FLOW_PORT_PAD_GUARD``), where
-release 1.0 kept 10 ps. In trial 1, two cells at ``rpt_ready``'s capture pin
-``u_report_queue.read_pointer[0]`` (a shift hold deficit of 10.2 ps) left
-functional setup at -7.9 ps; one cell left +33.9 ps.
+setup at SS. The routed repair counts 15 ps at FF for each ``HB3xp67``, but a
+routed one measures 32 to 36 ps at FF and 66 to 81 ps at SS, so that count
+pads about twice the deficit. In trial 1 it put two cells at ``rpt_ready``'s
+capture pin ``u_report_queue.read_pointer[0]`` for a shift hold deficit of
+10.2 ps (with its 10 ps guard), which left that functional path at -7.9 ps at
+SS. The derivative's flow counts the measured step of 30 ps
+(``FLOW_PAD_STEP``), so the same pin gets one cell.
 
 What the chip sees change
 -------------------------

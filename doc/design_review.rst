@@ -362,6 +362,88 @@ through the formulas. The draft applied the rule at every ``CYCLIC_SHIFT``.
 The boundary runs fail on the release 1.0 detector and pass on release 1.1
 (run 21).
 
+Review of the derivative's plan
+-------------------------------
+
+The derivative ``prach_dense`` (release 1.2) changes the floorplan, so its
+plan (:doc:`derivative`) was read against the requirements and the
+specification alone, with the kit's LEF and Liberty, and its budgets were
+recomputed. The review found seven faults. D1 was not adopted, because the
+trial layout that the plan cites shows the case it fears does not arise; the
+others changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The combiner, detector and report queue (2,645 um2 after synthesis,
+       about 3,250 um2 after layout) against the 2,819 um2 of rows east of the
+       ``pdp_mem`` pin channel: 115% after layout, with the profile loop in
+       that strip.
+     - serious
+     - None. The placer spreads those units into the gap between the
+       stacked macros and the south channel. In trial 1 the strip east of
+       the ``pdp_mem`` pin edge held 2,006 um2 of cells in 3,802 um2 of rows
+       (53%) after routing, and the profile loop kept +59.9 ps of setup at
+       SS.
+     - The loop check on sign-off's parasitics (``make own-checks-dense``),
+       setup slack in sign-off, ``runs/30_dense_floorplan.rst``.
+   * - D2
+     - The read ports' capacity counted across the 33.4 um channel (2,145
+       tracks), while every read wire leaves on an M4 stub and turns inside
+       the 8 um pin channel (514 vertical tracks for each track height),
+       with the trial's tightest window at 114%.
+     - moderate
+     - The plan counts the pin channel's cut and freezes the outline only
+       with no overflow at global route and no marker after detailed
+       routing.
+     - Global-route overflow and detailed-route markers of each trial
+       (``runs/30_dense_floorplan.rst``); sign-off ``routing`` and ``drc``.
+   * - D3
+     - The plan took a delay cell at a port's capture pin as 80 ps of setup
+       at SS for 15 ps of hold at FF, and cut the pad guard to 2 ps. The
+       kit's cells run about 2:1 (HB3xp67 routed: 66 to 81 ps at SS, 32 to
+       36 ps at FF).
+     - moderate
+     - The routed shift repair's 15 ps count per cell is the fault, so the
+       derivative counts the measured 30 ps (``FLOW_PAD_STEP``) and keeps
+       release 1.0's 10 ps guard.
+     - Shift hold and functional setup in sign-off; the
+       ``rpt_ready`` path in ``runs/30_dense_floorplan.rst``.
+   * - D4
+     - The room for delay cells was given as the 8 um by 84 um pin channel
+       (672 um2), though the 2 um halo is a hard blockage and only the
+       inputs' half of the edge needs hold cells (about 265 um2).
+     - minor
+     - The plan states the 6 um soft strip beside the inputs: 186 cells
+       beside ``pdp_mem1`` take 6.1% of it.
+     - Hold-buffer share in ``make own-checks-dense`` (``check-cells``);
+       macro-input hold in sign-off.
+   * - D5
+     - Static drop scaled by the die's 1.14, though the macros keep their
+       area and only the logic's 54.5 mW is squeezed (a factor of 1.25).
+     - minor
+     - The plan expects 2.4% on VDD and 1.9% on VSS.
+     - Sign-off ``ir`` with the derivative's bump table.
+   * - D6
+     - The base's M9 strap count was given as 49; its grid has 48.
+     - minor
+     - Corrected.
+     - The grid's DEF of both layouts.
+   * - D7
+     - The macros' 50 ps setup and hold and 218 ps read were stated as
+       corner facts, though the kit has one typical view for each macro.
+     - minor
+     - The plan marks them as estimates from the typical view under the
+       constraints' 10% derate.
+     - Sign-off's ``corners`` note on the macros' views.
+
 Status at release 1.0
 ---------------------
 

@@ -182,7 +182,13 @@ proc ports_matching {patterns} {
 }
 set_io_pin_constraint -pin_names [ports_matching {smp_*}] -region left:*
 set_io_pin_constraint -pin_names [ports_matching {rpt_*}] -region right:*
-set_io_pin_constraint -pin_names [ports_matching {ring_*}] -region top:*
+# Hold the ring pins above the ring node's region where FLOW_RING_PIN_SPAN gives it, as shares of the core width
+set ring_region top:*
+if {[info exists ::env(FLOW_RING_PIN_SPAN)] && $::env(FLOW_RING_PIN_SPAN) ne ""} {
+  lassign $::env(FLOW_RING_PIN_SPAN) low high
+  set ring_region [format "top:%.2f-%.2f" [expr {$core_left + $low * $core_width}] [expr {$core_left + $high * $core_width}]]
+}
+set_io_pin_constraint -pin_names [ports_matching {ring_*}] -region $ring_region
 set_io_pin_constraint -pin_names [ports_matching {core_rst_n scan_clk test_mode scan_en scan_in* scan_out*}] -region bottom:*
 
 # Put core_clk below the middle of the transform channel

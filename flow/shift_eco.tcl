@@ -4,11 +4,9 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/reports.tcl
 set ::clock_tree_built 1
 read_db $::env(FLOW_DIR)/eco.odb
-if {![sdc_after_parasitics]} {
-  read_sdc $::env(FLOW_SHIFT_SDC)
-}
+read_sdc $::env(FLOW_SHIFT_SDC)
 source $platform/setRC.tcl
-propagate_loaded
+set_propagated_clock [all_clocks]
 set reports $::env(FLOW_DIR)/reports
 
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -16,7 +14,6 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # Time the routed wires in shift mode
 # The core trunks are slower on routed wires than estimated and the ring tree is not, so the crossings lose hold after routing.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-read_sdc_timed $::env(FLOW_SHIFT_SDC)
 report_stage shift_eco_before
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -31,19 +28,17 @@ set dbu [$block getDefUnits]
 # pin is also a functional input of the core, and padding it there cost setup at SS (run 18).
 set margin 8.0
 set port_margin 3.0
-# Each pad count covers the deficit and 10 ps more. At a port's capture pin, which is also a functional input, every
-# delay cell costs about 80 ps of setup at SS, so a flow that reads its constraints after the extraction, as sign-off
-# does, may set a smaller guard there by FLOW_PORT_PAD_GUARD (the derivative's flow: 2 ps); the rounds below pad
-# again while any port path stays within its margin.
-set guard 10.0
-set port_guard $guard
-if {[info exists ::env(FLOW_PORT_PAD_GUARD)] && $::env(FLOW_PORT_PAD_GUARD) ne ""} {
-  set port_guard $::env(FLOW_PORT_PAD_GUARD)
+# Each count takes 15 ps for a delay cell at FF. Routed HB3xp67 cells measure 32 to 36 ps at FF (66 to 81 ps at SS),
+# so that step pads about twice the deficit, which at a port's capture pin costs functional setup at SS. A flow may
+# give the measured step by FLOW_PAD_STEP (the derivative's: 30 ps); the rounds below pad again where a path stays
+# within its margin.
+set pad_step 15.0
+if {[info exists ::env(FLOW_PAD_STEP)] && $::env(FLOW_PAD_STEP) ne ""} {
+  set pad_step $::env(FLOW_PAD_STEP)
 }
 for {set round 1} {$round <= 3} {incr round} {
   set launches [dict create]
   set captures [dict create]
-  set port_pins [dict create]
   foreach corner {fast slow} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
       set slack [sta::time_sta_ui [$path slack]]
@@ -63,7 +58,6 @@ for {set round 1} {$round <= 3} {incr round} {
         set deficit [expr {$port_margin - $slack}]
         if {$deficit > 0 && (![dict exists $captures $end] || [dict get $captures $end] < $deficit)} {
           dict set captures $end $deficit
-          dict set port_pins $end 1
         }
       } else {
         set deficit [expr {$margin - $slack}]
@@ -87,7 +81,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
     lassign [$inst getLocation] x y
-    for {set i 0} {$i < int(ceil(($deficit + $guard) / 15.0))} {incr i} {
+    for {set i 0} {$i < int(ceil(($deficit + 10.0) / $pad_step))} {incr i} {
       insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -net $output -buffer_name hold -net_name hold_net \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       incr added
@@ -100,8 +94,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$kept} {
       [$iterm getInst] setDoNotTouch 0
     }
-    set extra [expr {[dict exists $port_pins $pin] ? $port_guard : $guard}]
-    for {set i 0} {$i < int(ceil(($deficit + $extra) / 15.0))} {incr i} {
+    for {set i 0} {$i < int(ceil(($deficit + 10.0) / $pad_step))} {incr i} {
       insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name hold -net_name hold_net
       incr added
     }

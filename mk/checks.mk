@@ -11,7 +11,8 @@ CHECK_TREE_DB ?= $(call latest,final.odb eco.odb detail_route.odb global_route.o
 CHECK_LAYOUT_DEF ?= $(call latest,final.def placed.def)
 CHECK_FLOORPLAN_DEF ?= $(CHECK_FLOW)/floorplan.def
 CHECK_NETLIST ?= $(call latest,final.v placed.v)
-CHECK_SCHEDULE ?= $(or $(firstword $(wildcard constraints/*offset*)),constraints/clock_offsets.rst)
+CHECK_SCHEDULE ?= constraints/clock_offsets.rst
+CHECK_UTILIZATION ?= 56
 
 # Checks for make signoff to run after the sign-off command
 PROJECT_CHECKS := check-clocks check-cells check-scan check-macro-pins check-loops
@@ -58,14 +59,14 @@ check-clocks-annotation-fails:
 # Hold buffers, SLVT share and starting utilization
 check-cells:
 	HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' python3 scripts/check_cells.py --floorplan $(CHECK_FLOORPLAN_DEF) \
-	  --layout $(CHECK_LAYOUT_DEF)
+	  --layout $(CHECK_LAYOUT_DEF) --utilization $(CHECK_UTILIZATION)
 
 # Turn every LVT cell into its SLVT twin
 check-cells-fails:
 	@mkdir -p $(CHECK_DIR)/bad
 	sed -E 's/^( *- \S+ \w+_ASAP7_75t_)L /\1SL /' $(CHECK_LAYOUT_DEF) > $(CHECK_DIR)/bad/all_slvt.def
 	@$(call expect_miss,HOLD_BUFFER_NAMES='$(HOLD_BUFFER_NAMES)' python3 scripts/check_cells.py \
-	  --floorplan $(CHECK_FLOORPLAN_DEF) --layout $(CHECK_DIR)/bad/all_slvt.def,$(CHECK_DIR)/bad/cells.log,check_cells,^FAIL SLVT share)
+	  --floorplan $(CHECK_FLOORPLAN_DEF) --layout $(CHECK_DIR)/bad/all_slvt.def --utilization $(CHECK_UTILIZATION),$(CHECK_DIR)/bad/cells.log,check_cells,^FAIL SLVT share)
 
 # Shift through all 16 chains
 check-scan:

@@ -8,10 +8,11 @@ DENSE ?= build/dense
 DENSE_CORE_SIZE ?=
 DENSE_UTILIZATION := 0.64
 DENSE_MAKE = $(MAKE) --no-print-directory BUILD=$(DENSE) FLOW_NETLIST=$(ECO_NETLIST) CORE_SIZE='$(DENSE_CORE_SIZE)' \
-  FLOW_UTILIZATION=$(DENSE_UTILIZATION) FLOW_SDC_AFTER_PARASITICS=1 FLOW_PORT_PAD_GUARD=2 ECO=$(ECO)
+  FLOW_UTILIZATION=$(DENSE_UTILIZATION) FLOW_SDC_AFTER_PARASITICS=1 FLOW_PAD_STEP=30 \
+  FLOW_RING_PIN_SPAN='0.57 0.65' FLOW_RING_REGION='0.55 0.82 0.66 1.0' ECO=$(ECO)
 
-.PHONY: dense-place dense-route dense-layout dense-gds dense-picture equiv-dense early-dense early-dense-placed \
-  check-placed-dense check-placed-dense-fails own-checks-dense drc-seeds-dense
+.PHONY: dense-place dense-route dense-layout dense-gds equiv-dense early-dense-placed \
+  check-placed-dense check-placed-dense-fails own-checks-dense drc-seeds-dense dense-congestion dense-pictures dense-handoff
 
 # Through detailed placement, with the placed picture
 dense-place: $(ECO_NETLIST)
@@ -45,7 +46,7 @@ check-placed-dense: $(ECO_NETLIST)
 	python3 scripts/check_placed.py --floorplan $(DENSE)/floorplan.def --placed $(DENSE)/placed.def --targets dense
 
 # Show that the derivative's check catches a placement at release 1.0's utilization
-check-placed-dense-fails: $(ECO_NETLIST)
+check-placed-dense-fails: $(ECO_NETLIST) $(BUILD)/placed.def
 	$(DENSE_MAKE) $(DENSE)/placed.def
 	if python3 scripts/check_placed.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def --targets dense \
 	  > $(DENSE)/wrong_outline.log; then echo "check_placed passed release 1.0's placement against the derivative's targets"; exit 1; fi
@@ -56,7 +57,8 @@ check-placed-dense-fails: $(ECO_NETLIST)
 own-checks-dense: $(ECO_NETLIST) $(ECO)/design.json
 	$(DENSE_MAKE) $(DENSE)/final.odb $(DENSE)/final.def $(DENSE)/final.v
 	$(MAKE) -f mk/checks.mk checks macro-pin-windows CHECK_FLOW=$(DENSE) CHECK_DIR=$(DENSE)/checks \
-	  CHECK_FLOORPLAN_DEF=$(DENSE)/floorplan.def LOOP_PARASITICS=build/signoff/prach_dense/parasitics \
+	  CHECK_FLOORPLAN_DEF=$(DENSE)/floorplan.def CHECK_UTILIZATION=64 CHECK_SCHEDULE=constraints/clock_offsets_dense.rst \
+	  LOOP_PARASITICS=build/signoff/prach_dense/parasitics \
 	  CHECK_VIOLATIONS=build/signoff/prach_dense/drc/violations.txt MACRO_PIN_DRC=build/signoff/prach_dense/drc
 
 # The deck's further draws of windows on the derivative's layout, and the macro pins that they hold
@@ -66,3 +68,24 @@ drc-seeds-dense: $(ECO_NETLIST) $(ECO)/design.json
 	  $(SIGNOFF) run signoff/prach_dense.toml --only drc --seed $$seed -j $(DRC_CORES) --out build/signoff/drc_dense_seed$$seed; \
 	  $(MAKE) -f mk/checks.mk macro-pin-windows MACRO_PIN_DRC=build/signoff/drc_dense_seed$$seed/drc CHECK_LAYOUT_DEF=$(DENSE)/final.def; \
 	done
+
+# Congestion map of the derivative's global route, from its routing guides
+dense-congestion: $(ECO_NETLIST)
+	$(DENSE_MAKE) $(DENSE)/global_route.odb
+	FLOW_DB=$(DENSE)/global_route.odb FLOW_GUIDES=$(DENSE)/global_route.guide $(PNR) flow/congestion_map.tcl > $(DENSE)/congestion.log 2>&1 \
+	  || { tail -20 $(DENSE)/congestion.log; exit 1; }
+	python3 scripts/congestion_map.py $(DENSE)/global_route.guide $(DENSE)/global_route.def -o $(DENSE)/congestion.png
+
+# Pictures of the derivative for the documents, reduced from the placed and routed layouts and the congestion map
+dense-pictures: dense-congestion
+	$(DENSE_MAKE) $(DENSE)/placed.png $(DENSE)/final.png
+	convert $(DENSE)/placed.png -resize 640x -colors 64 doc/images/prach_dense_placed.png
+	convert $(DENSE)/final.png -resize 640x -colors 64 doc/images/prach_dense_routed.png
+	convert $(DENSE)/congestion.png -resize 640x -colors 64 doc/images/prach_dense_congestion.png
+
+# Hand-off views of the derivative and their check against flat timing
+DENSE_HANDOFF ?= build/handoff_dense
+dense-handoff: $(ECO_NETLIST)
+	$(DENSE_MAKE) $(addprefix $(DENSE)/final.,odb def v gds spef)
+	$(MAKE) handoff view-check HANDOFF_LAYOUT=$(DENSE) HANDOFF=$(DENSE_HANDOFF) VIEW_WORK=build/views_dense \
+	  HANDOFF_SCHEDULE=constraints/clock_offsets_dense.rst

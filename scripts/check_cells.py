@@ -93,6 +93,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--layout", required=True, help="DEF of the latest stage")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT,
+                        help="starting utilization in %% (release 1.0: 56, prach_dense: 64)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -112,11 +114,11 @@ def main():
     used = sum(area_of(master, sizes) for _, master in components)
     utilization = 100.0 * used / core_area
     print(f"  core {right - left:.3f} x {top - bottom:.3f} um, {used:.1f} um2 of cells, taps and macros")
-    low = UTILIZATION_PCT - UTILIZATION_ROUNDING_PCT
-    high = UTILIZATION_PCT + UTILIZATION_ROUNDING_PCT
-    print(f"  starting utilization {utilization:.2f}% (limit {UTILIZATION_PCT:.0f}%, {low:.1f} to {high:.1f})")
+    low = args.utilization - UTILIZATION_ROUNDING_PCT
+    high = args.utilization + UTILIZATION_ROUNDING_PCT
+    print(f"  starting utilization {utilization:.2f}% (limit {args.utilization:.0f}%, {low:.1f} to {high:.1f})")
     if not low <= utilization < high:
-        failures.append(f"starting utilization {utilization:.2f}% is not {UTILIZATION_PCT:.0f}%")
+        failures.append(f"starting utilization {utilization:.2f}% is not {args.utilization:.0f}%")
 
     # Sort the standard cells of the latest layout
     print(f"check_cells: layout {args.layout}")
