@@ -11,9 +11,10 @@ patched source with the script and constraints of release 1.0, and every
 layout stage runs again in ``build/dense`` through the flow scripts of
 release 1.0 (``mk/dense.mk``). Releases 1.0 and 1.1.1 stay as they are.
 
-The figures below marked "trial 1" come from the first run of the
-derivative's flow (``runs/30_dense_floorplan.rst``); the others are derived
-from the netlist, the kit's LEF and the floorplan script.
+The figures below marked with a trial come from the derivative's floorplan
+trials (``runs/30_dense_floorplan.rst``); the others are derived from the
+netlist, the kit's LEF and the floorplan script. Trial 3 is the derivative's
+floorplan.
 
 Outline
 -------
@@ -117,6 +118,21 @@ of what detailed routing can fill, and 1.9% of the die above 100%; detailed
 routing then ended with no marker. The outline is frozen only with no
 overflow at global route and no marker after detailed routing.
 
+Ring node
+---------
+
+The ring node's 1,278 flip-flops belong under the ring pins, as in release
+1.0, where the placer put them in the north part of the channel east of
+``prod_mem``. On the smaller core it spread them over the gap between the
+west capture macros instead (trial 1), far from ``ring_clk``, and the ring
+tree became the latest group of the balance, so the core tree was padded to
+402 ps of insertion delay. Moving the ring pins alone did not move the node
+(trial 2). The derivative therefore holds the node in an inclusive placement
+region of 26.7 x 33.6 um (135.6 to 162.3 um by 155.2 to 188.7 um, 0.55 to 0.66
+of the core's width and 0.82 to 1.0 of its height), beneath the ring pins,
+which stand between 140.5 and 159.9 um on the north edge. The node's 467 um2
+fill about half of it, and the placer keeps other cells out.
+
 Pins
 ----
 
@@ -126,9 +142,9 @@ The pins keep their sides: ``smp_*`` west (36), ``rpt_*`` east (66),
 placer sets them at 0.432 um or more apart (M4 on the west and east edges, M5
 on the north and south), where the shorter edges (190.9 um and 247.0 um)
 still hold over 400 slots each. ``core_clk`` stays below the transform
-channel. Every pin moves, because the pin placer places them by wire length
-on the new outline; the chip reads their positions from the derivative's
-abstract.
+channel, and the ring pins above the ring node's region. Every pin moves,
+because the pin placer places them by wire length on the new outline; the
+chip reads their positions from the derivative's abstract.
 
 Power grid and bumps
 --------------------
@@ -163,12 +179,16 @@ core, a flop trunk and a gate trunk to each quadrant, taps and hubs, leaves
 in SLVT, then padding of the groups to within 20 ps of the latest. The
 trunks are shorter (the core is 16.6 um narrower and 13.0 um lower), so the
 insertion delay is expected a little below the base's 342.6 ps, against the
-limit of 350 ps, and the skew near its 30.9 ps.
+limit of 350 ps, and the skew near its 30.9 ps, as long as the ring tree
+stays compact under its pins (see *Ring node*). Trial 3 measured 332.1 ps
+and 33.9 ps at SS on its routed wires.
 
 The SRAM offset schedule is set again on the derivative's wires, from its
 read and write paths at SS and its macro-input hold at FF
 (``constraints/clock_offsets_dense.rst``), each offset within 15 ps of its
-schedule and at most 100 ps. The two one-cycle loops (the profile add and
+schedule and at most 100 ps. In trial 3 the read and write paths balance
+within 2 ps of 82 ps at SS, which stays the schedule there, and the branch
+shrinks to 0.75 of that at FF, which gives 61 ps. The two one-cycle loops (the profile add and
 the integrator add) are measured again on the derivative's extracted
 parasitics and must keep more than 10 ps of setup slack at SS.
 
