@@ -473,3 +473,12 @@ Release 1.1.1 (commit 84b1ace) changes no finding. Finding B1's bound at
 S2's bound at one and two bins has ``sidelobe_near`` again. Every covering
 test and run passed in the whole sign-off of run 29 at both levels, and C4
 stays open at both levels.
+
+Status of the derivative
+------------------------
+
+Findings D2 to D7 changed the derivative's plan (commit 594a4fc). D1 was not
+adopted; its covering figures are those of trial 1 in
+``runs/30_dense_floorplan.rst``, and the loop check on the derivative's
+sign-off parasitics has not been run yet. The derivative is not released.
+

@@ -121,3 +121,65 @@ What limits a further shrink
   soft strip beside any macro's inputs.
 
 These come from the three trials above; no smaller outline was run.
+
+Sign-off of trial 3
+-------------------
+
+``signoff run signoff/prach_dense.toml -j 12`` on the layout of trial 3 in
+the working tree at commit df6f049 (42 minutes) gave SIGNOFF FAIL: 26
+checks passed, and three failed.
+
+.. code-block:: text
+
+   FAIL  electrical   3 of 13 items passed, 388 s
+           fail slew/func/SS: 33 pins over; worst u_ring_node.address[7]$_DFFE_PP_/D 0.5928 ns (at most 0.32), load_slew23162/Y 0.5851 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst load_slew23162/Y 25.11 fF (at most 23.04)
+   FAIL  drc          3 of 4 items passed, 2234 s
+           fail rule/M4.S.2: 168 of 'Min. horizontal spacing between M4 : 40nm' at (81.69, 104.75) in prach, ...
+   ERROR record       0 of 1 items passed, 0 s
+   figures: ... setup_slack_ns=0.022722 hold_slack_ns=0.005289 ...
+
+* ``electrical`` is a fault of this layout, not of the command. Every pin
+  over the limit lies in the ring node's region or at its south edge, the
+  place that the congestion map shows at 100%: the wire from
+  ``load_slew23162`` (an ``HB1xp67`` at y = 155 um) to
+  ``u_ring_node.address[7]`` (y = 172 um) carries 26.1 fF for 17 um of
+  distance, so the router detoured it, and the ring node's scan links
+  (``SI`` pins behind ``hold*`` delay cells) read 340 to 375 ps. The flow's
+  own extraction of the final layout shows the same pins (up to 626 ps). The
+  routed repair (``flow/eco.tcl``) fixes slew before the shift repair, whose
+  delay cells and reroute come after it, and nothing repairs slew after that.
+  This is open: the next trial needs a region with more room around the
+  node's scan links (or no scan links routed through its south edge) and a
+  slew repair after the shift repair, and it has not been run.
+* ``drc`` fails on M4.S.2 alone, at the SRAM pins, as at the other levels.
+  The deck's draws ``--seed 2`` and ``--seed 3`` on the same GDS gave 76
+  and 86 markers, and in all three draws every connected pin beside a
+  stripe end that a window held whole carried a marker (91 of 91, 42 of 42,
+  49 of 49; ``scripts/macro_pin_windows.py``), and every marker lies at such
+  a pin (``scripts/check_macro_pins.py``). The row is now in
+  ``signoff/pending`` as a ``tool:`` row.
+* ``record`` needs a recorded run of the level, which only the release
+  procedure writes.
+
+The other figures of this run:
+
+=====================================  ==============================
+Figure                                 Trial 3
+=====================================  ==============================
+Setup, func, SS / TT / FF              +22.7 / +141.8 / +200.3 ps
+Hold, func, SS / TT / FF               +30.0 / +17.4 / +8.9 ps
+Setup, shift, SS / TT / FF             +3543.7 / +3684.6 / +3762.5 ps
+Hold, shift, SS / TT / FF              +30.0 / +17.4 / +5.3 ps
+Static drop, VDD / VSS                 2.09% / 1.64%
+Power on the workload                  89.3 mW
+Wire length                            799,058 um
+Standard-cell area                     15,387 um2
+Cells synthesized, placed              86,285, 104,794
+=====================================  ==============================
+
+The static drop rose from 1.90% to 2.09% on VDD, a factor of 1.10, below the
+plan's estimate of 1.25 for the logic's density. The project's own checks
+(loops, scan shift, cell shares on sign-off's parasitics) were not run on
+this layout; ``scripts/check_clocks.py`` on the flow's extraction gave the
+insertion delay, skew and offsets of the table above.

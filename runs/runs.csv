@@ -28,3 +28,5 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 27_port_reference,hand-off views,,,,,2.3,,,,,views read parasitics before constraints: shift hold at FF on smp_q[15] -3.88 to +2.6 ps in the model and stand-alone SDC; sign-off +3.9 ps unchanged
 28_boundary_tests,testbench,,,,,,,,,,sidelobe_near and boundary_five cases: pass on 1.1; boundary runs fail on 1.0 (31 and 15 errors); eight hand-applied mutants all caught
 29_release_1_1_1,whole sign-off both levels,86285,107431,23.0,0,14.1,0,0,15628.7,61.66,release 1.1.1 at 84b1ace: prach and prach_eco1 SIGNOFF OPEN (drc tool rows only); record 33a997f; release run SIGNOFF FAIL on the M4.S.2 tool row alone; handoff and view-check pass; ECO DRC draws 2 and 3 as release 1.0
+30_dense_floorplan_trial1,whole sign-off prach_dense,86285,108543,37.8,0,5.3,0,112,15667,70.52,64% outline 242.676 x 186.570; ring node spread west; insertion delay 402.2 ps over 350 (own check); drc M4.S.2 tool row; record not written
+30_dense_floorplan_trial3,whole sign-off prach_dense,86285,104794,22.7,0,5.3,0,168,15387,69.90,ring node region; insertion 332.1 ps; electrical fail 33 slew pins at the ring region after the shift repair; drc M4.S.2 tool row; record not written

@@ -23,7 +23,7 @@ ECO layout from the released database. Release 1.1.1 buffers the scan enable
 nets that the ECO's new registers joined, and writes the hand-off views with
 each port budget counted from a register on the extracted clock tree's mean.
 
-The block is **not signed off** at either level. From a clean checkout,
+The block is **not signed off** at any level (the derivative of release 1.2, still in progress, is described in its own section below). From a clean checkout,
 `make signoff` rebuilds both layouts to routed, filled GDS and runs the
 sign-off command on each (`prach`, release 1.0, and `prach_eco1`, the ECO).
 Both levels pass every check in both modes at SS, TT and FF but one, and
@@ -117,6 +117,8 @@ failed). `make ci-tests` lists them.
 | `check-placed`, `check-placed-fails` | floorplan, pin-side, macro and scan targets, and a turned macro caught |
 | `test-placed-cells`, `test-placed-scan` | cell shares and the scan shift through every chain, each also on a bad input |
 | `early-eco` | synthesis of the patched copy, and `signoff run --early` of the ECO level on that netlist |
+| `dense-place`, `check-placed-dense`, `check-placed-dense-fails` | the derivative's flow through placement, its floorplan targets (64%, die area, pin sides, macros, chains, layers), and release 1.0's outline caught against them |
+| `early-dense-placed` | `signoff run --early` of the derivative on its placed DEF |
 
 `.ci/run`, which continuous integration calls, joins its error stream to its
 output, installs the system packages and then runs `make ci` (14 minutes on a
@@ -152,6 +154,59 @@ in `HANDOFF_LAYOUT`, and the folder to write in `HANDOFF`, for example
 release 1.0's:
 
     make handoff view-check HANDOFF_LAYOUT=build/flow HANDOFF=build/handoff_1.0 VIEW_WORK=build/views_1.0
+
+## Release 1.2, the derivative `prach_dense` (in progress, not released)
+
+<img src="doc/images/prach_dense_routed.png" width="480" alt="Routed derivative: the same columns on a core 242.7 x 186.6 um, the ring node held under its pins at the north">
+
+`prach_dense` keeps the function of release 1.1.1 (the patched source of
+`make eco-source`), the macros, ports, pin sides, clocks, modes and targets,
+at 64% starting utilization: a core of 242.676 x 186.570 um and a die of
+47,149.1 um2, 12.3% less than release 1.0. It is a new layout from the
+ECO's netlist through the same flow scripts in `build/dense`
+(`mk/dense.mk`: `make dense-place`, `dense-route`, `dense-layout`,
+`dense-gds`, `dense-congestion`, `check-placed-dense`, `early-dense-placed`,
+`own-checks-dense`, `drc-seeds-dense`, `dense-handoff`). Its plan is
+`doc/derivative.rst`, reviewed as `doc/design_review.rst` records (D1 to D7).
+Every flow setting that the derivative adds keeps release 1.0's behaviour
+when unset; at commit b59eee6 both release layouts rebuilt to the DEFs of
+run 29 byte for byte.
+
+Three floorplan trials are in `runs/30_dense_floorplan.rst`. Trial 3 holds
+the ring node in a placement region beneath its pins, which brought the
+insertion delay from 402.2 to 332.1 ps. Its whole sign-off in the working
+tree (commit df6f049) gave **SIGNOFF FAIL**: 26 checks passed, with setup
++22.7 ps and hold +5.3 ps, static drop 2.09% on VDD, and three failures.
+`electrical` fails on 33 pins of slew at SS (worst 592.8 ps against 320 ps)
+and one of capacitance, all in or at the edge of the ring node's region,
+after the shift repair; that is open and needs another trial. `drc` fails on
+M4.S.2 at the SRAM pins, now a `tool:` row after the same three draws as the
+other levels. `record` needs the recorded run of the release procedure. The
+three-level `make signoff`, the recorded run, the release run, the hand-off
+views and their check have **not been run** for the derivative.
+
+| Figure | Limit | prach_dense, trial 3 (not released) | Release 1.1.1 |
+|---|---|---|---|
+| Setup, func, SS / TT / FF | no negative slack | +22.7 / +141.8 / +200.3 ps | +23.0 / +153.6 / +206.0 ps |
+| Hold, func, SS / TT / FF | no negative slack | +30.0 / +17.4 / +8.9 ps | +38.7 / +22.9 / +14.1 ps |
+| Setup, shift, SS / TT / FF | no negative slack | +3543.7 / +3684.6 / +3762.5 ps | +3410.4 / +3595.1 / +3696.8 ps |
+| Hold, shift, SS / TT / FF | no negative slack | +30.0 / +17.4 / +5.3 ps | +24.1 / +12.2 / +3.8 ps |
+| Insertion delay at SS, skew SS / FF | 350 ps, 80 ps | 332.1 ps; 33.9 / 24.7 ps (flow's extraction) | 342.6 ps; 30.9 / 24.4 ps |
+| SRAM offsets SS / FF | schedule 82 / 61 (derivative), 82 / 55 (base), within 15 ps | 81.7 to 93.9 / 59.1 to 69.7 ps | 75.3 to 85.0 / 60.3 to 62.3 ps |
+| Hold buffers, SLVT | under 10%, at most 25% | 5.10%, 4.9% (flow) | 5.99%, 3.98% |
+| Static drop VDD / VSS | 3% | 2.09% / 1.64% | 1.90% / 1.52% |
+| Slew, capacitance | Liberty and SDC limits | **33 slew pins, 1 capacitance pin over (open)** | met |
+| Die area | derivative: 47,149.1 +/- 40 um2 | 47,149.1 um2 | 53,740.6 um2 |
+| Wire length, power on the workload | - | 799,058 um, 89.3 mW | 89.5 mW |
+| Cells synthesized, placed | - | 86,285, 104,794 | 86,285, 107,431 |
+
+Runs 25 and 29 quoted shift setup at SS as +5,639.8 and +3,410.4 ps for the
+same layouts. The reports are the same: the sign-off command's `setup`
+item times register endpoints, whose worst is `ring_rst_n` to
+`u_ring_node.read_data[5]` at +5.6398 ns, and its `output_setup` item times
+output ports, whose worst is `core_rst_n` to `rpt_valid` at +3.4104 ns. The
+figure `setup_slack_shift_SS_ns` is the lesser of the two. Run 25's record
+quoted the first item, and run 29's the figure.
 
 ## Release 1.1.1
 
