@@ -169,8 +169,10 @@ ECO's netlist through the same flow scripts in `build/dense`
 `own-checks-dense`, `drc-seeds-dense`, `dense-handoff`). Its plan is
 `doc/derivative.rst`, reviewed as `doc/design_review.rst` records (D1 to D7).
 Every flow setting that the derivative adds keeps release 1.0's behaviour
-when unset; at commit b59eee6 both release layouts rebuilt to the DEFs of
-run 29 byte for byte.
+when unset; in clean clones of commits b59eee6 and 594a4fc (the flow
+scripts of the latter are those of this commit) both release layouts rebuilt
+to the final DEFs of run 29 byte for byte (SHA-256 a71077ec... and
+132ae5b7...).
 
 Three floorplan trials are in `runs/30_dense_floorplan.rst`. Trial 3 holds
 the ring node in a placement region beneath its pins, which brought the
