@@ -73,3 +73,10 @@ reason = "the hold register is stable from before the acknowledge rises until th
 workload = "test=workload"
 sources.VDD = [["M9", 7.76, 25.0], ["M9", 50.96, 25.0], ["M9", 94.16, 25.0], ["M9", 137.36, 25.0], ["M9", 180.56, 25.0], ["M9", 223.76, 25.0], ["M9", 7.76, 75.0], ["M9", 50.96, 75.0], ["M9", 94.16, 75.0], ["M9", 137.36, 75.0], ["M9", 180.56, 75.0], ["M9", 223.76, 75.0], ["M9", 7.76, 125.0], ["M9", 50.96, 125.0], ["M9", 94.16, 125.0], ["M9", 137.36, 125.0], ["M9", 180.56, 125.0], ["M9", 223.76, 125.0], ["M9", 7.76, 175.0], ["M9", 50.96, 175.0], ["M9", 94.16, 175.0], ["M9", 137.36, 175.0], ["M9", 180.56, 175.0], ["M9", 223.76, 175.0]]
 sources.VSS = [["M9", 25.76, 25.0], ["M9", 68.96, 25.0], ["M9", 112.16, 25.0], ["M9", 155.36, 25.0], ["M9", 198.56, 25.0], ["M9", 241.76, 25.0], ["M9", 25.76, 75.0], ["M9", 68.96, 75.0], ["M9", 112.16, 75.0], ["M9", 155.36, 75.0], ["M9", 198.56, 75.0], ["M9", 241.76, 75.0], ["M9", 25.76, 125.0], ["M9", 68.96, 125.0], ["M9", 112.16, 125.0], ["M9", 155.36, 125.0], ["M9", 198.56, 125.0], ["M9", 241.76, 125.0], ["M9", 25.76, 175.0], ["M9", 68.96, 175.0], ["M9", 112.16, 175.0], ["M9", 155.36, 175.0], ["M9", 198.56, 175.0], ["M9", 241.76, 175.0]]
+
+# The derivative's outline, sized by the floorplan script at 64% starting utilization and kept through floorplan
+# trials 1 to 3 (runs/30_dense_floorplan.rst): core 242.676 x 186.570 um, die with a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+min = 47110
+max = 47190
