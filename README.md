@@ -127,9 +127,10 @@ run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
 verdicts of the sign-off command are printed in short). `make ci` on a clean clone of
 commit 8c1ea1a with an empty home folder, alone on the machine, gave 16
 passed, 0 failed in 14 minutes, with the longer bench list of release 1.1.1.
-`make signoff` rebuilds both levels from synthesis to GDS and runs both
-whole sign-offs side by side at four cores each, and the project's own
-checks on each layout (128 minutes in run 29). `make drc-seeds` and `make
+`make signoff` rebuilds all three levels from synthesis to GDS and runs the
+three whole sign-offs side by side at five cores each, then the project's own
+checks on each layout. In that form it has not been run yet; with two levels
+at four cores each it took 128 minutes in run 29. `make drc-seeds` and `make
 drc-seeds-eco` run the deck on two more draws of windows of each layout.
 
 ## Hand-off views
