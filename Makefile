@@ -29,7 +29,7 @@ FLOW_UTILIZATION ?=
 export FLOW_UTILIZATION
 FLOORPLAN_SETTINGS := $(CORE_SIZE)$(if $(FLOW_UTILIZATION), utilization $(FLOW_UTILIZATION))$(if $(FLOW_RING_PIN_SPAN), ring pins $(FLOW_RING_PIN_SPAN))
 # A derivative's settings of the later stages, held by a stamp of their own; empty for the release layouts
-FLOW_SETTINGS := $(strip $(foreach name,FLOW_RING_REGION FLOW_SDC_AFTER_PARASITICS FLOW_PAD_STEP,$(if $($(name)),$(name)=$($(name)))))
+FLOW_SETTINGS := $(strip $(foreach name,FLOW_RING_REGION FLOW_SDC_AFTER_PARASITICS FLOW_PAD_STEP FLOW_SHIFT_SLEW_REPAIR,$(if $($(name)),$(name)=$($(name)))))
 SETTINGS_STAMP := $(if $(FLOW_SETTINGS),$(STAMPS)/settings)
 
 .PHONY: all readme-picture synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \

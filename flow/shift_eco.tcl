@@ -36,7 +36,20 @@ set pad_step 15.0
 if {[info exists ::env(FLOW_PAD_STEP)] && $::env(FLOW_PAD_STEP) ne ""} {
   set pad_step $::env(FLOW_PAD_STEP)
 }
-for {set round 1} {$round <= 3} {incr round} {
+# A flow may also repair slew and capacitance here (FLOW_SHIFT_SLEW_REPAIR=1, the derivative's): the delay cells
+# that a round adds drive scan links of up to tens of um, and the reroute detours nets in a crowded region, so the
+# derivative's first layout left 33 pins over the slew limit at SS after this stage (runs/30, trial 3). Each round
+# then also resizes or buffers the drivers over their limits, and the rounds go on until hold and slew both hold.
+set slew_repair [expr {[info exists ::env(FLOW_SHIFT_SLEW_REPAIR)] && $::env(FLOW_SHIFT_SLEW_REPAIR) eq "1"}]
+set rounds [expr {$slew_repair ? 5 : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set slew_misses 0
+  set cap_misses 0
+  if {$slew_repair} {
+    set slew_misses [sta::max_slew_violation_count]
+    set cap_misses [sta::max_capacitance_violation_count]
+    puts "shift eco: round $round, $slew_misses pins over the slew limit and $cap_misses over the capacitance limit"
+  }
   set launches [dict create]
   set captures [dict create]
   foreach corner {fast slow} {
@@ -67,7 +80,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  if {[dict size $launches] == 0 && [dict size $captures] == 0} {
+  if {[dict size $launches] == 0 && [dict size $captures] == 0 && $slew_misses == 0 && $cap_misses == 0} {
     puts "shift eco: routed hold within its margins at both corners after [expr {$round - 1}] rounds"
     break
   }
@@ -103,6 +116,9 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   puts "shift eco: round $round, [dict size $launches] launching registers and [dict size $captures] capture pins padded with $added delay cells"
+  if {$slew_misses > 0 || $cap_misses > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -183,3 +183,54 @@ plan's estimate of 1.25 for the logic's density. The project's own checks
 (loops, scan shift, cell shares on sign-off's parasitics) were not run on
 this layout; ``scripts/check_clocks.py`` on the flow's extraction gave the
 insertion delay, skew and offsets of the table above.
+
+Trial 4: slew repair after the shift repair
+-------------------------------------------
+
+The flow's routed shift repair (``flow/shift_eco.tcl``) now also repairs
+slew and capacitance when ``FLOW_SHIFT_SLEW_REPAIR`` is 1 (the derivative's
+setting; release 1.0 and the ECO leave it unset and keep three rounds of
+hold repair alone). Each round counts the pins over their limits on the
+extracted wires, repairs them with ``repair_design`` at 10% margins next to
+the round's delay cells, routes the changed nets and extracts again, and the
+rounds go on until hold and slew both hold. Placement, tree and routing up to
+the shift repair are those of trial 3 (the placed DEF is the same byte for
+byte). In the flow's log, the first round found 7 pins over the slew limit
+and 1 over the capacitance limit in shift mode (``repair_design`` itself
+counted 37 slew and 1 capacitance violations inside its margin, resized 29
+cells and added 21 buffers), the second 13 (after the new delay cells; 6
+resized, 4 buffers), and the third and fourth none. The flow's final
+summary: setup +9.9 ps at SS, hold +8.4 ps at FF and +29.0 ps at SS, 104,747
+cells, hold buffers 5.09% of the standard-cell area, SLVT 4.9%.
+
+``signoff run signoff/prach_dense.toml --only
+parasitics,slack,clocks,electrical,placement,power,ir -j 12 --out
+build/signoff/dense_t4`` on that layout (24 minutes; the working tree of
+this commit) gave SIGNOFF PARTIAL with all seven checks passed:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  electrical   13 of 13 items passed, 419 s
+   PASS  parasitics   3 of 3 items passed, 420 s
+   PASS  slack        45 of 45 items passed, 422 s
+   PASS  clocks       13 of 13 items passed, 852 s
+   PASS  power        4 of 4 items passed, 1208 s
+   PASS  ir           2 of 2 items passed, 1411 s
+
+``electrical`` now reads 0 pins over at every corner, the worst slew at SS
+being 291.1 ps at ``rebuffer6095/A`` and the worst load 12.61 fF at
+``hold23291/Y``. The timing figures moved by at most 2.1 ps from trial 3:
+setup func SS/TT/FF +22.7/+141.5/+200.1 ps, hold func +27.9/+16.0/+7.5 ps,
+shift hold +27.9/+16.0/+5.7 ps, static drop 2.09% VDD and 1.64% VSS, power
+89.3 mW, 104,823 placed instances.
+
+The project's own checks on this layout (``check-clocks``, ``check-cells``,
+``check-scan`` and ``check-loops`` of ``mk/checks.mk`` with the loops on the
+parasitics of that run) passed: insertion delay 332.1 ps at SS (late derate
+360.4 ps), skew 33.9 ps at SS and 24.7 ps at FF, SRAM offsets 81.7 to 93.9 ps
+at SS and 59.1 to 69.7 ps at FF against the derivative's schedule of 82 and
+61 ps, loops at SS: profile add +87.3 ps, CIC integrator add +49.3 ps and
+integrator input +26.3 ps, all without an offset, hold buffers 5.09%, SLVT
+4.91%, starting utilization 64.01%, and the scan shift through all 16
+chains. Trial 4 is the derivative's layout for release 1.2.

@@ -30,3 +30,4 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 29_release_1_1_1,whole sign-off both levels,86285,107431,23.0,0,14.1,0,0,15628.7,61.66,release 1.1.1 at 84b1ace: prach and prach_eco1 SIGNOFF OPEN (drc tool rows only); record 33a997f; release run SIGNOFF FAIL on the M4.S.2 tool row alone; handoff and view-check pass; ECO DRC draws 2 and 3 as release 1.0
 30_dense_floorplan_trial1,whole sign-off prach_dense,86285,108543,37.8,0,5.3,0,112,15667,70.52,64% outline 242.676 x 186.570; ring node spread west; insertion delay 402.2 ps over 350 (own check); drc M4.S.2 tool row; record not written
 30_dense_floorplan_trial3,whole sign-off prach_dense,86285,104794,22.7,0,5.3,0,168,15387,69.90,ring node region; insertion 332.1 ps; electrical fail 33 slew pins at the ring region after the shift repair; drc M4.S.2 tool row; record not written
+30_dense_floorplan_trial4,partial sign-off prach_dense (parasitics slack clocks electrical placement power ir),86285,104823,22.7,0,5.7,0,,15388,69.90,slew and capacitance repair in the shift repair rounds; electrical 0 pins over; own checks pass (insertion 332.1 ps skew 33.9 ps loops +87.3/+49.3 ps)
