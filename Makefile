@@ -170,7 +170,7 @@ HANDOFF_VIEWS := prach.gds prach.odb prach.def prach.lef prach.v prach.spef cloc
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),prach_$(mode)_$(corner).sdc))
 VIEW_TCL := flow/view_corner.tcl flow/port_slacks.tcl
 
-.PHONY: handoff-fails view-check view-check-fails
+.PHONY: handoff-fails view-check view-check-fails view-sdc-fails
 handoff: $(HANDOFF)/MANIFEST.tsv
 	@column -t -s $$'\t' $<
 
@@ -254,6 +254,20 @@ handoff-fails: $(HANDOFF)/MANIFEST.tsv
 	grep 'FAIL prach_FF.lib is empty' $(VIEW_WORK)/bad_handoff.log
 	grep 'FAIL prach_shift_FF.lib is empty' $(VIEW_WORK)/bad_handoff.log
 	@echo "handoff_manifest caught the missing view and the empty models"
+
+# Show that the read-back of the stand-alone constraints catches a misread port budget
+# rpt_ready's late input delay at SS is made 20 ps larger, which must cost its setup slack the same.
+view-sdc-fails: $(HANDOFF)/prach_func_SS.sdc flow/view_sdc_check.tcl $(VIEW_TCL) scripts/compare_slacks.py
+	@mkdir -p $(VIEW_WORK)/bad_sdc
+	awk '/^set_input_delay .* -max .*get_ports \{rpt_ready\}/ { $$2 = sprintf("%.3f", $$2 + 20); found = 1 } { print } \
+	  END { exit !found }' $(HANDOFF)/prach_func_SS.sdc > $(VIEW_WORK)/bad_sdc/prach_func_SS.sdc
+	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_CORNER=SS VIEW_SDC_OUT=$(VIEW_WORK)/bad_sdc/prach_func_SS.sdc VIEW_SLACKS_BACK=$(VIEW_WORK)/bad_sdc/back.tsv \
+	  $(PNR) flow/view_sdc_check.tcl > $(VIEW_WORK)/bad_sdc/back.log 2>&1 || { tail -20 $(VIEW_WORK)/bad_sdc/back.log; exit 1; }
+	if python3 scripts/compare_slacks.py --label "func SS, misread budget" --project $(VIEW_WORK)/sdc_func_SS_project.tsv \
+	  --project-crpr $(VIEW_WORK)/sdc_func_SS_project_crpr.tsv --back $(VIEW_WORK)/bad_sdc/back.tsv > $(VIEW_WORK)/bad_sdc/compare.log; then \
+	  cat $(VIEW_WORK)/bad_sdc/compare.log; echo "compare_slacks passed a misread port budget"; exit 1; fi
+	grep 'FAIL rpt_ready setup' $(VIEW_WORK)/bad_sdc/compare.log
+	@echo "compare_slacks caught the misread port budget"
 
 # Port timing through each timing model against flat timing of the routed netlist in the same mode
 # A check is MODE_CORNER, and each is timed flat and through its model with the same stand-alone constraints.

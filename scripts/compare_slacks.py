@@ -4,9 +4,12 @@ import argparse
 import sys
 
 # An input launched from the reference register's clock arrival gets a hold or removal time of up to 0.8 ps
-# more from the router's timer than the same input launched from the number, for the same slews at both
-# pins (shift mode at TT). The bound leaves that in and still fails on a lost or misread constraint.
-TOLERANCE_PS = 1.0
+# more from the router's timer than the same input launched from the number (shift mode at TT, release 1.0),
+# and 1.12 ps more on the derivative prach_dense (ring_rst_n removal, shift mode at TT). There the timer looks
+# the removal time up at the late slew of the data pin (37.02 ps) in the project's session and at the early
+# slew (31.13 ps) in the read-back, for the same clock slew; the read-back is the reading that matches the
+# path's slews. The bound leaves that in and still fails on a lost or misread constraint (make view-sdc-fails).
+TOLERANCE_PS = 1.5
 
 
 def read_table(path):
