@@ -427,12 +427,14 @@ drc-seeds: $(BUILD)/final.gds $(BUILD)/final.def
 
 # Rebuild from synthesis to GDS, then run the whole sign-off and the own checks
 # The own checks run whatever the verdict, and the target fails when either fails. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-# All three levels are built first, then signed off side by side with SIGNOFF_CORES each.
+# All three levels are built first. The derivative is then signed off alone with SIGNOFF_CORES, and the two release
+# levels after it side by side with half as many each: three runs side by side at five cores each ran out of the
+# machine's 47 GB (each run's own process held 8 to 9.5 GB), and the system stopped two of them.
 # SIGNOFF_ECO_FLAGS and SIGNOFF_DENSE_FLAGS go to one level alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
 SIGNOFF_DENSE_FLAGS ?=
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 14
 SIGNOFF_LEVELS := prach prach_eco1 prach_dense
 signoff:
 	$(MAKE) clean-flow
@@ -441,12 +443,11 @@ signoff:
 	$(MAKE) dense-layout dense-gds
 	@mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/prach.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run signoff/prach_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_eco1.log 2>&1 & eco=$$!; \
-	$(SIGNOFF) run signoff/prach_dense.toml $(SIGNOFF_FLAGS) $(SIGNOFF_DENSE_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_dense.log 2>&1 & dense=$$!; \
+	$(SIGNOFF) run signoff/prach_dense.toml $(SIGNOFF_FLAGS) $(SIGNOFF_DENSE_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_dense.log 2>&1 || status=$$?; \
+	$(SIGNOFF) run signoff/prach.toml $(SIGNOFF_FLAGS) -j $$(( $(SIGNOFF_CORES) / 2 )) > build/signoff/prach.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/prach_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO_FLAGS) -j $$(( $(SIGNOFF_CORES) / 2 )) > build/signoff/prach_eco1.log 2>&1 & eco=$$!; \
 	wait $$base || status=$$?; \
 	wait $$eco || status=$$?; \
-	wait $$dense || status=$$?; \
 	for level in $(SIGNOFF_LEVELS); do cat build/signoff/$$level.log; done; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \

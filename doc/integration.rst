@@ -76,6 +76,80 @@ function, ports and abstract:
   views of release 1.1.1 read a positive hold there, as the sign-off command
   does, and need no extra hold from the tester (see *Port timing*).
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a derivative, ``prach_dense``: the function, ports, pin
+sides, clocks, modes and SRAM macros of release 1.1.1 on a smaller outline,
+laid out anew from the same netlist source (see :doc:`derivative`). Use it
+where the chip's die cost counts; releases 1.0 and 1.1.1 stay as they are.
+For the chip this means:
+
+* The outline. The die is 246.996 x 190.890 um (47,149.1 um2, 12.3% less than
+  263.628 x 203.850 um), with the core 242.676 x 186.570 um, again 2.16 um
+  inside it on every side.
+* The abstract. ``prach.lef`` of release 1.2 has the new size, the same pins
+  on the same edges and layers, obstructions on M1 to M7 over the whole
+  block and on each M8 strap, and the M9 straps as supply pins. It is not
+  interchangeable with that of release 1.0 or 1.1.1.
+* The pin positions moved along their edges (table *Pins of release 1.2*
+  under *Figures*). The ring pins now stand between 0.57 and 0.65 of the
+  north edge, above the ring node, which lies beneath them; the sample pins
+  lie at the north end of the west edge, and the report pins between
+  y = 110.5 and 179.1 um on the east edge. The order of ``scan_in`` changed:
+  ``scan_in[0]``, ``scan_in[10]`` to ``scan_in[15]`` and ``scan_in[1]`` are at
+  the west end of the south edge, ``scan_in[2]`` to ``scan_in[9]`` at its east
+  end.
+* The straps keep their width and pitch from the core's lower-left corner:
+  22 ``VDD`` and 23 ``VSS`` straps on M9 (release 1.0: 24 of each), from
+  y = 2.151 to 188.739 um (``VSS`` to 188.760 um), and 17 ``VDD`` and 18
+  ``VSS`` straps on M8 (release 1.0: 18 of each).
+* The bumps. The static drop was analysed with the bump pattern of release
+  1.0 on the smaller die: six columns and four rows of each rail's bumps, at
+  the positions of the *Power* table but for none beyond the die. The
+  higher power density raised the drop of the worse rail from 1.90% to
+  2.09% (see *Figures*), so the chip's share of the 3% limit is smaller.
+* The scan chains were stitched anew: chains 0 to 14 hold 1,079 or 1,080
+  flip-flops each and chain 15 the 1,278 of the ring node, and chains 0, 3,
+  6, 9 and 12 invert their data (odd length). Regenerate the tester's
+  patterns for this layout.
+* The SRAM clock offsets are scheduled at 82 ps at SS and 61 ps at FF
+  (release 1.1.1: 55 ps at FF), in the hand-off's ``clock_offsets.rst``.
+* Port timing moved, since the paths between the pins and their registers
+  are new. Flat timing of each routed netlist with the project's
+  constraints and its own SPEF (``make view-check`` on each layout, with the
+  view scripts of this release), worst slack over each interface, with a
+  positive change meaning more slack in release 1.2:
+
+==========================  ========  =====================  ===================
+Interface                   Mode      Release 1.1.1 (ps)     Release 1.2 (ps)
+==========================  ========  =====================  ===================
+``smp_*`` setup / hold      func SS   +157.0 / +78.7         +161.6 / +100.9
+``rpt_ready`` setup / hold  func SS   +38.5 / +67.4          +25.7 / +92.5
+``rpt_*`` out setup / hold  func SS   +138.4 / +69.5         +74.5 / +42.5
+``ring_in_*`` hold          func SS   +138.7                 +71.6
+``ring_out_*`` hold         func SS   +176.9                 +130.6
+``smp_*`` hold              func FF   +47.7                  +55.5
+``rpt_ready`` hold          func FF   +47.4                  +52.0
+``rpt_*`` out hold          func FF   +22.0                  +13.9
+``ring_in_*`` hold          func FF   +61.0                  +27.8
+``ring_out_*`` hold         func FF   +79.7                  +56.4
+``scan_in`` hold            shift SS  +18.2                  +40.2
+resets hold                 shift SS  +144.0                 +52.6
+resets hold                 shift FF  +50.6                  +5.6
+tester inputs hold          shift FF  +2.3                   +7.9
+``scan_in`` hold            shift FF  +15.0                  +8.1
+``scan_out`` hold           shift FF  +13.7                  +17.5
+==========================  ========  =====================  ===================
+
+  The report outputs lost 63.8 ps of setup at SS and ``rpt_ready`` 12.8 ps,
+  so a chip that used the margin of release 1.1.1 on the east interface must
+  time it again with the views of release 1.2. Every setup slack of the
+  ring and shift interfaces stays above 3.3 ns. The Liberty models read
+  every interface within 4.5 ps of flat timing, the model never more than 5
+  ps optimistic (scan input hold in shift mode at SS reads 4.46 ps better
+  through the model; release 1.1.1: within 0.74 ps).
+
 Hand-off views
 --------------
 
@@ -397,3 +471,37 @@ The M9 supply straps are centred at x = 7.76 + 10.8k um (``VDD``) and
 201.699 um. The M8 straps below them are centred at y = 7.76 + 10.8k um
 (``VDD``) and 4.16 + 10.8k um (``VSS``), k = 0 to 17. The abstract gives
 each pin's exact shape.
+
+Pins of release 1.2, in the DEF of run 31, in um from the lower-left corner of the die.
+Pins on the south edge are at y = 0.042, on the north edge at y = 190.848,
+on the west edge at x = 0.042 and on the east edge at x = 246.954:
+
+==================================  =====  =====  =====================================
+Pins                                Edge   Layer  Position (um)
+==================================  =====  =====  =====================================
+``core_clk``                        south  M5     x 123.468
+``scan_clk``                        south  M5     x 138.108
+``test_mode``                       south  M5     x 138.540
+``core_rst_n``                      south  M5     x 138.972
+``scan_en``                         south  M5     x 84.972
+``scan_in[0]``, ``scan_in[10]`` to  south  M5     x 0.732 to 3.756, in that order
+``scan_in[15]``, ``scan_in[1]``
+``scan_in[2]`` to ``scan_in[9]``    south  M5     x 239.628 to 242.652
+``scan_out``                        south  M5     x 95.340 to 101.820
+``ring_clk``                        north  M5     x 140.700
+``ring_in_data``                    north  M5     x 141.132 to 144.156
+``ring_in_frame``                   north  M5     x 144.588
+``ring_out_data``                   north  M5     x 145.020 to 148.044
+``ring_out_frame``                  north  M5     x 148.476
+``ring_rst_n``                      north  M5     x 148.908
+``smp_stream``, ``smp_i``,          west   M4     y 166.188 to 187.788
+``smp_q``, ``smp_valid``,
+``smp_occasion``
+``rpt_data``, ``rpt_valid``,        east   M4     y 110.460 to 179.148
+``rpt_ready``
+==================================  =====  =====  =====================================
+
+The M9 supply straps of release 1.2 are centred at x = 7.76 + 10.8k um
+(``VDD``, k = 0 to 21) and 4.16 + 10.8k um (``VSS``, k = 0 to 22), and the M8
+straps at y = 7.76 + 10.8k um (``VDD``, k = 0 to 16) and 4.16 + 10.8k um
+(``VSS``, k = 0 to 17). The abstract gives each pin's exact shape.
