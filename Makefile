@@ -427,9 +427,9 @@ drc-seeds: $(BUILD)/final.gds $(BUILD)/final.def
 
 # Rebuild from synthesis to GDS, then run the whole sign-off and the own checks
 # The own checks run whatever the verdict, and the target fails when either fails. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-# All three levels are built first. The derivative is then signed off alone with SIGNOFF_CORES, and the two release
-# levels after it side by side with half as many each: three runs side by side at five cores each ran out of the
-# machine's 47 GB (each run's own process held 8 to 9.5 GB), and the system stopped two of them.
+# All three levels are built first, then signed off one after the other with SIGNOFF_CORES each. Side by side they
+# ran out of the machine's 47 GB: each run's own process holds 8 to 9.5 GB and each timing session up to 3.4 GB, and
+# the system stopped two of three runs at five cores each, and one of two at seven cores each.
 # SIGNOFF_ECO_FLAGS and SIGNOFF_DENSE_FLAGS go to one level alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
@@ -444,10 +444,8 @@ signoff:
 	@mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/prach_dense.toml $(SIGNOFF_FLAGS) $(SIGNOFF_DENSE_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_dense.log 2>&1 || status=$$?; \
-	$(SIGNOFF) run signoff/prach.toml $(SIGNOFF_FLAGS) -j $$(( $(SIGNOFF_CORES) / 2 )) > build/signoff/prach.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run signoff/prach_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO_FLAGS) -j $$(( $(SIGNOFF_CORES) / 2 )) > build/signoff/prach_eco1.log 2>&1 & eco=$$!; \
-	wait $$base || status=$$?; \
-	wait $$eco || status=$$?; \
+	$(SIGNOFF) run signoff/prach.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach.log 2>&1 || status=$$?; \
+	$(SIGNOFF) run signoff/prach_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_eco1.log 2>&1 || status=$$?; \
 	for level in $(SIGNOFF_LEVELS); do cat build/signoff/$$level.log; done; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
