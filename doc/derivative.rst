@@ -14,7 +14,8 @@ release 1.0 (``mk/dense.mk``). Releases 1.0 and 1.1.1 stay as they are.
 The figures below marked with a trial come from the derivative's floorplan
 trials (``runs/30_dense_floorplan.rst``); the others are derived from the
 netlist, the kit's LEF and the floorplan script. Trial 3 is the derivative's
-floorplan.
+floorplan, and trial 4 adds a slew repair to the routed shift repair on the
+same placement; trial 4 is the layout of release 1.2 (``runs/31_release_1_2.rst``).
 
 Outline
 -------
@@ -207,6 +208,12 @@ capture pin ``u_report_queue.read_pointer[0]`` for a shift hold deficit of
 10.2 ps (with its 10 ps guard), which left that functional path at -7.9 ps at
 SS. The derivative's flow counts the measured step of 30 ps
 (``FLOW_PAD_STEP``), so the same pin gets one cell.
+
+The shift repair's delay cells drive scan links of up to tens of um, and its
+reroute detours nets at the ring region's south edge, which trial 3 left with
+33 pins over the slew limit at SS after that stage. The derivative's shift
+repair therefore also repairs slew and capacitance in each of its rounds
+(``FLOW_SHIFT_SLEW_REPAIR``), until hold and slew both hold (trial 4).
 
 What the chip sees change
 -------------------------

@@ -477,8 +477,25 @@ stays open at both levels.
 Status of the derivative
 ------------------------
 
-Findings D2 to D7 changed the derivative's plan (commit 594a4fc). D1 was not
-adopted; its covering figures are those of trial 1 in
-``runs/30_dense_floorplan.rst``, and the loop check on the derivative's
-sign-off parasitics has not been run yet. The derivative is not released.
+Findings D2 to D7 changed the derivative's plan (commit 594a4fc); D1 was not
+adopted. Their covering runs on the derivative's released layout (trial 4 of
+``runs/30_dense_floorplan.rst``, release 1.2, run 31):
 
+* D1: the profile loop holds +87.3 ps of setup at SS on sign-off's
+  parasitics (``make own-checks-dense``), and functional setup is +22.7 ps
+  at SS in sign-off. The case that D1 feared did not arise.
+* D2: global routing ended without overflow (tightest window 121%, at the
+  ring region's south edge, not at a read port), detailed routing left no
+  marker, and sign-off's ``routing`` passed; ``drc`` is open only on the
+  M4.S.2 ``tool:`` row.
+* D3: shift hold +5.7 ps at FF and functional setup +22.7 ps at SS in
+  sign-off, with the measured pad step.
+* D4: hold buffers take 5.09% of the standard-cell area
+  (``check-cells``), and macro-input hold passed in sign-off.
+* D5: static drop 2.09% on VDD and 1.64% on VSS (plan: 2.4% and 1.9%).
+* D6: 45 M9 straps in the derivative's DEF, 48 in the base's.
+* D7: sign-off's ``slack`` note marks the macro paths as estimates on
+  typical views.
+
+The derivative is released as 1.2 with SIGNOFF OPEN, the M4.S.2 ``tool:``
+row its only open item, as at the other levels.

@@ -8,10 +8,12 @@ over the register ring at the north edge. This page covers what you need to
 place the two copies, connect them, clock and power them and time them at
 the chip level. The ports and their behaviour are in :doc:`interface`.
 
-The block is not signed off. One sign-off item is open at both levels (see
+The block is not signed off. One sign-off item is open at every level (see
 *Open sign-off item*). Every figure measured on the layout stands in the
-tables under *Figures*, taken from the run record *Release 1.1.1* (run 29),
-with those of release 1.0 (run 19) beside them. The text gives limits and
+tables under *Figures*, taken from the run records *Release 1.2* (run 31,
+the derivative ``prach_dense``) and *Release 1.1.1* (run 29), with those of
+release 1.0 (run 19) beside them. Release 1.2 is the same block on a smaller
+outline; what changes for the chip is under *Changes in release 1.2*. The text gives limits and
 rules only, so that a later run changes those tables and nothing else.
 
 Changes in release 1.1
@@ -155,7 +157,9 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 layout of the ECO, and ``make view-check`` times the ports through each timing model
-against flat timing of the routed netlist in the same mode:
+against flat timing of the routed netlist in the same mode. ``make
+dense-handoff`` does both for release 1.2 and writes ``build/handoff_dense/``,
+with the same files and the derivative's offset schedule:
 
 ==============================  ==============  ====================================================
 File                            Corner, mode    Contents
@@ -400,8 +404,8 @@ passes only when every marker lies between an SRAM signal pin and the end of
 its row's supply stripe. The sign-off deck runs on a fifth of the block's
 10 um windows, drawn by a seed. In the default draw and the draws of seeds 2
 and 3, every connected pin of that kind that a window held whole carried a
-marker, on both layouts (``scripts/macro_pin_windows.py``, runs 18 and 19
-for release 1.0, run 29 for the ECO layout).
+marker, on all three layouts (``scripts/macro_pin_windows.py``, runs 18 and 19
+for release 1.0, run 29 for the ECO layout, runs 30 and 31 for release 1.2).
 
 Expect the same markers in the chip's DRC at the SRAM pins of both copies,
 and judge them the same way. A marker belongs to this item only where it lies
@@ -411,32 +415,34 @@ other marker is a real fault.
 Figures
 -------
 
-Figures of release 1.1.1 (run 29, the ECO layout of commit 84b1ace) and of
+Figures of release 1.2 (run 31, the derivative ``prach_dense`` of commit
+08f63c8), of release 1.1.1 (run 29, the ECO layout of commit 84b1ace) and of
 release 1.0 (run 19, commit 9343913):
 
-====================================================  ===================================  ==================================
-Figure                                                Run 29, release 1.1.1                Run 19, release 1.0
-====================================================  ===================================  ==================================
-Cells, synthesized and placed (macros apart)          86,285 and 107,431                   85,765 and 106,871
-``core_clk`` insertion delay at SS (limit 350 ps)     342.6 ps, 373.5 ps late              342.6 ps, 373.5 ps with late derate
-``core_clk`` mean flip-flop arrival, SS and FF        323.5 ps and 223.4 ps                323.3 ps and 223.2 ps
-Skew among flip-flops, SS and FF (limit 80 ps)        30.9 ps and 24.4 ps                  31.3 ps and 24.3 ps
-SRAM offsets at SS (82 ps scheduled)                  75.3 to 85.0 ps                      75.0 to 84.8 ps
-SRAM offsets at FF (55 ps scheduled)                  60.3 to 62.3 ps                      60.1 to 62.2 ps
-Setup slack, func, SS / TT / FF                       +23.0 / +153.6 / +206.0 ps           +24.0 / +153.3 / +205.3 ps
-Hold slack, func, SS / TT / FF                        +38.7 / +22.9 / +14.1 ps             +38.7 / +22.9 / +13.9 ps
-Setup slack, shift, SS / TT / FF                      +3410.4 / +3595.1 / +3696.8 ps       +3410.8 / +3595.4 / +3697.1 ps
-Hold slack, shift, SS / TT / FF                       +24.1 / +12.2 / +3.8 ps              +24.7 / +16.7 / +3.9 ps
-Worst slew at SS (limit 320 ps)                       277.7 ps                             277.7 ps
-Static drop, worse rail (limit 3%)                    1.90% (13.3 mV)                      1.88% (13.2 mV)
-Share of the drop limit left to the chip              1.10%                                1.12% (7.8 mV)
-Power on the workload at TT                           89.5 mW                              89.4 mW, 62.5 mW of it the SRAMs
-Scan chain lengths                                    1,074 (0), 1,075 (1 to 11), 1,096    1,074 (chain 0), 1,075 (chains 1
-                                                      (12), 1,100 (13, 14), 1,278 (15)     to 14), 1,278 (chain 15)
-Chains that invert their data                         1 to 11                              1 to 14
-DRC markers (M4.S.2, all at SRAM pins)                102                                  102
-Timing models against flat port timing                within 0.74 ps (model pessimistic)   within 0.71 ps (model pessimistic)
-====================================================  ===================================  ==================================
+====================================================  ===================================  ====================================  ====================================
+Figure                                                Run 31, release 1.2 (prach_dense)    Run 29, release 1.1.1                 Run 19, release 1.0
+====================================================  ===================================  ====================================  ====================================
+Die                                                   246.996 x 190.890 um                 263.628 x 203.850 um                  263.628 x 203.850 um
+Cells, synthesized and placed (macros apart)          86,285 and 104,823                   86,285 and 107,431                    85,765 and 106,871
+``core_clk`` insertion delay at SS (limit 350 ps)     332.1 ps, 360.4 ps late              342.6 ps, 373.5 ps late               342.6 ps, 373.5 ps with late derate
+``core_clk`` mean flip-flop arrival, SS and FF        313.6 ps and 216.1 ps                323.5 ps and 223.4 ps                 323.3 ps and 223.2 ps
+Skew among flip-flops, SS and FF (limit 80 ps)        33.9 ps and 24.7 ps                  30.9 ps and 24.4 ps                   31.3 ps and 24.3 ps
+SRAM offsets at SS (82 ps scheduled)                  81.7 to 93.9 ps                      75.3 to 85.0 ps                       75.0 to 84.8 ps
+SRAM offsets at FF (1.2: 61, else 55 scheduled)       59.1 to 69.7 ps                      60.3 to 62.3 ps                       60.1 to 62.2 ps
+Setup slack, func, SS / TT / FF                       +22.7 / +141.5 / +200.1 ps           +23.0 / +153.6 / +206.0 ps            +24.0 / +153.3 / +205.3 ps
+Hold slack, func, SS / TT / FF                        +27.9 / +16.0 / +7.5 ps              +38.7 / +22.9 / +14.1 ps              +38.7 / +22.9 / +13.9 ps
+Setup slack, shift, SS / TT / FF                      +3543.8 / +3684.6 / +3762.5 ps       +3410.4 / +3595.1 / +3696.8 ps        +3410.8 / +3595.4 / +3697.1 ps
+Hold slack, shift, SS / TT / FF                       +27.9 / +16.0 / +5.7 ps              +24.1 / +12.2 / +3.8 ps               +24.7 / +16.7 / +3.9 ps
+Worst slew at SS (limit 320 ps)                       291.1 ps                             277.7 ps                              277.7 ps
+Static drop, worse rail (limit 3%)                    2.09% (14.6 mV)                      1.90% (13.3 mV)                       1.88% (13.2 mV)
+Share of the drop limit left to the chip              0.91%                                1.10%                                 1.12% (7.8 mV)
+Power on the workload at TT                           89.3 mW                              89.5 mW                               89.4 mW, 62.5 mW of it the SRAMs
+Scan chain lengths                                    1,079 (0, 3, 6, 9, 12), 1,080        1,074 (0), 1,075 (1 to 11), 1,096     1,074 (chain 0), 1,075 (chains 1
+                                                      (other chains to 14), 1,278 (15)     (12), 1,100 (13, 14), 1,278 (15)      to 14), 1,278 (chain 15)
+Chains that invert their data                         0, 3, 6, 9, 12                       1 to 11                               1 to 14
+DRC markers (M4.S.2, all at SRAM pins)                168                                  102                                   102
+Timing models against flat port timing                within 4.46 ps (model optimistic)    within 0.74 ps (model pessimistic)    within 0.71 ps (model pessimistic)
+====================================================  ===================================  ====================================  ====================================
 
 Pin positions in the DEF of runs 19 and 29, which are the same, in um from the lower-left corner of the die.
 Pins on the south edge are at y = 0.042, on the north edge at y = 203.808,
