@@ -138,7 +138,7 @@ run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
 verdicts of the sign-off command are printed in short). `make ci` on a clean clone of
 commit 8c1ea1a with an empty home folder, alone on the machine, gave 16
 passed, 0 failed in 14 minutes, with the longer bench list of release 1.1.1. With the derivative's four tests, `.ci/run` on a clean clone of commit
-1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes.
+1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes.
 `make signoff` rebuilds all three levels from synthesis to GDS and runs the
 three whole sign-offs one after the other at 14 cores each, then the
 project's own checks on each layout. Side by side the runs ran out of the
