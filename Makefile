@@ -169,6 +169,7 @@ VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),prach_$(corner).lib) $(foreach c
 HANDOFF_VIEWS := prach.gds prach.odb prach.def prach.lef prach.v prach.spef clock_offsets.rst $(VIEW_MODELS) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),prach_$(mode)_$(corner).sdc))
 VIEW_TCL := flow/view_corner.tcl flow/port_slacks.tcl
+VIEW_CHECK_INPUTS := $(addprefix $(HANDOFF)/,prach.v prach.spef prach.lef) $(VIEW_WORK)/wrapper.v flow/view_check.tcl $(VIEW_TCL)
 
 .PHONY: handoff-fails view-check view-check-fails view-sdc-fails
 handoff: $(HANDOFF)/MANIFEST.tsv
@@ -210,15 +211,29 @@ $(VIEW_WORK)/views_%.sdc: constraints/prach_%.sdc
 	@mkdir -p $(VIEW_WORK)
 	sed '/^set_driving_cell/d' $< > $@
 	@! grep -q set_driving_cell $@
+# Through the model as written, the top times each input's driver into the pin's whole capacitance, which reads
+# hold better than flat timing where a pin lies far from its first cell. The hold tables get that excess back
+# for the budget's driving cell, measured through the written model and flat with the same stand-alone constraints.
 define view_model
-$(HANDOFF)/$(3): $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(VIEW_WORK)/folders $(VIEW_WORK)/views_$(1).sdc \
+$(VIEW_WORK)/raw/$(3): $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(VIEW_WORK)/folders $(VIEW_WORK)/views_$(1).sdc \
   flow/views.tcl $(VIEW_TCL)
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(VIEW_WORK)/raw
 	@echo "timing model of the $(1) mode at $(2)"
 	VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_CORNER=$(2) VIEW_SDC=$(VIEW_WORK)/views_$(1).sdc VIEW_LIB=$$@ $(PNR) flow/views.tcl \
 	  > $(VIEW_WORK)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEW_WORK)/model_$(1)_$(2).log; exit 1; }
 	$(LOG_CHECK) $(VIEW_WORK)/model_$(1)_$(2).log
 	@test -s $$@
+$(VIEW_WORK)/arrivals_raw_$(1)_$(2).tsv: $(VIEW_WORK)/raw/$(3) $(VIEW_CHECK_INPUTS) $(HANDOFF)/prach_$(1)_$(2).sdc
+	@echo "input drive through the written model of the $(1) mode at $(2)"
+	VIEW_CHECK_KIND=model VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(VIEW_WORK)/raw/$(3) \
+	  VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v VIEW_CHECK_SLACKS=$(VIEW_WORK)/check_raw_$(1)_$(2).tsv VIEW_PORT_ARRIVALS=$$@ \
+	  $(PNR) flow/view_check.tcl > $(VIEW_WORK)/check_raw_$(1)_$(2).log 2>&1 || { tail -20 $(VIEW_WORK)/check_raw_$(1)_$(2).log; exit 1; }
+	$(LOG_CHECK) $(VIEW_WORK)/check_raw_$(1)_$(2).log
+$(HANDOFF)/$(3): $(VIEW_WORK)/raw/$(3) $(VIEW_WORK)/arrivals_raw_$(1)_$(2).tsv $(VIEW_WORK)/arrivals_flat_$(1)_$(2).tsv \
+  scripts/view_hold_drive.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/view_hold_drive.py --model $(VIEW_WORK)/raw/$(3) --through-model $(VIEW_WORK)/arrivals_raw_$(1)_$(2).tsv \
+	  --flat $(VIEW_WORK)/arrivals_flat_$(1)_$(2).tsv --out $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,func,$(corner),prach_$(corner).lib)))
 $(foreach corner,$(VIEW_SHIFT_CORNERS),$(eval $(call view_model,shift,$(corner),prach_shift_$(corner).lib)))
@@ -272,7 +287,6 @@ view-sdc-fails: $(HANDOFF)/prach_func_SS.sdc flow/view_sdc_check.tcl $(VIEW_TCL)
 # Port timing through each timing model against flat timing of the routed netlist in the same mode
 # A check is MODE_CORNER, and each is timed flat and through its model with the same stand-alone constraints.
 VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),func_$(corner)) $(foreach corner,$(VIEW_SHIFT_CORNERS),shift_$(corner))
-VIEW_CHECK_INPUTS := $(addprefix $(HANDOFF)/,prach.v prach.spef prach.lef) $(VIEW_WORK)/wrapper.v flow/view_check.tcl $(VIEW_TCL)
 view_model_file = $(HANDOFF)/prach_$(if $(filter shift,$(1)),shift_)$(2).lib
 $(VIEW_WORK)/wrapper.v: $(HANDOFF)/prach.v scripts/view_wrapper.py
 	@mkdir -p $(VIEW_WORK)
@@ -282,9 +296,10 @@ define view_check
 $(VIEW_WORK)/check_$(1)_$(2)_$(3).tsv: $(VIEW_CHECK_INPUTS) $(HANDOFF)/prach_$(2)_$(3).sdc $(if $(filter model,$(1)),$(call view_model_file,$(2),$(3)))
 	@echo "$(1) timing of the $(2) mode at $(3)"
 	VIEW_CHECK_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_DIR=$(HANDOFF) VIEW_MODEL=$(call view_model_file,$(2),$(3)) \
-	  VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v VIEW_CHECK_SLACKS=$$@ $(PNR) flow/view_check.tcl \
-	  > $(VIEW_WORK)/check_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(VIEW_WORK)/check_$(1)_$(2)_$(3).log; exit 1; }
+	  VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v VIEW_CHECK_SLACKS=$$@ VIEW_PORT_ARRIVALS=$(VIEW_WORK)/arrivals_$(1)_$(2)_$(3).tsv \
+	  $(PNR) flow/view_check.tcl > $(VIEW_WORK)/check_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(VIEW_WORK)/check_$(1)_$(2)_$(3).log; exit 1; }
 	$(LOG_CHECK) $(VIEW_WORK)/check_$(1)_$(2)_$(3).log
+$(VIEW_WORK)/arrivals_$(1)_$(2)_$(3).tsv: $(VIEW_WORK)/check_$(1)_$(2)_$(3).tsv
 endef
 $(foreach check,$(VIEW_CHECKS),$(foreach kind,flat model,\
   $(eval $(call view_check,$(kind),$(call view_mode,$(check)),$(call view_corner,$(check))))))

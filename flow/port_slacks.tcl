@@ -35,3 +35,31 @@ proc each_data_port {} {
   }
   return $groups
 }
+
+# Write the early arrival of a rising and a falling edge at each input port
+# The arrival at the port is its input delay plus the delay of its driving cell into the port's load. A port
+# that starts no timed path reads "none".
+proc write_port_arrivals {file_name ports} {
+  set out [open $file_name w]
+  puts $out "name\trise\tfall"
+  foreach port $ports {
+    set name [get_name $port]
+    set row [list $name]
+    foreach edge {-rise_from -fall_from} {
+      set paths [find_timing_paths $edge $port -path_delay min]
+      if {[llength $paths] == 0} {
+        lappend row none
+        continue
+      }
+      set first [lindex [get_property [lindex $paths 0] points] 0]
+      set pin [get_full_name [get_property $first pin]]
+      if {$pin ne $name} {
+        error "port arrivals: the path from $name starts at $pin"
+      }
+      lappend row [format %.3f [get_property $first arrival]]
+    }
+    puts $out [join $row \t]
+  }
+  close $out
+  puts "early arrivals at [llength $ports] input ports written to $file_name"
+}

@@ -56,3 +56,8 @@ if {$mode eq "func"} {
   error "view check: mode '$mode' is neither func nor shift"
 }
 write_port_slacks $::env(VIEW_CHECK_SLACKS) $interfaces
+
+# Record the drive at each input port
+if {[info exists ::env(VIEW_PORT_ARRIVALS)]} {
+  write_port_arrivals $::env(VIEW_PORT_ARRIVALS) [all_inputs -no_clocks]
+}
