@@ -5,10 +5,13 @@ import sys
 
 # An input launched from the reference register's clock arrival gets a hold or removal time of up to 0.8 ps
 # more from the router's timer than the same input launched from the number (shift mode at TT, release 1.0),
-# and 1.12 ps more on the derivative prach_dense (ring_rst_n removal, shift mode at TT). There the timer looks
-# the removal time up at the late slew of the data pin (37.02 ps) in the project's session and at the early
-# slew (31.13 ps) in the read-back, for the same clock slew; the read-back is the reading that matches the
-# path's slews. The bound leaves that in and still fails on a lost or misread constraint (make view-sdc-fails).
+# and 1.12 ps more on the derivative prach_dense (ring_rst_n removal, shift mode at TT). For such an input the
+# timer times the asynchronous checks at the data pin's slew of the other analysis: removal at the late slew
+# (37.02 ps, 25.784 ps removal time) and recovery at the early slew (31.13 ps, 17.264 ps recovery time), where
+# the read-back takes 31.13 and 37.02 ps (24.662 and 17.694 ps). Path, arrivals and clock slew are the same in
+# both sessions, and the hold checks of the same input agree. No number in the written constraints can repeat
+# that choice without changing the slews of the block, so the bound leaves it in and still fails on a lost or
+# misread constraint (make view-sdc-fails).
 TOLERANCE_PS = 1.5
 
 
