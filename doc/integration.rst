@@ -148,9 +148,11 @@ tester inputs hold          shift FF  +2.3                   +7.9
   so a chip that used the margin of release 1.1.1 on the east interface must
   time it again with the views of release 1.2. Every setup slack of the
   ring and shift interfaces stays above 3.3 ns. The Liberty models read
-  every interface within 4.5 ps of flat timing, the model never more than 5
-  ps optimistic (scan input hold in shift mode at SS reads 4.46 ps better
-  through the model; release 1.1.1: within 0.74 ps).
+  every interface within 1.65 ps of flat timing and never more than 0.28 ps
+  better (release 1.1.1: within 0.74 ps). The first views of release 1.2
+  read the scan inputs' hold in shift mode at SS 4.46 ps better through the
+  model. Take the models of the current hand-off, whose hold tables allow
+  for the long scan input wires (see *Hand-off views*).
 
 Hand-off views
 --------------
@@ -193,6 +195,18 @@ the cell ``prach`` in a library named after its file (``prach_SS``,
 ``prach_shift_SS``), so load the function models to time the function mode
 and the shift models to time scan shift. Figures that rest on the SRAMs'
 typical-only timing views are estimates.
+
+A model gives each input pin the whole capacitance of its net, so your
+timer computes the driver's delay into one lumped load. Where the pin lies
+far from its first cell, as at the scan inputs of release 1.2 (up to 20 fF),
+that delay is longer than the driver's delay into the routed wire, which
+would read hold too well. The hold tables of every input carry that
+excess back, as measured with the budget's ``BUFx4_ASAP7_75t_R`` driver at
+the model's corner (up to 5.9 ps at ``scan_in[6]`` in shift mode at SS).
+Setup tables keep the lumped load, which is pessimistic. Input by input,
+the shift model at SS still reads scan input hold up to 1.8 ps better than
+flat timing (1.2 ps with ``BUFx2_ASAP7_75t_R`` drivers), so keep that margin
+on scan input hold or time those pins flat.
 
 Placing the block
 -----------------
@@ -441,7 +455,9 @@ Scan chain lengths                                    1,079 (0, 3, 6, 9, 12), 1,
                                                       (other chains to 14), 1,278 (15)     (12), 1,100 (13, 14), 1,278 (15)      to 14), 1,278 (chain 15)
 Chains that invert their data                         0, 3, 6, 9, 12                       1 to 11                               1 to 14
 DRC markers (M4.S.2, all at SRAM pins)                168                                  102                                   102
-Timing models against flat port timing                within 4.46 ps (model optimistic)    within 0.74 ps (model pessimistic)    within 0.71 ps (model pessimistic)
+Timing models against flat port timing                within 1.65 ps, 0.28 ps optimistic   within 0.74 ps (model pessimistic)    within 0.71 ps (model pessimistic)
+                                                      (run 32; 4.46 ps optimistic in run
+                                                      31)
 ====================================================  ===================================  ====================================  ====================================
 
 Pin positions in the DEF of runs 19 and 29, which are the same, in um from the lower-left corner of the die.

@@ -32,3 +32,4 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 30_dense_floorplan_trial3,whole sign-off prach_dense,86285,104794,22.7,0,5.3,0,168,15387,69.90,ring node region; insertion 332.1 ps; electrical fail 33 slew pins at the ring region after the shift repair; drc M4.S.2 tool row; record not written
 30_dense_floorplan_trial4,partial sign-off prach_dense (parasitics slack clocks electrical placement power ir),86285,104823,22.7,0,5.7,0,,15388,69.90,slew and capacitance repair in the shift repair rounds; electrical 0 pins over; own checks pass (insertion 332.1 ps skew 33.9 ps loops +87.3/+49.3 ps)
 31_release_1_2,whole sign-off three levels,86285,104823,22.7,0,5.7,0,168,15388,69.90,release 1.2 at 08f63c8: prach_dense prach prach_eco1 SIGNOFF OPEN (drc tool rows only); record d698766; eco1 rerun by hand after an out-of-memory stop; handoff and view-check of the derivative pass
+32_view_models,hand-off views prach_dense,,,,,,,,,,hold tables of the models take back the lumped drive of long scan input wires; model against flat within 1.65 ps and at most +0.28 ps optimistic (was +4.46 ps); read-back bound kept at 1.5 ps (asynchronous checks timed at the slew of the other analysis)

@@ -155,7 +155,9 @@ drc-seeds-eco` run the deck on two more draws of windows of each layout.
 the filled GDS, the routed database and DEF, an abstract LEF (pins, the M9
 supply straps, obstructions), Liberty models of the function mode at SS, TT
 and FF and of the scan shift mode at SS and FF (each written in a session of
-its own, from constraints without driving cells), the routed netlist and
+its own, from constraints without driving cells, with each input's hold
+tables raised by the delay that the budget's driver gains when the pin is
+seen as one lumped load), the routed netlist and
 SPEF, stand-alone SDC for `func` and `shift` at each corner with the port
 budgets resolved to numbers, the offset schedule and `MANIFEST.tsv` with
 each file's corner, use and SHA-256. It fails when a view is missing or
@@ -216,9 +218,19 @@ window held whole (42 of 42 and 49 of 49). `make dense-handoff` wrote and
 checked the views; the read-back bound of the stand-alone constraints had to
 be widened from 1.0 to 1.5 ps for it (1.122 ps at `ring_rst_n` removal in
 shift mode at TT), and the models read the scan inputs' hold in shift mode
-4.46 ps better than flat timing, within the 5 ps limit; neither cause is
-fixed. All of it is in `runs/31_release_1_2.rst`. The derivative is handed
-off as it stands and is **not signed off**.
+4.46 ps better than flat timing, within the 5 ps limit. All of it is in
+`runs/31_release_1_2.rst`. The derivative is handed off as it stands and is
+**not signed off**.
+
+Both causes were traced later (`runs/32_view_models.rst`). The scan inputs
+of the derivative have long wires to their port buffers. The top times its
+driver into such a pin as one lumped load, which delays the data more than
+the routed wire does, and the models' hold tables now take that excess back
+for the budget's driver. Every model then reads each interface
+within 1.65 ps of flat timing and never more than 0.28 ps better. The
+read-back bound stays at 1.5 ps, because the router's timer times the
+asynchronous checks of an input launched from a reference register at the
+other analysis' slew, which no number in the written constraints repeats.
 
 Runs 25 and 29 quoted shift setup at SS as +5,639.8 and +3,410.4 ps for the
 same layouts. The reports are the same: the sign-off command's `setup`
