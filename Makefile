@@ -29,7 +29,7 @@ FLOW_UTILIZATION ?=
 export FLOW_UTILIZATION
 FLOORPLAN_SETTINGS := $(CORE_SIZE)$(if $(FLOW_UTILIZATION), utilization $(FLOW_UTILIZATION))$(if $(FLOW_RING_PIN_SPAN), ring pins $(FLOW_RING_PIN_SPAN))
 # A derivative's settings of the later stages, held by a stamp of their own; empty for the release layouts
-FLOW_SETTINGS := $(strip $(foreach name,FLOW_RING_REGION FLOW_SDC_AFTER_PARASITICS FLOW_PAD_STEP FLOW_SHIFT_SLEW_REPAIR,$(if $($(name)),$(name)=$($(name)))))
+FLOW_SETTINGS := $(strip $(foreach name,FLOW_RING_REGION FLOW_SDC_AFTER_PARASITICS FLOW_PAD_STEP FLOW_SHIFT_SLEW_REPAIR FLOW_SPARES FLOW_PORT_PAD_CELL FLOW_PORT_PAD_STEP,$(if $($(name)),$(name)=$($(name)))))
 SETTINGS_STAMP := $(if $(FLOW_SETTINGS),$(STAMPS)/settings)
 
 .PHONY: all readme-picture synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
@@ -64,7 +64,13 @@ $(STAMPS)/global.sha: $(BUILD)/grid.odb flow/global_place.tcl $(KIT) $(SDC_FUNC)
 	$(stamp)
 $(STAMPS)/stitched.sha: $(BUILD)/global.odb flow/scan_stitch.tcl $(KIT) $(SDC_FUNC) FORCE
 	$(stamp)
-$(STAMPS)/placed.sha: $(BUILD)/stitched.odb flow/detail_place.tcl $(KIT) $(SDC_FUNC) FORCE
+# Spare cells go in between stitching and detailed placement where FLOW_SPARES is 1
+FLOW_SPARES ?=
+export FLOW_SPARES
+PLACE_INPUT := $(if $(filter 1,$(FLOW_SPARES)),spares,stitched)
+$(STAMPS)/spares.sha: $(BUILD)/stitched.odb flow/spares.tcl $(KIT) $(SDC_FUNC) $(SETTINGS_STAMP) FORCE
+	$(stamp)
+$(STAMPS)/placed.sha: $(BUILD)/$(PLACE_INPUT).odb flow/detail_place.tcl $(KIT) $(SDC_FUNC) FORCE
 	$(stamp)
 $(STAMPS)/clock_tree.sha: $(BUILD)/placed.odb flow/clock_tree.tcl flow/clock_balance.tcl $(CORNERS) $(SDC_FUNC) $(SETTINGS_STAMP) FORCE
 	$(stamp)
@@ -115,6 +121,7 @@ $(eval $(call layout_stage,scan,flow/scan_swap.tcl))
 $(eval $(call layout_stage,grid,flow/grid.tcl))
 $(eval $(call layout_stage,global,flow/global_place.tcl))
 $(eval $(call layout_stage,stitched,flow/scan_stitch.tcl))
+$(eval $(call layout_stage,spares,flow/spares.tcl))
 $(eval $(call layout_stage,placed,flow/detail_place.tcl))
 $(eval $(call layout_stage,clock_tree,flow/clock_tree.tcl))
 $(eval $(call layout_stage,post_tree,flow/post_tree.tcl))
@@ -384,7 +391,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_CORES ?= 7
 CI_TESTS := test-signoff-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
   check-design-files synth place equiv-placed early check-placed check-placed-fails \
-  test-placed-cells test-placed-scan early-eco dense-place check-placed-dense check-placed-dense-fails early-dense-placed
+  test-placed-cells test-placed-scan early-eco dense-place check-placed-dense check-placed-dense-fails check-placed-spares-fails early-dense-placed
 ci: tools-present
 	@passed=0; failed=0; \
 	for test in $(CI_TESTS); do \

@@ -1,7 +1,12 @@
 # prach repair and detailed placement
 
 source [file dirname [info script]]/kit.tcl
-load_stage $::env(FLOW_DIR)/stitched.odb
+# Start from the spare cells' stage where there is one
+set input stitched
+if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) eq "1"} {
+  set input spares
+}
+load_stage $::env(FLOW_DIR)/$input.odb
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports

@@ -13,5 +13,14 @@ foreach master {fakeram7_256x256 fakeram_256x128 fakeram_256x64} {
 read_def $::env(FLOW_DEF)
 
 # Draw cells, macros and pins without the supply straps
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
+# With FLOW_PICTURE_DIE set, the picture shows the die alone, so that a script can mark places on it by scale.
+set area {}
+if {[info exists ::env(FLOW_PICTURE_DIE)] && $::env(FLOW_PICTURE_DIE) eq "1"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDefUnits]
+  set area [list -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]]
+}
+save_image {*}$area -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
 puts "picture $::env(FLOW_IMAGE) written"

@@ -40,8 +40,18 @@ if {[info exists ::env(FLOW_PAD_STEP)] && $::env(FLOW_PAD_STEP) ne ""} {
 # that a round adds drive scan links of up to tens of um, and the reroute detours nets in a crowded region, so the
 # derivative's first layout left 33 pins over the slew limit at SS after this stage (runs/30, trial 3). Each round
 # then also resizes or buffers the drivers over their limits, and the rounds go on until hold and slew both hold.
+# A flow may pad a port's capture pin with a smaller delay cell (FLOW_PORT_PAD_CELL, with its step at FF in
+# FLOW_PORT_PAD_STEP). A port path misses by a few ps, and one HB3xp67 cost the spare-cell layout 24 ps of
+# functional setup at SS on rpt_ready, whose capture pins are functional inputs of the report queue (runs/33).
+set port_pad_cell ""
+if {[info exists ::env(FLOW_PORT_PAD_CELL)] && $::env(FLOW_PORT_PAD_CELL) ne ""} {
+  set port_pad_cell $::env(FLOW_PORT_PAD_CELL)
+  set port_pad_step $::env(FLOW_PORT_PAD_STEP)
+}
 set slew_repair [expr {[info exists ::env(FLOW_SHIFT_SLEW_REPAIR)] && $::env(FLOW_SHIFT_SLEW_REPAIR) eq "1"}]
-set rounds [expr {$slew_repair ? 5 : 3}]
+# The slew repair of a round can cost a crossing its hold, which only a later round sees: on the spare-cell layout the
+# fifth round's repair left ring_set[154] at -0.6 ps (runs/33), so such a flow may take up to eight rounds.
+set rounds [expr {$slew_repair ? 8 : 3}]
 for {set round 1} {$round <= $rounds} {incr round} {
   set slew_misses 0
   set cap_misses 0
@@ -52,6 +62,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set launches [dict create]
   set captures [dict create]
+  set port_captures [dict create]
   foreach corner {fast slow} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
       set slack [sta::time_sta_ui [$path slack]]
@@ -69,8 +80,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
       } elseif {$name eq "" || $inst eq "NULL"} {
         set deficit [expr {$port_margin - $slack}]
-        if {$deficit > 0 && (![dict exists $captures $end] || [dict get $captures $end] < $deficit)} {
-          dict set captures $end $deficit
+        set pads [expr {$port_pad_cell eq "" ? "captures" : "port_captures"}]
+        if {$deficit > 0 && (![dict exists [set $pads] $end] || [dict get [set $pads] $end] < $deficit)} {
+          dict set $pads $end $deficit
         }
       } else {
         set deficit [expr {$margin - $slack}]
@@ -80,7 +92,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
     }
   }
-  if {[dict size $launches] == 0 && [dict size $captures] == 0 && $slew_misses == 0 && $cap_misses == 0} {
+  if {[dict size $launches] == 0 && [dict size $captures] == 0 && [dict size $port_captures] == 0 && $slew_misses == 0 && \
+      $cap_misses == 0} {
     puts "shift eco: routed hold within its margins at both corners after [expr {$round - 1}] rounds"
     break
   }
@@ -100,22 +113,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
       incr added
     }
   }
-  dict for {pin deficit} $captures {
-    # Free a kept cell, such as a clock gate, for the time of the insertion
-    set iterm [$block findITerm $pin]
-    set kept [expr {$iterm ne "NULL" && [[$iterm getInst] isDoNotTouch]}]
-    if {$kept} {
-      [$iterm getInst] setDoNotTouch 0
+  foreach {pads cell step} [list $captures HB3xp67_ASAP7_75t_R $pad_step $port_captures $port_pad_cell $port_pad_step] {
+    if {[dict size $pads] == 0} {
+      continue
     }
-    for {set i 0} {$i < int(ceil(($deficit + 10.0) / $pad_step))} {incr i} {
-      insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name hold -net_name hold_net
-      incr added
-    }
-    if {$kept} {
-      [$iterm getInst] setDoNotTouch 1
+    dict for {pin deficit} $pads {
+      # Free a kept cell, such as a clock gate, for the time of the insertion
+      set iterm [$block findITerm $pin]
+      set kept [expr {$iterm ne "NULL" && [[$iterm getInst] isDoNotTouch]}]
+      if {$kept} {
+        [$iterm getInst] setDoNotTouch 0
+      }
+      for {set i 0} {$i < int(ceil(($deficit + 10.0) / $step))} {incr i} {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name hold -net_name hold_net
+        incr added
+      }
+      if {$kept} {
+        [$iterm getInst] setDoNotTouch 1
+      }
     }
   }
-  puts "shift eco: round $round, [dict size $launches] launching registers and [dict size $captures] capture pins padded with $added delay cells"
+  puts "shift eco: round $round, [dict size $launches] launching registers and [expr {[dict size $captures] + [dict size $port_captures]}] capture pins padded with $added delay cells"
   if {$slew_misses > 0 || $cap_misses > 0} {
     repair_design -slew_margin 10 -cap_margin 10
   }
@@ -131,6 +149,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
 
+if {$round > $rounds} {
+  puts "shift eco: WARNING, hold or slew still open after $rounds rounds"
+}
 report_stage shift_eco
 report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1 > $reports/shift_eco_paths.rpt
 

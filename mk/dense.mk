@@ -7,12 +7,15 @@ DENSE ?= build/dense
 # Core width and height in um, frozen from the floorplan script's sizing at 64% (runs/30_dense_floorplan.rst)
 DENSE_CORE_SIZE ?=
 DENSE_UTILIZATION := 0.64
+# Spare cells in the base layers, release 1.3; empty builds release 1.2
+DENSE_SPARES ?= 1
 DENSE_MAKE = $(MAKE) --no-print-directory BUILD=$(DENSE) FLOW_NETLIST=$(ECO_NETLIST) CORE_SIZE='$(DENSE_CORE_SIZE)' \
-  FLOW_UTILIZATION=$(DENSE_UTILIZATION) FLOW_SDC_AFTER_PARASITICS=1 FLOW_PAD_STEP=30 FLOW_SHIFT_SLEW_REPAIR=1 \
+  FLOW_UTILIZATION=$(DENSE_UTILIZATION) FLOW_SDC_AFTER_PARASITICS=1 FLOW_PAD_STEP=30 FLOW_SHIFT_SLEW_REPAIR=1 FLOW_SPARES=$(DENSE_SPARES) \
+  $(if $(DENSE_SPARES),FLOW_PORT_PAD_CELL=HB1xp67_ASAP7_75t_R FLOW_PORT_PAD_STEP=20) \
   FLOW_RING_PIN_SPAN='0.57 0.65' FLOW_RING_REGION='0.55 0.82 0.66 1.0' ECO=$(ECO)
 
 .PHONY: dense-place dense-route dense-layout dense-gds equiv-dense early-dense-placed \
-  check-placed-dense check-placed-dense-fails own-checks-dense drc-seeds-dense dense-congestion dense-pictures dense-handoff
+  check-placed-dense check-placed-dense-fails check-placed-spares-fails own-checks-dense drc-seeds-dense dense-congestion dense-pictures dense-spares-picture dense-handoff
 
 # Through detailed placement, with the placed picture
 dense-place: $(ECO_NETLIST)
@@ -43,7 +46,8 @@ early-dense-placed: $(ECO_NETLIST) $(ECO)/design.json
 # The placed derivative against its own floorplan targets
 check-placed-dense: $(ECO_NETLIST)
 	$(DENSE_MAKE) $(DENSE)/placed.def
-	python3 scripts/check_placed.py --floorplan $(DENSE)/floorplan.def --placed $(DENSE)/placed.def --targets dense
+	python3 scripts/check_placed.py --floorplan $(DENSE)/floorplan.def --placed $(DENSE)/placed.def --targets dense \
+	  $(if $(DENSE_SPARES),--spares)
 
 # Show that the derivative's check catches a placement at release 1.0's utilization
 check-placed-dense-fails: $(ECO_NETLIST) $(BUILD)/placed.def
@@ -52,6 +56,15 @@ check-placed-dense-fails: $(ECO_NETLIST) $(BUILD)/placed.def
 	  > $(DENSE)/wrong_outline.log; then echo "check_placed passed release 1.0's placement against the derivative's targets"; exit 1; fi
 	grep 'FAIL utilization' $(DENSE)/wrong_outline.log
 	@echo "check_placed caught the outline of release 1.0"
+
+# Show that the derivative's check catches a placement without its spare cells
+check-placed-spares-fails: $(ECO_NETLIST)
+	$(DENSE_MAKE) $(DENSE)/placed.def
+	grep -v '^ *- spare_' $(DENSE)/placed.def > $(DENSE)/no_spares.def
+	if python3 scripts/check_placed.py --floorplan $(DENSE)/floorplan.def --placed $(DENSE)/no_spares.def --targets dense --spares \
+	  > $(DENSE)/no_spares.log; then echo "check_placed passed a placement without spare cells"; exit 1; fi
+	grep 'FAIL the layout has no spare cells' $(DENSE)/no_spares.log
+	@echo "check_placed caught the placement without spare cells"
 
 # The project's own checks on the derivative's layout, with the parasitics and DRC of its sign-off run
 own-checks-dense: $(ECO_NETLIST) $(ECO)/design.json
@@ -82,6 +95,15 @@ dense-pictures: dense-congestion
 	convert $(DENSE)/placed.png -resize 640x -colors 64 doc/images/prach_dense_placed.png
 	convert $(DENSE)/final.png -resize 640x -colors 64 doc/images/prach_dense_routed.png
 	convert $(DENSE)/congestion.png -resize 640x -colors 64 doc/images/prach_dense_congestion.png
+	$(MAKE) --no-print-directory dense-spares-picture
+
+# The placed derivative with its spare-cell islands framed
+dense-spares-picture: $(ECO_NETLIST)
+	$(DENSE_MAKE) $(DENSE)/placed.def
+	FLOW_DEF=$(DENSE)/placed.def FLOW_IMAGE=$(abspath $(DENSE)/placed_die.png) FLOW_PICTURE_DIE=1 $(PICTURE) flow/picture.tcl \
+	  > $(DENSE)/placed_die.log 2>&1 || { tail -20 $(DENSE)/placed_die.log; exit 1; }
+	python3 scripts/mark_spares.py --def $(DENSE)/placed.def --image $(DENSE)/placed_die.png --out $(DENSE)/placed_spares.png
+	convert $(DENSE)/placed_spares.png -resize 640x -colors 64 doc/images/prach_dense_spares.png
 
 # Hand-off views of the derivative and their check against flat timing
 DENSE_HANDOFF ?= build/handoff_dense
