@@ -128,6 +128,8 @@ def main():
     hold_count = 0
     cells = 0
     slvt = 0
+    spares = 0
+    spare_area = 0.0
     for name, master in components:
         if master.startswith("fakeram") or master.startswith(PHYSICAL_ONLY):
             continue
@@ -135,6 +137,12 @@ def main():
         if not flavour:
             raise CheckError(f"{name}: master {master} is no ASAP7 standard cell")
         area = area_of(master, sizes)
+
+        # Leave the spare cells out of both shares, which measure the function's cells
+        if name.startswith("spare_"):
+            spares += 1
+            spare_area += area
+            continue
         cells += 1
         cell_area += area
         if flavour.group(1) == "SL":
@@ -149,7 +157,7 @@ def main():
 
     # Compare the hold buffers with the standard-cell area
     hold_share = 100.0 * hold_area / cell_area
-    print(f"  {cells} standard cells, {cell_area:.1f} um2")
+    print(f"  {cells} standard cells, {cell_area:.1f} um2, and {spares} spare cells, {spare_area:.1f} um2, left out of the shares")
     print(f"  hold buffers {hold_count}, {hold_area:.1f} um2, {hold_share:.2f}% of standard-cell area (limit under {HOLD_SHARE_PCT:.0f}%)")
     if hold_share >= HOLD_SHARE_PCT:
         failures.append(f"hold buffers take {hold_share:.2f}% of standard-cell area")

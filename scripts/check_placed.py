@@ -40,6 +40,29 @@ SIDES = [
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 
+# Spare cells of the derivative by kind: master, count, and the largest distance in um from any standard cell
+# to the nearest spare of that kind (doc/spares.rst)
+SPARE_ISLANDS = 122
+SPARES = {
+    "flop": ("SDFHx1_ASAP7_75t_L", 2),
+    "mux": ("AO22x1_ASAP7_75t_L", 1),
+    "aoi21": ("AOI21x1_ASAP7_75t_L", 1),
+    "oai21": ("OAI21x1_ASAP7_75t_L", 1),
+    "nand2": ("NAND2x1_ASAP7_75t_L", 2),
+    "nor2": ("NOR2x1_ASAP7_75t_L", 2),
+    "inv": ("INVx1_ASAP7_75t_L", 2),
+    "buf2": ("BUFx2_ASAP7_75t_L", 1),
+    "buf4": ("BUFx4_ASAP7_75t_L", 1),
+    "tie": ("TIELOx1_ASAP7_75t_R", 3),
+}
+SPARE_REACH = 20.0
+SPARE_BIN = 10.0
+# Pin channel beyond each macro's halo, and the band round the ring region's south edge that holds no spare: the
+# region as shares of the core, and the band's reach below, above and beside its south edge in um
+CHANNEL = 6.0
+RING_REGION = (0.55, 0.82, 0.66, 1.0)
+RING_BAND = (10.0, 6.0, 4.0)
+
 
 class Failures:
     def __init__(self):
@@ -108,6 +131,11 @@ def read_def(path):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def core_of(floorplan_def):
+    _, rows, _, _, _ = read_def(floorplan_def)
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
 
 
 def check_floorplan(failures, floorplan_def, sizes, targets):
@@ -302,6 +330,116 @@ def check_chains(failures, components, nets):
     failures.check(not plain, f"{len(plain)} flip-flops outside the chains, first {plain[:1]}")
 
 
+def nearest_distances(points, targets):
+    """Largest Manhattan distance from any point to its nearest target."""
+    bins = {}
+    for x, y in targets:
+        bins.setdefault((int(x // SPARE_BIN), int(y // SPARE_BIN)), []).append((x, y))
+    worst = 0.0
+    worst_point = None
+    for x, y in points:
+        bx, by = int(x // SPARE_BIN), int(y // SPARE_BIN)
+        best = float("inf")
+        ring = 0
+        while ring * SPARE_BIN <= best + SPARE_BIN and ring < 100:
+            for i in range(bx - ring, bx + ring + 1):
+                for j in range(by - ring, by + ring + 1):
+                    if max(abs(i - bx), abs(j - by)) != ring:
+                        continue
+                    for tx, ty in bins.get((i, j), ()):
+                        best = min(best, abs(tx - x) + abs(ty - y))
+            ring += 1
+        if best > worst:
+            worst, worst_point = best, (x, y)
+    return worst, worst_point
+
+
+def check_spares(failures, components, nets, sizes, core_box):
+    print("check_placed: spare cells")
+    spares = {}
+    cells = []
+    cell_area = 0.0
+    for name, (master, x, y, _) in components.items():
+        if x is None or master.startswith(("fakeram", "TAPCELL")) or master not in sizes:
+            continue
+        width, height = sizes[master]
+        match = re.fullmatch(r"spare_(\d+)_([a-z0-9]+)_\d+", unescape(name))
+        if match:
+            kind = match.group(2)
+            failures.check(kind in SPARES, f"spare {name} is of no planned kind")
+            failures.check(SPARES.get(kind, (master,))[0] == master, f"spare {name} is a {master}")
+            spares.setdefault(kind, []).append((name, x + width / 2, y + height / 2, width * height))
+        else:
+            cells.append((x + width / 2, y + height / 2))
+            cell_area += width * height
+    spare_area = sum(area for entries in spares.values() for *_, area in entries)
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    print(f"  {sum(len(entries) for entries in spares.values())} spare cells, {spare_area:.1f} um2, "
+          f"{share:.2f}% of the other standard cells' {cell_area:.1f} um2")
+    if not failures.check(bool(spares), "the layout has no spare cells"):
+        return
+    for kind, (master, per_island) in SPARES.items():
+        entries = spares.get(kind, [])
+        expected = per_island * SPARE_ISLANDS
+        worst, point = nearest_distances(cells, [(x, y) for _, x, y, _ in entries]) if entries else (float("inf"), None)
+        where = f" at ({point[0]:.1f}, {point[1]:.1f})" if point else ""
+        print(f"  {kind:6s} {master:22s} {len(entries):4d} of {expected:4d}, farthest cell {worst:5.1f} um{where}")
+        failures.check(len(entries) == expected, f"{len(entries)} spare {kind} cells, expected {expected}")
+        if kind != "tie":
+            failures.check(worst <= SPARE_REACH, f"a cell lies {worst:.1f} um from the nearest spare {kind}, limit {SPARE_REACH}")
+
+    # Keep them out of the halos, pin channels and the ring region's south edge
+    keepouts = []
+    for name, (master, x, y, orient) in components.items():
+        if master.startswith("fakeram"):
+            width, height = sizes[master]
+            low_x, high_x = x - HALO, x + width + HALO
+            if orient == "FN":
+                high_x += CHANNEL
+            else:
+                low_x -= CHANNEL
+            keepouts.append((f"halo or pin channel of {unescape(name)}", low_x, y - HALO, high_x, y + height + HALO))
+    core = core_box
+    width, height = core[2] - core[0], core[3] - core[1]
+    ring = [core[0] + RING_REGION[0] * width, core[1] + RING_REGION[1] * height, core[0] + RING_REGION[2] * width]
+    below, above, beside = RING_BAND
+    keepouts.append(("ring region's south edge", ring[0] - beside, ring[1] - below, ring[2] + beside, ring[1] + above))
+    inside = 0
+    for kind, entries in spares.items():
+        for name, x, y, _ in entries:
+            master = components[name][0]
+            cell_width, cell_height = sizes[master]
+            left, bottom = x - cell_width / 2, y - cell_height / 2
+            for what, low_x, low_y, high_x, high_y in keepouts:
+                if left < high_x and left + cell_width > low_x and bottom < high_y and bottom + cell_height > low_y:
+                    inside += 1
+                    failures.check(False, f"spare {name} lies in the {what}")
+                    break
+    print(f"  spares in a halo, pin channel or the ring region's south edge: {inside}")
+
+    # Inputs on the island's tie cells, outputs open
+    pins_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pins_of.setdefault(inst, []).append((pin, net))
+    for kind, entries in spares.items():
+        for name, *_ in entries:
+            for pin, net in pins_of.get(name, []):
+                bare = unescape(net)
+                if pin in OUTPUT_PINS or pin == "L":
+                    loads = [c for c in nets[net] if c[0] != name]
+                    if kind == "tie":
+                        failures.check(bool(loads) and all(unescape(i).startswith("spare_") for i, _ in loads),
+                                       f"tie cell {name} drives {bare}, which reaches other cells")
+                    else:
+                        failures.check(not loads, f"spare {name} output {pin} drives {bare}")
+                elif pin == "CLK":
+                    failures.check(not bare.startswith("spare_"), f"spare {name} has its clock on {bare}")
+                else:
+                    failures.check(re.fullmatch(r"spare_\d+_tie_net_\d+", bare) is not None,
+                                   f"spare {name} input {pin} is on {bare}, not a tie net")
+
+
 def check_settings(failures, flow_dir):
     print("check_placed: routing layers")
     for script in ("global_place.tcl", "detail_place.tcl"):
@@ -319,6 +457,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--targets", choices=sorted(TARGETS), default="release")
+    parser.add_argument("--spares", action="store_true", help="check the spare cells against their plan")
     args = parser.parse_args()
     for path in (args.floorplan, args.placed):
         if not os.path.exists(path):
@@ -329,6 +468,8 @@ def main():
     check_floorplan(failures, args.floorplan, sizes, TARGETS[args.targets])
     components, nets = check_placed(failures, args.placed, sizes)
     check_chains(failures, components, nets)
+    if args.spares:
+        check_spares(failures, components, nets, sizes, core_of(args.floorplan))
     check_settings(failures, args.flow)
     for item in failures.items:
         print(f"FAIL {item}")

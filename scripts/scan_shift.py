@@ -153,8 +153,10 @@ def main():
     # Trace every chain from scan_out back to scan_in
     print(f"scan_shift: reading {args.netlist}")
     instances, driver, aliases = read_netlist(args.netlist)
-    scan_flops = sum(1 for master, _ in instances.values() if master.startswith("SDFH"))
-    print(f"scan_shift: {len(instances)} instances, {scan_flops} scan flip-flops")
+    # Leave the spare flip-flops out, which are in no chain until a fix puts them to use
+    scan_flops = sum(1 for name, (master, _) in instances.items() if master.startswith("SDFH") and not name.startswith("spare_"))
+    spare_flops = sum(1 for name, (master, _) in instances.items() if master.startswith("SDFH") and name.startswith("spare_"))
+    print(f"scan_shift: {len(instances)} instances, {scan_flops} scan flip-flops and {spare_flops} spare ones")
     lengths = []
     inverts = []
     broken = []
