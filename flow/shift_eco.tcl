@@ -44,6 +44,7 @@ if {[info exists ::env(FLOW_PAD_STEP)] && $::env(FLOW_PAD_STEP) ne ""} {
 # FLOW_PORT_PAD_STEP). A port path misses by a few ps, and one HB3xp67 cost the spare-cell layout 24 ps of
 # functional setup at SS on rpt_ready, whose capture pins are functional inputs of the report queue (runs/33).
 set port_pad_cell ""
+set port_pad_step $pad_step
 if {[info exists ::env(FLOW_PORT_PAD_CELL)] && $::env(FLOW_PORT_PAD_CELL) ne ""} {
   set port_pad_cell $::env(FLOW_PORT_PAD_CELL)
   set port_pad_step $::env(FLOW_PORT_PAD_STEP)
