@@ -499,3 +499,128 @@ adopted. Their covering runs on the derivative's released layout (trial 4 of
 
 The derivative is released as 1.2 with SIGNOFF OPEN, the M4.S.2 ``tool:``
 row its only open item, as at the other levels.
+
+Review of the spare-cell plan
+-----------------------------
+
+The spare cells of release 1.3 (:doc:`spares`) were planned from the
+derivative's layout and read by a reviewer who had only the requirements,
+the specification, the derivative's plan and the spare-cell plan, with the
+kit's Liberty and LEF. The reviewer worked a detector fix, a configuration
+bit, the tie cells, the density beside the macros, the utilization and a
+used spare flip-flop's clock through the plan, recomputed its delays with
+propagated slews, and reported fifteen faults. Every finding changed the
+plan's text; none changed the layout, which was in its record run by then.
+S1, S2, S4 and S12 leave limits of release 1.3 that a fix must work with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The pitch rested on a 60 ps budget that one NAND2 at 20 um already
+       exceeds (68 ps with the source's load and the propagated slew), and a
+       real AND term (NAND2 and inverter) costs 81 to 95 ps at 20 um.
+     - serious
+     - The plan budgets a term at 100 ps at 20 um and 75 ps within 14 um,
+       gives each likely zone's reach and its endpoints with 100 ps of setup
+       slack, and lists the missing AND2 and OR2 for the next base layers.
+     - Reach per kind in ``check-placed-dense`` (CI); unit slacks of run 33.
+   * - S2
+     - A configuration bit is kept in four registers in two clock domains,
+       each needing a load-enable mux and an inverter on an ungated spare,
+       while the plan said a fix takes one or two registers from one island.
+     - serious
+     - The plan states the need (three ``ring_clk`` and one ``core_clk``
+       flip-flop, four muxes) and the ring region's 16 spare flip-flops,
+       about five such bits.
+     - Spare counts by kind in ``check-placed-dense``; island count in the
+       ring region (run 33).
+   * - S3
+     - The hold argument used same-branch skew, which the configuration
+       crossing in shift mode never has; up to 18 to 32 ps short, and the
+       buffer's hold delay was its slow edge.
+     - moderate
+     - The plan budgets the crossing from the two trees, plans two spare
+       buffers on each new crossing bit, and gives the buffer's fast edge
+       (13 to 19 ps at FF).
+     - Shift hold at FF in sign-off (record run 34).
+   * - S4
+     - The ring region (to x 162.3 um) reaches 5.6 um into the pin channel
+       of the upper east capture macro (from x 156.7 um).
+     - moderate
+     - Not adopted in release 1.3, whose outline and regions are release
+       1.2's; the plan states it as a fault of the floorplan.
+     - Macro-input hold in sign-off's ``slack`` (record run 34).
+   * - S5
+     - Islands inside the ring region were not said to join its group,
+       though the region keeps other cells out.
+     - moderate
+     - The plan states that they join the group (as the stage does) and
+       count in its fill.
+     - ``flow/spares.tcl``; placement legality in sign-off.
+   * - S6
+     - Functional flip-flops arrive up to 359.8 ps at SS against the 350 ps
+       insertion limit, with the metric undefined.
+     - moderate
+     - The plan refers to the metric of the clocking document (midway
+       between the derates); the latest arrival is the late derate.
+     - ``make own-checks-dense`` (check-clocks); record run 34.
+   * - S7
+     - The checks find spares by name, so a used spare would drop out of the
+       hold-buffer and scan counts and fail the tie check.
+     - moderate
+     - The plan requires a fix to list its used spares with its frozen
+       table; the checks take that list then.
+     - Open for the first fix in metal.
+   * - S8
+     - The spares take the start to 64.5% while the checks leave them out.
+     - moderate
+     - The plan states 64.01% for the function's netlist, as the target
+       asks, and 64.50% with the spares.
+     - ``check-placed-dense``; run 33.
+   * - S9
+     - The plan gave no routed results of its layout.
+     - moderate
+     - Run 33 and the record run give them; the plan names both.
+     - ``runs/33_spare_cells.rst``, ``runs/34_release_1_3.rst``.
+   * - S10
+     - The leakage was understated (8.4 nW an island at TT).
+     - minor
+     - 19.0 nW an island at TT with every input low over both supply pins,
+       2.3 uW in all.
+     - Sign-off ``power`` of the record run.
+   * - S11
+     - A NOR2 with its inputs low drives high, not low.
+     - minor
+     - Corrected, with every kind's held output.
+     - --
+   * - S12
+     - No island has a logic-1 source for a partly used NAND, AOI or mux.
+     - minor
+     - A fix takes the 1 from an unused inverter or NAND, whose output the
+       tie holds high; no tie-high cell is added in release 1.3.
+     - --
+   * - S13
+     - The routed share mixed the spares into its base.
+     - minor
+     - 1.45% of the routed standard cells without the spares.
+     - Run 33.
+   * - S14
+     - The likely zones were said to halve the reach; at the east edge and
+       the ring region's corners they do not.
+     - minor
+     - The plan gives the measured reach of each zone (19.3, 13.9 and
+       18.2 um).
+     - Run 33.
+   * - S15
+     - The density of the gaps between stacked macros was not given, though
+       15 islands stand there.
+     - minor
+     - The plan gives it (64 to 70%, 1.2 to 3.6% spares).
+     - Run 33.
