@@ -227,3 +227,16 @@ What the chip sees change
   a rail as before.
 * Port timing: the derivative's timing models and stand-alone constraints,
   compared port by port with release 1.1.1's in :doc:`integration`.
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 keeps this plan and adds 122 islands of spare cells in the base
+layers, so that a later functional fix can be made in metal alone. Their
+mix, pitch, zones, keep-outs, clocks and the way the flow and the checks
+treat them are planned in :doc:`spares`. The outline, pins, macros and
+regions above do not change; the starting utilization of 64.01% is that of
+the function's netlist, and 64.50% with the spares' area. The routed shift
+repair of release 1.3 pads a port's capture pin with the smaller
+``HB1xp67`` and runs until a round finds nothing left to repair, up to eight
+rounds (``runs/33_spare_cells.rst``).
