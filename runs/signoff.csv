@@ -19,20 +19,20 @@ prach,wire_length_um,756581
 prach_dense,bench_cycles,1.31414e+06
 prach_dense,bench_occasion_cycles,185585
 prach_dense,bench_points_per_cycle,2
-prach_dense,cell_area_um2,15388.3
+prach_dense,cell_area_um2,15687.3
 prach_dense,core_area_um2,45276.1
 prach_dense,die_area_um2,47149.1
 prach_dense,excepted_endpoints,844
 prach_dense,exceptions,15
-prach_dense,hold_slack_ns,0.005722
+prach_dense,hold_slack_ns,0.005101
 prach_dense,max_delays_ns,10.8138
 prach_dense,occasion_cycles_at_two_points,185585
 prach_dense,period_ns,0.8138
-prach_dense,power_mw,89.3054
-prach_dense,setup_slack_ns,0.022722
+prach_dense,power_mw,89.8698
+prach_dense,setup_slack_ns,0.02962
 prach_dense,synth_cells,86285
 prach_dense,timed_endpoints,73194
-prach_dense,wire_length_um,798726
+prach_dense,wire_length_um,804123
 prach_eco1,bench_cycles,1.31414e+06
 prach_eco1,bench_occasion_cycles,185585
 prach_eco1,bench_points_per_cycle,2
