@@ -624,3 +624,17 @@ S1, S2, S4 and S12 leave limits of release 1.3 that a fix must work with.
      - minor
      - The plan gives it (64 to 70%, 1.2 to 3.6% spares).
      - Run 33.
+
+Status of the spare cells
+-------------------------
+
+The covering runs of findings S1 to S15 on the released layout of release
+1.3 (run 34): the placement check counted 1,952 spares of the planned kinds
+with the largest reach 19.7 um and none in a keep-out (``check-placed-dense``,
+also in CI, with ``check-placed-spares-fails`` catching a placement without
+spares); sign-off's ``slack`` passed in both modes at every corner, with
+shift hold +5.1 ps at FF and macro-input hold met (S3, S4); the insertion
+delay was 337.1 ps at SS midway between the derates (S6); ``power`` read
+89.9 mW on the workload (S10). S7 stays open until the first fix in metal.
+The derivative is released as 1.3 with SIGNOFF OPEN, the M4.S.2 ``tool:`` row
+its only open item.

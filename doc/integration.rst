@@ -10,10 +10,12 @@ the chip level. The ports and their behaviour are in :doc:`interface`.
 
 The block is not signed off. One sign-off item is open at every level (see
 *Open sign-off item*). Every figure measured on the layout stands in the
-tables under *Figures*, taken from the run records *Release 1.2* (run 31,
-the derivative ``prach_dense``) and *Release 1.1.1* (run 29), with those of
-release 1.0 (run 19) beside them. Release 1.2 is the same block on a smaller
-outline; what changes for the chip is under *Changes in release 1.2*. The text gives limits and
+tables under *Figures*, taken from the run records *Release 1.3* (run 34,
+the derivative ``prach_dense`` with spare cells), *Release 1.2* (run 31) and
+*Release 1.1.1* (run 29), with those of release 1.0 (run 19) beside them.
+Release 1.2 is the same block on a smaller outline and release 1.3 adds spare
+cells to it; what changes for the chip is under *Changes in release 1.2* and
+*Changes in release 1.3*. The text gives limits and
 rules only, so that a later run changes those tables and nothing else.
 
 Changes in release 1.1
@@ -153,6 +155,59 @@ tester inputs hold          shift FF  +2.3                   +7.9
   read the scan inputs' hold in shift mode at SS 4.46 ps better through the
   model. Take the models of the current hand-off, whose hold tables allow
   for the long scan input wires (see *Hand-off views*).
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is ``prach_dense`` with spare cells in its base layers (see
+:doc:`spares`), so that a later functional fix can be made in metal alone.
+The function, netlist, outline, macros, pins, clocks and modes are those of
+release 1.2. For the chip this means:
+
+* The outline, the pin positions, the straps and the abstract are those of
+  release 1.2: ``prach.lef`` is byte for byte the same file, and the scan
+  chains are stitched as before (the spares are stitched into none).
+* The layout holds 1,952 spare cells (``spare_*``) in 122 islands. Their
+  inputs are tied low and their outputs open; their 244 flip-flops are
+  sinks of the ``core_clk`` and ``ring_clk`` trees. A later fix in metal
+  will use them and name the used ones.
+* Power on the workload at TT rose from 89.3 to 89.9 mW, about 0.2 mW of
+  it in the clock tree that now reaches the spare flip-flops; the spares'
+  leakage is about 2.3 uW at TT. The static drop stays at 2.09% on
+  ``VDD`` and 1.65% on ``VSS`` with the same bumps.
+* Port timing moved, because the layout was placed and routed again.
+  Flat timing of each routed netlist with the project's constraints and its
+  own SPEF (``make view-check``), worst slack over each interface, with a
+  positive change meaning more slack in release 1.3:
+
+==========================  ========  =====================  ===================
+Interface                   Mode      Release 1.2 (ps)       Release 1.3 (ps)
+==========================  ========  =====================  ===================
+``smp_*`` setup / hold      func SS   +161.6 / +100.9        +142.5 / +104.1
+``rpt_ready`` setup / hold  func SS   +25.7 / +92.5          +28.2 / +90.7
+``rpt_*`` out setup / hold  func SS   +74.5 / +42.5          +49.2 / +50.7
+``ring_in_*`` hold          func SS   +71.6                  +113.9
+``ring_out_*`` hold         func SS   +130.6                 +135.3
+``smp_*`` hold              func FF   +55.5                  +52.5
+``rpt_ready`` hold          func FF   +52.0                  +50.9
+``rpt_*`` out hold          func FF   +13.9                  +18.4
+``ring_in_*`` hold          func FF   +27.8                  +44.9
+``ring_out_*`` hold         func FF   +56.4                  +55.6
+``scan_in`` hold            shift SS  +40.2                  +43.9
+resets hold                 shift SS  +52.6                  +68.7
+resets hold                 shift FF  +5.6                   +11.6
+tester inputs hold          shift FF  +7.9                   +6.3
+``scan_in`` hold            shift FF  +8.1                   +12.3
+``scan_out`` hold           shift FF  +17.5                  +22.3
+==========================  ========  =====================  ===================
+
+  The report outputs lost 25.3 ps of setup at SS and the sample inputs
+  19.1 ps, so a chip that used the margin of release 1.2 on those interfaces
+  must time them again with the views of release 1.3. The models read every
+  interface within 1.84 ps of flat timing, at most 1.84 ps better (scan
+  input hold in shift mode at SS, within the 5 ps limit). Written as in
+  release 1.2, without the hold tables' drive correction, the same models
+  would have read it 6.89 ps better.
 
 Hand-off views
 --------------
@@ -459,6 +514,31 @@ Timing models against flat port timing                within 1.65 ps, 0.28 ps op
                                                       (run 32; 4.46 ps optimistic in run
                                                       31)
 ====================================================  ===================================  ====================================  ====================================
+
+Figures of release 1.3 (run 34, ``prach_dense`` with spare cells, commit
+2df461d), beside release 1.2's:
+
+====================================================  ===================================  ===================================
+Figure                                                Run 34, release 1.3                  Run 31, release 1.2
+====================================================  ===================================  ===================================
+Die                                                   246.996 x 190.890 um                 246.996 x 190.890 um
+Cells, synthesized and placed (macros apart)          86,285 and 107,404 (1,952 spares)    86,285 and 104,823
+``core_clk`` insertion delay at SS (limit 350 ps)     337.1 ps, 367.1 ps late              332.1 ps, 360.4 ps late
+``core_clk`` mean flip-flop arrival, SS and FF        319.0 ps and 218.6 ps                313.6 ps and 216.1 ps
+Skew among flip-flops, SS and FF (limit 80 ps)        39.5 ps and 22.4 ps                  33.9 ps and 24.7 ps
+SRAM offsets at SS (82 ps scheduled)                  75.2 to 88.6 ps                      81.7 to 93.9 ps
+SRAM offsets at FF (61 ps scheduled)                  54.0 to 65.3 ps                      59.1 to 69.7 ps
+Setup slack, func, SS / TT / FF                       +29.6 / +151.7 / +210.3 ps           +22.7 / +141.5 / +200.1 ps
+Hold slack, func, SS / TT / FF                        +38.7 / +23.3 / +12.6 ps             +27.9 / +16.0 / +7.5 ps
+Setup slack, shift, SS / TT / FF                      +3396.1 / +3591.0 / +3702.2 ps       +3543.8 / +3684.6 / +3762.5 ps
+Hold slack, shift, SS / TT / FF                       +38.7 / +23.3 / +5.1 ps              +27.9 / +16.0 / +5.7 ps
+Worst slew at SS (limit 320 ps)                       288.3 ps                             291.1 ps
+Static drop, worse rail (limit 3%)                    2.09% (14.6 mV)                      2.09% (14.6 mV)
+Power on the workload at TT                           89.9 mW                              89.3 mW
+Scan chains                                           as in release 1.2                    see the table above
+DRC markers (M4.S.2, all at SRAM pins)                180                                  168
+Timing models against flat port timing                within 1.84 ps, 1.84 ps optimistic   within 1.65 ps (run 32)
+====================================================  ===================================  ===================================
 
 Pin positions in the DEF of runs 19 and 29, which are the same, in um from the lower-left corner of the die.
 Pins on the south edge are at y = 0.042, on the north edge at y = 203.808,

@@ -33,3 +33,5 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 30_dense_floorplan_trial4,partial sign-off prach_dense (parasitics slack clocks electrical placement power ir),86285,104823,22.7,0,5.7,0,,15388,69.90,slew and capacitance repair in the shift repair rounds; electrical 0 pins over; own checks pass (insertion 332.1 ps skew 33.9 ps loops +87.3/+49.3 ps)
 31_release_1_2,whole sign-off three levels,86285,104823,22.7,0,5.7,0,168,15388,69.90,release 1.2 at 08f63c8: prach_dense prach prach_eco1 SIGNOFF OPEN (drc tool rows only); record d698766; eco1 rerun by hand after an out-of-memory stop; handoff and view-check of the derivative pass
 32_view_models,hand-off views prach_dense,,,,,,,,,,hold tables of the models take back the lumped drive of long scan input wires; model against flat within 1.65 ps and at most +0.28 ps optimistic (was +4.46 ps); read-back bound kept at 1.5 ps (asynchronous checks timed at the slew of the other analysis)
+33_spare_cells_trial3,partial sign-off prach_dense (slack electrical clocks),86285,107404,29.6,0,5.1,0,,15668,70.56,122 spare-cell islands (1952 cells 224.1 um2) reach 19.7 um; port pads HB1xp67 and up to eight shift repair rounds; trial 2 had -24.2 ps setup then -4.8 ps shift hold
+34_release_1_3,whole sign-off three levels,86285,107404,29.6,0,5.1,0,180,15687,70.56,release 1.3 at 2df461d: prach_dense prach prach_eco1 SIGNOFF OPEN (drc tool rows only); record 5283d4d; make signoff uninterrupted 2 h 18 min peak 28.5 GB; release 1.2 rebuilt with spares off

@@ -27,27 +27,37 @@ The block is **not signed off** at any level. From a clean checkout,
 `make signoff` rebuilds all three layouts to routed, filled GDS and runs the
 sign-off command on each (`prach`, release 1.0; `prach_eco1`, the ECO of
 releases 1.1 and 1.1.1; `prach_dense`, the derivative of release 1.2 on a
-12% smaller outline). All three pass every check in both modes at SS, TT
-and FF but one, and give SIGNOFF OPEN (run 31). The open item is the kit's
+12% smaller outline, which release 1.3 revises with spare cells in its base
+layers). All three pass every check in both modes at SS, TT and FF but one,
+and give SIGNOFF OPEN (run 34). The open item is the kit's
 DRC deck flagging M4 spacing (M4.S.2) at the signal pins of the SRAM macros,
 where the macros' own abstracts place each pin 24 nm from the end of a
 supply stripe, so that no wire reaching the pin can meet the rule. It is
 open at every level as a fault of the sign-off command's list of stock
 rules (the `tool:` rows in `signoff/pending`, tried again with the command's
-version 1.6d in run 31), and the project's `scripts/check_macro_pins.py`
+version 1.6d in runs 31 and 34), and the project's `scripts/check_macro_pins.py`
 stands in for it: every marker lies at such a pin. The command's DRC runs the deck on a fifth of the die's 10 um
 windows, drawn by a seed. Besides the default draw of each whole sign-off,
 the draws of `--seed 2` and `--seed 3` were run on all three layouts (`make
 drc-seeds`, `drc-seeds-eco`, `drc-seeds-dense`), and in all three every
 connected pin of that kind that a window held whole carries a marker
-(`scripts/macro_pin_windows.py`, runs 19, 29 and 31). The verdict is therefore
+(`scripts/macro_pin_windows.py`, runs 19, 29, 31 and 34). The verdict is therefore
 SIGNOFF OPEN, not SIGNOFF PASS, and the release run fails on that row alone.
 The project's own checks all pass. The RTL of release 1.0 is frozen
 (`runs/14_rtl_freeze.rst`) with a core of 259.308 x 199.530 um.
 
 ## Targets and results
 
-The derivative's figures (release 1.2) are from the whole sign-off run of
+The figures of release 1.3 (the derivative with spare cells) are from the
+whole sign-off run of `runs/34_release_1_3.rst`, made by `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit 2df461d and recorded in
+`runs/signoff.csv` (commit 5283d4d); its clock, loop, cell-share and
+utilization figures are the own checks on the same layout in that run, and
+its model figure is from `make dense-handoff` on the same DEF. Run 34 also
+rebuilt both release layouts to the DEFs of runs 29 and 31 and gave their
+figures again.
+
+The derivative's figures of release 1.2 are from the whole sign-off run of
 `runs/31_release_1_2.rst`, made by `make signoff SIGNOFF_FLAGS=--record` in a
 clean clone of commit 08f63c8 and recorded in `runs/signoff.csv` (commit
 d698766); its clock, loop, cell-share and utilization figures are the own
@@ -65,32 +75,32 @@ on the same layout in that run. Release 1.0's figures are kept as the record
 of the base (run 19, commit 9343913). Run 29 rebuilt it to the same DEF and
 gave the same figures.
 
-| Target | Limit | Release 1.2, `prach_dense` | Release 1.1.1, ECO layout | Release 1.0 | Run (commit) |
-|---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | no negative slack | +22.7 / +141.5 / +200.1 ps, TNS 0 | +23.0 / +153.6 / +206.0 ps, TNS 0 | +24.0 / +153.3 / +205.3 ps | 31 (08f63c8); 29 (84b1ace); 19 (9343913) |
-| Hold, func, SS / TT / FF | no negative slack | +27.9 / +16.0 / +7.5 ps | +38.7 / +22.9 / +14.1 ps | +38.7 / +22.9 / +13.9 ps | 31; 29; 19 |
-| Setup, shift, SS / TT / FF | no negative slack | +3543.8 / +3684.6 / +3762.5 ps | +3410.4 / +3595.1 / +3696.8 ps | +3410.8 / +3595.4 / +3697.1 ps | 31; 29; 19 |
-| Hold, shift, SS / TT / FF | no negative slack | +27.9 / +16.0 / +5.7 ps | +24.1 / +12.2 / +3.8 ps | +24.7 / +16.7 / +3.9 ps | 31; 29; 19 |
-| Insertion delay of `core_clk` at SS, midway between derates | 350 ps | 332.1 ps (360.4 ps late) | 342.6 ps (373.5 ps late) | 342.6 ps (373.5 ps late) | 31; 29; 19 |
-| Skew, flip-flops with no offset, SS / FF | 80 ps | 33.9 / 24.7 ps | 30.9 / 24.4 ps | 31.3 / 24.3 ps | 31; 29; 19 |
-| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 81.7 to 93.9 / 59.1 to 69.7 ps (scheduled 82 / 61) | 75.3 to 85.0 / 60.3 to 62.3 ps | 75.0 to 84.8 / 60.1 to 62.2 ps | 31; 29; 19 |
-| One-cycle loops at SS, profile / CIC integrator | offset where under 10 ps | +87.3 / +49.3 ps, no offset | +50.5 / +35.6 ps, no offset | +49.3 / +35.6 ps, no offset | 31; 29; 19 |
-| Hold buffers | under 10% of cell area | 5.09% | 5.99% | 5.99% | 31; 29; 19 |
-| SLVT share of instances | at most 25% | 4.91% | 3.98% | 3.99% | 31; 29; 19 |
-| Static IR drop per rail | 3% | 2.09% on VDD, 1.64% on VSS | 1.90% on VDD, 1.52% on VSS | 1.88% on VDD, 1.52% on VSS | 31; 29; 19 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 291.1 ps | met; worst slew 277.7 ps (limit 320 ps), 252.1 ps at the new registers' scan enable | met | 31; 29; 19 |
-| DRC (kit deck) | no class beyond a stock block's | **168 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 (open, tool row)** | 31; 29; 19 |
-| LVS, routing, router markers | clean | clean, 0 markers | clean, 0 markers | clean, 0 markers | 31; 29; 19 |
-| Die area, frozen outline | 53,700 to 53,780 um2 | 47,149.1 um2 (its own goal: 47,110 to 47,190 um2) | 53,740.6 um2 (kept) | 53,740.6 um2 | 31; 29; 19, frozen in 14 |
-| Starting utilization, outline | 56%, 1.3:1 | 64.01% (its own target: 64%), core 242.7 x 186.6 um | 55.93%, core 259.3 x 199.5 um (kept) | 55.93% | 31; 29; 19 |
-| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 185,585 cycles | 185,585 cycles | 31; 29; 19 |
-| Instances | about 50,000 (estimate; ceiling 150,000) | 86,285 synthesized, 104,823 placed | 86,285 synthesized, 107,431 placed | 85,765 synthesized, 106,871 placed | 31; 29; 19 |
-| Coverage, lines and branches | 90% | 99.7%, 98.4% | 99.7%, 98.4% | 99.6%, 98.0% | 31; 29; 19 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 31; 29; 19 |
-| Netlist equal to the RTL | proved | equivalent | equivalent | equivalent | 31; 29; 19 |
-| ECO: cells added, removed, resized, moved; nets rerouted | at most 650, -, -, 0; at most 1,000 (run 22) | (new layout) | 561, 1, 0, 0; 911 nets; placement and clock tree kept but for the removed gate and the 71 new sinks | (base) | 31; 29 |
-| Timing models against flat port timing | model at most 5 ps better | largest difference +4.46 ps (model optimistic, scan_in hold in shift at SS) | largest difference -0.74 ps (model pessimistic) | largest difference -0.71 ps | 31; 29; 19 |
-| Power on the workload, TT | (no limit) | 89.3 mW | 89.5 mW | 89.4 mW | 31; 29; 19 |
+| Target | Limit | Release 1.3, `prach_dense` with spares | Release 1.2, `prach_dense` | Release 1.1.1, ECO layout | Release 1.0 | Run (commit) |
+|---|---|---|---|---|---|---|
+| Setup, func, SS / TT / FF | no negative slack | +29.6 / +151.7 / +210.3 ps, TNS 0 | +22.7 / +141.5 / +200.1 ps, TNS 0 | +23.0 / +153.6 / +206.0 ps, TNS 0 | +24.0 / +153.3 / +205.3 ps | 34 (2df461d); 31 (08f63c8); 29 (84b1ace); 19 (9343913) |
+| Hold, func, SS / TT / FF | no negative slack | +38.7 / +23.3 / +12.6 ps | +27.9 / +16.0 / +7.5 ps | +38.7 / +22.9 / +14.1 ps | +38.7 / +22.9 / +13.9 ps | 34; 31; 29; 19 |
+| Setup, shift, SS / TT / FF | no negative slack | +3396.1 / +3591.0 / +3702.2 ps | +3543.8 / +3684.6 / +3762.5 ps | +3410.4 / +3595.1 / +3696.8 ps | +3410.8 / +3595.4 / +3697.1 ps | 34; 31; 29; 19 |
+| Hold, shift, SS / TT / FF | no negative slack | +38.7 / +23.3 / +5.1 ps | +27.9 / +16.0 / +5.7 ps | +24.1 / +12.2 / +3.8 ps | +24.7 / +16.7 / +3.9 ps | 34; 31; 29; 19 |
+| Insertion delay of `core_clk` at SS, midway between derates | 350 ps | 337.1 ps (367.1 ps late) | 332.1 ps (360.4 ps late) | 342.6 ps (373.5 ps late) | 342.6 ps (373.5 ps late) | 34; 31; 29; 19 |
+| Skew, flip-flops with no offset, SS / FF | 80 ps | 39.5 / 22.4 ps | 33.9 / 24.7 ps | 30.9 / 24.4 ps | 31.3 / 24.3 ps | 34; 31; 29; 19 |
+| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.2 to 88.6 / 54.0 to 65.3 ps (scheduled 82 / 61) | 81.7 to 93.9 / 59.1 to 69.7 ps (scheduled 82 / 61) | 75.3 to 85.0 / 60.3 to 62.3 ps | 75.0 to 84.8 / 60.1 to 62.2 ps | 34; 31; 29; 19 |
+| One-cycle loops at SS, profile / CIC integrator | offset where under 10 ps | +62.5 / +70.3 ps, no offset | +87.3 / +49.3 ps, no offset | +50.5 / +35.6 ps, no offset | +49.3 / +35.6 ps, no offset | 34; 31; 29; 19 |
+| Hold buffers | under 10% of cell area | 5.40% (spares left out) | 5.09% | 5.99% | 5.99% | 34; 31; 29; 19 |
+| SLVT share of instances | at most 25% | 4.03% (spares left out) | 4.91% | 3.98% | 3.99% | 34; 31; 29; 19 |
+| Static IR drop per rail | 3% | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.64% on VSS | 1.90% on VDD, 1.52% on VSS | 1.88% on VDD, 1.52% on VSS | 34; 31; 29; 19 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 288.3 ps | met; worst slew 291.1 ps | met; worst slew 277.7 ps (limit 320 ps), 252.1 ps at the new registers' scan enable | met | 34; 31; 29; 19 |
+| DRC (kit deck) | no class beyond a stock block's | **180 M4.S.2 markers, all at SRAM pins (open, tool row)** | **168 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 (open, tool row)** | 34; 31; 29; 19 |
+| LVS, routing, router markers | clean | clean, 0 markers | clean, 0 markers | clean, 0 markers | clean, 0 markers | 34; 31; 29; 19 |
+| Die area, frozen outline | 53,700 to 53,780 um2 | 47,149.1 um2 (its own goal) | 47,149.1 um2 (its own goal: 47,110 to 47,190 um2) | 53,740.6 um2 (kept) | 53,740.6 um2 | 34; 31; 29; 19, frozen in 14 |
+| Starting utilization, outline | 56%, 1.3:1 | 64.01% for the function (64.50% with the spares), core 242.7 x 186.6 um | 64.01% (its own target: 64%), core 242.7 x 186.6 um | 55.93%, core 259.3 x 199.5 um (kept) | 55.93% | 34; 31; 29; 19 |
+| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 185,585 cycles | 185,585 cycles | 185,585 cycles | 34; 31; 29; 19 |
+| Instances | about 50,000 (estimate; ceiling 150,000) | 86,285 synthesized, 107,404 placed (1,952 spares) | 86,285 synthesized, 104,823 placed | 86,285 synthesized, 107,431 placed | 85,765 synthesized, 106,871 placed | 34; 31; 29; 19 |
+| Coverage, lines and branches | 90% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.6%, 98.0% | 34; 31; 29; 19 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 34; 31; 29; 19 |
+| Netlist equal to the RTL | proved | equivalent | equivalent | equivalent | equivalent | 34; 31; 29; 19 |
+| ECO: cells added, removed, resized, moved; nets rerouted | at most 650, -, -, 0; at most 1,000 (run 22) | (new layout, 1,952 spare cells) | (new layout) | 561, 1, 0, 0; 911 nets; placement and clock tree kept but for the removed gate and the 71 new sinks | (base) | 34; 31; 29 |
+| Timing models against flat port timing | model at most 5 ps better | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +4.46 ps (model optimistic, scan_in hold in shift at SS) | largest difference -0.74 ps (model pessimistic) | largest difference -0.71 ps | 34; 31; 29; 19 |
+| Power on the workload, TT | (no limit) | 89.9 mW | 89.3 mW | 89.5 mW | 89.4 mW | 34; 31; 29; 19 |
 
 Figures that touch the SRAMs rest on their typical-only timing views and are
 estimates.
@@ -129,6 +139,7 @@ failed). `make ci-tests` lists them.
 | `test-placed-cells`, `test-placed-scan` | cell shares and the scan shift through every chain, each also on a bad input |
 | `early-eco` | synthesis of the patched copy, and `signoff run --early` of the ECO level on that netlist |
 | `dense-place`, `check-placed-dense`, `check-placed-dense-fails` | the derivative's flow through placement, its floorplan targets (64%, die area, pin sides, macros, chains, layers), and release 1.0's outline caught against them |
+| `check-placed-spares-fails` | the derivative's placement check caught on its placement with the spare cells taken out; `check-placed-dense` also counts the spares by kind, their reach (at most 20 um from any cell), ties and keep-outs |
 | `early-dense-placed` | `signoff run --early` of the derivative on its placed DEF |
 
 `.ci/run`, which continuous integration calls, joins its error stream to its
@@ -138,15 +149,14 @@ run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
 verdicts of the sign-off command are printed in short). `make ci` on a clean clone of
 commit 8c1ea1a with an empty home folder, alone on the machine, gave 16
 passed, 0 failed in 14 minutes, with the longer bench list of release 1.1.1. With the derivative's four tests, `.ci/run` on a clean clone of commit
-1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes.
+1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes. With the spare cells' test, `.ci/run` on a clean clone of commit 7a5d2ed with an empty home folder gave 21 passed, 0 failed in 31 minutes, beside the rebuild and first sign-off of `make signoff`.
 `make signoff` rebuilds all three levels from synthesis to GDS and runs the
 three whole sign-offs one after the other at 14 cores each, then the
-project's own checks on each layout. Side by side the runs ran out of the
-machine's 47 GB of memory (run 31). In run 31 the rebuild took 11 minutes and
-the sign-offs 42 minutes (`prach_dense` at 14 cores), 55 (`prach` at 7) and
-45 (`prach_eco1` at 10); one after the other at 14 cores the target is
-expected to take about two and a half hours, which has not been run in that
-form. `make drc-seeds` and `make
+project's own checks on each layout. In run 34 it ran uninterrupted in 2 h 18
+min: 16 minutes of rebuild, 44, 33 and 41 minutes of sign-off (`prach_dense`,
+`prach`, `prach_eco1`) and 4 of own checks, with at most 28.5 GB held by its
+processes, within the machine's 47 GB. Side by side the runs had run out of
+memory (run 31). `make drc-seeds` and `make
 drc-seeds-eco` run the deck on two more draws of windows of each layout.
 
 ## Hand-off views
@@ -174,11 +184,89 @@ release 1.0's:
 
     make handoff view-check HANDOFF_LAYOUT=build/flow HANDOFF=build/handoff_1.0 VIEW_WORK=build/views_1.0
 
-`make dense-handoff` writes and checks the views of release 1.2 in
-`build/handoff_dense/` from the derivative's layout. `doc/integration.rst`,
+`make dense-handoff` writes and checks the views of the derivative in
+`build/handoff_dense/` from its layout (release 1.3; `DENSE_SPARES=` and
+another `DENSE` folder give those of release 1.2). `doc/integration.rst`,
 *Changes in release 1.2*, says what the chip sees change: the outline, the
 abstract, the pin positions, the straps and bumps, the scan chains, the
-offsets and the port timing against release 1.1.1.
+offsets and the port timing against release 1.1.1; *Changes in release
+1.3* says that the outline, pins and abstract stay and gives the port
+timing against release 1.2.
+
+## Release 1.3, spare cells in the derivative
+
+<img src="doc/images/prach_dense_spares.png" width="480" alt="Placed derivative with its 122 spare-cell islands framed in magenta: a grid over the core, denser in the east strip of the detector and report queue, between the east macros and in the ring region">
+
+Release 1.3 is commit 2df461d (record 5283d4d). It revises `prach_dense` to carry spare cells
+in its base layers, so that a small functional fix can later be made in metal
+alone: the same function, netlist, outline, macros, pins, clocks, modes and
+targets as release 1.2. The flow stage `spares` (`flow/spares.tcl`, on where
+`FLOW_SPARES` is 1) places 122 islands of 16 cells between scan stitching and
+detailed placement, holds them FIRM and dont_touch, ties every input low
+through the island's tie cells and leaves every output open. Every spare's
+name begins with `spare_`. The plan is `doc/spares.rst`, reviewed as
+`doc/design_review.rst` records (S1 to S15); the trials are in
+`runs/33_spare_cells.rst` and the release runs in `runs/34_release_1_3.rst`.
+
+| Kind | Cell | Count | Area (um2) | Share of the other standard cells, routed |
+|---|---|---|---|---|
+| two-input NAND | `NAND2x1_ASAP7_75t_L` | 244 | 21.3 | 0.14% |
+| two-input NOR | `NOR2x1_ASAP7_75t_L` | 244 | 21.3 | 0.14% |
+| inverter | `INVx1_ASAP7_75t_L` | 244 | 10.7 | 0.07% |
+| AOI21 | `AOI21x1_ASAP7_75t_L` | 122 | 14.2 | 0.09% |
+| OAI21 | `OAI21x1_ASAP7_75t_L` | 122 | 14.2 | 0.09% |
+| two-to-one mux (with an inverter) | `AO22x1_ASAP7_75t_L` | 122 | 16.0 | 0.10% |
+| buffer, two strengths | `BUFx2_ASAP7_75t_L`, `BUFx4_ASAP7_75t_L` | 122 + 122 | 8.9 + 12.5 | 0.14% |
+| scan flip-flop, on its domain's root clock, in no chain | `SDFHx1_ASAP7_75t_L` | 244 (16 on `ring_clk`) | 88.9 | 0.58% |
+| tie-low, ten inputs at most | `TIELOx1_ASAP7_75t_R` | 366 | 16.0 | 0.10% |
+| all | | 1,952 | 224.1 | 1.45% |
+
+The islands stand on a grid of 18.7 um, derived from the wire a fix can
+afford at SS, with more in the likely zones (the detector and report queue,
+the combiner, the ring node's region) and none in the macros' halos and pin
+channels or the ring region's south edge. No standard cell is more than
+19.7 um from a spare of each kind (`check-placed-dense`, limit 20 um). The
+utilization is 64.01% at the floorplan for the function's netlist, as the
+target asks, and 64.50% with the spares' area; the routed layout holds
+70.56% of the core with the spares and 70.07% without. The spares add about
+2.3 uW of leakage at TT by the Liberty tables, and their clock pins about
+0.2 mW of clock power on the workload. The chip sees no change in the
+outline, the pins or the abstract (`prach.lef` is byte for byte that of
+release 1.2).
+
+Release 1.2 is still built from main with the spares off:
+`make dense-gds DENSE_SPARES= DENSE=build/dense_1_2` gave its final DEF
+(SHA-256 b20cea2d...) in the clean clone of the record run, where `prach`
+and `prach_eco1` rebuilt to the final DEFs of runs 29 and 31 (a71077ec...
+and 132ae5b7...) and the derivative to ef52f201....
+
+In one clean clone of 2df461d, `make signoff SIGNOFF_FLAGS=--record` ran
+uninterrupted in 2 h 18 min (peak 28.5 GB) and gave SIGNOFF OPEN at all
+three levels: `prach_dense` 27 passed, `prach` 27 and `prach_eco1` 28, with
+`drc` open on the M4.S.2 `tool:` row alone; the own checks of all three
+passed. The record is commit 5283d4d. In a clean clone of 5283d4d,
+`signoff run signoff/prach_dense.toml --release` gave SIGNOFF FAIL on the M4.S.2 `tool:` row alone (28 passed, the record check among them with 19 of 19 figures within 2%), which a release run may not leave open. The spares
+moved the deck's default draw from 168 to 180 markers, so the three draws
+were run again on the new layout: every connected pin beside a stripe end
+that a window held whole carries a marker (99 of 99, 42 of 42 and 49 of 49). `make dense-handoff` wrote and
+checked the views: every stand-alone constraint file read back within 0.421
+ps and every model within 1.84 ps of flat timing. Release 1.3 is handed off
+as it stands and is **not signed off**.
+
+The three open items of release 1.2 were settled as follows. The models'
+optimism on the scan inputs' hold came from the top's driver timing a long
+input wire as one lumped load; the view scripts now take that excess back
+(run 32), and on this layout the models read at most 1.84 ps better, where
+the old method reads 6.89 ps better. The read-back bound stays at 1.5 ps
+with its cause, since the router's timer times an input's asynchronous
+checks at the other analysis' slew (run 32); no difference here exceeds
+0.421 ps. `make signoff` in its committed form ran end to end (above).
+
+What stays open: the M4.S.2 row at every level, the spare mix's limits that
+the review found (no AND2, OR2 or tie-high cell, a configuration bit needs
+four islands' muxes), the ring region that reaches into a pin channel
+(inherited from release 1.2), and the checks that find spares by name, which
+a fix must give its list of used spares.
 
 ## Release 1.2, the derivative `prach_dense`
 
@@ -299,6 +387,6 @@ on the M4.S.2 `tool:` row alone (`runs/20_release.rst`).
 | `scripts/` | The project's own checks and generators |
 | `signoff/` | The sign-off configurations of both levels, the locked limits and the pending list |
 | `mk/` | Make includes: the project's checks and the ECO build |
-| `doc/` | Specification, interface, integration notes, design review |
+| `doc/` | Specification, interface, integration notes, design review, the derivative's plan and its spare-cell plan |
 | `runs/` | The run table and the record of each decisive run |
 | `tools/` | Everything that names the tools of synthesis, layout, simulation and equivalence |
