@@ -149,7 +149,7 @@ run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
 verdicts of the sign-off command are printed in short). `make ci` on a clean clone of
 commit 8c1ea1a with an empty home folder, alone on the machine, gave 16
 passed, 0 failed in 14 minutes, with the longer bench list of release 1.1.1. With the derivative's four tests, `.ci/run` on a clean clone of commit
-1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes. With the spare cells' test, `.ci/run` on a clean clone of commit 7a5d2ed with an empty home folder gave 21 passed, 0 failed in 31 minutes, beside the rebuild and first sign-off of `make signoff`.
+1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes. With the spare cells' test, `.ci/run` on a clean clone of commit 7a5d2ed with an empty home folder gave 21 passed, 0 failed in 31 minutes, beside the rebuild and first sign-off of `make signoff`. Alone on the machine, on a clean clone of commit 2a7af30 (release 1.3's records), it gave 21 passed, 0 failed in 19 minutes.
 `make signoff` rebuilds all three levels from synthesis to GDS and runs the
 three whole sign-offs one after the other at 14 cores each, then the
 project's own checks on each layout. In run 34 it ran uninterrupted in 2 h 18
