@@ -112,13 +112,38 @@ Bits     Field
 61:59    Event flags, as above
 58       A transform of this occasion has saturated
 57:52    Occasion number, modulo 64
-51:48    0
+51:48    ``ANTENNA_MASK`` that the occasion was processed with (release
+         1.4 and later; 0 in releases 1.0 to 1.3)
 47:32    Detection reports of the occasion, queued or lost
 31:0     0
 =======  =============================================================
 
 An occasion with no enabled antenna, or with ``ROOT_COUNT`` 0, sends only its
 occasion-end report, with a count of 0.
+
+From release 1.4 of the block, bits 51:48 of the occasion-end report give the
+``ANTENNA_MASK`` bits 3:0 of the armed set that the occasion's accepted strobe
+took, which is the mask that the engine processed the occasion with. ``P[b]``
+in the occasion's detection reports sums the power of exactly these antennas,
+so a packetizer can scale or compare the reports without knowing when the
+ring wrote the register. The field follows the occasion, not the register:
+
+* An occasion whose mask is 0 reports 0 here. An occasion with ``ROOT_COUNT``
+  0 and a nonzero mask reports that mask, although no transform ran.
+* A commit between two strobes reaches only the occasion whose strobe comes
+  after it is armed (see *Configuration transfer*); each end report carries
+  the mask of its own occasion, even when the commit landed while that
+  occasion was still captured or processed.
+* An end report can leave the block after the next occasion's strobe has been
+  accepted, or after that occasion has been processed, when ``rpt_ready``
+  holds the queue or the next occasion is short. It still carries the mask of
+  the occasion that it ends, never the armed value or that of the occasion in
+  process when it leaves.
+* A core reset abandons the occasion in progress and empties the queue, so no
+  end report of that occasion leaves.
+
+Detection reports do not change: their bits 51:48 remain the root slot.
+Releases 1.0 to 1.3 send 0 in bits 51:48 of the occasion-end report.
 
 From release 1.1 of the block, a preamble whose main lobe is split between
 the last bin of one cyclic-shift window and the first bin of the next gives
