@@ -10,7 +10,7 @@ ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 ECO2_RTL = $(addprefix $(ECO2_SOURCE)/,$(RTL))
 ECO2_NETLIST := $(ECO2)/synth/prach.v
 
-.PHONY: eco2-source eco2-synth early-eco2
+.PHONY: eco2-source eco2-synth early-eco2 equiv-eco2
 
 # Copy the sources and apply release 1.1's patches, then this change's
 eco2-source: $(ECO2)/design.json
@@ -40,3 +40,8 @@ $(ECO2_NETLIST): $(ECO2_STAMPS)/synth.sha
 # Sign-off's early check on the synthesized netlist of the changed RTL
 early-eco2: $(ECO2_NETLIST) $(ECO2)/design.json
 	$(call signoff_logged,signoff/prach_dense_eco2.toml --early $(ECO2_NETLIST),build/signoff/early_prach_dense_eco2.log)
+
+# Equivalence of the ECO layout's netlist with the changed RTL
+ECO2_EQUIV_NETLIST ?= $(ECO2_FLOW)/final.v
+equiv-eco2: $(ECO2_NETLIST)
+	@RTL_FILES="$(ECO2_RTL)" LIBERTY="$(SYNTH_REF_LIBS)" $(EQUIV) $(ECO2)/equiv $(ECO2_EQUIV_NETLIST) $(ECO2)/synth scan
