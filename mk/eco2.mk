@@ -10,7 +10,7 @@ ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 ECO2_RTL = $(addprefix $(ECO2_SOURCE)/,$(RTL))
 ECO2_NETLIST := $(ECO2)/synth/prach.v
 
-.PHONY: eco2-source eco2-synth early-eco2 equiv-eco2
+.PHONY: eco2-source eco2-synth early-eco2 equiv-eco2 eco2-layout eco2-gds
 
 # Copy the sources and apply release 1.1's patches, then this change's
 eco2-source: $(ECO2)/design.json
@@ -45,3 +45,69 @@ early-eco2: $(ECO2_NETLIST) $(ECO2)/design.json
 ECO2_EQUIV_NETLIST ?= $(ECO2_FLOW)/final.v
 equiv-eco2: $(ECO2_NETLIST)
 	@RTL_FILES="$(ECO2_RTL)" LIBERTY="$(SYNTH_REF_LIBS)" $(EQUIV) $(ECO2)/equiv $(ECO2_EQUIV_NETLIST) $(ECO2)/synth scan
+
+# Layout stages on the routed derivative, each from the output of the one before
+# Each stage is redone when its inputs' content changes. The routed base is the derivative that make dense-layout
+# builds in DENSE.
+ECO2_SPARES := eco/eco2_spares.tsv
+ECO2_ENV = FLOW_DIR=$(ECO2_FLOW) ECO2_BASE_DB=$(DENSE)/final.odb ECO2_SPARES=$(ECO2_SPARES) FLOW_SDC=$(SDC_FUNC)
+ECO2_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ECO2_WIRES = python3 scripts/eco2_wires.py
+
+define eco2_stamp
+	@mkdir -p $(ECO2_STAMPS) $(ECO2_FLOW)/reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of eco2 $(@F) changed"; fi
+endef
+
+$(ECO2_STAMPS)/netlist.sha: $(DENSE)/final.odb $(ECO2_SPARES) flow/eco2_netlist.tcl FORCE
+	$(eco2_stamp)
+$(ECO2_FLOW)/eco2_netlist.def: $(ECO2_STAMPS)/netlist.sha
+	@echo "eco2 stage netlist"
+	$(ECO2_ENV) $(PNR) flow/eco2_netlist.tcl > $(ECO2_FLOW)/eco2_netlist.log 2>&1 || { tail -20 $(ECO2_FLOW)/eco2_netlist.log; exit 1; }
+	$(LOG_CHECK) $(ECO2_FLOW)/eco2_netlist.log
+
+$(ECO2_STAMPS)/cut.sha: $(ECO2_FLOW)/eco2_netlist.def $(ECO2_SPARES) scripts/eco2_wires.py FORCE
+	$(eco2_stamp)
+$(ECO2_FLOW)/eco2_cut.def: $(ECO2_STAMPS)/cut.sha
+	@echo "eco2 stage cut"
+	$(ECO2_WIRES) cut --def $(ECO2_FLOW)/eco2_netlist.def --table $(ECO2_SPARES) $(addprefix --lef ,$(ECO2_LEFS)) --out $@ \
+	  | tee $(ECO2_FLOW)/reports/eco2_cut.rpt
+
+$(ECO2_STAMPS)/route.sha: $(ECO2_FLOW)/eco2_cut.def $(ECO2_SPARES) flow/eco2_route.tcl FORCE
+	$(eco2_stamp)
+$(ECO2_FLOW)/eco2_route.def: $(ECO2_STAMPS)/route.sha
+	@echo "eco2 stage route"
+	$(ECO2_ENV) $(PNR) flow/eco2_route.tcl > $(ECO2_FLOW)/eco2_route.log 2>&1 || { tail -30 $(ECO2_FLOW)/eco2_route.log; exit 1; }
+	$(LOG_CHECK) $(ECO2_FLOW)/eco2_route.log
+
+$(ECO2_STAMPS)/splice.sha: $(ECO2_FLOW)/eco2_cut.def $(ECO2_FLOW)/eco2_route.def scripts/eco2_wires.py FORCE
+	$(eco2_stamp)
+$(ECO2_FLOW)/eco2_spliced.def: $(ECO2_STAMPS)/splice.sha
+	@echo "eco2 stage splice"
+	$(ECO2_WIRES) splice --def $(ECO2_FLOW)/eco2_cut.def --routed $(ECO2_FLOW)/eco2_route.def --taps $(ECO2_FLOW)/eco2_taps.tsv --out $@ \
+	  | tee $(ECO2_FLOW)/reports/eco2_splice.rpt
+
+$(ECO2_STAMPS)/final.sha: $(ECO2_FLOW)/eco2_spliced.def flow/eco2_final.tcl $(CORNERS) $(SDC_FUNC) FORCE
+	$(eco2_stamp)
+$(ECO2_FLOW)/final.odb: $(ECO2_STAMPS)/final.sha
+	@echo "eco2 stage final"
+	$(ECO2_ENV) $(PNR) flow/eco2_final.tcl > $(ECO2_FLOW)/final.log 2>&1 || { tail -30 $(ECO2_FLOW)/final.log; exit 1; }
+	$(LOG_CHECK) $(ECO2_FLOW)/final.log
+$(ECO2_FLOW)/final.def $(ECO2_FLOW)/final.v $(ECO2_FLOW)/final.spef: $(ECO2_FLOW)/final.odb
+
+# The nets and layers that the change rerouted, against the routed base
+$(ECO2_FLOW)/reports/masks.rpt: $(ECO2_FLOW)/final.def $(DENSE)/final.def scripts/eco2_wires.py
+	$(ECO2_WIRES) masks --before $(DENSE)/final.def --after $(ECO2_FLOW)/final.def $(addprefix --lef ,$(ECO2_LEFS)) > $@
+	@tail -3 $@
+
+eco2-layout: $(ECO2_FLOW)/final.odb $(ECO2_FLOW)/reports/masks.rpt
+	@cat $(ECO2_FLOW)/reports/final_summary.rpt
+
+# GDS of the ECO layout
+eco2-gds: $(ECO2_FLOW)/final.gds
+$(ECO2_FLOW)/final.gds: $(ECO2_FLOW)/final.odb $(ECO2_FLOW)/final.def scripts/merge_gds.py
+	$(GDS_MERGE) --def $(ECO2_FLOW)/final.def --lyt $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --gds ,$(GDS_CELLS)) --top prach --allow-empty 'fakeram.*' --out $@ > $(ECO2_FLOW)/gds.log 2>&1 \
+	  || { cat $(ECO2_FLOW)/gds.log; exit 1; }
+	@cat $(ECO2_FLOW)/gds.log

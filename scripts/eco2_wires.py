@@ -207,71 +207,104 @@ def level(layer):
     return LAYER_ORDER.index(layer) if layer in LAYER_ORDER else len(LAYER_ORDER)
 
 
-# Remove a net's wiring at the pins that it lost, then the low wiring that no longer joins anything
-# Terminals are the kept pins and the wires above the cut layers. A low piece goes when the terminals stay joined
-# as before without it. Some pieces stay in any case: one that touches an upper wire, so that each via up keeps its
-# landing wire, and a patch with the wires that it touches, since the router drew it for a rule at that line end.
+# Centre-line points of one wiring element, as the router joins them: (layer, x, y, side)
+# A wire joins at its two ends and along its length, a via at its point on each of its two metals, and a patch at
+# its anchor point.
+def element_points(layer, rest, vias):
+    points, previous = [], None
+    for match in POINT.finditer(rest):
+        x = previous[0] if match.group(1) == "*" else int(match.group(1))
+        y = previous[1] if match.group(2) == "*" else int(match.group(2))
+        previous = (x, y)
+        points.append((x, y))
+    if "RECT" in rest:
+        return "patch", layer, [points[0]]
+    if len(points) == 2:
+        return "wire", layer, points
+    names = [word for word in POINT.sub("", rest).split() if word != "MASK" and not word.isdigit()]
+    metals = sorted({via_layer for via_layer, _ in vias[names[0]] if via_layer.startswith("M")}, key=level)
+    return "via", metals, points
+
+
+def on_wire(point, ends):
+    (x1, y1), (x2, y2) = ends
+    x, y = point
+    return min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2) and (x1 == x2 or y1 == y2)
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+# Remove a net's wiring at the pins that it lost, then the dead ends that this leaves on the low layers
+# A dead end joins the rest on one side at most and lands on no kept pin. Some pieces stay in any case: a shape
+# above the cut layers, a piece that joins one, so that each via up keeps its landing wire, and a patch that still
+# joins its wire, since the router drew it for a rule at that line end.
 def cut_net(name, elements, lost, kept, widths, vias):
-    shapes = [element_shapes(layer, rest, widths, vias) for _, layer, rest in elements]
-    removed = set()
-    for index, element_shape in enumerate(shapes):
-        for layer, box in element_shape:
-            if any(layer == pin_layer and touches(box, pin_box) for pin_layer, pin_box in lost):
-                removed.add(index)
-    for index in removed:
-        for layer, box in shapes[index]:
-            if any(layer == pin_layer and touches(box, pin_box) for pin_layer, pin_box in kept):
-                fail(f"{name}: a wire on a lost pin also lands on a kept pin")
+    parts = [element_points(layer, rest, vias) for _, layer, rest in elements]
     top = level(CUT_TOP)
 
-    def joined(first, second):
-        return any(layer == other_layer and touches(box, other_box)
-                   for layer, box in first for other_layer, other_box in second)
+    # Places where an element joins: (layer, x, y) for each side
+    def places(part):
+        kind, layer, points = part
+        if kind == "via":
+            return [(metal, points[0][0], points[0][1]) for metal in layer]
+        if kind == "patch":
+            return [(layer, points[0][0], points[0][1])]
+        return [(layer, x, y) for x, y in points]
 
-    upper = {index for index, element_shape in enumerate(shapes) if any(level(layer) > top for layer, _ in element_shape)}
-    patches = {index for index, (_, _, rest) in enumerate(elements) if "RECT" in rest} - removed
-    guarded = {index for index in range(len(shapes)) if index not in removed and
-               any(joined(shapes[index], shapes[other]) for other in upper | patches)} | patches
-    pins = [[shape] for shape in kept]
+    def meets(index, other):
+        kind, layer, points = parts[index]
+        other_kind, other_layer, other_points = parts[other]
+        found = set()
+        for place in places(parts[index]):
+            for other_place in places(parts[other]):
+                if place == other_place:
+                    found.add(place)
+            if other_kind == "wire" and place[0] == other_layer and on_wire(place[1:], other_points):
+                found.add(place)
+        if kind == "wire":
+            for other_place in places(parts[other]):
+                if other_place[0] == layer and on_wire(other_place[1:], points):
+                    found.add(other_place)
+        return found
 
-    # Groups of terminals that the remaining wiring joins
-    def partition(left):
-        nodes = [("element", index) for index in sorted(left)] + [("pin", index) for index in range(len(pins))]
-        parent = {node: node for node in nodes}
+    def on_pins(index, pins):
+        return any(place[0] == pin_layer and inside(place[1:], box)
+                   for place in places(parts[index]) for pin_layer, box in pins)
 
-        def find(node):
-            while parent[node] != node:
-                parent[node] = parent[parent[node]]
-                node = parent[node]
-            return node
-
-        def geometry(node):
-            return shapes[node[1]] if node[0] == "element" else pins[node[1]]
-
-        for first in range(len(nodes)):
-            for second in range(first + 1, len(nodes)):
-                if joined(geometry(nodes[first]), geometry(nodes[second])):
-                    parent[find(nodes[first])] = find(nodes[second])
-        groups = collections.defaultdict(set)
-        for node in nodes:
-            if node[0] == "pin" or node[1] in upper or node[1] in guarded:
-                groups[find(node)].add(node)
-        return sorted(sorted(group) for group in groups.values())
-
-    left = set(range(len(shapes))) - removed
-    reference = partition(left)
+    removed = {index for index in range(len(parts)) if on_pins(index, lost)}
+    for index in removed:
+        if on_pins(index, kept):
+            fail(f"{name}: a wire on a lost pin also lands on a kept pin")
+    upper = {index for index, (kind, layer, _) in enumerate(parts)
+             if any(level(metal) > top for metal in (layer if kind == "via" else [layer]))}
     changed = True
     while changed:
         changed = False
-        for index in sorted(left):
-            if index in upper or index in guarded:
+        for index in range(len(parts)):
+            if index in removed or index in upper:
                 continue
-            if partition(left - {index}) == reference:
-                left.discard(index)
+            pinned = on_pins(index, kept)
+            sides = set()
+            for other in range(len(parts)):
+                if other != index and other not in removed:
+                    joins = meets(index, other)
+                    if joins and other in upper:
+                        sides.add("upper")
+                    sides |= joins
+            if "upper" in sides:
+                continue
+            if parts[index][0] == "patch" and sides:
+                continue
+            # A via on a kept pin stays while it joins a wire; one that joins nothing else is a lone pad
+            if pinned and (parts[index][0] != "via" or sides):
+                continue
+            if len(sides) <= 1:
                 removed.add(index)
                 changed = True
     return [element for index, element in enumerate(elements) if index not in removed], \
-        collections.Counter(elements[index][1] + ("" if len(shapes[index]) == 1 else " via") for index in removed)
+        collections.Counter(elements[index][1] + (" via" if parts[index][0] == "via" else "") for index in removed)
 
 
 def read_table(path):
@@ -375,6 +408,50 @@ def splice(arguments):
     print(f"wrote {arguments.out}")
 
 
+def masks(arguments):
+    counts = {}
+    nets = {}
+    for side, path in (("before", arguments.before), ("after", arguments.after)):
+        text = open(path).read()
+        span = sections(text)
+        vias = def_vias(text, span["VIAS"])
+        _, blocks = net_blocks(text, span["NETS"])
+        nets[side] = {}
+        for name, block in blocks.items():
+            _, elements = split_block(block)
+            nets[side][name] = collections.Counter(f"{layer} {rest}" for _, layer, rest in elements)
+        counts[side] = vias
+    tech_vias = read_lef(arguments.lef, 1000)[1]
+    layers = collections.Counter()
+    changed_nets = []
+    for name in sorted(set(nets["before"]) | set(nets["after"])):
+        before = nets["before"].get(name, collections.Counter())
+        after = nets["after"].get(name, collections.Counter())
+        if before == after:
+            continue
+        changed_nets.append(name)
+        for element in (before - after) + (after - before):
+            layer, rest = element.split(" ", 1)
+            names = [word for word in POINT.sub("", rest).split() if word not in ("MASK", "RECT") and not word.isdigit()
+                     and not word.startswith("(") and not word.startswith("-")]
+            if names and "RECT" not in rest:
+                shapes = tech_vias.get(names[0]) or counts["after"].get(names[0]) or counts["before"].get(names[0])
+                if not shapes:
+                    fail(f"unknown via {names[0]}")
+                for via_layer in {via_layer for via_layer, _ in shapes}:
+                    layers[via_layer] += 1
+            else:
+                layers[layer] += 1
+    ordered = sorted(layers, key=level)
+    print(f"nets whose wiring changed: {len(changed_nets)}")
+    for name in changed_nets:
+        print(f"  {name}")
+    print("shapes added or removed by layer: " + ", ".join(f"{layer} {layers[layer]}" for layer in ordered))
+    print("mask list: " + " ".join(ordered))
+    untouched = [layer for layer in LAYER_ORDER if layer not in layers]
+    print("untouched layers: " + " ".join(untouched))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -388,8 +465,14 @@ def main():
     splice_parser.add_argument("--routed", required=True)
     splice_parser.add_argument("--taps", required=True)
     splice_parser.add_argument("--out", required=True)
+    masks_parser = commands.add_parser("masks", help="list the nets and layers whose wiring differs between two DEFs")
+    masks_parser.add_argument("--before", required=True)
+    masks_parser.add_argument("--after", required=True)
+    masks_parser.add_argument("--lef", action="append", required=True)
     arguments = parser.parse_args()
-    if arguments.command == "cut":
+    if arguments.command == "masks":
+        masks(arguments)
+    elif arguments.command == "cut":
         cut(arguments)
     elif arguments.command == "splice":
         splice(arguments)

@@ -13,6 +13,15 @@ synth = "$eco2/synth/prach.v"
 def = "$eco2/flow/final.def"
 gds = "$eco2/flow/final.gds"
 
+# What the ECO keeps from the routed derivative of release 1.3 that make dense-layout builds
+# The change is metal-only: every cell keeps its master, name and place, fill included, and only the layers of the
+# mask list (M1, V1, M2, V2 and M3, runs/36_eco2.rst) carry new or removed shapes. Every layer above them stays
+# as it was, wires, vias and supply straps alike.
+[frozen]
+start = "$dense/final.def"
+keep = ["outline", "pins", "pin_order", "ports", "placement", "base_layers", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prach_func.sdc"]
@@ -80,3 +89,27 @@ sources.VSS = [["M9", 25.76, 25.0], ["M9", 68.96, 25.0], ["M9", 112.16, 25.0], [
 figure = "die_area_um2"
 min = 47110
 max = 47190
+
+# The ECO's own bounds, derived in runs/36_eco2.rst
+# A metal-only change adds, removes, resizes and moves no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The nets whose wiring the change redraws: 14 new nets, 9 nets that gain pins (the mask, the end strobe, the
+# buffer select and the old next values), 6 tie nets that lose pins, and 4 next-value nets that lose the register
+[[goal]]
+figure = "nets_rerouted"
+max = 33
