@@ -387,12 +387,13 @@ check-placed-fails: $(BUILD)/placed.def
 # The tests that CI runs, one make target each, in order
 # Sign-off's function checks with mutants, the model's self-test, the simulation tests with their deliberate
 # bugs, the flow through placement with equivalence and the early check, the placed design's own checks, and the
-# derivative's flow through placement with its placement check and the early check on its placed DEF.
+# derivative's flow through placement with its placement check and the early check on its placed DEF, and the early check on
+# the synthesized netlist of release 1.4's change.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-SIGNOFF_CI_CORES ?= 7
+SIGNOFF_CI_CORES ?= 5
 CI_TESTS := test-signoff-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
   check-design-files synth place equiv-placed early check-placed check-placed-fails \
-  test-placed-cells test-placed-scan early-eco dense-place check-placed-dense check-placed-dense-fails check-placed-spares-fails early-dense-placed
+  test-placed-cells test-placed-scan early-eco dense-place check-placed-dense check-placed-dense-fails check-placed-spares-fails early-dense-placed early-eco2
 ci: tools-present
 	@passed=0; failed=0; \
 	for test in $(CI_TESTS); do \
@@ -404,17 +405,20 @@ ci: tools-present
 	test $$failed -eq 0
 ci-tests:
 	@echo $(CI_TESTS)
-# Both levels run side by side, each with SIGNOFF_CI_CORES, and print their reports in turn. The verdict line of
+# The three levels run side by side, each with SIGNOFF_CI_CORES, and print their reports in turn. The verdict line of
 # a partial run is printed in short, since its count of passed checks reads like the closing line of a test runner.
-test-signoff-function: $(ECO)/design.json
+test-signoff-function: $(ECO)/design.json $(ECO2)/design.json
 	@mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) > build/signoff/ci_prach.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run signoff/prach_eco1.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
 	  --out build/signoff/prach_eco1_function > build/signoff/ci_prach_eco1.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run signoff/prach_dense_eco2.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
+	  --out build/signoff/prach_dense_eco2_function > build/signoff/ci_prach_dense_eco2.log 2>&1 & eco2=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	for level in prach prach_eco1; do \
+	wait $$eco2 || status=1; \
+	for level in prach prach_eco1 prach_dense_eco2; do \
 	  grep -v '^SIGNOFF ' build/signoff/ci_$$level.log; \
 	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/ci_$$level.log | tail -1); \
 	  echo "$$level: verdict $${verdict:-missing} on $(SIGNOFF_CI_CHECKS) alone, log build/signoff/ci_$$level.log"; \
@@ -430,7 +434,7 @@ test-placed-scan: $(BUILD)/placed.v
 	$(MAKE) -f mk/checks.mk check-scan check-scan-fails CHECK_NETLIST=$(BUILD)/placed.v
 
 clean-flow:
-	rm -rf $(BUILD) $(ECO) $(DENSE)
+	rm -rf $(BUILD) $(ECO) $(DENSE) $(ECO2)
 
 # The project's own checks of what sign-off does not measure, on the final layout, each also on a bad input
 own-checks: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
@@ -450,29 +454,33 @@ drc-seeds: $(BUILD)/final.gds $(BUILD)/final.def
 
 # Rebuild from synthesis to GDS, then run the whole sign-off and the own checks
 # The own checks run whatever the verdict, and the target fails when either fails. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-# All three levels are built first, then signed off one after the other with SIGNOFF_CORES each. Side by side they
+# All four levels are built first, then signed off one after the other with SIGNOFF_CORES each. Side by side they
 # ran out of the machine's 47 GB: each run's own process holds 8 to 9.5 GB and each timing session up to 3.4 GB, and
 # the system stopped two of three runs at five cores each, and one of two at seven cores each.
-# SIGNOFF_ECO_FLAGS and SIGNOFF_DENSE_FLAGS go to one level alone.
+# SIGNOFF_ECO_FLAGS, SIGNOFF_DENSE_FLAGS and SIGNOFF_ECO2_FLAGS go to one level alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
 SIGNOFF_DENSE_FLAGS ?=
+SIGNOFF_ECO2_FLAGS ?=
 SIGNOFF_CORES ?= 14
-SIGNOFF_LEVELS := prach prach_eco1 prach_dense
+SIGNOFF_LEVELS := prach prach_eco1 prach_dense prach_dense_eco2
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds final
 	$(MAKE) eco-layout eco-gds
 	$(MAKE) dense-layout dense-gds
+	$(MAKE) eco2-layout eco2-gds
 	@mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/prach_dense.toml $(SIGNOFF_FLAGS) $(SIGNOFF_DENSE_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_dense.log 2>&1 || status=$$?; \
+	$(SIGNOFF) run signoff/prach_dense_eco2.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO2_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_dense_eco2.log 2>&1 || status=$$?; \
 	$(SIGNOFF) run signoff/prach.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach.log 2>&1 || status=$$?; \
 	$(SIGNOFF) run signoff/prach_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_eco1.log 2>&1 || status=$$?; \
 	for level in $(SIGNOFF_LEVELS); do cat build/signoff/$$level.log; done; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) own-checks-dense || status=1; \
+	$(MAKE) own-checks-eco2 || status=1; \
 	exit $$status
 
 FORCE:
