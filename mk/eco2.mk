@@ -10,7 +10,7 @@ ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 ECO2_RTL = $(addprefix $(ECO2_SOURCE)/,$(RTL))
 ECO2_NETLIST := $(ECO2)/synth/prach.v
 
-.PHONY: eco2-source eco2-synth early-eco2 equiv-eco2 eco2-layout eco2-gds
+.PHONY: eco2-source eco2-synth early-eco2 equiv-eco2 eco2-layout eco2-gds eco2-picture
 
 # Copy the sources and apply release 1.1's patches, then this change's
 eco2-source: $(ECO2)/design.json
@@ -111,3 +111,12 @@ $(ECO2_FLOW)/final.gds: $(ECO2_FLOW)/final.odb $(ECO2_FLOW)/final.def scripts/me
 	  $(addprefix --gds ,$(GDS_CELLS)) --top prach --allow-empty 'fakeram.*' --out $@ > $(ECO2_FLOW)/gds.log 2>&1 \
 	  || { cat $(ECO2_FLOW)/gds.log; exit 1; }
 	@cat $(ECO2_FLOW)/gds.log
+
+# The routed ECO layout with its used spares framed and the new nets' wires drawn
+eco2-picture: $(ECO2_FLOW)/final.def
+	FLOW_DEF=$(ECO2_FLOW)/final.def FLOW_IMAGE=$(abspath $(ECO2_FLOW)/final_die.png) FLOW_PICTURE_DIE=1 $(PICTURE) flow/picture.tcl \
+	  > $(ECO2_FLOW)/final_die.log 2>&1 || { tail -20 $(ECO2_FLOW)/final_die.log; exit 1; }
+	python3 scripts/mark_eco2.py --def $(ECO2_FLOW)/final.def --table $(ECO2_SPARES) --image $(ECO2_FLOW)/final_die.png \
+	  --out $(ECO2_FLOW)/final_marked.png --zoom 120,80,247,180 --zoom-out $(ECO2_FLOW)/final_zoom.png
+	convert $(ECO2_FLOW)/final_marked.png -resize 640x -colors 64 doc/images/prach_dense_eco2.png
+	convert $(ECO2_FLOW)/final_zoom.png -resize 640x -colors 64 doc/images/prach_dense_eco2_path.png
