@@ -54,7 +54,8 @@ Which registers hold the mask
 
 The sequencer stores the engine fields of each capture buffer at its accepted
 strobe, in ``u_processor.u_sequencer.g_store[0]`` and ``g_store[1]``;
-``ANTENNA_MASK`` bits 3:0 are ``fields[201]`` to ``fields[204]``. The armed
+``ANTENNA_MASK`` bit ``i`` is ``fields[201 + i]`` (the mask is the top field of the
+packed engine fields, so bit 3 is ``fields[204]``). The armed
 copy in ``u_config_sync`` is not the right source, because a commit can
 change it while an occasion is processed. The stored copy is selected by
 ``processing_buffer``, and three of the four selections exist as nets:
@@ -71,9 +72,14 @@ Bit    Selected mask                               Source
                                                    (buffer 0)
 =====  ==========================================  =====================
 
-``net1605`` is ``processing_buffer`` and ``net5576`` its complement. The
-stored fields still hold the occasion's mask when its end report is written,
-for these reasons:
+All five source nets carry the mask at true polarity: each ``OAI22`` takes
+both buffers' ``QN`` and so inverts back, and ``_031052_`` and ``_031054_``
+are inverters on the ``QN`` of ``fields[204]`` of buffers 0 and 1.
+``net1605`` is ``processing_buffer`` (a buffer after an inverter on its
+``QN``) and ``net5576`` its complement (two buffers on the ``QN``). The
+equivalence check of the changed netlist against the patched RTL proves the
+polarities and the bit order (run 36). The stored fields still hold the
+occasion's mask when its end report is written, for these reasons:
 
 * a buffer is stored only while it is free, and the buffer in process is
   owned from ``take`` until ``release_buffer``;
@@ -82,13 +88,22 @@ for these reasons:
 * ``processing_buffer`` changes only at ``take``, which needs the sequencer
   idle and not finishing, and ``finishing`` is set when the last detector
   job starts and cleared only when the detector is idle again.
+* An occasion with no enabled antenna or with ``ROOT_COUNT`` 0 runs one
+  detector job too: the sequencer goes from ``SETUP`` straight to
+  ``DETECT`` and starts the detector with ``det_end_only``, which sets
+  ``finishing`` in the same cycle. The detector goes from ``IDLE`` to
+  ``FINISH`` and holds ``det_busy`` until it is back in ``IDLE``, and the
+  sequencer's three-cycle ``detector_hold`` covers the cycle before
+  ``det_busy`` rises. So a short next occasion whose buffer is already full
+  waits for the end report as well.
 
 So a strobe, a commit or the next occasion's capture during the last root
 reaches only the other buffer, and no register is needed for the field: the
 change uses no spare flip-flop, adds no register to a chain, and leaves the
 chain lengths and the scan check's counts of scan flip-flops as they are. The
-testbench run ``end_mask`` covers a commit during processing and end reports
-that leave after the next strobe (run 35).
+testbench runs of ``end_mask`` cover a commit during processing, end reports
+that leave after the next strobe, and a ``ROOT_COUNT`` 0 occasion followed at
+once by a short one with another mask (run 35).
 
 Logic change
 ------------
@@ -132,15 +147,17 @@ bit 51                 ``spare_090_aoi21_5``  ``_080115_``, ``eco2_mask_3``,    
 bit 51, inverter       ``spare_090_inv_12``   ``eco2_end_inverted_51``                ``eco2_end_51`` to ``D``
 =====================  =====================  ======================================  ========================
 
-Fourteen spares are used: four ``mux``, two ``buf4``, two ``buf2``, two
+Fourteen spares are used: two ``mux``, two ``buf4``, two ``buf2``, two
 ``nor2``, two ``nand2``, two ``inv``, one ``aoi21`` and one ``oai21``. The
 island beside the report register has one mux, so the four bits take four
-different forms of the same function; each is a two-level AND-OR with the old
+different forms of the same function, each two gate levels deep with the old
 value as the late input. A ``NOR2`` with one input left on its tie net is the
 inverter where both of the island's inverters are in use. The hold buffers
-stay, now driving only the new gate. The table holds 44 rows: the used pins
-of the 14 spares (inputs moved off their tie nets, outputs onto new nets) and
-the four registers' ``D`` pins.
+stay, now driving only the new gates. The inputs in the table above are in
+pin order (``A1``, ``A2``, ``B1``, ``B2``, or ``A1``, ``A2``, ``B``, or ``A``,
+``B``); ``eco/eco2_spares.tsv`` names each pin. It holds 44 rows: the used
+pins of the 14 spares (inputs moved off their tie nets, outputs onto new
+nets) and the four registers' ``D`` pins.
 
 Timing
 ------
@@ -163,11 +180,12 @@ the block's worst path             20.1           20.1          13.3         13.
 
 The gates added on the old next value stand within 4 um of both the hold
 buffer and the register, so they fall under the budget of 75 ps within 14 um
-of :doc:`spares`. They cost 43 to 59 ps, the most on bit 49, whose path has
-two gates. The mask's wires run about 150 um, beyond any island budget, and
+of :doc:`spares`. They cost 43 to 59 ps, the most on bit 49, whose old value
+passes a ``NOR2`` and an ``OAI21``. The mask's wires run about 150 um, beyond any island budget, and
 are judged against their own slack, which stays above 230 ps. The new loads
 on the end strobe cost its other paths 37 ps of their 149 ps. Hold improves
-on every changed path, because each gains a gate. The block's worst paths in
+on every path of the old value, because each gains a gate; the new paths from
+the end strobe and the mask have their own figures above, all over 36 ps. The block's worst paths in
 both modes are elsewhere and do not move. Shift mode holds ``scan_en`` at 1,
 where the report register takes its scan input, so the change adds no shift
 path.
@@ -182,10 +200,15 @@ gains a pin keeps all its wiring and is tapped at its nearest pin by a short
 new wire. A net that loses a pin loses the via onto that pin and the low
 wiring that then joins nothing, but keeps every shape above M3 and the
 landing wire of each via up (``scripts/eco2_wires.py``). The mask list is
-therefore M1 (the via pads on the pins), V1, M2, V2 and M3. It cannot be
-shorter, because the cells' pins are on M1 and a route between two cells
-needs both routing directions (M2 and M3). Every layer from V3 up is
-unchanged; sign-off's ``[frozen]`` check holds them.
+therefore M1 (the via pads on the pins), V1, M2, V2 and M3. The flow routes
+signals from M2 up and uses M1 only for pin access, as the base layout does,
+and a route between two cells needs both directions (M2 and M3), so the list
+cannot be shorter under the flow's rules. Every layer from V3 up is
+unchanged; sign-off's ``[frozen]`` check holds them. The shapes that stay of a
+net that lost pins remain joined to the rest of that net, as the router's
+check and sign-off's trace of opens confirm (run 36); the kit has no antenna
+rules. Island 090's tie net ``spare_090_tie_net_4`` loses all its inputs and
+keeps its driver and the wiring up to its M4 wire.
 
 Reset, reports and scan
 -----------------------
@@ -199,6 +222,21 @@ Reset, reports and scan
   process, which the next occasion cannot overwrite (see above).
 * Scan shift: no flip-flop is added, and the register's scan input is
   untouched.
+
+Sign-off and hand-off
+---------------------
+
+The ECO level has its own sign-off configuration,
+``signoff/prach_dense_eco2.toml``, with the derivative's limits and outline
+goal, a ``[frozen]`` table from the routed release 1.3 layout that make
+builds (outline, pins, pin order, ports, placement, base layers, clock tree,
+and every layer above the mask list) and goals of 0 cells added, removed,
+resized and moved and at most 33 nets rerouted. ``make eco2-layout eco2-gds``
+builds the layout from a clean checkout after ``make dense-layout``, ``make
+eco2-handoff`` writes the views and checks them against flat timing, and
+``make signoff`` signs off all four levels with the project's own checks,
+which read the same table of used spares. The results are in the run
+records of release 1.4.
 
 Spare coverage after the change
 -------------------------------
