@@ -262,8 +262,39 @@ Clock tree and skew      counted as sinks of their root clock
 The checks find the spares by name. A fix that puts a spare to use keeps the
 name, so the fix must list its used spares: the hold-buffer and scan counts
 would otherwise leave a used buffer or a stitched flip-flop out, and the
-placement check would fail on its connected inputs. That list goes with the
-fix's frozen-layout table.
+placement check would fail on its connected inputs. The list is the fix's
+table of moved pins (``eco/eco2_spares.tsv`` for release 1.4), with one row
+for each pin and the columns instance, pin, old net and new net (``-`` for an
+output that had no net). Its instances whose names begin with ``spare_`` are
+the used spares. You give the table to each check with ``--used-spares``,
+and the checks change as follows:
+
+=======================  =====================================================================
+Check                    With the table of used spares
+=======================  =====================================================================
+Placement                expects each kind's count less its used spares, and checks the unused
+                         spares as above; every pin of the table must be on its new net, and
+                         no input of a used spare may stay on a tie net unless the table puts
+                         it there; the reach of the remaining spares is reported beside that
+                         of every spare, whole core and each zone above, and a reach over
+                         20 um is reported as a finding, not a failure
+Hold-buffer share        used spares count as function cells
+SLVT share               used spares count as function cells
+Scan                     a used spare flip-flop counts as a scan flip-flop and must be in a
+                         chain
+=======================  =====================================================================
+
+Every check stops on a table that it cannot read, on a row without exactly
+four fields and on an instance that the layout lacks. The limit of 20 um
+applies to the base layers at placement. After a fix the figures show how
+much of the spare coverage the fix used, so they are reported and not
+failed. A fix in metal has no placed DEF, so the placement check reads the
+routed DEF with ``--no-chains``, because its chain trace stops at the ports,
+which are buffered after the tree. The scan check traces the chains in the
+netlist instead. On a routed DEF the reach also covers the cells that the
+routed repairs added, so it can exceed the figure at placement.
+``make own-checks-eco2`` runs these checks on the layout of release 1.4, each
+also on a bad input (``used-spare-checks`` in ``mk/checks.mk``).
 
 What the chip sees
 ------------------

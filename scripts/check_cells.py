@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import spare_table
+
 UTILIZATION_PCT = 56.0
 UTILIZATION_ROUNDING_PCT = 0.5
 HOLD_SHARE_PCT = 10.0
@@ -96,6 +98,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT,
                         help="starting utilization in %% (release 1.0: 56, prach_dense: 64)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    parser.add_argument("--used-spares", metavar="TABLE", help="table of the spare cells that a change in metal uses")
     args = parser.parse_args()
 
     # Take the repair's own name for a hold buffer
@@ -123,6 +126,9 @@ def main():
     # Sort the standard cells of the latest layout
     print(f"check_cells: layout {args.layout}")
     _, _, components = read_def(args.layout)
+    used = {}
+    if args.used_spares:
+        _, used = spare_table.load(args.used_spares, {name for name, _ in components}, "check_cells")
     cell_area = 0.0
     hold_area = 0.0
     hold_count = 0
@@ -130,6 +136,7 @@ def main():
     slvt = 0
     spares = 0
     spare_area = 0.0
+    used_count = 0
     for name, master in components:
         if master.startswith("fakeram") or master.startswith(PHYSICAL_ONLY):
             continue
@@ -138,11 +145,13 @@ def main():
             raise CheckError(f"{name}: master {master} is no ASAP7 standard cell")
         area = area_of(master, sizes)
 
-        # Leave the spare cells out of both shares, which measure the function's cells
-        if name.startswith("spare_"):
+        # Leave the unused spare cells out of both shares, which measure the function's cells
+        if name.startswith("spare_") and name not in used:
             spares += 1
             spare_area += area
             continue
+        if name in used:
+            used_count += 1
         cells += 1
         cell_area += area
         if flavour.group(1) == "SL":
@@ -157,7 +166,11 @@ def main():
 
     # Compare the hold buffers with the standard-cell area
     hold_share = 100.0 * hold_area / cell_area
-    print(f"  {cells} standard cells, {cell_area:.1f} um2, and {spares} spare cells, {spare_area:.1f} um2, left out of the shares")
+    if args.used_spares:
+        print(f"  {cells} standard cells with {used_count} used spares, {cell_area:.1f} um2, "
+              f"and {spares} remaining spare cells, {spare_area:.1f} um2, left out of the shares")
+    else:
+        print(f"  {cells} standard cells, {cell_area:.1f} um2, and {spares} spare cells, {spare_area:.1f} um2, left out of the shares")
     print(f"  hold buffers {hold_count}, {hold_area:.1f} um2, {hold_share:.2f}% of standard-cell area (limit under {HOLD_SHARE_PCT:.0f}%)")
     if hold_share >= HOLD_SHARE_PCT:
         failures.append(f"hold buffers take {hold_share:.2f}% of standard-cell area")

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Placed design against the floorplan and scan targets."""
 import argparse
+import collections
 import os
 import re
 import sys
+
+import spare_table
 
 LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 # Floorplan targets of each layout: starting utilization in % and die area in um2
@@ -39,6 +42,7 @@ SIDES = [
 ]
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 
 # Spare cells of the derivative by kind: master, count, and the largest distance in um from any standard cell
 # to the nearest spare of that kind (doc/spares.rst)
@@ -62,6 +66,13 @@ SPARE_BIN = 10.0
 CHANNEL = 6.0
 RING_REGION = (0.55, 0.82, 0.66, 1.0)
 RING_BAND = (10.0, 6.0, 4.0)
+# Zones of the likely fixes, as shares of the core (left, bottom, right, top)
+ZONES = [
+    ("whole core", (0.0, 0.0, 1.0, 1.0)),
+    ("detector and report queue", (0.93, 0.0, 1.0, 1.0)),
+    ("combiner", (0.58, 0.34, 0.93, 0.58)),
+    ("ring region", RING_REGION),
+]
 
 
 class Failures:
@@ -125,7 +136,9 @@ def read_def(path):
         match = re.match(r"\s*-\s+(\S+)", entry)
         if not match:
             continue
-        nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        # Read the connections alone, ahead of the first option, since routed wires hold points in parentheses too
+        connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
     return die, rows, components, pins, nets
 
 
@@ -330,13 +343,14 @@ def check_chains(failures, components, nets):
     failures.check(not plain, f"{len(plain)} flip-flops outside the chains, first {plain[:1]}")
 
 
-def nearest_distances(points, targets):
-    """Largest Manhattan distance from any point to its nearest target."""
+def nearest(points, targets):
+    """Manhattan distance from each point to its nearest target."""
+    if not targets:
+        return [float("inf")] * len(points)
     bins = {}
     for x, y in targets:
         bins.setdefault((int(x // SPARE_BIN), int(y // SPARE_BIN)), []).append((x, y))
-    worst = 0.0
-    worst_point = None
+    distances = []
     for x, y in points:
         bx, by = int(x // SPARE_BIN), int(y // SPARE_BIN)
         best = float("inf")
@@ -349,18 +363,38 @@ def nearest_distances(points, targets):
                     for tx, ty in bins.get((i, j), ()):
                         best = min(best, abs(tx - x) + abs(ty - y))
             ring += 1
+        distances.append(best)
+    return distances
+
+
+def nearest_distances(points, targets):
+    """Largest Manhattan distance from any point to its nearest target."""
+    worst = 0.0
+    worst_point = None
+    for point, best in zip(points, nearest(points, targets)):
         if best > worst:
-            worst, worst_point = best, (x, y)
+            worst, worst_point = best, point
     return worst, worst_point
 
 
-def check_spares(failures, components, nets, sizes, core_box):
+def zone_reach(points, targets, boxes):
+    """Largest distance to the nearest target, and its point, among the points in each box."""
+    worst = [(0.0, None)] * len(boxes)
+    for (x, y), best in zip(points, nearest(points, targets)):
+        for index, (left, bottom, right, top) in enumerate(boxes):
+            if left <= x <= right and bottom <= y <= top and best > worst[index][0]:
+                worst[index] = (best, (x, y))
+    return worst
+
+
+def check_spares(failures, components, nets, sizes, core_box, rows=(), used=None):
     print("check_placed: spare cells")
+    used = used or {}
     spares = {}
     cells = []
     cell_area = 0.0
     for name, (master, x, y, _) in components.items():
-        if x is None or master.startswith(("fakeram", "TAPCELL")) or master not in sizes:
+        if x is None or master.startswith(("fakeram",) + PHYSICAL_ONLY) or master not in sizes:
             continue
         width, height = sizes[master]
         match = re.fullmatch(r"spare_(\d+)_([a-z0-9]+)_\d+", unescape(name))
@@ -378,9 +412,18 @@ def check_spares(failures, components, nets, sizes, core_box):
           f"{share:.2f}% of the other standard cells' {cell_area:.1f} um2")
     if not failures.check(bool(spares), "the layout has no spare cells"):
         return
+
+    # Count each kind, less the used ones after a change in metal, whose reach is reported further down
+    used_kinds = collections.Counter(used.values())
     for kind, (master, per_island) in SPARES.items():
         entries = spares.get(kind, [])
         expected = per_island * SPARE_ISLANDS
+        if used:
+            unused = [entry for entry in entries if unescape(entry[0]) not in used]
+            remaining = expected - used_kinds[kind]
+            print(f"  {kind:6s} {master:22s} {len(unused):4d} of {remaining:4d} unused, {used_kinds[kind]} used")
+            failures.check(len(unused) == remaining, f"{len(unused)} unused spare {kind} cells, expected {remaining}")
+            continue
         worst, point = nearest_distances(cells, [(x, y) for _, x, y, _ in entries]) if entries else (float("inf"), None)
         where = f" at ({point[0]:.1f}, {point[1]:.1f})" if point else ""
         print(f"  {kind:6s} {master:22s} {len(entries):4d} of {expected:4d}, farthest cell {worst:5.1f} um{where}")
@@ -418,17 +461,23 @@ def check_spares(failures, components, nets, sizes, core_box):
     print(f"  spares in a halo, pin channel or the ring region's south edge: {inside}")
 
     # Inputs on the island's tie cells, outputs open
+    # A tie net may lose all its loads to a change in metal; the tie cell then stays on a net of its own.
+    emptied = {old_net for _, _, old_net, _ in rows}
     pins_of = {}
     for net, connections in nets.items():
         for inst, pin in connections:
             pins_of.setdefault(inst, []).append((pin, net))
     for kind, entries in spares.items():
         for name, *_ in entries:
+            if unescape(name) in used:
+                continue
             for pin, net in pins_of.get(name, []):
                 bare = unescape(net)
                 if pin in OUTPUT_PINS or pin == "L":
                     loads = [c for c in nets[net] if c[0] != name]
                     if kind == "tie":
+                        if not loads and bare in emptied:
+                            continue
                         failures.check(bool(loads) and all(unescape(i).startswith("spare_") for i, _ in loads),
                                        f"tie cell {name} drives {bare}, which reaches other cells")
                     else:
@@ -438,6 +487,72 @@ def check_spares(failures, components, nets, sizes, core_box):
                 else:
                     failures.check(re.fullmatch(r"spare_\d+_tie_net_\d+", bare) is not None,
                                    f"spare {name} input {pin} is on {bare}, not a tie net")
+    if used:
+        check_used_spares(failures, nets, pins_of, rows, used)
+        report_reach(spares, cells, used, core)
+
+
+def check_used_spares(failures, nets, pins_of, rows, used):
+    print("check_placed: used spares")
+
+    # Check every pin of the table against its new net
+    net_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            net_of[(unescape(inst), pin)] = unescape(net)
+    moved = 0
+    for instance, pin, _, new_net in rows:
+        found = net_of.get((instance, pin), "-")
+        if failures.check(found == new_net, f"{instance} pin {pin} is on {found}, the table gives {new_net}"):
+            moved += 1
+    print(f"  pins on the table's new net: {moved} of {len(rows)}")
+
+    # Leave no input of a used spare on a tie net and no unlisted output connected
+    # An input that the table itself puts on its island's tie net is held low on purpose and passes.
+    listed = {(instance, pin) for instance, pin, *_ in rows}
+    held = {(instance, pin) for instance, pin, _, new_net in rows if spare_table.island_tie_net(instance, new_net)}
+    tied = 0
+    for name in sorted(used):
+        for pin, net in pins_of.get(name, []):
+            bare = unescape(net)
+            if pin in OUTPUT_PINS or pin == "L":
+                failures.check((name, pin) in listed, f"used spare {name} output {pin} drives {bare}, which the table does not list")
+            elif pin == "CLK":
+                failures.check(not bare.startswith("spare_"), f"spare {name} has its clock on {bare}")
+            elif spare_table.TIE_NET.fullmatch(bare) and (name, pin) not in held:
+                tied += 1
+                failures.check(False, f"used spare {name} input {pin} is still on the tie net {bare}")
+    print(f"  inputs of used spares left on a tie net: {tied}, held low by the table: {len(held)}")
+
+
+def report_reach(spares, cells, used, core):
+    # Compare the reach of the remaining spares with that of every spare, whole core and zone by zone
+    # The plan's limit holds for the base layers at placement, which the placed DEF's check keeps. After a change in
+    # metal the figures show how much spare coverage the change took, so a reach beyond the limit is a finding.
+    print(f"check_placed: reach of the remaining spares against every spare's (limit {SPARE_REACH:.0f} um at placement)")
+    width, height = core[2] - core[0], core[3] - core[1]
+    boxes = [(core[0] + left * width, core[1] + bottom * height, core[0] + right * width, core[1] + top * height)
+             for _, (left, bottom, right, top) in ZONES]
+    function_cells = cells + [(x, y) for entries in spares.values() for name, x, y, _ in entries if unescape(name) in used]
+    findings = []
+    for kind in SPARES:
+        if kind == "tie":
+            continue
+        entries = spares.get(kind, [])
+        before = zone_reach(cells, [(x, y) for _, x, y, _ in entries], boxes)
+        after = zone_reach(function_cells, [(x, y) for name, x, y, _ in entries if unescape(name) not in used], boxes)
+        for (zone, _), (old, _), (new, _) in zip(ZONES, before, after):
+            if f"{new:.1f}" != f"{old:.1f}":
+                print(f"  {kind:6s} {zone:26s} coverage fell from {old:.1f} to {new:.1f} um")
+            else:
+                print(f"  {kind:6s} {zone:26s} coverage unchanged at {old:.1f} um")
+        (old, _), (new, point) = before[0], after[0]
+        if new > SPARE_REACH:
+            where = f" at ({point[0]:.1f}, {point[1]:.1f})" if point else ""
+            findings.append(f"a cell{where} lies {new:.1f} um from the nearest remaining spare {kind} ({old:.1f} um with every spare)")
+    for finding in findings:
+        print(f"  finding, not a failure: {finding}, beyond the plan's {SPARE_REACH:.0f} um")
+    print(f"  kinds whose remaining spares leave a cell beyond {SPARE_REACH:.0f} um: {len(findings)}")
 
 
 def check_settings(failures, flow_dir):
@@ -458,7 +573,11 @@ def main():
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--targets", choices=sorted(TARGETS), default="release")
     parser.add_argument("--spares", action="store_true", help="check the spare cells against their plan")
+    parser.add_argument("--used-spares", metavar="TABLE", help="table of the spare cells that a change in metal uses")
+    parser.add_argument("--no-chains", action="store_true", help="leave the chains to the scan check, as on a routed DEF")
     args = parser.parse_args()
+    if args.used_spares and not args.spares:
+        parser.error("--used-spares needs --spares")
     for path in (args.floorplan, args.placed):
         if not os.path.exists(path):
             sys.exit(f"check_placed: {path} is missing")
@@ -467,9 +586,19 @@ def main():
     print(f"check_placed: targets of the {args.targets} floorplan")
     check_floorplan(failures, args.floorplan, sizes, TARGETS[args.targets])
     components, nets = check_placed(failures, args.placed, sizes)
-    check_chains(failures, components, nets)
+    rows, used = (), {}
+    if args.used_spares:
+        rows, used = spare_table.load(args.used_spares, {unescape(name) for name in components}, "check_placed")
+
+    # Trace the chains on a placed DEF alone
+    # After the tree the ports are buffered, which the trace does not follow; the scan check traces the netlist then.
+    if args.no_chains:
+        print("check_placed: scan chains not checked here (--no-chains), the scan check traces them in the netlist")
+    else:
+        check_chains(failures, components, nets)
+
     if args.spares:
-        check_spares(failures, components, nets, sizes, core_of(args.floorplan))
+        check_spares(failures, components, nets, sizes, core_of(args.floorplan), rows, used)
     check_settings(failures, args.flow)
     for item in failures.items:
         print(f"FAIL {item}")

@@ -8,6 +8,8 @@ import shlex
 import subprocess
 import sys
 
+import spare_table
+
 CHAINS = 16
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 MODEL_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
@@ -71,8 +73,8 @@ def buffered_source(net, instances, driver):
     return net, inverted
 
 
-def trace_chain(index, instances, driver, aliases):
-    """Walk back from scan_out[index]; return flip-flops, inverting stages and the start net."""
+def trace_chain(index, instances, driver, aliases, members):
+    """Walk back from scan_out[index]; return flip-flops, inverting stages and the start net, and collect the flip-flops."""
     net = aliases.get(f"scan_out[{index}]", f"scan_out[{index}]")
     flops = 0
     seen = set()
@@ -98,6 +100,7 @@ def trace_chain(index, instances, driver, aliases):
         master, pins = instances[source[0]]
         if master.startswith("SDFH") and source[1] == "QN":
             flops += 1
+            members.add(source[0])
             inversions += 1
             net = pins.get("SI", "")
         elif master.startswith(("BUF", "HB")):
@@ -140,6 +143,7 @@ def main():
     parser.add_argument("--macros", default="sim", help="folder of the macro models")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--work", required=True)
+    parser.add_argument("--used-spares", metavar="TABLE", help="table of the spare cells that a change in metal uses")
     args = parser.parse_args()
 
     simulator = os.environ.get("SCAN_SIM", "")
@@ -153,15 +157,26 @@ def main():
     # Trace every chain from scan_out back to scan_in
     print(f"scan_shift: reading {args.netlist}")
     instances, driver, aliases = read_netlist(args.netlist)
+    used = {}
+    if args.used_spares:
+        _, used = spare_table.load(args.used_spares, instances, "scan_shift")
+
     # Leave the spare flip-flops out, which are in no chain until a fix puts them to use
-    scan_flops = sum(1 for name, (master, _) in instances.items() if master.startswith("SDFH") and not name.startswith("spare_"))
-    spare_flops = sum(1 for name, (master, _) in instances.items() if master.startswith("SDFH") and name.startswith("spare_"))
-    print(f"scan_shift: {len(instances)} instances, {scan_flops} scan flip-flops and {spare_flops} spare ones")
+    flip_flops = [name for name, (master, _) in instances.items() if master.startswith("SDFH")]
+    used_flops = [name for name in flip_flops if name in used]
+    scan_flops = sum(1 for name in flip_flops if not name.startswith("spare_") or name in used)
+    spare_flops = len(flip_flops) - scan_flops
+    if args.used_spares:
+        print(f"scan_shift: {len(instances)} instances, {scan_flops} scan flip-flops, of which {len(used_flops)} are used spares, "
+              f"and {spare_flops} remaining spare ones")
+    else:
+        print(f"scan_shift: {len(instances)} instances, {scan_flops} scan flip-flops and {spare_flops} spare ones")
     lengths = []
     inverts = []
     broken = []
+    members = set()
     for index in range(CHAINS):
-        flops, inversions, start = trace_chain(index, instances, driver, aliases)
+        flops, inversions, start = trace_chain(index, instances, driver, aliases, members)
         print(f"  chain {index}: {flops} flip-flops, {inversions} inverting stages, from {start}")
         if start != f"scan_in[{index}]" or flops == 0:
             broken.append(f"chain {index} starts at {start}, not at scan_in[{index}]")
@@ -169,6 +184,9 @@ def main():
         inverts.append(inversions % 2)
     if sum(lengths) != scan_flops:
         broken.append(f"the chains hold {sum(lengths)} of {scan_flops} scan flip-flops")
+    for name in used_flops:
+        if name not in members:
+            broken.append(f"used spare flip-flop {name} is in no chain")
 
     # Hand the chains to the testbench
     with open(os.path.join(args.work, "scan_chains.svh"), "w") as handle:
