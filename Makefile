@@ -197,7 +197,7 @@ $(HANDOFF)/MANIFEST.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) scripts/hando
 # Copies of the routed layout and the offset schedule
 # A layout outside the flow's folder is not built here, so a missing file of it stops the hand-off.
 $(BUILD)/final.spef: $(BUILD)/final.odb
-$(filter-out $(BUILD)/% $(ECO_FLOW)/%,$(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds spef)):
+$(filter-out $(BUILD)/% $(ECO_FLOW)/% $(ECO2_FLOW)/%,$(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds spef)):
 	@echo "views: $@ is missing, so $(HANDOFF_LAYOUT) holds no routed layout"; exit 1
 $(HANDOFF)/prach.%: $(HANDOFF_LAYOUT)/final.% $(VIEW_WORK)/folders
 	@mkdir -p $(HANDOFF)

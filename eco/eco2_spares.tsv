@@ -1,5 +1,6 @@
 # Used spare cells of release 1.4 and the pins that the change moves, on the routed derivative of release 1.3
-# Each row moves one pin from its old net to its new net; "-" is an output that had no net.
+# Each row moves one pin from its old net to its new net; "-" is an output that had no net, and a row whose
+# two nets are the same keeps an input on its tie net on purpose.
 instance	pin	old_net	new_net
 spare_061_buf4_15	A	spare_061_tie_net_9	_049612_
 spare_061_buf4_15	Y	-	eco2_mask_0
@@ -21,8 +22,10 @@ spare_090_mux_3	B2	spare_090_tie_net_0	net16232
 spare_090_mux_3	Y	-	eco2_end_48
 u_detector.report_data[48]$_SDFFE_PP0P_	D	net16232	eco2_end_48
 spare_090_nor2_10	A	spare_090_tie_net_9	net16264
+spare_090_nor2_10	B	spare_090_tie_net_9	spare_090_tie_net_9
 spare_090_nor2_10	Y	-	eco2_old_inverted_49
 spare_090_nor2_11	A	spare_090_tie_net_9	eco2_mask_1
+spare_090_nor2_11	B	spare_090_tie_net_9	spare_090_tie_net_9
 spare_090_nor2_11	Y	-	eco2_mask_inverted_1
 spare_090_oai21_6	A1	spare_090_tie_net_4	net5780
 spare_090_oai21_6	A2	spare_090_tie_net_4	eco2_mask_inverted_1

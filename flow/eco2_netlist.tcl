@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 # A new net must carry the change's prefix, so that a misspelt existing net is never created afresh.
 set table [open $::env(ECO2_SPARES)]
 set moved 0
+set held 0
 set created {}
 foreach line [split [read $table] \n] {
   if {$line eq "" || [string match #* $line] || [string match instance\t* $line]} {
@@ -25,6 +26,10 @@ foreach line [split [read $table] \n] {
   set found [expr {$old_net eq "NULL" ? "-" : [$old_net getName]}]
   if {$found ne $old_name} {
     error "spare table: $inst_name/$pin_name is on $found, not on $old_name"
+  }
+  if {$new_name eq $old_name} {
+    incr held
+    continue
   }
   set new_net [$block findNet $new_name]
   if {$new_net eq "NULL"} {
@@ -52,7 +57,7 @@ foreach line [split [read $table] \n] {
   incr moved
 }
 close $table
-puts "spare table: $moved pins moved, [llength $created] nets created"
+puts "spare table: $moved pins moved, $held held on their nets, [llength $created] nets created"
 
 # Write the changed netlist; the old wires stay until the next stage cuts them at the moved pins
 write_db $::env(FLOW_DIR)/eco2_netlist.odb

@@ -20,7 +20,7 @@ foreach line [split [read $table] \n] {
     continue
   }
   lassign [split $line \t] inst_name pin_name old_name new_name
-  if {![string match eco2_* $new_name]} {
+  if {![string match eco2_* $new_name] && $new_name ne $old_name} {
     dict lappend gained $new_name [[$block findInst $inst_name] findITerm $pin_name]
   }
 }

@@ -10,7 +10,7 @@ ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 ECO2_RTL = $(addprefix $(ECO2_SOURCE)/,$(RTL))
 ECO2_NETLIST := $(ECO2)/synth/prach.v
 
-.PHONY: eco2-source eco2-synth early-eco2 equiv-eco2 eco2-layout eco2-gds eco2-picture
+.PHONY: eco2-source eco2-synth early-eco2 equiv-eco2 eco2-layout eco2-gds eco2-picture eco2-handoff
 
 # Copy the sources and apply release 1.1's patches, then this change's
 eco2-source: $(ECO2)/design.json
@@ -120,3 +120,36 @@ eco2-picture: $(ECO2_FLOW)/final.def
 	  --out $(ECO2_FLOW)/final_marked.png --zoom 120,80,247,180 --zoom-out $(ECO2_FLOW)/final_zoom.png
 	convert $(ECO2_FLOW)/final_marked.png -resize 640x -colors 64 doc/images/prach_dense_eco2.png
 	convert $(ECO2_FLOW)/final_zoom.png -resize 640x -colors 64 doc/images/prach_dense_eco2_path.png
+
+# Hand-off views of the ECO layout and their check against flat timing
+ECO2_HANDOFF ?= build/handoff_dense_eco2
+eco2-handoff: $(addprefix $(ECO2_FLOW)/final.,odb def v gds spef)
+	$(MAKE) handoff view-check HANDOFF_LAYOUT=$(ECO2_FLOW) HANDOFF=$(ECO2_HANDOFF) VIEW_WORK=build/views_dense_eco2 \
+	  HANDOFF_SCHEDULE=constraints/clock_offsets_dense.rst
+
+# The project's own checks on the ECO layout, with the parasitics and DRC of its sign-off run, and the checks that
+# read its table of used spares, each also on a bad input
+ECO2_CHECKS ?= $(ECO2)/checks
+.PHONY: own-checks-eco2
+own-checks-eco2: $(ECO2_FLOW)/final.odb $(ECO2_FLOW)/final.def $(ECO2_FLOW)/final.v
+	$(MAKE) -f mk/checks.mk checks used-spare-checks macro-pin-windows CHECK_FLOW=$(ECO2_FLOW) CHECK_DIR=$(ECO2_CHECKS) \
+	  CHECK_USED_SPARES=$(ECO2_SPARES) CHECK_FLOORPLAN_DEF=$(DENSE)/floorplan.def CHECK_UTILIZATION=64 \
+	  CHECK_SCHEDULE=constraints/clock_offsets_dense.rst LOOP_PARASITICS=build/signoff/prach_dense_eco2/parasitics \
+	  CHECK_VIOLATIONS=build/signoff/prach_dense_eco2/drc/violations.txt MACRO_PIN_DRC=build/signoff/prach_dense_eco2/drc
+	$(MAKE) -f tools/sim.mk test-reset-x-eco ECO_TREE=$(ECO2_SOURCE) SIM_BUILD=build/extras/eco2
+
+# The ECO's abstract against release 1.3's, pin by pin
+# The ECO database is read back from its DEF, which lists the supply nets first, so the abstract writer puts their
+# pins first; the check takes the pins in any order and fails on any other difference.
+.PHONY: eco2-abstract-check eco2-abstract-check-fails
+eco2-abstract-check:
+	python3 scripts/compare_abstracts.py $(DENSE_HANDOFF)/prach.lef $(ECO2_HANDOFF)/prach.lef
+
+# Move the end of one VDD strap by 39 nm
+eco2-abstract-check-fails:
+	@mkdir -p $(ECO2)/bad
+	sed '0,/^\( *RECT  [0-9.]* [0-9.]* [0-9.]*\) \([0-9.]*\) ;/s//\1 188.700 ;/' $(ECO2_HANDOFF)/prach.lef > $(ECO2)/bad/moved_strap.lef
+	@if python3 scripts/compare_abstracts.py $(DENSE_HANDOFF)/prach.lef $(ECO2)/bad/moved_strap.lef > $(ECO2)/bad/moved_strap.log; then \
+	  cat $(ECO2)/bad/moved_strap.log; echo "compare_abstracts passed a moved strap"; exit 1; fi
+	grep 'FAIL pin' $(ECO2)/bad/moved_strap.log
+	@echo "compare_abstracts caught the moved strap"

@@ -332,7 +332,7 @@ def cut(arguments):
     rows = read_table(arguments.table)
     lost = collections.defaultdict(list)
     for instance, pin, old, new in rows:
-        if old != "-":
+        if old not in ("-", new):
             lost[old].append((instance, pin))
     head, blocks = net_blocks(text, span["NETS"])
     for net, pins in lost.items():
