@@ -5,7 +5,7 @@ SIM_SEED ?= 1
 SIM_BUILD := build/extras
 SIM_FAULTS := $(SIM_BUILD)/faults
 
-.PHONY: test-root-unit test-ring-pair test-reset-x test-reset-x-eco test-faults-own sim-fault-ring-verilator sim-fault-ring-poppy sim-fault-reset sim-fault-root
+.PHONY: test-root-unit test-ring-pair test-reset-x test-reset-x-eco test-faults-own sim-fault-ring-verilator sim-fault-ring-poppy sim-fault-reset sim-fault-root bench-run
 
 # List the sources of a tree, package first
 define sim_sources
@@ -114,3 +114,23 @@ test-faults-own:
 	$(call expect_failure,report_valid_no_reset,sim-fault-reset,^RESET X FAIL,ns: rpt_valid is)
 	$(call faulty_tree,root_scale_inverted)
 	$(call expect_failure,root_scale_inverted,sim-fault-root,root unit test failed,(ERROR|Error|error))
+
+# Build the top-level testbench of a tree in Verilator, as the sign-off bench does, and run it once
+# from the project's root, where it reads tests/cases. The run passes on its BENCH PASS line.
+BENCH_TREE ?= build/eco2/source
+BENCH_DIR ?= $(SIM_BUILD)/bench
+BENCH_PLUSARGS ?= +test=end_mask +seed=13
+BENCH_PERIOD_NS ?= 0.8138
+bench-run:
+	test -d $(BENCH_TREE)/rtl
+	$(call sim_sources,$(BENCH_TREE),$(BENCH_DIR))
+	@echo "bench: Verilator build of $(BENCH_TREE) in $(BENCH_DIR)"
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module prach_tb \
+	  --Mdir $(BENCH_DIR)/verilator -f $(BENCH_DIR)/files.f $(BENCH_TREE)/tb/prach_tb.sv > $(BENCH_DIR)/verilator_build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/verilator_build.log; exit 1; }
+	@echo "bench: run $(BENCH_PLUSARGS)"
+	$(BENCH_DIR)/verilator/Vprach_tb $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/run.log; exit 1; }
+	@grep -m 4 '^ERROR' $(BENCH_DIR)/run.log || true
+	@grep -m 1 -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/run.log || { tail -20 $(BENCH_DIR)/run.log; echo "bench: no verdict"; exit 1; }
+	@grep -q '^BENCH PASS$$' $(BENCH_DIR)/run.log
