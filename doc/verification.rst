@@ -168,6 +168,98 @@ shows the test failing on it. The sign-off command's own mutant of that
 condition also failed it (1,022 of 1,024 roots wrong in stream 2) on a copy
 of the RTL.
 
+Occasion-end mask
+-----------------
+
+From release 1.4 bits 51:48 of the occasion-end report give the
+``ANTENNA_MASK`` that the occasion was processed with (see
+:doc:`interface`, *Reports*). The testbench of release 1.4 is
+``eco/eco2_tests.patch``, which ``make eco2-source`` applies to release 1.1's
+copy after the RTL change. In every run it expects each end report to carry
+the mask that it wrote for that occasion. The cases made before release 1.4
+hold 0 in these bits, so the testbench puts the mask in. The ``end_mask``
+case holds the model's masks (``--end-mask``), and the testbench fails a run
+whose case disagrees with the mask that it wrote.
+
+The case ``end_mask`` is written by ``model/generate_cases.py`` with the
+model's ``--end-mask`` switch. Its five occasions use the masks 0x1, 0x3,
+0xF, 0x0 and 0x4, one UE each where a mask is set, and the last has
+``ROOT_COUNT`` 0, so that its only report is the end report with a count of
+0 and mask 0x4. The generator checks with the model that each end report
+holds its own occasion's mask, that every other report and field is the same
+as without the switch, that each mask differs from the next one, and that
+every mask bit is 0 in one occasion and 1 in another. The case takes 1,600,512
+input cycles. The table of cases in ``tests/cases/README.rst`` stays as the
+sign-off's lock holds it for the earlier releases, so ``end_mask`` is
+described here instead.
+
+The run ``+test=end_mask +seed=13`` plays the case's five occasions so that
+every end report leaves after a later set was armed, and most of them after
+the next occasion's strobe took that set:
+
+========  ====  =====  ==============================================================
+Occasion  Mask  Roots  Timing
+========  ====  =====  ==============================================================
+0         0x1   2      ``rpt_ready`` high. The next set is committed after the capture
+                       ended, while the occasion is processed.
+1         0x3   1      Strobed while occasion 0 is processed, so occasion 0's end
+                       report leaves after this strobe.
+2         0xF   1      ``rpt_ready`` is held low from its last sample on, so all its
+                       reports wait in the queue.
+3         0x0   1      Strobed while occasion 2 is processed. Its end report waits
+                       behind occasion 2's, and set 4 is armed meanwhile.
+4         0x4   0      Strobed while the end reports of occasions 2 and 3 wait.
+                       ``rpt_ready`` toggles from 2,000 cycles after the strobe, and a
+                       set with mask 0xB that no strobe takes is armed before the end
+                       report.
+========  ====  =====  ==============================================================
+
+The run also checks its own timing. It fails when an end report leaves
+before the event that it must follow: occasion 0's before set 1 is armed and
+before occasion 1's strobe, occasion 1's before occasion 2's strobe,
+occasion 2's before the strobes of occasions 3 and 4, occasion 3's before
+occasion 4's strobe, and occasion 4's before mask 0xB is armed. At each of
+the five end reports the armed mask, the mask stored with the other buffer
+and the root slot differ from the occasion's own mask, as the deliberate bugs
+below show with five errors each.
+
+The sign-off command accepts at most twelve runs, and release 1.1's list
+holds twelve. At release 1.4 the ``sidelobe`` and ``masked_antenna`` cases
+therefore share one run (``+test=sidelobe,masked_antenna +seed=8``), and
+``end_mask`` takes the freed place. The lists of releases 1.0 to 1.3 are
+unchanged.
+
+=============================================  ===========================  ==============
+Check                                          Release 1.3 (1.1's copy)     Release 1.4
+=============================================  ===========================  ==============
+``end_mask`` run alone, Verilator              fail, 4 errors               pass, 20 s
+``end_mask`` run alone, four-state simulator   fail, 4 errors               pass, 6 s
+Whole list in the sign-off command (run 35)    not run                      12 of 12 pass,
+                                                                            67 s
+=============================================  ===========================  ==============
+
+The four errors on release 1.3 are the end reports of the occasions with a
+nonzero mask. The end report of occasion 3 (mask 0) passes on both.
+``make test-eco2-old-fails`` repeats the release 1.3 run and fails unless
+the run fails.
+
+Seven deliberate bugs of the new logic, under ``tests/faults/eco2_*.patch``,
+each give a release 1.4 copy that ``make test-eco2-mutants`` runs through
+``end_mask``. The unchanged copy must pass first, and the target fails
+unless every bug is caught:
+
+==================================  ===================================================  ============
+Bug                                 Change                                               ``end_mask``
+==================================  ===================================================  ============
+``eco2_mask_reversed``              Mask bits in reversed order                          3 errors
+``eco2_mask_bit3_stuck``            Bit 3 of the mask stuck at 0                         1 error
+``eco2_mask_other_buffer``          Mask stored with the buffer not in process           5 errors
+``eco2_mask_armed``                 Armed mask instead of the stored one                 5 errors
+``eco2_mask_in_detection``          Mask also ORed into bits 51:48 of detection reports  3 errors
+``eco2_mask_port_narrow``           Processor's mask port three bits wide                1 error
+``eco2_mask_root_slot_wire``        Detector's mask input wired to the root slot         5 errors
+==================================  ===================================================  ============
+
 Coverage and mutants
 --------------------
 
@@ -319,5 +411,20 @@ Known weaknesses
 * The stand-alone SDC leave out the clock reconvergence credit that the
   block's own tree gives its port paths (up to 50 ps), so they read the ports
   more pessimistically than the project's constraints.
+* At release 1.4, bit 3 of the mask is set only in occasion 2 of ``end_mask``,
+  so a fault of that bit alone is caught by one end report.
+* The end reports of the cases made before release 1.4 are checked against
+  the mask that the testbench wrote, not against the model, whose expected
+  reports hold 0 there. Only ``end_mask`` compares the field with the model.
+* No run resets the core while an end report of release 1.4 waits in the
+  queue. The reset runs show only that no report of an abandoned occasion
+  leaves.
+* The mutant draw of release 1.4 (``prach_dense_eco2``, run 35) landed no
+  mutant in the new logic. The seven deliberate bugs of *Occasion-end mask*
+  run in Verilator through ``end_mask`` alone, not in the four-state
+  simulator or the whole list, and ``make test-eco2-mutants`` is not part of
+  CI.
+* With ``end_mask`` the release 1.4 list took 62 to 83 s in the sign-off
+  command (run 35), against the 40 s that it advises.
 * Every figure that passes through an SRAM rests on the macros' typical-only
   timing views and stated powers, and is an estimate.

@@ -10,7 +10,7 @@ ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 ECO2_RTL = $(addprefix $(ECO2_SOURCE)/,$(RTL))
 ECO2_NETLIST := $(ECO2)/synth/prach.v
 
-.PHONY: eco2-source eco2-synth early-eco2 equiv-eco2 eco2-layout eco2-gds eco2-picture eco2-handoff
+.PHONY: eco2-source eco2-synth early-eco2 equiv-eco2 eco2-layout eco2-gds eco2-picture eco2-handoff test-eco2-mutants test-eco2-old-fails
 
 # Copy the sources and apply release 1.1's patches, then this change's
 eco2-source: $(ECO2)/design.json
@@ -153,3 +153,57 @@ eco2-abstract-check-fails:
 	  cat $(ECO2)/bad/moved_strap.log; echo "compare_abstracts passed a moved strap"; exit 1; fi
 	grep 'FAIL pin' $(ECO2)/bad/moved_strap.log
 	@echo "compare_abstracts caught the moved strap"
+
+# Hand mutants of the end report's mask, each on a fresh copy of the changed sources, against the end_mask run
+# The unchanged copy must pass first. A mutant is caught when the run ends in BENCH FAIL, and a build error or a run
+# without a verdict counts as not caught.
+ECO2_MUTANTS := $(sort $(wildcard tests/faults/eco2_*.patch))
+ECO2_MUTANT_DIR ?= build/eco2_mutants
+ECO2_MUTANT_RUN ?= +test=end_mask +seed=13
+ECO2_MUTANT_JOBS ?= 3
+ECO2_VERDICTS := $(patsubst tests/faults/%.patch,$(ECO2_MUTANT_DIR)/%/verdict,$(ECO2_MUTANTS))
+
+$(ECO2_MUTANT_DIR)/%/verdict: tests/faults/%.patch $(ECO2)/design.json FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/tree
+	@cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/sim $(ECO2_SOURCE)/tb $(@D)/tree/
+	@echo "mutant $*: patching a copy in $(@D)"
+	@if ! patch -d $(@D)/tree -p1 --quiet --no-backup-if-mismatch < $< > $(@D)/patch.log 2>&1; then \
+	  echo "no verdict: the patch does not apply" > $@; \
+	elif $(MAKE) --no-print-directory -f tools/sim.mk bench-run BENCH_TREE=$(@D)/tree BENCH_DIR=$(@D) \
+	  BENCH_PLUSARGS='$(ECO2_MUTANT_RUN)' > $(@D)/make.log 2>&1; then \
+	  echo "SURVIVED" > $@; \
+	elif grep -q '^BENCH FAIL' $(@D)/run.log 2>/dev/null; then \
+	  echo "caught, $$(grep -m 1 -o '[0-9]* errors' $(@D)/run.log), first $$(grep -m 1 '^ERROR' $(@D)/run.log)" > $@; \
+	else \
+	  echo "no verdict: see $(@D)/make.log" > $@; \
+	fi
+	@echo "mutant $*: $$(cat $@)"
+
+test-eco2-mutants: $(ECO2)/design.json
+	@test -n "$(ECO2_MUTANTS)" || { echo "eco2 mutants: none in tests/faults"; exit 1; }
+	@echo "eco2 mutants: the unchanged copy with $(ECO2_MUTANT_RUN)"
+	$(MAKE) --no-print-directory -f tools/sim.mk bench-run BENCH_TREE=$(ECO2_SOURCE) BENCH_DIR=$(ECO2_MUTANT_DIR)/unchanged \
+	  BENCH_PLUSARGS='$(ECO2_MUTANT_RUN)'
+	$(MAKE) --no-print-directory -j $(ECO2_MUTANT_JOBS) $(ECO2_VERDICTS)
+	@caught=0; missed=0; \
+	for verdict in $(ECO2_VERDICTS); do \
+	  name=$$(basename $$(dirname $$verdict)); \
+	  echo "$$name: $$(cat $$verdict)"; \
+	  if grep -q '^caught' $$verdict; then caught=$$((caught + 1)); else missed=$$((missed + 1)); fi; \
+	done; \
+	echo "eco2 mutants: $$caught caught, $$missed not caught"; \
+	test $$missed -eq 0
+
+# The same run on release 1.1's copy with this change's tests but not its RTL (release 1.3's function), where the
+# end reports carry no mask, so it must fail
+ECO2_OLD := $(ECO2_MUTANT_DIR)/release_1_3
+test-eco2-old-fails: $(ECO)/design.json
+	rm -rf $(ECO2_OLD)
+	mkdir -p $(ECO2_OLD)/tree
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/sim $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json $(ECO2_OLD)/tree/
+	patch -d $(ECO2_OLD)/tree -p1 --quiet --no-backup-if-mismatch < eco/eco2_tests.patch
+	if $(MAKE) --no-print-directory -f tools/sim.mk bench-run BENCH_TREE=$(ECO2_OLD)/tree BENCH_DIR=$(ECO2_OLD) \
+	  BENCH_PLUSARGS='$(ECO2_MUTANT_RUN)'; then echo "release 1.3: the run passed"; exit 1; fi
+	grep -q '^BENCH FAIL' $(ECO2_OLD)/run.log || { echo "release 1.3: the run failed without a verdict"; exit 1; }
+	@echo "release 1.3: the run fails, as it must"

@@ -401,6 +401,33 @@ def check_masked(run):
     require(result.reports != run.results[2].reports, "the leftover spectrum would change occasion 2's reports")
 
 
+def check_end_mask(run):
+    # Each end report carries its own occasion's mask, and nothing else changes
+    masks = [occasion.antenna_mask for occasion in run.occasions]
+    for number, (occasion, result) in enumerate(zip(run.occasions, run.results)):
+        end = result.reports[-1]
+        print(f"    occasion {number}: mask 0x{occasion.antenna_mask:x}, {occasion.roots_used} roots,"
+              f" end report {end:016x}")
+        require(end >> 62 == 2 and end >> 48 & 0xF == occasion.antenna_mask,
+                f"occasion {number} ends with mask 0x{occasion.antenna_mask:x} in bits 51:48")
+        plain = model.process(occasion, dict(run.captures[number]), number)
+        cleared = result.reports[:-1] + [end & ~(0xF << 48)]
+        require(plain.reports == cleared,
+                f"occasion {number} gives the reports of release 1.3 but for bits 51:48 of its end report")
+    counts = {bin(mask).count("1") for mask in masks}
+    require({0, 1, 2, 4} <= counts, "the masks enable none, one, two and four antennas")
+    require(any(occasion.roots_used == 0 and occasion.antenna_mask for occasion in run.occasions),
+            "an occasion with ROOT_COUNT 0 has a nonzero mask")
+    require(all(first != second for first, second in zip(masks, masks[1:])),
+            "each occasion's mask differs from the next one's")
+
+    # A bit stuck either way, or two bits swapped, must change some end report
+    levels = {(bit, mask >> bit & 1) for mask in masks for bit in range(4)}
+    reversed_masks = [int(f"{mask:04b}"[::-1], 2) for mask in masks]
+    require(len(levels) == 8 and reversed_masks != masks,
+            "every mask bit is 0 in one occasion and 1 in another, and a mask changes with its bits reversed")
+
+
 def slot_reports(occasion, capture, value):
     single = dataclasses.replace(occasion, roots=[value], root_count=1)
     return [(detection.window, detection.delay, detection.power)
@@ -627,6 +654,17 @@ CASES = {
              roots=[129, 710, 22, 817, 25, 814], cyclic_shift=5, seed=93, noise_shift=6, shared=True),
         Plan(terminals=saturated_tie(5, 240), roots=[34], cyclic_shift=5, seed=94, noise_shift=6, shared=True),
     ],
+    "end_mask": [
+        Plan(terminals=[Terminal(129, 3, 2, (20, 0, 0, 0))],
+             roots=[129, 710], antenna_mask=0x1, seed=101, noise_shift=4),
+        Plan(terminals=[Terminal(22, 10, 1, (16, 22, 0, 0))],
+             roots=[22], antenna_mask=0x3, seed=102, noise_shift=4),
+        Plan(terminals=[Terminal(817, 6, 3, (12, 18, 22, 16))],
+             roots=[817], antenna_mask=0xF, seed=103, noise_shift=4),
+        Plan(terminals=[], roots=[129], antenna_mask=0x0),
+        Plan(terminals=[Terminal(129, 0, 0, (0, 0, 20, 0))],
+             roots=[129], root_count=0, antenna_mask=0x4, seed=105, noise_shift=4),
+    ],
     "root_values": [
         Plan(terminals=[], roots=ROOTS_16, root_count=20, threshold=0x0700, seed=71, noise_shift=4,
              noise_reports=True),
@@ -644,7 +682,11 @@ CHECKS = {
     "boundary_b": check_boundary,
     "sidelobe_near": check_sidelobe_near,
     "boundary_five": check_bound,
+    "end_mask": check_end_mask,
 }
+
+# Cases of release 1.4 and later, whose end reports carry the occasion's antenna mask
+END_MASK_CASES = {"end_mask"}
 
 
 @dataclasses.dataclass
@@ -663,7 +705,7 @@ def build(name, plans):
     for number, (plan, occasion) in enumerate(zip(plans, occasions)):
         samples = model.capture(occasion, run.wave)
         buffer = dict(samples)
-        result = model.process(occasion, buffer, number)
+        result = model.process(occasion, buffer, number, end_mask=name in END_MASK_CASES)
         run.captures.append(samples)
         run.buffers.append(buffer)
         run.results.append(result)
@@ -686,7 +728,7 @@ def build(name, plans):
     return run
 
 
-def write(folder, run):
+def write(folder, run, end_mask=False):
     folder.mkdir(parents=True, exist_ok=True)
     case_words = [len(run.occasions)]
     for occasion in run.occasions:
@@ -697,7 +739,8 @@ def write(folder, run):
     (folder / "case.hex").write_text("".join(f"{word:08x}\n" for word in case_words))
     (folder / "wave.hex").write_text("".join(f"{word:08x}\n" for word in run.wave))
     (folder / "expected.hex").write_text("".join(f"{word:016x}\n" for word in [len(reports)] + reports))
-    rerun = model.run_case(model.read_hex(folder / "case.hex"), model.read_hex(folder / "wave.hex"))
+    rerun = model.run_case(model.read_hex(folder / "case.hex"), model.read_hex(folder / "wave.hex"),
+                           end_mask=end_mask)
     require(rerun == reports, f"the model reads back {folder.name} with the same {len(reports)} reports")
 
 
@@ -719,7 +762,7 @@ def main():
         print(f"case {name}")
         try:
             run = build(name, CASES[name])
-            write(arguments.output / name, run)
+            write(arguments.output / name, run, name in END_MASK_CASES)
         except CaseError as error:
             print(f"    FAIL: {error}")
             failures += 1

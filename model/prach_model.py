@@ -454,8 +454,9 @@ def detection_report(saturated, number, slot, detection):
             | (detection.window << 42) | (detection.delay << 32) | detection.power)
 
 
-def end_report(saturated, number, count):
-    return (2 << 62) | (int(saturated) << 58) | ((number % 64) << 52) | ((count & 0xFFFF) << 32)
+def end_report(saturated, number, count, mask=0):
+    return ((2 << 62) | (int(saturated) << 58) | ((number % 64) << 52) | ((mask & 0xF) << 48)
+            | ((count & 0xFFFF) << 32))
 
 
 @dataclasses.dataclass
@@ -465,10 +466,12 @@ class Result:
     clamped_bins: int
 
 
-def process(engine, buffer, number, sidelobe_rule=True, boundary_rule=True):
+def process(engine, buffer, number, sidelobe_rule=True, boundary_rule=True, end_mask=False):
+    # Releases 1.0 to 1.3 leave the end report's mask field at 0
+    mask = engine.antenna_mask if end_mask else 0
     antennas = engine.antennas
     if not antennas or engine.roots_used == 0:
-        return Result([end_report(False, number, 0)], [], 0)
+        return Result([end_report(False, number, 0, mask)], [], 0)
 
     # Transform the capture in place
     spectrum_real, spectrum_imag, saturated = transform(
@@ -511,15 +514,15 @@ def process(engine, buffer, number, sidelobe_rule=True, boundary_rule=True):
                                 boundary_rule):
             reports.append(detection_report(occasion_saturated, number, slot, detection))
             detections.append((slot, detection))
-    reports.append(end_report(occasion_saturated, number, len(detections)))
+    reports.append(end_report(occasion_saturated, number, len(detections), mask))
     return Result(reports, detections, clamped_bins)
 
 
-def run_case(words, wave, sidelobe_rule=True, boundary_rule=True):
+def run_case(words, wave, sidelobe_rule=True, boundary_rule=True, end_mask=False):
     reports = []
     for number, occasion in enumerate(parse_case(words)):
         buffer = capture(occasion, wave)
-        reports += process(occasion, buffer, number, sidelobe_rule, boundary_rule).reports
+        reports += process(occasion, buffer, number, sidelobe_rule, boundary_rule, end_mask).reports
     return reports
 
 
@@ -529,12 +532,15 @@ def main():
     parser.add_argument("--no-sidelobe-rule", action="store_true", help="report sidelobe peaks too")
     parser.add_argument("--no-boundary-rule", action="store_true",
                         help="report both of two edge peaks that face each other across a window boundary")
+    parser.add_argument("--end-mask", action="store_true",
+                        help="give the occasion's antenna mask in bits 51:48 of its end report (release 1.4)")
     parser.add_argument("--check", action="store_true", help="compare with the folder's expected.hex")
     arguments = parser.parse_args()
 
     words = read_hex(arguments.case / "case.hex")
     wave = read_hex(arguments.case / "wave.hex")
-    reports = run_case(words, wave, not arguments.no_sidelobe_rule, not arguments.no_boundary_rule)
+    reports = run_case(words, wave, not arguments.no_sidelobe_rule, not arguments.no_boundary_rule,
+                       arguments.end_mask)
     for report in reports:
         print(f"{report:016x}")
     if arguments.check:

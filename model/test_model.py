@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Reference model self-tests
 
+import dataclasses
 import sys
 import time
 
@@ -195,6 +196,40 @@ def test_planted_preamble():
           f"found {found}, expected slot 1 preamble 7 at delay {position:.2f}")
 
 
+def end_fields(reports):
+    return [(report >> 48 & 0xF, report & ~(0xF << 48)) for report in reports if report >> 62 == 2]
+
+
+def test_end_mask():
+    # Mask 0x9 with a planted preamble, ROOT_COUNT 0 with mask 0x6, and mask 0
+    plan = generate_cases.Plan(terminals=[generate_cases.Terminal(139, 7, 3, (20, 0, 0, 12))],
+                               roots=[129, 139], antenna_mask=0x9, seed=3, noise_shift=4)
+    builder = generate_cases.Builder()
+    occasion = builder.occasion(plan)
+    capture = model.capture(occasion, builder.wave)
+    wrong = []
+    for label, engine, mask in [("mask 0x9", occasion, 0x9),
+                                ("ROOT_COUNT 0, mask 0x6", dataclasses.replace(occasion, antenna_mask=0x6,
+                                                                                root_count=0), 0x6),
+                                ("mask 0", dataclasses.replace(occasion, antenna_mask=0), 0)]:
+        old = model.process(engine, dict(capture), 5).reports
+        new = model.process(engine, dict(capture), 5, end_mask=True).reports
+        if end_fields(new) != [(mask, end) for _, end in end_fields(old)] or end_fields(old)[0][0] != 0:
+            wrong.append(f"{label}: end reports {[hex(report) for report in new if report >> 62 == 2]}")
+        if new[:-1] != old[:-1]:
+            wrong.append(f"{label}: detection reports change")
+    check("end report mask", not wrong, "; ".join(wrong) if wrong else
+          "bits 51:48 hold the mask with the switch, 0 without it, detection reports unchanged")
+
+    # The case of release 1.4 must not match without the switch
+    case = generate_cases.CASES_FOLDER / "end_mask"
+    reports = model.run_case(model.read_hex(case / "case.hex"), model.read_hex(case / "wave.hex"))
+    expected = model.read_hex(case / "expected.hex")
+    check("end_mask case needs the switch", expected[1:] != reports,
+          f"{len(end_fields(expected[1:]))} end reports, {sum(mask != 0 for mask, _ in end_fields(expected[1:]))}"
+          f" of them with a nonzero mask")
+
+
 def test_cases():
     folder = generate_cases.CASES_FOLDER
     for name in generate_cases.CASES:
@@ -204,7 +239,8 @@ def test_cases():
         if missing:
             check(f"case {name}", False, f"missing {' '.join(missing)}")
             continue
-        reports = model.run_case(model.read_hex(paths[0]), model.read_hex(paths[1]))
+        reports = model.run_case(model.read_hex(paths[0]), model.read_hex(paths[1]),
+                                 end_mask=name in generate_cases.END_MASK_CASES)
         expected = model.read_hex(paths[2])
         same = expected == [len(reports)] + reports
         check(f"case {name}", same, f"{len(reports)} reports {'match' if same else 'differ from'} expected.hex")
@@ -213,7 +249,7 @@ def test_cases():
 def main():
     started = time.monotonic()
     for test in [test_root_spectrum, test_transforms, test_noise, test_cic, test_windows,
-                 test_sidelobe_rule, test_boundary_rule, test_planted_preamble, test_cases]:
+                 test_sidelobe_rule, test_boundary_rule, test_planted_preamble, test_end_mask, test_cases]:
         test()
     elapsed = time.monotonic() - started
     if failures:
