@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # A new net must carry the change's prefix, so that a misspelt existing net is never created afresh.
 set table [open $::env(ECO2_SPARES)]
 set moved 0
-set held 0
+set stay 0
 set created {}
 foreach line [split [read $table] \n] {
   if {$line eq "" || [string match #* $line] || [string match instance\t* $line]} {
@@ -28,7 +28,7 @@ foreach line [split [read $table] \n] {
     error "spare table: $inst_name/$pin_name is on $found, not on $old_name"
   }
   if {$new_name eq $old_name} {
-    incr held
+    incr stay
     continue
   }
   set new_net [$block findNet $new_name]
@@ -57,7 +57,7 @@ foreach line [split [read $table] \n] {
   incr moved
 }
 close $table
-puts "spare table: $moved pins moved, $held held on their nets, [llength $created] nets created"
+puts "spare table: $moved pins moved, $stay kept on their nets, [llength $created] nets created"
 
 # Write the changed netlist; the old wires stay until the next stage cuts them at the moved pins
 write_db $::env(FLOW_DIR)/eco2_netlist.odb
