@@ -638,3 +638,113 @@ delay was 337.1 ps at SS midway between the derates (S6); ``power`` read
 89.9 mW on the workload (S10). S7 stays open until the first fix in metal.
 The derivative is released as 1.3 with SIGNOFF OPEN, the M4.S.2 ``tool:`` row
 its only open item.
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan of the metal-only change of release 1.4 (:doc:`end_mask_eco`) was
+read by a reviewer who had only the requirements, the specification, the
+spare-cell plan and the plan itself. The reviewer worked back-to-back
+occasions with masks 0x1, 0x3 and 0xF, an end report held behind
+``rpt_ready`` through the next occasion's end, a core reset at ``FINISH``,
+during the last root and with reports queued, scan shift, a mask of 0,
+``ROOT_COUNT`` 0 and a commit during processing through the plan, and checked
+the four gate forms bit by bit. All of those cases came out right except
+``ROOT_COUNT`` 0, which the plan had not argued. The twelve findings changed
+the plan's text and the tests; none changed the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan locked the buffer in process through the last detector job,
+       and an occasion with ``ROOT_COUNT`` 0 seemed to have none; a short
+       next occasion could then take the engine before the end report.
+     - serious
+     - The plan shows from the sequencer and detector that such an occasion
+       runs an end-only detector job, which sets ``finishing`` and keeps
+       ``det_busy`` through ``FINISH``.
+     - ``end_mask`` with a ``ROOT_COUNT`` 0 occasion followed at once by a
+       short one (run 35); equivalence with the RTL (run 36).
+   * - E2
+     - The polarity and bit order of the five mask source nets were not
+       stated; an inverting and a non-inverting source could disagree.
+     - serious
+     - The plan states each net's polarity and the field's bit order.
+     - Equivalence of the ECO netlist with the patched RTL (run 36); gate-level
+       bench at sign-off (run 37).
+   * - E3
+     - No equivalence check and no netlist simulation were planned, and the
+       RTL base and the model were not named.
+     - serious
+     - The plan names release 1.1's copy as the base and the model's switch;
+       equivalence and the bench on the netlist run at sign-off.
+     - ``equiv``, ``rtl`` and ``gatesim`` of ``prach_dense_eco2`` (runs 36,
+       37); ``make test-model``.
+   * - E4
+     - Tests covered two of the cases that the specification names.
+     - moderate
+     - ``end_mask`` covers asymmetric masks, a stall through the next
+       occasion's end, mask 0, ``ROOT_COUNT`` 0, the case of E1, a reset with
+       an end report queued, and more of bit 3; detection reports keep their
+       slot in every run.
+     - Run 35; ``test-eco2-old-fails`` and ``test-eco2-mutants``.
+   * - E5
+     - The 150 um mask nets lie beyond the spare plan's characterization,
+       two of them driven by ``BUFx2``, with no slew figure.
+     - moderate
+     - Judged against sign-off's slew and capacitance limits at SS.
+     - ``electrical`` of ``prach_dense_eco2`` (run 36).
+   * - E6
+     - The spare reach near the report register after the change was not
+       given.
+     - moderate
+     - The placement check reports the reach per kind and zone beside that of
+       release 1.3; over 20 um it is a finding, not a failure.
+     - ``make own-checks-eco2`` (run 36).
+   * - E7
+     - Timing lacked hold at SS, shift mode, the derates and sign-off's
+       extraction, and the hold argument covered only the old value's path.
+     - moderate
+     - The plan's hold sentence covers the old value only; sign-off's slack in
+       both modes at every corner is the judge.
+     - ``slack`` of ``prach_dense_eco2`` (runs 36, 37).
+   * - E8
+     - Sign-off, DRC, LVS, scan, the reset test, the views and the make
+       targets of the ECO were missing from the plan.
+     - moderate
+     - The plan has a sign-off and hand-off section.
+     - Runs 36 and 37.
+   * - E9
+     - The mapping named no pins, and three gate forms are right with one
+       assignment only.
+     - minor
+     - The plan gives the inputs in pin order and points to the table, which
+       names each pin.
+     - Equivalence (run 36).
+   * - E10
+     - The kind counts said four muxes where two are used.
+     - minor
+     - Corrected; the placement check counts the used spares by kind from the
+       table.
+     - ``check-spares`` in ``make own-checks-eco2``.
+   * - E11
+     - M1 is a routing layer of the kit, so the mask list's claim did not
+       hold, and the stubs left of nets that lost pins were not treated.
+     - minor
+     - The plan gives the flow's rule (signals from M2 up) as the reason, and
+       states that the kept shapes stay joined to their nets.
+     - Sign-off's ``routing`` and ``lvs`` traces (run 36).
+   * - E12
+     - Release 1.4 cannot be told from 1.3 by its registers or by a mask-0
+       end report.
+     - minor
+     - Not changed in the block: the integration notes say how to tell them
+       apart (a nonzero-mask occasion's end report).
+     - --

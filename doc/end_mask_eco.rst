@@ -155,9 +155,10 @@ value as the late input. A ``NOR2`` with one input left on its tie net is the
 inverter where both of the island's inverters are in use. The hold buffers
 stay, now driving only the new gates. The inputs in the table above are in
 pin order (``A1``, ``A2``, ``B1``, ``B2``, or ``A1``, ``A2``, ``B``, or ``A``,
-``B``); ``eco/eco2_spares.tsv`` names each pin. It holds 44 rows: the used
+``B``); ``eco/eco2_spares.tsv`` names each pin. It holds 46 rows: the used
 pins of the 14 spares (inputs moved off their tie nets, outputs onto new
-nets) and the four registers' ``D`` pins.
+nets), the four registers' ``D`` pins, and the two ``NOR2`` inputs that stay
+on their tie net, listed with that net as both old and new net.
 
 Timing
 ------
