@@ -10,12 +10,14 @@ the chip level. The ports and their behaviour are in :doc:`interface`.
 
 The block is not signed off. One sign-off item is open at every level (see
 *Open sign-off item*). Every figure measured on the layout stands in the
-tables under *Figures*, taken from the run records *Release 1.3* (run 34,
+tables under *Figures*, taken from the run records *Release 1.4* (run 37,
+the metal-only change of the derivative), *Release 1.3* (run 34,
 the derivative ``prach_dense`` with spare cells), *Release 1.2* (run 31) and
 *Release 1.1.1* (run 29), with those of release 1.0 (run 19) beside them.
-Release 1.2 is the same block on a smaller outline and release 1.3 adds spare
-cells to it; what changes for the chip is under *Changes in release 1.2* and
-*Changes in release 1.3*. The text gives limits and
+Release 1.2 is the same block on a smaller outline, release 1.3 adds spare
+cells to it and release 1.4 changes its metal; what changes for the chip is
+under *Changes in release 1.2*, *Changes in release 1.3* and *Changes in
+release 1.4*. The text gives limits and
 rules only, so that a later run changes those tables and nothing else.
 
 Changes in release 1.1
@@ -208,6 +210,37 @@ tester inputs hold          shift FF  +7.9                   +6.3
   input hold in shift mode at SS, within the 5 ps limit). Written as in
   release 1.2, without the hold tables' drive correction, the same models
   would have read it 6.89 ps better.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is ``prach_dense`` of release 1.3 with one functional change,
+made in metal and vias alone (see :doc:`end_mask_eco`): bits 51:48 of the
+occasion-end report carry the ``ANTENNA_MASK`` that the occasion was
+processed with (see :doc:`interface`, *Reports*). For the chip this means:
+
+* The fronthaul packetizer now reads bits 51:48 of each occasion-end report
+  as the mask whose antennas the occasion's detection reports sum in
+  ``P[b]``. It no longer needs to track when the ring wrote ``ANTENNA_MASK``
+  relative to the strobes: the field belongs to the occasion, also when its
+  end report leaves after the next strobe. An occasion with mask 0 reports
+  0. Detection reports do not change.
+* Release 1.3 sends 0 in these bits. No register tells the two releases
+  apart, so a packetizer that serves both takes the release from the part's
+  marking, or from the first end report of an occasion with a nonzero mask
+  (0 there means release 1.3).
+* The base layers are those of release 1.3: every cell keeps its master,
+  name and place, fill included, and the change uses 14 of the spare cells.
+  Only M1, V1, M2, V2 and M3 change; every layer from V3 up, the supply
+  straps included, is that of release 1.3.
+* The outline, the pins, the straps, the clocks, the scan chains and the
+  offsets are those of release 1.3. The abstract holds the same pins and
+  obstructions; only the order of its ``PIN`` blocks differs, with the
+  supply pins first (``make eco2-abstract-check`` compares them).
+* Flat port timing moved by at most 0.83 ps from release 1.3, and the
+  models read every interface within 1.84 ps of flat timing, as before, so
+  a chip that closed with the views of release 1.3 closes with those of
+  release 1.4 (``make eco2-handoff``, ``build/handoff_dense_eco2/``).
 
 Hand-off views
 --------------
