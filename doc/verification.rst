@@ -182,20 +182,26 @@ case holds the model's masks (``--end-mask``), and the testbench fails a run
 whose case disagrees with the mask that it wrote.
 
 The case ``end_mask`` is written by ``model/generate_cases.py`` with the
-model's ``--end-mask`` switch. Its five occasions use the masks 0x1, 0x3,
-0xF, 0x0 and 0x4, one UE each where a mask is set, and the last has
-``ROOT_COUNT`` 0, so that its only report is the end report with a count of
-0 and mask 0x4. The generator checks with the model that each end report
-holds its own occasion's mask, that every other report and field is the same
-as without the switch, that each mask differs from the next one, and that
-every mask bit is 0 in one occasion and 1 in another. The case takes 1,600,512
-input cycles. The table of cases in ``tests/cases/README.rst`` stays as the
-sign-off's lock holds it for the earlier releases, so ``end_mask`` is
-described here instead.
+model's ``--end-mask`` switch. Its eight occasions use the masks 0x1, 0x3,
+0xF, 0x0, 0x4, 0x5, 0xF and 0x8, one UE each in the first five where a mask
+is set. The last four have ``ROOT_COUNT`` 0, so that each sends only its end
+report, with a count of 0 and its own mask. A case holds at most eight
+occasions, so the occasions after the core reset of the run are a case of
+their own, ``end_mask/after_reset``, with the masks 0x9 (two roots, a UE on
+antennas 0 and 3) and 0x0. Its numbers start at 0, as the block's do after a
+reset. The generator checks with the model that each end report holds its
+own occasion's mask, that every other report and field is the same as
+without the switch, that each mask differs from the next one, that every
+mask bit is 0 in one occasion and 1 in another, that the occasions with
+``ROOT_COUNT`` 0 include the masks 0x5, 0xF and 0x8, and that the 0x9
+occasion has a detection and is followed only by masks with bit 3 clear. The
+cases take 3,000,960 and 400,128 input cycles. The table of cases in
+``tests/cases/README.rst`` stays as the sign-off's lock holds it for the
+earlier releases, so both are described here instead.
 
-The run ``+test=end_mask +seed=13`` plays the case's five occasions so that
-every end report leaves after a later set was armed, and most of them after
-the next occasion's strobe took that set:
+The run ``+test=end_mask +seed=13`` plays the case's first five occasions so
+that every end report leaves after a later set was armed, and most of them
+after the next occasion's strobe took that set:
 
 ========  ====  =====  ==============================================================
 Occasion  Mask  Roots  Timing
@@ -223,6 +229,40 @@ the five end reports the armed mask, the mask stored with the other buffer
 and the root slot differ from the occasion's own mask, as the deliberate bugs
 below show with five errors each.
 
+The run then sends zero-work occasions, each followed at once by a short
+one, and resets the core while an end report waits. Numbers are the block's
+occasion numbers, and a replay uses an earlier occasion's set and expected
+reports:
+
+==========  ==============  ====  =====  ===========================================================
+Number      Occasion        Mask  Roots  Timing
+==========  ==============  ====  =====  ===========================================================
+5           6               0xF   0      ``rpt_ready`` high. Set 7 is armed during the capture.
+6           7               0x8   0      Strobed 255 cycles after the last needed sample of number 5,
+                                         the first cycle that the block takes, 6 cycles before
+                                         number 5's end report leaves.
+7           5               0x5   0      Set 3 (no antenna) is armed during the capture.
+8           3 (replay)      0x0   1      Strobed 143 cycles after the last needed sample of number 7,
+                                         6 cycles before number 7's end report leaves. Its buffer is
+                                         full at once.
+9           4 (replay)      0x4   0      ``rpt_ready`` held low, so its end report waits. The set of
+                                         the next occasion is committed and armed, and the core is
+                                         reset with the end report on ``rpt_data``.
+0           after_reset 0   0x9   2      The set fetched after the reset. ``rpt_ready`` random.
+1           after_reset 1   0x0   1      Strobed while number 0 is processed.
+==========  ==============  ====  =====  ===========================================================
+
+The specification bounds the end of a capture only by 320 cycles after the
+last needed sample. The two strobe cycles, 143 for antennas 0 and 2 and 255
+for all four in the testbench's round order, were found at the ports of
+release 1.4 with single strobes, one run per cycle. Each of these strobes
+follows a strobe in the cycle before it, which the run expects to be
+ignored, so the run fails if the block takes a strobe one cycle earlier or
+ignores the planned one. Number 8 also fails the run if it is not taken
+before number 7's end report leaves. The end report that waits at the reset
+must be on ``rpt_data`` with mask 0x4, and any report of number 9 that left
+after the reset would fail the run as unexpected.
+
 The sign-off command accepts at most twelve runs, and release 1.1's list
 holds twelve. At release 1.4 the ``sidelobe`` and ``masked_antenna`` cases
 therefore share one run (``+test=sidelobe,masked_antenna +seed=8``), and
@@ -232,33 +272,45 @@ unchanged.
 =============================================  ===========================  ==============
 Check                                          Release 1.3 (1.1's copy)     Release 1.4
 =============================================  ===========================  ==============
-``end_mask`` run alone, Verilator              fail, 4 errors               pass, 20 s
-``end_mask`` run alone, four-state simulator   fail, 4 errors               pass, 6 s
+``end_mask`` run alone, Verilator              fail, 9 errors               pass, 44 s
+``end_mask`` run alone, four-state simulator   not run                      not run
 Whole list in the sign-off command (run 35)    not run                      12 of 12 pass,
-                                                                            67 s
+                                                                            93 s
 =============================================  ===========================  ==============
 
-The four errors on release 1.3 are the end reports of the occasions with a
-nonzero mask. The end report of occasion 3 (mask 0) passes on both.
-``make test-eco2-old-fails`` repeats the release 1.3 run and fails unless
-the run fails.
+On release 1.3 the eight end reports that leave with a nonzero mask are
+wrong, and so is the end report that waits at the reset. The three end
+reports with mask 0 pass on both. ``make test-eco2-old-fails`` repeats the
+release 1.3 run and fails unless the run fails. The figures are those of the
+run with the zero-work occasions and the reset. The five occasions alone had
+given 4 errors on release 1.3 and passed on release 1.4 in 20 s in Verilator
+and in 6 s in the four-state simulator.
+
+Two copies of the release 1.4 testbench with a wrong strobe cycle for number
+8 were run once each. With 140 cycles both strobes fall inside the capture,
+and the run fails on the missing end report and the counters. With 160 the
+occasion is taken after number 7's end report left, and the run fails on its
+timing check.
 
 Seven deliberate bugs of the new logic, under ``tests/faults/eco2_*.patch``,
 each give a release 1.4 copy that ``make test-eco2-mutants`` runs through
 ``end_mask``. The unchanged copy must pass first, and the target fails
 unless every bug is caught:
 
-==================================  ===================================================  ============
+The table gives the errors of the whole run and, in parentheses, those of
+the occasions from number 5 on.
+
+==================================  ===================================================  ================
 Bug                                 Change                                               ``end_mask``
-==================================  ===================================================  ============
-``eco2_mask_reversed``              Mask bits in reversed order                          3 errors
-``eco2_mask_bit3_stuck``            Bit 3 of the mask stuck at 0                         1 error
-``eco2_mask_other_buffer``          Mask stored with the buffer not in process           5 errors
-``eco2_mask_armed``                 Armed mask instead of the stored one                 5 errors
-``eco2_mask_in_detection``          Mask also ORed into bits 51:48 of detection reports  3 errors
-``eco2_mask_port_narrow``           Processor's mask port three bits wide                1 error
-``eco2_mask_root_slot_wire``        Detector's mask input wired to the root slot         5 errors
-==================================  ===================================================  ============
+==================================  ===================================================  ================
+``eco2_mask_reversed``              Mask bits in reversed order                          6 errors (3)
+``eco2_mask_bit3_stuck``            Bit 3 of the mask stuck at 0                         4 errors (3)
+``eco2_mask_other_buffer``          Mask stored with the buffer not in process           12 errors (7)
+``eco2_mask_armed``                 Armed mask instead of the stored one                 9 errors (4)
+``eco2_mask_in_detection``          Mask also ORed into bits 51:48 of detection reports  4 errors (1)
+``eco2_mask_port_narrow``           Processor's mask port three bits wide                4 errors (3)
+``eco2_mask_root_slot_wire``        Detector's mask input wired to the root slot         12 errors (7)
+==================================  ===================================================  ================
 
 Coverage and mutants
 --------------------
@@ -411,20 +463,22 @@ Known weaknesses
 * The stand-alone SDC leave out the clock reconvergence credit that the
   block's own tree gives its port paths (up to 50 ps), so they read the ports
   more pessimistically than the project's constraints.
-* At release 1.4, bit 3 of the mask is set only in occasion 2 of ``end_mask``,
-  so a fault of that bit alone is caught by one end report.
+* The ``end_mask`` run holds the block to the two strobe cycles at which
+  release 1.4 ends a zero-work capture. They were measured at the ports, not
+  derived from the specification, which bounds them only by 320 cycles.
 * The end reports of the cases made before release 1.4 are checked against
   the mask that the testbench wrote, not against the model, whose expected
   reports hold 0 there. Only ``end_mask`` compares the field with the model.
-* No run resets the core while an end report of release 1.4 waits in the
-  queue. The reset runs show only that no report of an abandoned occasion
-  leaves.
+* The ``end_mask`` run resets the core while one end report waits, from
+  mask 0x4 to a fetched set with mask 0x9. No run resets the core with
+  detection reports of the occasion in the queue or while the other buffer
+  waits for the engine.
 * The mutant draw of release 1.4 (``prach_dense_eco2``, run 35) landed no
   mutant in the new logic. The seven deliberate bugs of *Occasion-end mask*
   run in Verilator through ``end_mask`` alone, not in the four-state
   simulator or the whole list, and ``make test-eco2-mutants`` is not part of
   CI.
-* With ``end_mask`` the release 1.4 list took 62 to 83 s in the sign-off
-  command (run 35), against the 40 s that it advises.
+* With ``end_mask`` the release 1.4 list took 93 s in the sign-off command
+  (run 35), of which ``end_mask`` took 28 s, against the 40 s that it advises.
 * Every figure that passes through an SRAM rests on the macros' typical-only
   timing views and stated powers, and is an estimate.

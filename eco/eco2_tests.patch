@@ -1,4 +1,4 @@
-Testbench of the occasion-end report's antenna mask: end reports expected with the mask written for their occasion, and a bench run end_mask, with the sidelobe and masked_antenna cases in one run to keep twelve
+Testbench of the occasion-end report's antenna mask: end reports expected with the mask written for their occasion, and a bench run end_mask with zero-work occasions followed at once by short ones and a core reset while an end report waits, with the sidelobe and masked_antenna cases in one run to keep twelve
 diff --git a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
@@ -20,17 +20,24 @@ diff --git a/design.json b/design.json
 diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
 --- a/tb/prach_tb.sv
 +++ b/tb/prach_tb.sv
-@@ -45,6 +45,9 @@
+@@ -45,6 +45,16 @@
    // capture and is ignored, so the next occasion waits this long.
    localparam int CAPTURE_SETTLE = 1000;
  
 +  // The capture ends at most this long after its last needed sample.
 +  localparam int CAPTURE_END = 320;
 +
++  // Earliest strobe that the block accepts after a zero-work capture on
++  // antennas 0 and 2, and on all four, counted from the last needed sample
++  // in round order. The specification bounds it only by CAPTURE_END, so
++  // these were found at the ports with single strobes on release 1.4.
++  localparam int ZERO_WORK_ACCEPT_TWO = 143;
++  localparam int ZERO_WORK_ACCEPT_FOUR = 255;
++
    // A commit is armed within 20 ring cycles of its seventh byte.
    localparam int ARM_RING_CYCLES = 21;
  
-@@ -320,6 +323,7 @@
+@@ -320,6 +330,7 @@
    int          sample_count [0:3];
    longint      last_needed_cycle = 0;
    longint      next_strobe_cycle = 0;
@@ -38,7 +45,7 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
  
    function automatic logic [31:0] xorshift(logic [31:0] state);
      state = state ^ (state << 13);
-@@ -492,11 +496,14 @@
+@@ -492,11 +503,14 @@
        drive_idle();
        strobe_main <= 1'b1;
        last_needed_cycle = core_cycle + 1;
@@ -53,7 +60,7 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
        stream = -1;
  
        // Choose the stream of this cycle
-@@ -601,6 +608,8 @@
+@@ -601,6 +615,8 @@
    int          count_lost = 0;
    int          received_count = 0;
    longint      end_report_cycle = 0;
@@ -62,7 +69,7 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
    bit          print_reports = 1'b1;
  
    function automatic void expect_report(logic [63:0] report);
-@@ -613,11 +622,22 @@
+@@ -613,11 +629,22 @@
      end
    endfunction
  
@@ -85,7 +92,7 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
        expect_report(report);
      end
      occasion_number++;
-@@ -683,8 +703,10 @@
+@@ -683,8 +710,10 @@
          else
            report_error($sformatf("report %h carries flag %0d with no event", report, 59 + f));
        end
@@ -97,7 +104,7 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
      if (expected_head == expected_tail) begin
        report_error($sformatf("unexpected report %h", report));
        return;
-@@ -1080,12 +1102,15 @@
+@@ -1080,12 +1109,15 @@
  
    // Run an occasion of the case from its strobe
    task automatic run_occasion(int occasion, int order, int early_cycle, bit repeat_strobe);
@@ -113,7 +120,7 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
      next_strobe_cycle = last_needed_cycle + CAPTURE_SETTLE;
      note($sformatf("occasion %0d of the case sent, last needed sample at cycle %0d", occasion,
                     last_needed_cycle));
-@@ -1601,6 +1626,98 @@
+@@ -1601,6 +1633,210 @@
      check_counters();
    endtask
  
@@ -126,16 +133,57 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
 +                             number, end_report_cycles[number], event_name, cycle));
 +  endfunction
 +
++  // Strobe an occasion in the given cycle after the last needed sample of
++  // the one before. A guard strobe in the cycle before is ignored, or taken
++  // if the capture ended a cycle sooner, and then the planned one is ignored.
++  task automatic run_occasion_at(int occasion, int offset);
++    longint target;
++    int     number;
++    target = last_needed_cycle + offset;
++    wait_until_cycle(target - 2);
++    if (core_cycle != target - 2)
++      report_error($sformatf("occasion %0d: cycle %0d passed before its strobe", occasion, target));
++    note($sformatf("occasion %0d of the case strobed %0d cycles after the last needed sample, number %0d, mask %h",
++                   occasion, offset, occasion_number, case_field(occasion, 5) & 32'hf));
++    strobe_extra <= 1'b1;
++    count_ignored++;
++    note_event(FLAG_IGNORED);
++    number = occasion_number % 64;
++    expect_occasion(occasion);
++    fork
++      drive_occasion(occasion, ORDER_ROUND, -1, -1, 1'b0);
++      begin
++        @(negedge core_clk);
++        strobe_extra <= 1'b0;
++      end
++    join
++    if (strobe_cycle != target)
++      report_error($sformatf("occasion %0d strobed at cycle %0d, not %0d", occasion, strobe_cycle, target));
++    strobe_cycles[number] = strobe_cycle;
++    next_strobe_cycle = last_needed_cycle + CAPTURE_SETTLE;
++  endtask
++
++  // Check that an end report is presented now and carries the given mask
++  function automatic void expect_waiting_end(logic [3:0] mask);
++    if (rpt_valid !== 1'b1 || rpt_data[63:62] !== 2'b10 || rpt_data[51:48] !== mask)
++      report_error($sformatf("no end report with mask %h waits: rpt_valid %b, rpt_data %h", mask, rpt_valid,
++                             rpt_data));
++    else
++      note($sformatf("end report %h waits with rpt_ready low", rpt_data));
++  endfunction
++
 +  // Occasions back to back with masks 0x1, 0x3, 0xF, 0 and 0x4, the last
 +  // with ROOT_COUNT 0. Each end report leaves after a later set was armed,
 +  // so that only the mask stored with its occasion gives the right field.
++  // Then zero-work occasions on 0xF and 0x5, each followed at once by a
++  // short one, and a core reset while an end report waits.
 +  task automatic test_end_mask();
 +    longint armed_cycle;
 +    longint processing_end;
-+    watchdog_cycles = 2500000;
++    watchdog_cycles = 4500000;
 +    start_run("end_mask", 8);
-+    if (case_occasions != 5)
-+      fatal("end_mask needs five occasions");
++    if (case_occasions != 8)
++      fatal("end_mask needs eight occasions");
 +    read_capability(1'b0);
 +    ready_mode = READY_HIGH;
 +    configure(0);
@@ -207,12 +255,83 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
 +    expect_end_after(2, strobe_cycles[4], "the strobe of occasion 4");
 +    expect_end_after(3, strobe_cycles[4], "the strobe of occasion 4");
 +    check_counters();
++
++    // Zero-work occasion on four antennas, then one on antenna 3 at the first cycle it is taken
++    note("zero-work occasion with mask 0xF, then ROOT_COUNT 0 with mask 0x8 at once");
++    ready_mode = READY_HIGH;
++    configure(6);
++    wait_armed();
++    next_strobe_cycle = core_cycle;
++    fork
++      run_occasion(6, ORDER_ROUND, -1, 1'b0);
++      begin
++        wait_core(2000);
++        configure(7);
++        wait_armed();
++      end
++    join
++    fork
++      run_occasion_at(7, ZERO_WORK_ACCEPT_FOUR);
++      begin
++        wait_core(2000);
++        configure(5);
++        wait_armed();
++      end
++    join
++    expect_end_after(5, strobe_cycles[6], "the strobe of occasion 6");
++
++    // Zero-work occasion on antennas 0 and 2, then an empty one, whose buffer is full at once
++    note("zero-work occasion with mask 0x5, then an empty occasion at once");
++    fork
++      run_occasion(5, ORDER_ROUND, -1, 1'b0);
++      begin
++        wait_core(2000);
++        configure(3);
++        wait_armed();
++      end
++    join
++    run_occasion_at(3, ZERO_WORK_ACCEPT_TWO);
++    wait_reports(20000);
++    expect_end_after(7, strobe_cycles[8], "the strobe of occasion 8");
++    check_counters();
++
++    // Hold an end report with mask 0x4 in the queue and commit the first set after the reset
++    note("end report held in the queue, then a core reset");
++    configure(4);
++    wait_armed();
++    ready_mode = READY_LOW;
++    next_strobe_cycle = core_cycle;
++    run_occasion(4, ORDER_ROUND, -1, 1'b0);
++    wait_until_cycle(last_needed_cycle + CAPTURE_SETTLE);
++    load_case("end_mask/after_reset");
++    if (case_occasions != 2)
++      fatal("end_mask/after_reset needs two occasions");
++    configure(0);
++    wait_armed();
++    expect_waiting_end(4'h4);
++    pulse_core_reset(4);
++    ready_mode = READY_RANDOM;
++    wait_ring(RESET_FETCH_RING_CYCLES);
++
++    // The fetched set with mask 0x9, then an empty occasion
++    next_strobe_cycle = core_cycle;
++    fork
++      run_occasion(0, ORDER_ROUND, -1, 1'b0);
++      begin
++        wait_core(2000);
++        configure(1);
++        wait_armed();
++      end
++    join
++    run_occasion(1, ORDER_ROUND, -1, 1'b0);
++    wait_reports(OCCASION_BUDGET + 20000);
++    check_counters();
 +  endtask
 +
    // Stimulus builder on a made-up case, against values worked out by hand
    task automatic test_stimulus();
      logic [31:0] word;
-@@ -1682,6 +1799,7 @@
+@@ -1682,6 +1918,7 @@
        "reset_core":   test_reset_core();
        "reset_sweep":  test_reset_sweep();
        "stimulus":     test_stimulus();

@@ -401,9 +401,8 @@ def check_masked(run):
     require(result.reports != run.results[2].reports, "the leftover spectrum would change occasion 2's reports")
 
 
-def check_end_mask(run):
+def check_end_fields(run):
     # Each end report carries its own occasion's mask, and nothing else changes
-    masks = [occasion.antenna_mask for occasion in run.occasions]
     for number, (occasion, result) in enumerate(zip(run.occasions, run.results)):
         end = result.reports[-1]
         print(f"    occasion {number}: mask 0x{occasion.antenna_mask:x}, {occasion.roots_used} roots,"
@@ -414,6 +413,11 @@ def check_end_mask(run):
         cleared = result.reports[:-1] + [end & ~(0xF << 48)]
         require(plain.reports == cleared,
                 f"occasion {number} gives the reports of release 1.3 but for bits 51:48 of its end report")
+    return [occasion.antenna_mask for occasion in run.occasions]
+
+
+def check_end_mask(run):
+    masks = check_end_fields(run)
     counts = {bin(mask).count("1") for mask in masks}
     require({0, 1, 2, 4} <= counts, "the masks enable none, one, two and four antennas")
     require(any(occasion.roots_used == 0 and occasion.antenna_mask for occasion in run.occasions),
@@ -426,6 +430,17 @@ def check_end_mask(run):
     reversed_masks = [int(f"{mask:04b}"[::-1], 2) for mask in masks]
     require(len(levels) == 8 and reversed_masks != masks,
             "every mask bit is 0 in one occasion and 1 in another, and a mask changes with its bits reversed")
+
+    # Zero-work occasions on two and four antennas, and bit 3 alone
+    zero_work = {occasion.antenna_mask for occasion in run.occasions if occasion.roots_used == 0}
+    require({0x5, 0xF, 0x8} <= zero_work, "occasions with ROOT_COUNT 0 have masks 0x5, 0xF and 0x8")
+
+
+def check_end_mask_after_reset(run):
+    # Bit 3 set with a detection, then clear
+    masks = check_end_fields(run)
+    require(masks[0] == 0x9 and run.results[0].detections, "the first occasion has mask 0x9 and a detection")
+    require(all(mask >> 3 & 1 == 0 for mask in masks[1:]), "bit 3 is clear in every later occasion")
 
 
 def slot_reports(occasion, capture, value):
@@ -664,6 +679,14 @@ CASES = {
         Plan(terminals=[], roots=[129], antenna_mask=0x0),
         Plan(terminals=[Terminal(129, 0, 0, (0, 0, 20, 0))],
              roots=[129], root_count=0, antenna_mask=0x4, seed=105, noise_shift=4),
+        Plan(terminals=[], roots=[129], root_count=0, antenna_mask=0x5, seed=106, noise_shift=4),
+        Plan(terminals=[], roots=[129], root_count=0, antenna_mask=0xF, seed=107, noise_shift=4),
+        Plan(terminals=[], roots=[129], root_count=0, antenna_mask=0x8, seed=108, noise_shift=4),
+    ],
+    "end_mask/after_reset": [
+        Plan(terminals=[Terminal(139, 7, 3, (20, 0, 0, 12))],
+             roots=[129, 139], antenna_mask=0x9, seed=111, noise_shift=4),
+        Plan(terminals=[], roots=[129], antenna_mask=0x0),
     ],
     "root_values": [
         Plan(terminals=[], roots=ROOTS_16, root_count=20, threshold=0x0700, seed=71, noise_shift=4,
@@ -683,10 +706,11 @@ CHECKS = {
     "sidelobe_near": check_sidelobe_near,
     "boundary_five": check_bound,
     "end_mask": check_end_mask,
+    "end_mask/after_reset": check_end_mask_after_reset,
 }
 
 # Cases of release 1.4 and later, whose end reports carry the occasion's antenna mask
-END_MASK_CASES = {"end_mask"}
+END_MASK_CASES = {"end_mask", "end_mask/after_reset"}
 
 
 @dataclasses.dataclass

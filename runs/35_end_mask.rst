@@ -113,16 +113,95 @@ A comment-only change of the sequencer, run by hand as an eighth bug with
 ``ECO2_MUTANTS`` set to it, survived, and the target printed ``SURVIVED`` and
 failed, as it must.
 
+Zero-work occasions and a core reset
+------------------------------------
+
+The run was then extended with zero-work occasions and a reset. The case
+gains three occasions with ``ROOT_COUNT`` 0 (masks 0x5, 0xF and 0x8), and the
+occasions after the reset are the case ``end_mask/after_reset`` (0x9 with two
+roots, then 0x0), because a case holds at most eight. The occasion with mask
+0xF is followed by the one with 0x8, and the one with 0x5 by an empty
+occasion, each strobed at the first cycle that the block takes after the
+zero-work capture, with a strobe in the cycle before. The end report of a
+replayed mask 0x4 occasion then waits with ``rpt_ready`` low while the set
+with mask 0x9 is committed, and the core is reset. These two cycles were
+found first with single strobes in a scratch copy of the testbench, one run
+per cycle:
+
+==========================  ====================  ==================  ====================
+Zero-work mask              Last strobe ignored   First strobe taken  Its end report leaves
+==========================  ====================  ==================  ====================
+0x5 (antennas 0 and 2)      142                   143                 149
+0xF                         254                   255                 261
+==========================  ====================  ==================  ====================
+
+Cycles count from the last needed sample. On release 1.4 the extended run
+passes in 44 s in Verilator (3,710,497 cycles):
+
+.. code-block:: text
+
+   [2670217] end report of occasion 5 at cycle 2470160, the strobe of occasion 6 at cycle 2470154
+   [3071502] end report of occasion 7 at cycle 3071495, the strobe of occasion 8 at cycle 3071489
+   [3288991] end report 8094000000000000 waits with rpt_ready low
+   [3707886] report 8009000100000000
+   [3707892] report 8010000000000000
+   BENCH PASS
+
+``make test-eco2-old-fails`` fails the run on release 1.3 with 9 errors, the
+four above and these:
+
+.. code-block:: text
+
+   ERROR [2470159] report 9050000000000000, expected 805f000000000000 (flags aside)
+   ERROR [2670309] report 8060000000000000, expected 8068000000000000 (flags aside)
+   ERROR [3071494] report 9070000000000000, expected 8075000000000000 (flags aside)
+   ERROR [3288991] no end report with mask 4 waits: rpt_valid 1, rpt_data 8090000000000000
+   ERROR [3707886] report 8000000100000000, expected 8009000100000000 (flags aside)
+   BENCH FAIL (9 errors)
+
+``signoff run signoff/prach_dense_eco2.toml --only lock,design,bench -j 6
+--out build/signoff/h2_bench`` passed lock, design and all twelve runs. The
+runs took 93 s in all, and ``end_mask`` 28 s of it (13 s before):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 63 s
+           note: the runs took 93 s in all; over 40 s makes gatesim and mutants slow
+
+``make test-eco2-mutants`` catches all seven bugs again, each also in the new
+occasions:
+
+==============================  ===========  ===========  ====================================
+Bug                             Before       After        Errors from occasion number 5 on
+==============================  ===========  ===========  ====================================
+Mask bits reversed              3 errors     6 errors     3
+Bit 3 stuck at 0                1 error      4 errors     3
+Mask of the other buffer        5 errors     12 errors    7
+Armed mask                      5 errors     9 errors     4
+Mask ORed into detections       3 errors     4 errors     1
+Mask port three bits wide       1 error      4 errors     3
+Mask input on the root slot     5 errors     12 errors    7
+==============================  ===========  ===========  ====================================
+
+A copy with the strobe of the empty occasion planned 140 cycles after the
+last needed sample failed (missing end report, counters), and one with 160
+failed its timing check. A copy with 144 passed, because its guard strobe at
+143 is then the one taken, so the run fixes the strobe to one of two cycles,
+not to one. ``make test-model`` passes, and ``git diff --stat tests/cases``
+lists only ``tests/cases/end_mask``.
+
 Not run or weak
 ---------------
 
-* Bit 3 of the mask is set only in occasion 2, so a bug on that bit alone
-  is caught by one report.
+* The two strobe cycles after a zero-work capture were measured on release
+  1.4 at the ports, and the specification bounds them only by 320 cycles.
+  A design whose capture ends a cycle earlier still passes, with the guard
+  strobe taken.
+* The extended run was not run in the four-state simulator.
 * The end reports of the earlier cases are checked against the mask that the
   testbench wrote, not against the model, whose expected files hold 0 there.
-* No run resets the core while an end report waits in the queue with the new
-  field. The reset runs show only that no report of an abandoned occasion
-  leaves.
+* The reset is made with one end report in the queue. None is made with
+  detection reports queued or while the other buffer waits for the engine.
 * The deliberate bugs were run in Verilator alone, and ``make
   test-eco2-mutants`` is not part of ``make ci``, because it builds the bench
   eight times (9 minutes with two jobs, beside a sign-off run).

@@ -35,5 +35,5 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 32_view_models,hand-off views prach_dense,,,,,,,,,,hold tables of the models take back the lumped drive of long scan input wires; model against flat within 1.65 ps and at most +0.28 ps optimistic (was +4.46 ps); read-back bound kept at 1.5 ps (asynchronous checks timed at the slew of the other analysis)
 33_spare_cells_trial3,partial sign-off prach_dense (slack electrical clocks),86285,107404,29.6,0,5.1,0,,15668,70.56,122 spare-cell islands (1952 cells 224.1 um2) reach 19.7 um; port pads HB1xp67 and up to eight shift repair rounds; trial 2 had -24.2 ps setup then -4.8 ps shift hold
 34_release_1_3,whole sign-off three levels,86285,107404,29.6,0,5.1,0,180,15687,70.56,release 1.3 at 2df461d: prach_dense prach prach_eco1 SIGNOFF OPEN (drc tool rows only); record 5283d4d; make signoff uninterrupted 2 h 18 min peak 28.5 GB; release 1.2 rebuilt with spares off
-35_end_mask,testbench,,,,,,,,,,end_mask run fails on 1.3 (4 errors) and passes on 1.4; prach_dense_eco2 lock design bench pass (12 runs 67 s); mutants 30/30 and 18/20 with none in the new logic; seven hand-applied mutants all caught
+35_end_mask,testbench,,,,,,,,,,end_mask run fails on 1.3 (9 errors) and passes on 1.4 with zero-work occasions and a core reset; prach_dense_eco2 lock design bench pass (12 runs 93 s); mutants 30/30 and 18/20 with none in the new logic; seven hand-applied mutants all caught
 36_eco2,partial sign-off prach_dense_eco2 (all but function checks),86177,107404,27.0,0,5.1,0,180,15687,70.56,metal-only ECO of release 1.4 on the 1.3 layout: 14 spares 44 pins 33 nets rerouted; mask list M1 V1 M2 V2 M3; frozen and routing pass; first table (10 spares) missed setup by 6.0 ps in the flow; power and ir blocked by the tests of release 1.3
