@@ -635,7 +635,10 @@ also in CI, with ``check-placed-spares-fails`` catching a placement without
 spares); sign-off's ``slack`` passed in both modes at every corner, with
 shift hold +5.1 ps at FF and macro-input hold met (S3, S4); the insertion
 delay was 337.1 ps at SS midway between the derates (S6); ``power`` read
-89.9 mW on the workload (S10). S7 stays open until the first fix in metal.
+89.9 mW on the workload (S10). S7 stayed open until the first fix in metal:
+since release 1.4 the placement, cell-share and scan checks read the fix's
+table of used spares (``eco/eco2_spares.tsv``), each seen to fail on a bad
+table or layout (run 36).
 The derivative is released as 1.3 with SIGNOFF OPEN, the M4.S.2 ``tool:`` row
 its only open item.
 
