@@ -101,7 +101,9 @@ $(ECO2_FLOW)/reports/masks.rpt: $(ECO2_FLOW)/final.def $(DENSE)/final.def script
 	$(ECO2_WIRES) masks --before $(DENSE)/final.def --after $(ECO2_FLOW)/final.def $(addprefix --lef ,$(ECO2_LEFS)) > $@
 	@tail -3 $@
 
-eco2-layout: $(ECO2_FLOW)/final.odb $(ECO2_FLOW)/reports/masks.rpt
+# The synthesized netlist of the changed RTL is the reference of the ECO's equivalence check, and the patched copy
+# holds the bench that sign-off runs, so the layout target builds both
+eco2-layout: $(ECO2_NETLIST) $(ECO2)/design.json $(ECO2_FLOW)/final.odb $(ECO2_FLOW)/reports/masks.rpt
 	@cat $(ECO2_FLOW)/reports/final_summary.rpt
 
 # GDS of the ECO layout

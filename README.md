@@ -127,7 +127,7 @@ failed). `make ci-tests` lists them.
 
 | Test | What it runs |
 |---|---|
-| `test-signoff-function` | sign-off command's lock, design, bench, coverage and mutant checks at both levels, side by side (release 1.0 on `rtl/`, the ECO on the patched copy) |
+| `test-signoff-function` | sign-off command's lock, design, bench, coverage and mutant checks at three levels, side by side (release 1.0 on `rtl/`, the ECO of release 1.1 and the change of release 1.4 each on its patched copy) |
 | `test-model` | reference model's self-test |
 | `test-root-unit` | root parameter unit against the root spectrum, every root |
 | `test-ring-pair`, `test-reset-x`, `test-faults-own` | ring-pair and four-state reset tests, and each of them and the root unit test with its deliberate bug |
@@ -141,6 +141,7 @@ failed). `make ci-tests` lists them.
 | `dense-place`, `check-placed-dense`, `check-placed-dense-fails` | the derivative's flow through placement, its floorplan targets (64%, die area, pin sides, macros, chains, layers), and release 1.0's outline caught against them |
 | `check-placed-spares-fails` | the derivative's placement check caught on its placement with the spare cells taken out; `check-placed-dense` also counts the spares by kind, their reach (at most 20 um from any cell), ties and keep-outs |
 | `early-dense-placed` | `signoff run --early` of the derivative on its placed DEF |
+| `early-eco2` | synthesis of release 1.4's patched copy, and `signoff run --early` of its level on that netlist |
 
 `.ci/run`, which continuous integration calls, joins its error stream to its
 output, installs the system packages and then runs `make ci` (14 minutes on a
