@@ -33,6 +33,23 @@ prach_dense,setup_slack_ns,0.02962
 prach_dense,synth_cells,86285
 prach_dense,timed_endpoints,73194
 prach_dense,wire_length_um,804123
+prach_dense_eco2,bench_cycles,1.31414e+06
+prach_dense_eco2,bench_occasion_cycles,185585
+prach_dense_eco2,bench_points_per_cycle,2
+prach_dense_eco2,cell_area_um2,15687.3
+prach_dense_eco2,core_area_um2,45276.1
+prach_dense_eco2,die_area_um2,47149.1
+prach_dense_eco2,excepted_endpoints,844
+prach_dense_eco2,exceptions,15
+prach_dense_eco2,hold_slack_ns,0.005101
+prach_dense_eco2,max_delays_ns,10.8138
+prach_dense_eco2,occasion_cycles_at_two_points,185585
+prach_dense_eco2,period_ns,0.8138
+prach_dense_eco2,power_mw,89.8703
+prach_dense_eco2,setup_slack_ns,0.027006
+prach_dense_eco2,synth_cells,86177
+prach_dense_eco2,timed_endpoints,73194
+prach_dense_eco2,wire_length_um,804869
 prach_eco1,bench_cycles,1.31414e+06
 prach_eco1,bench_occasion_cycles,185585
 prach_eco1,bench_points_per_cycle,2
