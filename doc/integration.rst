@@ -573,6 +573,27 @@ DRC markers (M4.S.2, all at SRAM pins)                180                       
 Timing models against flat port timing                within 1.84 ps, 1.84 ps optimistic   within 1.65 ps (run 32)
 ====================================================  ===================================  ===================================
 
+Figures of release 1.4 (run 37, ``prach_dense_eco2``, the metal-only
+change of release 1.3, commit d19dd43), beside release 1.3's. Every figure
+that the list leaves out is release 1.3's, because cells, placement, clock
+tree and upper layers are kept:
+
+====================================================  ===================================  ===================================
+Figure                                                Run 37, release 1.4                  Run 34, release 1.3
+====================================================  ===================================  ===================================
+Setup slack, func, SS / TT / FF                       +27.0 / +151.6 / +210.3 ps           +29.6 / +151.7 / +210.3 ps
+Hold slack, func, SS / TT / FF                        +38.7 / +23.3 / +12.6 ps             +38.7 / +23.3 / +12.6 ps
+Setup slack, shift, SS / TT / FF                      +3396.0 / +3590.9 / +3702.2 ps       +3396.1 / +3591.0 / +3702.2 ps
+Hold slack, shift, SS / TT / FF                       +38.7 / +23.3 / +5.1 ps              +38.7 / +23.3 / +5.1 ps
+Worst slew at SS (limit 320 ps)                       288.3 ps                             288.3 ps
+Static drop, worse rail (limit 3%)                    2.09% (14.6 mV)                      2.09% (14.6 mV)
+Power on the workload at TT                           89.9 mW                              89.9 mW
+Wire length                                           804,869 um                           804,123 um
+Spare cells used                                      14 of 1,952                          none
+DRC markers (M4.S.2, all at SRAM pins)                180                                  180
+Timing models against flat port timing                within 1.84 ps, 1.84 ps optimistic   within 1.84 ps, 1.84 ps optimistic
+====================================================  ===================================  ===================================
+
 Pin positions in the DEF of runs 19 and 29, which are the same, in um from the lower-left corner of the die.
 Pins on the south edge are at y = 0.042, on the north edge at y = 203.808,
 on the west edge at x = 0.042 and on the east edge at x = 263.586:

@@ -37,3 +37,4 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 34_release_1_3,whole sign-off three levels,86285,107404,29.6,0,5.1,0,180,15687,70.56,release 1.3 at 2df461d: prach_dense prach prach_eco1 SIGNOFF OPEN (drc tool rows only); record 5283d4d; make signoff uninterrupted 2 h 18 min peak 28.5 GB; release 1.2 rebuilt with spares off
 35_end_mask,testbench,,,,,,,,,,end_mask run fails on 1.3 (9 errors) and passes on 1.4 with zero-work occasions and a core reset; prach_dense_eco2 lock design bench pass (12 runs 93 s); mutants 30/30 and 18/20 with none in the new logic; seven hand-applied mutants all caught
 36_eco2,partial sign-off prach_dense_eco2 (all but function checks),86177,107404,27.0,0,5.1,0,180,15687,70.56,metal-only ECO of release 1.4 on the 1.3 layout: 14 spares 44 pins 33 nets rerouted; mask list M1 V1 M2 V2 M3; frozen and routing pass; first table (10 spares) missed setup by 6.0 ps in the flow; power and ir blocked by the tests of release 1.3
+37_release_1_4,whole sign-off four levels,86177,107404,27.0,0,5.1,0,180,15687,70.56,release 1.4 at d19dd43: make signoff (clean clone of 7111a7b) 2 h 21 min 28.7 GB: prach_dense prach prach_eco1 SIGNOFF OPEN; prach_dense_eco2 failed at once (missing prerequisite; fixed 81bf537); its own run SIGNOFF FAIL on gatesim (end_mask time-out at gate level; now pending) and the M4.S.2 row
