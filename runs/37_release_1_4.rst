@@ -98,7 +98,21 @@ copy.
 Release run
 -----------
 
-@RELEASE_RUN@
+``signoff run signoff/prach_dense_eco2.toml --release -j 14`` ran in a
+clean clone of d19dd43 (after ``make eco2-layout eco2-gds FLOW_THREADS=8``,
+which built the same DEF aa95e88a...) from 06:56 to 07:48, 52 minutes:
+
+::
+
+   PASS  record       19 of 19 items passed
+   FAIL  gatesim      23 of 24 items passed, 3148 s
+   FAIL  drc          3 of 4 items passed
+   SIGNOFF FAIL prach_dense_eco2 (not signed off): 28 passed; failed: gatesim, drc
+
+A release run admits no open item, so it fails on the two pending rows: the
+M4.S.2 ``tool:`` row and the gate-level time-out of ``end_mask``. Every
+other check passed, and the record check found all 19 figures within 2% of
+the record.
 
 Hand-off
 --------

@@ -271,7 +271,7 @@ on one item, the `end_mask` run, which was lengthened after the review to 3.7
 million cycles and gives no verdict within the command's 20 minutes on the
 routed netlist, though it passes on the synthesized one. That miss stands in
 `signoff/pending` until the run is split. The own checks passed, with the used
-spares counted as function cells. The release run of the level is in run 37. `make eco2-handoff`
+spares counted as function cells. In a clean clone of d19dd43, `signoff run signoff/prach_dense_eco2.toml --release` gave SIGNOFF FAIL on those two rows alone (28 passed, the record check among them with 19 of 19 figures within 2%), which a release run may not leave open. `make eco2-handoff`
 wrote and checked the views in a clean clone: every stand-alone constraint
 file read back within 0.420 ps and every model within 1.84 ps of flat timing;
 flat port timing moved by at most 0.83 ps; the abstract holds release 1.3's
