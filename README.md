@@ -29,9 +29,12 @@ sign-off command on each (`prach`, release 1.0; `prach_eco1`, the ECO of
 releases 1.1 and 1.1.1; `prach_dense`, the derivative of release 1.2 on a
 12% smaller outline, which release 1.3 revises with spare cells in its base
 layers; `prach_dense_eco2`, release 1.4, a change of the derivative's metal
-that puts the occasion's antenna mask into its end report). All four pass
-every check in both modes at SS, TT and FF but one, and give SIGNOFF OPEN
-(runs 34 and 37). The open item is the kit's
+that puts the occasion's antenna mask into its end report). The first
+three pass every check in both modes at SS, TT and FF but one, and give
+SIGNOFF OPEN (runs 34 and 37). Release 1.4 passes all but two: the same
+DRC row, and the gate-level run of its new `end_mask` test, which runs out
+of the command's 20 minutes on the routed netlist; its recorded run gave
+SIGNOFF FAIL, and that miss now stands in `signoff/pending` (run 37). The open item is the kit's
 DRC deck flagging M4 spacing (M4.S.2) at the signal pins of the SRAM macros,
 where the macros' own abstracts place each pin 24 nm from the end of a
 supply stripe, so that no wire reaching the pin can meet the rule. It is
@@ -279,8 +282,11 @@ pins and obstructions, with its pin blocks in another order (`make
 eco2-abstract-check`). Release 1.4 is handed off as it stands and is **not
 signed off**.
 
-What stays open at release 1.4: the M4.S.2 `tool:` row at every level (so
-release 1.4 is **not signed off**), the spare mix's limits, the router's dead
+What stays open at release 1.4: the gate-level time-out of `end_mask`,
+whose run is to be split in two; the M4.S.2 `tool:` row at every level (so
+release 1.4 is **not signed off**); `make signoff` as one uninterrupted
+whole after the fix of its fourth level; CI timed alone (the aim is under
+30 minutes); the abstract's pin order; the spare mix's limits, the router's dead
 ends left where tie nets lost pins under their M4 wires (10 places, not
 counted by sign-off), the reach of the remaining spares, which the checks
 report and no longer fail (up to 20.6 um in the combiner for `buf2` and
