@@ -115,11 +115,13 @@ test-faults-own:
 	$(call faulty_tree,root_scale_inverted)
 	$(call expect_failure,root_scale_inverted,sim-fault-root,root unit test failed,(ERROR|Error|error))
 
-# Build the top-level testbench of a tree in Verilator, as the sign-off bench does, and run it once
-# from the project's root, where it reads tests/cases. The run passes on its BENCH PASS line.
+# Build the top-level testbench of a tree in Verilator, as the sign-off bench does, and run it once for each run
+# of BENCH_PLUSARGS (runs separated by ';') from the project's root, where it reads tests/cases. Every run is
+# made, each into run_N.log, and run.log holds them all in turn. The target passes when every run's last verdict
+# is BENCH PASS; a run without a verdict fails it.
 BENCH_TREE ?= build/eco2/source
 BENCH_DIR ?= $(SIM_BUILD)/bench
-BENCH_PLUSARGS ?= +test=end_mask +seed=13
+BENCH_PLUSARGS ?= +test=end_mask +seed=13;+test=end_mask_reset +seed=14
 BENCH_PERIOD_NS ?= 0.8138
 bench-run:
 	test -d $(BENCH_TREE)/rtl
@@ -128,9 +130,21 @@ bench-run:
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module prach_tb \
 	  --Mdir $(BENCH_DIR)/verilator -f $(BENCH_DIR)/files.f $(BENCH_TREE)/tb/prach_tb.sv > $(BENCH_DIR)/verilator_build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/verilator_build.log; exit 1; }
-	@echo "bench: run $(BENCH_PLUSARGS)"
-	$(BENCH_DIR)/verilator/Vprach_tb $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.log 2>&1 \
-	  || { tail -20 $(BENCH_DIR)/run.log; exit 1; }
-	@grep -m 4 '^ERROR' $(BENCH_DIR)/run.log || true
-	@grep -m 1 -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/run.log || { tail -20 $(BENCH_DIR)/run.log; echo "bench: no verdict"; exit 1; }
-	@grep -q '^BENCH PASS$$' $(BENCH_DIR)/run.log
+	@rm -f $(BENCH_DIR)/run.log $(BENCH_DIR)/run_*.log
+	@echo '$(BENCH_PLUSARGS)' | tr ';' '\n' | sed '/^ *$$/d' > $(BENCH_DIR)/runs.txt
+	@runs=0; status=0; \
+	while read -r args; do \
+	  runs=$$((runs + 1)); log=$(BENCH_DIR)/run_$$runs.log; \
+	  echo "bench: run $$runs: $$args"; \
+	  if $(BENCH_DIR)/verilator/Vprach_tb $$args +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; then code=0; \
+	  else code=$$?; fi; \
+	  grep -m 4 '^ERROR' $$log || true; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  if [ "$$verdict" = "BENCH PASS" ] && [ $$code -eq 0 ]; then echo "bench: run $$runs: BENCH PASS"; \
+	  elif [ "$$verdict" = "BENCH PASS" ]; then echo "bench: run $$runs: BENCH PASS but exit code $$code"; status=1; \
+	  elif [ -n "$$verdict" ]; then echo "bench: run $$runs: $$verdict"; status=1; \
+	  else tail -20 $$log; echo "bench: run $$runs: no verdict"; status=1; fi; \
+	  cat $$log >> $(BENCH_DIR)/run.log; \
+	done < $(BENCH_DIR)/runs.txt; \
+	if [ $$runs -eq 0 ]; then echo "bench: no run given"; exit 1; fi; \
+	exit $$status
