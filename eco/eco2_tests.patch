@@ -1,4 +1,4 @@
-Testbench of the occasion-end report's antenna mask: end reports expected with the mask written for their occasion, and a bench run end_mask with zero-work occasions followed at once by short ones and a core reset while an end report waits, with the sidelobe and masked_antenna cases in one run to keep twelve
+Testbench of the occasion-end report's antenna mask: end reports expected with the mask written for their occasion, and two bench runs, end_mask (masks back to back, rpt_ready stalls, a zero-work occasion on two antennas followed at once by an empty one) and end_mask_reset (a zero-work occasion on four antennas followed at once by a short one, whose end report waits in the queue at a core reset), with the sidelobe, masked_antenna and root_values cases in one run to keep twelve
 diff --git a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
@@ -8,12 +8,13 @@ diff --git a/design.json b/design.json
        "+test=reset_sweep +seed=7",
 -      "+test=sidelobe +seed=8",
 -      "+test=masked_antenna +seed=9",
-+      "+test=sidelobe,masked_antenna +seed=8",
-       "+test=root_values +seed=10",
+-      "+test=root_values +seed=10",
++      "+test=sidelobe,masked_antenna,root_values +seed=8",
        "+test=boundary,boundary_five +ready=high +seed=11",
 -      "+test=boundary_b,sidelobe_near +ready=toggle +seed=12"
 +      "+test=boundary_b,sidelobe_near +ready=toggle +seed=12",
-+      "+test=end_mask +seed=13"
++      "+test=end_mask +seed=13",
++      "+test=end_mask_reset +seed=14"
      ],
      "timescale": "1ns/1ps"
    },
@@ -120,7 +121,7 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
      next_strobe_cycle = last_needed_cycle + CAPTURE_SETTLE;
      note($sformatf("occasion %0d of the case sent, last needed sample at cycle %0d", occasion,
                     last_needed_cycle));
-@@ -1601,6 +1633,210 @@
+@@ -1601,6 +1633,225 @@
      check_counters();
    endtask
  
@@ -172,18 +173,20 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
 +      note($sformatf("end report %h waits with rpt_ready low", rpt_data));
 +  endfunction
 +
-+  // Occasions back to back with masks 0x1, 0x3, 0xF, 0 and 0x4, the last
++  // Occasions back to back with masks 0x1, 0x2, 0x8, 0 and 0x4, the last
 +  // with ROOT_COUNT 0. Each end report leaves after a later set was armed,
 +  // so that only the mask stored with its occasion gives the right field.
-+  // Then zero-work occasions on 0xF and 0x5, each followed at once by a
-+  // short one, and a core reset while an end report waits.
++  // Then a zero-work occasion on antennas 0 and 2, followed at once by an
++  // empty one. Each occasion with work has one antenna, to keep the run short
++  // at gate level; the four-antenna zero-work occasion and the core reset
++  // are in end_mask_reset.
 +  task automatic test_end_mask();
 +    longint armed_cycle;
 +    longint processing_end;
-+    watchdog_cycles = 4500000;
++    watchdog_cycles = 2000000;
 +    start_run("end_mask", 8);
-+    if (case_occasions != 8)
-+      fatal("end_mask needs eight occasions");
++    if (case_occasions != 6)
++      fatal("end_mask needs six occasions");
 +    read_capability(1'b0);
 +    ready_mode = READY_HIGH;
 +    configure(0);
@@ -216,7 +219,7 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
 +    expect_end_after(0, strobe_cycles[1], "the strobe of occasion 1");
 +    expect_end_after(0, armed_cycle, "the commit of set 1");
 +
-+    // Occasion 2 on four antennas with set 3 (no antenna) armed during its capture
++    // Occasion 2 on antenna 3 with set 3 (no antenna) armed during its capture
 +    fork
 +      run_occasion(2, ORDER_ROUND, -1, 1'b0);
 +      begin
@@ -230,11 +233,13 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
 +    ready_mode = READY_LOW;
 +    processing_end = last_needed_cycle + processing_budget(2);
 +
-+    // Strobe occasion 3 while occasion 2 is processed, then arm set 4 while both reports wait
++    // Strobe occasion 3 while occasion 2 is processed, then arm set 4 while both reports wait;
++    // occasion 2's end report heads the queue
 +    run_occasion(3, ORDER_ROUND, -1, 1'b0);
 +    configure(4);
 +    wait_armed();
 +    wait_until_cycle(processing_end);
++    expect_waiting_end(4'h8);
 +
 +    // Occasion 4 with ROOT_COUNT 0; release rpt_ready during its capture
 +    fork
@@ -256,32 +261,12 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
 +    expect_end_after(3, strobe_cycles[4], "the strobe of occasion 4");
 +    check_counters();
 +
-+    // Zero-work occasion on four antennas, then one on antenna 3 at the first cycle it is taken
-+    note("zero-work occasion with mask 0xF, then ROOT_COUNT 0 with mask 0x8 at once");
-+    ready_mode = READY_HIGH;
-+    configure(6);
-+    wait_armed();
-+    next_strobe_cycle = core_cycle;
-+    fork
-+      run_occasion(6, ORDER_ROUND, -1, 1'b0);
-+      begin
-+        wait_core(2000);
-+        configure(7);
-+        wait_armed();
-+      end
-+    join
-+    fork
-+      run_occasion_at(7, ZERO_WORK_ACCEPT_FOUR);
-+      begin
-+        wait_core(2000);
-+        configure(5);
-+        wait_armed();
-+      end
-+    join
-+    expect_end_after(5, strobe_cycles[6], "the strobe of occasion 6");
-+
 +    // Zero-work occasion on antennas 0 and 2, then an empty one, whose buffer is full at once
 +    note("zero-work occasion with mask 0x5, then an empty occasion at once");
++    ready_mode = READY_HIGH;
++    configure(5);
++    wait_armed();
++    next_strobe_cycle = core_cycle;
 +    fork
 +      run_occasion(5, ORDER_ROUND, -1, 1'b0);
 +      begin
@@ -292,23 +277,54 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
 +    join
 +    run_occasion_at(3, ZERO_WORK_ACCEPT_TWO);
 +    wait_reports(20000);
-+    expect_end_after(7, strobe_cycles[8], "the strobe of occasion 8");
++    expect_end_after(5, strobe_cycles[6], "the strobe of occasion 6");
 +    check_counters();
++  endtask
 +
-+    // Hold an end report with mask 0x4 in the queue and commit the first set after the reset
-+    note("end report held in the queue, then a core reset");
-+    configure(4);
++  // A zero-work occasion on four antennas, then one on antenna 3 at the first
++  // cycle that the block takes. The second one's end report is held in the
++  // queue, and the core is reset; the first set after the reset has mask 0x9
++  // and a detection, and an empty occasion follows.
++  task automatic test_end_mask_reset();
++    watchdog_cycles = 2000000;
++    start_run("end_mask/reset", 8);
++    if (case_occasions != 2)
++      fatal("end_mask/reset needs two occasions");
++    read_capability(1'b0);
++    ready_mode = READY_HIGH;
++    configure(0);
 +    wait_armed();
-+    ready_mode = READY_LOW;
++
++    // Zero-work occasion on four antennas, then one on antenna 3 at the first cycle it is taken
++    note("zero-work occasion with mask 0xF, then ROOT_COUNT 0 with mask 0x8 at once");
 +    next_strobe_cycle = core_cycle;
-+    run_occasion(4, ORDER_ROUND, -1, 1'b0);
++    fork
++      run_occasion(0, ORDER_ROUND, -1, 1'b0);
++      begin
++        wait_core(2000);
++        configure(1);
++        wait_armed();
++      end
++    join
++    fork
++      run_occasion_at(1, ZERO_WORK_ACCEPT_FOUR);
++      begin
++        wait_core(2000);
++        note("rpt_ready held low");
++        ready_mode = READY_LOW;
++      end
++    join
++    expect_end_after(0, strobe_cycles[1], "the strobe of occasion 1");
++
++    // Hold the end report with mask 0x8 in the queue and commit the first set after the reset
++    note("end report held in the queue, then a core reset");
 +    wait_until_cycle(last_needed_cycle + CAPTURE_SETTLE);
 +    load_case("end_mask/after_reset");
 +    if (case_occasions != 2)
 +      fatal("end_mask/after_reset needs two occasions");
 +    configure(0);
 +    wait_armed();
-+    expect_waiting_end(4'h4);
++    expect_waiting_end(4'h8);
 +    pulse_core_reset(4);
 +    ready_mode = READY_RANDOM;
 +    wait_ring(RESET_FETCH_RING_CYCLES);
@@ -331,11 +347,12 @@ diff --git a/tb/prach_tb.sv b/tb/prach_tb.sv
    // Stimulus builder on a made-up case, against values worked out by hand
    task automatic test_stimulus();
      logic [31:0] word;
-@@ -1682,6 +1918,7 @@
+@@ -1682,6 +1933,8 @@
        "reset_core":   test_reset_core();
        "reset_sweep":  test_reset_sweep();
        "stimulus":     test_stimulus();
 +      "end_mask":     test_end_mask();
++      "end_mask_reset": test_end_mask_reset();
        default:        test_case(test_name);
      endcase
      wait_core(2000);

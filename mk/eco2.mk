@@ -156,13 +156,14 @@ eco2-abstract-check-fails:
 	grep 'FAIL pin' $(ECO2)/bad/moved_strap.log
 	@echo "compare_abstracts caught the moved strap"
 
-# Hand mutants of the end report's mask, each on a fresh copy of the changed sources, against the end_mask run
-# The unchanged copy must pass first. A mutant is caught when the run ends in BENCH FAIL, and a build error or a run
-# without a verdict counts as not caught.
+# Hand mutants of the end report's mask, each on a fresh copy of the changed sources, against the two runs of the
+# end report's mask (end_mask and end_mask_reset). The unchanged copy must pass first. A mutant is caught when a
+# run ends in BENCH FAIL, and a build error or runs without a verdict count as not caught.
 ECO2_MUTANTS := $(sort $(wildcard tests/faults/eco2_*.patch))
 ECO2_MUTANT_DIR ?= build/eco2_mutants
-ECO2_MUTANT_RUN ?= +test=end_mask +seed=13
-ECO2_MUTANT_JOBS ?= 3
+ECO2_MUTANT_RUN ?= +test=end_mask +seed=13;+test=end_mask_reset +seed=14
+ECO2_MUTANT_JOBS ?= 7
+ECO2_MUTANT_THREADS ?= 2
 ECO2_VERDICTS := $(patsubst tests/faults/%.patch,$(ECO2_MUTANT_DIR)/%/verdict,$(ECO2_MUTANTS))
 
 $(ECO2_MUTANT_DIR)/%/verdict: tests/faults/%.patch $(ECO2)/design.json FORCE
@@ -173,10 +174,10 @@ $(ECO2_MUTANT_DIR)/%/verdict: tests/faults/%.patch $(ECO2)/design.json FORCE
 	@if ! patch -d $(@D)/tree -p1 --quiet --no-backup-if-mismatch < $< > $(@D)/patch.log 2>&1; then \
 	  echo "no verdict: the patch does not apply" > $@; \
 	elif $(MAKE) --no-print-directory -f tools/sim.mk bench-run BENCH_TREE=$(@D)/tree BENCH_DIR=$(@D) \
-	  BENCH_PLUSARGS='$(ECO2_MUTANT_RUN)' > $(@D)/make.log 2>&1; then \
+	  BENCH_PLUSARGS='$(ECO2_MUTANT_RUN)' SIM_THREADS=$(ECO2_MUTANT_THREADS) > $(@D)/make.log 2>&1; then \
 	  echo "SURVIVED" > $@; \
 	elif grep -q '^BENCH FAIL' $(@D)/run.log 2>/dev/null; then \
-	  echo "caught, $$(grep -m 1 -o '[0-9]* errors' $(@D)/run.log), first $$(grep -m 1 '^ERROR' $(@D)/run.log)" > $@; \
+	  echo "caught, $$(for log in $(@D)/run_*.log; do echo "$$(basename $$log .log): $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | grep . || echo 'no verdict')"; done | paste -sd ';' -), first $$(grep -m 1 '^ERROR' $(@D)/run.log)" > $@; \
 	else \
 	  echo "no verdict: see $(@D)/make.log" > $@; \
 	fi
@@ -197,8 +198,8 @@ test-eco2-mutants: $(ECO2)/design.json
 	echo "eco2 mutants: $$caught caught, $$missed not caught"; \
 	test $$missed -eq 0
 
-# The same run on release 1.1's copy with this change's tests but not its RTL (release 1.3's function), where the
-# end reports carry no mask, so it must fail
+# The same runs on release 1.1's copy with this change's tests but not its RTL (release 1.3's function), where the
+# end reports carry no mask, so each of them must fail
 ECO2_OLD := $(ECO2_MUTANT_DIR)/release_1_3
 test-eco2-old-fails: $(ECO)/design.json
 	rm -rf $(ECO2_OLD)
@@ -206,6 +207,9 @@ test-eco2-old-fails: $(ECO)/design.json
 	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/sim $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json $(ECO2_OLD)/tree/
 	patch -d $(ECO2_OLD)/tree -p1 --quiet --no-backup-if-mismatch < eco/eco2_tests.patch
 	if $(MAKE) --no-print-directory -f tools/sim.mk bench-run BENCH_TREE=$(ECO2_OLD)/tree BENCH_DIR=$(ECO2_OLD) \
-	  BENCH_PLUSARGS='$(ECO2_MUTANT_RUN)'; then echo "release 1.3: the run passed"; exit 1; fi
-	grep -q '^BENCH FAIL' $(ECO2_OLD)/run.log || { echo "release 1.3: the run failed without a verdict"; exit 1; }
-	@echo "release 1.3: the run fails, as it must"
+	  BENCH_PLUSARGS='$(ECO2_MUTANT_RUN)'; then echo "release 1.3: the runs passed"; exit 1; fi
+	@for log in $(ECO2_OLD)/run_*.log; do \
+	  grep -q '^BENCH FAIL' $$log || { echo "release 1.3: $$log ends without BENCH FAIL"; exit 1; }; \
+	  echo "release 1.3: $$(basename $$log .log): $$(grep '^BENCH FAIL' $$log | tail -1)"; \
+	done
+	@echo "release 1.3: every run fails, as it must"

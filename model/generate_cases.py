@@ -417,9 +417,11 @@ def check_end_fields(run):
 
 
 def check_end_mask(run):
+    # Release 1.4.1 splits the case of release 1.4 over two runs; this one keeps one antenna for each occasion
+    # with work, so that the run stays short on the routed netlist
     masks = check_end_fields(run)
     counts = {bin(mask).count("1") for mask in masks}
-    require({0, 1, 2, 4} <= counts, "the masks enable none, one, two and four antennas")
+    require({0, 1, 2} <= counts, "the masks enable none, one and two antennas")
     require(any(occasion.roots_used == 0 and occasion.antenna_mask for occasion in run.occasions),
             "an occasion with ROOT_COUNT 0 has a nonzero mask")
     require(all(first != second for first, second in zip(masks, masks[1:])),
@@ -431,9 +433,20 @@ def check_end_mask(run):
     require(len(levels) == 8 and reversed_masks != masks,
             "every mask bit is 0 in one occasion and 1 in another, and a mask changes with its bits reversed")
 
-    # Zero-work occasions on two and four antennas, and bit 3 alone
+    # Occasion 2 has no detection, so that its end report heads the queue while rpt_ready is low
+    require(not run.results[2].detections and run.occasions[2].antenna_mask == 0x8,
+            "occasion 2 has mask 0x8 and no detection")
+
+    # Zero-work occasions on one and two antennas
     zero_work = {occasion.antenna_mask for occasion in run.occasions if occasion.roots_used == 0}
-    require({0x5, 0xF, 0x8} <= zero_work, "occasions with ROOT_COUNT 0 have masks 0x5, 0xF and 0x8")
+    require({0x4, 0x5} <= zero_work, "occasions with ROOT_COUNT 0 have masks 0x4 and 0x5")
+
+
+def check_end_mask_reset(run):
+    # A zero-work occasion on four antennas, then one on antenna 3 alone
+    masks = check_end_fields(run)
+    require(masks == [0xF, 0x8] and all(occasion.roots_used == 0 for occasion in run.occasions),
+            "occasions with ROOT_COUNT 0 have masks 0xF and then 0x8")
 
 
 def check_end_mask_after_reset(run):
@@ -672,14 +685,15 @@ CASES = {
     "end_mask": [
         Plan(terminals=[Terminal(129, 3, 2, (20, 0, 0, 0))],
              roots=[129, 710], antenna_mask=0x1, seed=101, noise_shift=4),
-        Plan(terminals=[Terminal(22, 10, 1, (16, 22, 0, 0))],
-             roots=[22], antenna_mask=0x3, seed=102, noise_shift=4),
-        Plan(terminals=[Terminal(817, 6, 3, (12, 18, 22, 16))],
-             roots=[817], antenna_mask=0xF, seed=103, noise_shift=4),
+        Plan(terminals=[Terminal(22, 10, 1, (0, 22, 0, 0))],
+             roots=[22], antenna_mask=0x2, seed=102, noise_shift=4),
+        Plan(terminals=[], roots=[817], antenna_mask=0x8, seed=103, noise_shift=4),
         Plan(terminals=[], roots=[129], antenna_mask=0x0),
         Plan(terminals=[Terminal(129, 0, 0, (0, 0, 20, 0))],
              roots=[129], root_count=0, antenna_mask=0x4, seed=105, noise_shift=4),
         Plan(terminals=[], roots=[129], root_count=0, antenna_mask=0x5, seed=106, noise_shift=4),
+    ],
+    "end_mask/reset": [
         Plan(terminals=[], roots=[129], root_count=0, antenna_mask=0xF, seed=107, noise_shift=4),
         Plan(terminals=[], roots=[129], root_count=0, antenna_mask=0x8, seed=108, noise_shift=4),
     ],
@@ -706,11 +720,12 @@ CHECKS = {
     "sidelobe_near": check_sidelobe_near,
     "boundary_five": check_bound,
     "end_mask": check_end_mask,
+    "end_mask/reset": check_end_mask_reset,
     "end_mask/after_reset": check_end_mask_after_reset,
 }
 
 # Cases of release 1.4 and later, whose end reports carry the occasion's antenna mask
-END_MASK_CASES = {"end_mask", "end_mask/after_reset"}
+END_MASK_CASES = {"end_mask", "end_mask/reset", "end_mask/after_reset"}
 
 
 @dataclasses.dataclass
