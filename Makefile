@@ -394,7 +394,7 @@ SIGNOFF_CI_CORES ?= 5
 CI_TESTS := test-signoff-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
   check-design-files synth place equiv-placed early check-placed check-placed-fails \
   test-placed-cells test-placed-scan early-eco dense-place check-placed-dense check-placed-dense-fails check-placed-spares-fails early-dense-placed early-eco2 \
-  test-eco2-mutants test-eco2-old-fails
+  test-eco2-mutants test-eco2-old-fails gatesim-times-fails
 ci: tools-present
 	@passed=0; failed=0; \
 	for test in $(CI_TESTS); do \
@@ -465,6 +465,29 @@ SIGNOFF_DENSE_FLAGS ?=
 SIGNOFF_ECO2_FLAGS ?=
 SIGNOFF_CORES ?= 14
 SIGNOFF_LEVELS := prach prach_eco1 prach_dense prach_dense_eco2
+
+# Gate-level run times of a whole sign-off, from the logs that it leaves in build/signoff/LEVEL/gatesim: cycles, wall
+# and processor seconds of every run on both netlists. It fails when a run took over GATESIM_LIMIT_S or gave no
+# verdict; the sign-off command stops a run after 20 minutes.
+GATESIM_LIMIT_S ?= 900
+.PHONY: gatesim-times gatesim-times-fails
+gatesim-times:
+	python3 scripts/gatesim_times.py --limit-s $(GATESIM_LIMIT_S) $(addprefix build/signoff/,$(SIGNOFF_LEVELS))
+
+# A level whose final netlist left one run without a time, as a run stopped at the time-out leaves it
+GATESIM_BAD := build/gatesim_bad/level
+gatesim-times-fails:
+	rm -rf $(GATESIM_BAD)
+	mkdir -p $(GATESIM_BAD)/gatesim/synth $(GATESIM_BAD)/gatesim/final
+	for netlist in synth final; do for start in seed1 seed2 seed3 ones; do \
+	  log=$(GATESIM_BAD)/gatesim/$$netlist/run.test=workload.$$start.log; \
+	  printf 'BENCH PASS\nSIGNOFF clock core_clk 0.814000 1000\n- walltime 10.0 s; speed 1 us/s\n- cpu 10.0 s on 1 threads\n' > $$log; \
+	  echo "bench" > $$log.cmd; done; done
+	python3 scripts/gatesim_times.py --limit-s $(GATESIM_LIMIT_S) $(GATESIM_BAD)
+	: > $(GATESIM_BAD)/gatesim/final/run.test=workload.seed2.log
+	@if python3 scripts/gatesim_times.py --limit-s $(GATESIM_LIMIT_S) $(GATESIM_BAD); then \
+	  echo "gatesim-times passed a run without a verdict"; exit 1; fi
+	@echo "gatesim-times failed the run without a verdict, as it must"
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds final

@@ -103,7 +103,9 @@ change uses no spare flip-flop, adds no register to a chain, and leaves the
 chain lengths and the scan check's counts of scan flip-flops as they are. The
 testbench runs of ``end_mask`` cover a commit during processing, end reports
 that leave after the next strobe, and a ``ROOT_COUNT`` 0 occasion followed at
-once by a short one with another mask (run 35).
+once by a short one with another mask (run 35). From release 1.4.1 these
+cases are in two runs, ``end_mask`` and ``end_mask_reset``, short enough for
+the gate-level check on the routed netlist (run 38).
 
 Logic change
 ------------

@@ -242,6 +242,18 @@ processed with (see :doc:`interface`, *Reports*). For the chip this means:
   a chip that closed with the views of release 1.3 closes with those of
   release 1.4 (``make eco2-handoff``, ``build/handoff_dense_eco2/``).
 
+Changes in release 1.4.1
+------------------------
+
+Release 1.4.1 changes the testbench of release 1.4 alone: the run of the
+end report's mask is split in two runs short enough for gate-level
+simulation of the routed netlist (see :doc:`verification`, *Occasion-end
+mask*). The RTL, the netlist, the layout (final DEF ``aa95e88a...``), the
+GDS and the hand-off views are those of release 1.4, so nothing changes for
+the chip. The views need not be written again: they are written from that
+layout and its extracted parasitics, one corner in each session, and
+neither changed.
+
 Hand-off views
 --------------
 

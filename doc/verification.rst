@@ -181,37 +181,47 @@ hold 0 in these bits, so the testbench puts the mask in. The ``end_mask``
 case holds the model's masks (``--end-mask``), and the testbench fails a run
 whose case disagrees with the mask that it wrote.
 
-The case ``end_mask`` is written by ``model/generate_cases.py`` with the
-model's ``--end-mask`` switch. Its eight occasions use the masks 0x1, 0x3,
-0xF, 0x0, 0x4, 0x5, 0xF and 0x8, one UE each in the first five where a mask
-is set. The last four have ``ROOT_COUNT`` 0, so that each sends only its end
-report, with a count of 0 and its own mask. A case holds at most eight
-occasions, so the occasions after the core reset of the run are a case of
-their own, ``end_mask/after_reset``, with the masks 0x9 (two roots, a UE on
-antennas 0 and 3) and 0x0. Its numbers start at 0, as the block's do after a
-reset. The generator checks with the model that each end report holds its
-own occasion's mask, that every other report and field is the same as
-without the switch, that each mask differs from the next one, that every
-mask bit is 0 in one occasion and 1 in another, that the occasions with
-``ROOT_COUNT`` 0 include the masks 0x5, 0xF and 0x8, and that the 0x9
-occasion has a detection and is followed only by masks with bit 3 clear. The
-cases take 3,000,960 and 400,128 input cycles. The table of cases in
-``tests/cases/README.rst`` stays as the sign-off's lock holds it for the
-earlier releases, so both are described here instead.
+Release 1.4 played all of it in one run, ``end_mask``, of 3,710,497 cycles,
+which gave no verdict on the routed netlist within the sign-off command's 20
+minutes (run 37). From release 1.4.1 the same cases are in two runs of at
+most 1.44 million cycles (run 38). Each antenna's capture takes 200,064
+cycles, so the occasions with work in the first run use one antenna each;
+the four-antenna capture is that of a zero-work occasion in the second.
 
-The run ``+test=end_mask +seed=13`` plays the case's first five occasions so
-that every end report leaves after a later set was armed, and most of them
-after the next occasion's strobe took that set:
+The cases are written by ``model/generate_cases.py`` with the model's
+``--end-mask`` switch: ``end_mask`` with six occasions (masks 0x1, 0x2,
+0x8, 0x0, 0x4 and 0x5, the last two with ``ROOT_COUNT`` 0, UEs in the 0x1
+and 0x2 occasions), ``end_mask/reset`` with two (0xF and 0x8, both with
+``ROOT_COUNT`` 0), and ``end_mask/after_reset`` with two (0x9 with two roots
+and a UE on antennas 0 and 3, then 0x0), whose numbers start at 0, as the
+block's do after a reset. An occasion with ``ROOT_COUNT`` 0 sends only its
+end report, with a count of 0 and its own mask. The generator checks with
+the model that each end report holds its own occasion's mask and that every
+other report and field is the same as without the switch; in ``end_mask``
+that the masks enable none, one and two antennas, that each mask bit is 0
+in one occasion and 1 in another, that every mask differs from the next,
+that the 0x8 occasion has no detection, and that the zero-work masks
+include 0x4 and 0x5; in ``end_mask/reset`` the masks 0xF and then 0x8; and
+that the 0x9 occasion has a detection and is followed only by masks with
+bit 3 clear. The table of cases in ``tests/cases/README.rst`` stays as the
+sign-off's lock holds it for the earlier releases, so they are described
+here instead.
+
+The run ``+test=end_mask +seed=13`` plays the first five occasions so that
+every end report leaves after a later set was armed, and most of them after
+the next occasion's strobe took that set:
 
 ========  ====  =====  ==============================================================
 Occasion  Mask  Roots  Timing
 ========  ====  =====  ==============================================================
 0         0x1   2      ``rpt_ready`` high. The next set is committed after the capture
                        ended, while the occasion is processed.
-1         0x3   1      Strobed while occasion 0 is processed, so occasion 0's end
+1         0x2   1      Strobed while occasion 0 is processed, so occasion 0's end
                        report leaves after this strobe.
-2         0xF   1      ``rpt_ready`` is held low from its last sample on, so all its
-                       reports wait in the queue.
+2         0x8   1      ``rpt_ready`` is held low from its last sample on, so its end
+                       report waits in the queue; it has no detection, so the end
+                       report heads the queue and must stand on ``rpt_data`` with
+                       mask 0x8 once processing is over.
 3         0x0   1      Strobed while occasion 2 is processed. Its end report waits
                        behind occasion 2's, and set 4 is armed meanwhile.
 4         0x4   0      Strobed while the end reports of occasions 2 and 3 wait.
@@ -220,37 +230,25 @@ Occasion  Mask  Roots  Timing
                        report.
 ========  ====  =====  ==============================================================
 
-The run also checks its own timing. It fails when an end report leaves
-before the event that it must follow: occasion 0's before set 1 is armed and
-before occasion 1's strobe, occasion 1's before occasion 2's strobe,
-occasion 2's before the strobes of occasions 3 and 4, occasion 3's before
-occasion 4's strobe, and occasion 4's before mask 0xB is armed. At each of
-the five end reports the armed mask, the mask stored with the other buffer
-and the root slot differ from the occasion's own mask, as the deliberate bugs
-below show with five errors each.
+It fails when an end report leaves before the event that it must follow:
+occasion 0's before set 1 is armed and before occasion 1's strobe, occasion
+1's before occasion 2's strobe, occasion 2's before the strobes of occasions
+3 and 4, occasion 3's before occasion 4's strobe, and occasion 4's before
+mask 0xB is armed. The run then sends the zero-work occasion with mask 0x5
+(number 5, set 3 armed during its capture) and strobes the empty occasion 3
+again as number 6, 143 cycles after number 5's last needed sample, 6 cycles
+before number 5's end report leaves; its buffer is full at once. 1,249,785
+cycles.
 
-The run then sends zero-work occasions, each followed at once by a short
-one, and resets the core while an end report waits. Numbers are the block's
-occasion numbers, and a replay uses an earlier occasion's set and expected
-reports:
-
-==========  ==============  ====  =====  ===========================================================
-Number      Occasion        Mask  Roots  Timing
-==========  ==============  ====  =====  ===========================================================
-5           6               0xF   0      ``rpt_ready`` high. Set 7 is armed during the capture.
-6           7               0x8   0      Strobed 255 cycles after the last needed sample of number 5,
-                                         the first cycle that the block takes, 6 cycles before
-                                         number 5's end report leaves.
-7           5               0x5   0      Set 3 (no antenna) is armed during the capture.
-8           3 (replay)      0x0   1      Strobed 143 cycles after the last needed sample of number 7,
-                                         6 cycles before number 7's end report leaves. Its buffer is
-                                         full at once.
-9           4 (replay)      0x4   0      ``rpt_ready`` held low, so its end report waits. The set of
-                                         the next occasion is committed and armed, and the core is
-                                         reset with the end report on ``rpt_data``.
-0           after_reset 0   0x9   2      The set fetched after the reset. ``rpt_ready`` random.
-1           after_reset 1   0x0   1      Strobed while number 0 is processed.
-==========  ==============  ====  =====  ===========================================================
+The run ``+test=end_mask_reset +seed=14`` sends the zero-work occasion with
+mask 0xF (number 0, ``rpt_ready`` high, the next set armed during its
+capture) and strobes the 0x8 occasion (number 1) 255 cycles after number 0's
+last needed sample, 6 cycles before number 0's end report leaves.
+``rpt_ready`` is held low from 2,000 cycles into number 1's capture, so its
+end report waits. The first set of ``end_mask/after_reset`` is committed and
+armed, the end report must stand on ``rpt_data`` with mask 0x8, and the core
+is reset. The set fetched after the reset (0x9, ``rpt_ready`` random) and an
+empty occasion strobed while it is processed follow. 1,439,505 cycles.
 
 The specification bounds the end of a capture only by 320 cycles after the
 last needed sample. The two strobe cycles, 143 for antennas 0 and 2 and 255
@@ -258,59 +256,57 @@ for all four in the testbench's round order, were found at the ports of
 release 1.4 with single strobes, one run per cycle. Each of these strobes
 follows a strobe in the cycle before it, which the run expects to be
 ignored, so the run fails if the block takes a strobe one cycle earlier or
-ignores the planned one. Number 8 also fails the run if it is not taken
-before number 7's end report leaves. The end report that waits at the reset
-must be on ``rpt_data`` with mask 0x4, and any report of number 9 that left
-after the reset would fail the run as unexpected.
+ignores the planned one. The empty occasion also fails the run if it is not
+taken before the 0x5 occasion's end report leaves. Any report of the 0x8
+occasion that left after the reset would fail the run as unexpected.
 
 The sign-off command accepts at most twelve runs, and release 1.1's list
-holds twelve. At release 1.4 the ``sidelobe`` and ``masked_antenna`` cases
-therefore share one run (``+test=sidelobe,masked_antenna +seed=8``), and
-``end_mask`` takes the freed place. The lists of releases 1.0 to 1.3 are
-unchanged.
+holds twelve. From release 1.4.1 the ``sidelobe``, ``masked_antenna`` and
+``root_values`` cases share one run (``+test=sidelobe,masked_antenna,root_values
++seed=8``), which has the set-up that each had alone (``rpt_ready`` random,
+the round order), and the two runs of the mask take the freed places. The
+lists of releases 1.0 to 1.3 are unchanged.
 
-=============================================  ===========================  ==============
-Check                                          Release 1.3 (1.1's copy)     Release 1.4
-=============================================  ===========================  ==============
-``end_mask`` run alone, Verilator              fail, 9 errors               pass, 44 s
-``end_mask`` run alone, four-state simulator   not run                      not run
-Whole list in the sign-off command (run 35)    not run                      12 of 12 pass,
-                                                                            93 s
-=============================================  ===========================  ==============
+=============================================  ===========================  =====================
+Check                                          Release 1.3 (1.1's copy)     Release 1.4.1
+=============================================  ===========================  =====================
+``end_mask`` in Verilator                      fail, 6 errors               pass, 12.6 s
+``end_mask_reset`` in Verilator                fail, 3 errors               pass, 14.8 s
+Both runs on the routed netlist, four starts   not run                      pass, at most 490 s
+each (run 38)                                                               and 565 s
+Both runs in the four-state simulator          not run                      not run
+Whole list in the sign-off command (run 38)    not run                      12 of 12 pass, 59 s
+=============================================  ===========================  =====================
 
-On release 1.3 the eight end reports that leave with a nonzero mask are
-wrong, and so is the end report that waits at the reset. The three end
-reports with mask 0 pass on both. ``make test-eco2-old-fails`` repeats the
-release 1.3 run and fails unless the run fails. The figures are those of the
-run with the zero-work occasions and the reset. The five occasions alone had
-given 4 errors on release 1.3 and passed on release 1.4 in 20 s in Verilator
-and in 6 s in the four-state simulator.
+On release 1.3 the end reports with a nonzero mask are wrong, and so are
+the two end reports that wait with ``rpt_ready`` low. The end reports with
+mask 0 pass on both. ``make test-eco2-old-fails`` repeats the release 1.3
+runs and fails unless each of them fails. The single run of release 1.4 had
+given 9 errors on release 1.3, as the two runs give together.
 
-Two copies of the release 1.4 testbench with a wrong strobe cycle for number
-8 were run once each. With 140 cycles both strobes fall inside the capture,
-and the run fails on the missing end report and the counters. With 160 the
-occasion is taken after number 7's end report left, and the run fails on its
-timing check.
+Two copies of the release 1.4 testbench with a wrong strobe cycle for the
+empty occasion after the 0x5 one were run once each. With 140 cycles both
+strobes fall inside the capture, and the run fails on the missing end report
+and the counters. With 160 the occasion is taken after the 0x5 occasion's end
+report left, and the run fails on its timing check.
 
 Seven deliberate bugs of the new logic, under ``tests/faults/eco2_*.patch``,
 each give a release 1.4 copy that ``make test-eco2-mutants`` runs through
-``end_mask``. The unchanged copy must pass first, and the target fails
-unless every bug is caught:
+both runs. The unchanged copy must pass first, and the target fails unless
+every bug is caught. It is part of ``make ci``, as is ``make
+test-eco2-old-fails``. Each bug is caught by both runs (run 38):
 
-The table gives the errors of the whole run and, in parentheses, those of
-the occasions from number 5 on.
-
-==================================  ===================================================  ================
-Bug                                 Change                                               ``end_mask``
-==================================  ===================================================  ================
-``eco2_mask_reversed``              Mask bits in reversed order                          6 errors (3)
-``eco2_mask_bit3_stuck``            Bit 3 of the mask stuck at 0                         4 errors (3)
-``eco2_mask_other_buffer``          Mask stored with the buffer not in process           12 errors (7)
-``eco2_mask_armed``                 Armed mask instead of the stored one                 9 errors (4)
-``eco2_mask_in_detection``          Mask also ORed into bits 51:48 of detection reports  4 errors (1)
-``eco2_mask_port_narrow``           Processor's mask port three bits wide                4 errors (3)
-``eco2_mask_root_slot_wire``        Detector's mask input wired to the root slot         12 errors (7)
-==================================  ===================================================  ================
+==================================  ===================================================  ============  ==================
+Bug                                 Change                                               ``end_mask``  ``end_mask_reset``
+==================================  ===================================================  ============  ==================
+``eco2_mask_reversed``              Mask bits in reversed order                          6 errors      1 error
+``eco2_mask_bit3_stuck``            Bit 3 of the mask stuck at 0                         2 errors      3 errors
+``eco2_mask_other_buffer``          Mask stored with the buffer not in process           8 errors      4 errors
+``eco2_mask_armed``                 Armed mask instead of the stored one                 6 errors      2 errors
+``eco2_mask_in_detection``          Mask also ORed into bits 51:48 of detection reports  2 errors      1 error
+``eco2_mask_port_narrow``           Processor's mask port three bits wide                2 errors      3 errors
+``eco2_mask_root_slot_wire``        Detector's mask input wired to the root slot         8 errors      4 errors
+==================================  ===================================================  ============  ==================
 
 Coverage and mutants
 --------------------
@@ -463,22 +459,31 @@ Known weaknesses
 * The stand-alone SDC leave out the clock reconvergence credit that the
   block's own tree gives its port paths (up to 50 ps), so they read the ports
   more pessimistically than the project's constraints.
-* The ``end_mask`` run holds the block to the two strobe cycles at which
-  release 1.4 ends a zero-work capture. They were measured at the ports, not
-  derived from the specification, which bounds them only by 320 cycles.
+* The runs of the end report's mask hold the block to the two strobe cycles
+  at which release 1.4 ends a zero-work capture. They were measured at the
+  ports, not derived from the specification, which bounds them only by 320
+  cycles.
 * The end reports of the cases made before release 1.4 are checked against
   the mask that the testbench wrote, not against the model, whose expected
-  reports hold 0 there. Only ``end_mask`` compares the field with the model.
-* The ``end_mask`` run resets the core while one end report waits, from
-  mask 0x4 to a fetched set with mask 0x9. No run resets the core with
-  detection reports of the occasion in the queue or while the other buffer
-  waits for the engine.
+  reports hold 0 there. Only the cases of the mask compare the field with
+  the model.
+* From release 1.4.1 the occasions with work in ``end_mask`` use one antenna
+  each. Four-antenna occasions with UEs and a nonzero mask are in the other
+  cases, whose end reports every run checks, but not under the timing of
+  ``end_mask``.
+* ``end_mask_reset`` resets the core while the end report of the zero-work
+  0x8 occasion waits, and checks that report on ``rpt_data``, not as it
+  leaves. No run resets the core with detection reports of the occasion in
+  the queue or while the other buffer waits for the engine.
 * The mutant draw of release 1.4 (``prach_dense_eco2``, run 35) landed no
   mutant in the new logic. The seven deliberate bugs of *Occasion-end mask*
-  run in Verilator through ``end_mask`` alone, not in the four-state
-  simulator or the whole list, and ``make test-eco2-mutants`` is not part of
-  CI.
-* With ``end_mask`` the release 1.4 list took 93 s in the sign-off command
-  (run 35), of which ``end_mask`` took 28 s, against the 40 s that it advises.
+  run in Verilator through the two runs of the mask, not in the four-state
+  simulator or the whole list.
+* The release 1.4.1 list took 59 s in the sign-off command (run 38), against
+  the 40 s that it advises.
+* The routed netlist simulates at about a quarter of the synthesized
+  netlist's rate (run 38), and the longest runs take about 10 minutes of the
+  command's 20 on it. With the machine loaded twice over, ``workload`` on
+  ``prach_dense`` took 19 minutes (run 37).
 * Every figure that passes through an SRAM rests on the macros' typical-only
   timing views and stated powers, and is an estimate.
