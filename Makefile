@@ -394,7 +394,7 @@ SIGNOFF_CI_CORES ?= 5
 CI_TESTS := test-signoff-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
   check-design-files synth place equiv-placed early check-placed check-placed-fails \
   test-placed-cells test-placed-scan early-eco dense-place check-placed-dense check-placed-dense-fails check-placed-spares-fails early-dense-placed early-eco2 \
-  test-eco2-mutants test-eco2-old-fails gatesim-times-fails
+  gatesim-times-fails
 ci: tools-present
 	@passed=0; failed=0; \
 	for test in $(CI_TESTS); do \

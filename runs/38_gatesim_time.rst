@@ -267,7 +267,8 @@ Bug                             ``end_mask``  ``end_mask_reset``
 ==============================  ============  ==================
 
 With seven jobs of two threads the target took 3 min 8 s; with three jobs
-of four threads, 5 min 57 s. Both targets are now part of ``make ci``.
+of four threads, 5 min 57 s. CI with both targets took 30 min 12 s (run 39),
+over its 30 minutes, so they stay outside ``make ci``.
 
 Not run or weak
 ---------------
