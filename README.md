@@ -31,10 +31,12 @@ releases 1.1 and 1.1.1; `prach_dense`, the derivative of release 1.2 on a
 layers; `prach_dense_eco2`, release 1.4, a change of the derivative's metal
 that puts the occasion's antenna mask into its end report). The first
 three pass every check in both modes at SS, TT and FF but one, and give
-SIGNOFF OPEN (runs 34 and 37). Release 1.4 passes all but two: the same
-DRC row, and the gate-level run of its new `end_mask` test, which runs out
-of the command's 20 minutes on the routed netlist; its recorded run gave
-SIGNOFF FAIL, and that miss now stands in `signoff/pending` (run 37). The open item is the kit's
+SIGNOFF OPEN (runs 34 and 37). Release 1.4 failed besides on the
+gate-level run of its `end_mask` test, which ran out of the command's 20
+minutes on the routed netlist (run 37). Release 1.4.1 splits that run in two
+and changes nothing else; in one uninterrupted `make signoff` all four
+levels give SIGNOFF OPEN on that DRC row alone, and the release run of
+`prach_dense_eco2` fails on it alone (run 39). The open item is the kit's
 DRC deck flagging M4 spacing (M4.S.2) at the signal pins of the SRAM macros,
 where the macros' own abstracts place each pin 24 nm from the end of a
 supply stripe, so that no wire reaching the pin can meet the rule. It is
@@ -52,6 +54,11 @@ The project's own checks all pass. The RTL of release 1.0 is frozen
 (`runs/14_rtl_freeze.rst`) with a core of 259.308 x 199.530 um.
 
 ## Targets and results
+
+Release 1.4.1's whole sign-off (`runs/39_release_1_4_1.rst`, `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit e450e13) gave every
+level's recorded figures of runs 34 and 37 again to the last digit, so
+`runs/signoff.csv` did not change and the columns below stand for it too.
 
 The figures of release 1.4 (the metal-only change of the derivative) are
 from the sign-off of its level in `runs/37_release_1_4.rst`, recorded in
@@ -87,32 +94,32 @@ on the same layout in that run. Release 1.0's figures are kept as the record
 of the base (run 19, commit 9343913). Run 29 rebuilt it to the same DEF and
 gave the same figures.
 
-| Target | Limit | Release 1.4, `prach_dense_eco2` (metal-only change) | Release 1.3, `prach_dense` with spares | Release 1.2, `prach_dense` | Release 1.1.1, ECO layout | Release 1.0 | Run (commit) |
+| Target | Limit | Releases 1.4 and 1.4.1, `prach_dense_eco2` (metal-only change) | Release 1.3, `prach_dense` with spares | Release 1.2, `prach_dense` | Release 1.1.1, ECO layout | Release 1.0 | Run (commit) |
 |---|---|---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | no negative slack | +27.0 / +151.6 / +210.3 ps, TNS 0 | +29.6 / +151.7 / +210.3 ps, TNS 0 | +22.7 / +141.5 / +200.1 ps, TNS 0 | +23.0 / +153.6 / +206.0 ps, TNS 0 | +24.0 / +153.3 / +205.3 ps | 37 (d19dd43); 34 (2df461d); 31 (08f63c8); 29 (84b1ace); 19 (9343913) |
-| Hold, func, SS / TT / FF | no negative slack | +38.7 / +23.3 / +12.6 ps | +38.7 / +23.3 / +12.6 ps | +27.9 / +16.0 / +7.5 ps | +38.7 / +22.9 / +14.1 ps | +38.7 / +22.9 / +13.9 ps | 37; 34; 31; 29; 19 |
-| Setup, shift, SS / TT / FF | no negative slack | +3396.0 / +3590.9 / +3702.2 ps | +3396.1 / +3591.0 / +3702.2 ps | +3543.8 / +3684.6 / +3762.5 ps | +3410.4 / +3595.1 / +3696.8 ps | +3410.8 / +3595.4 / +3697.1 ps | 37; 34; 31; 29; 19 |
-| Hold, shift, SS / TT / FF | no negative slack | +38.7 / +23.3 / +5.1 ps | +38.7 / +23.3 / +5.1 ps | +27.9 / +16.0 / +5.7 ps | +24.1 / +12.2 / +3.8 ps | +24.7 / +16.7 / +3.9 ps | 37; 34; 31; 29; 19 |
-| Insertion delay of `core_clk` at SS, midway between derates | 350 ps | 337.1 ps (367.1 ps late) | 337.1 ps (367.1 ps late) | 332.1 ps (360.4 ps late) | 342.6 ps (373.5 ps late) | 342.6 ps (373.5 ps late) | 37; 34; 31; 29; 19 |
-| Skew, flip-flops with no offset, SS / FF | 80 ps | 39.5 / 22.4 ps | 39.5 / 22.4 ps | 33.9 / 24.7 ps | 30.9 / 24.4 ps | 31.3 / 24.3 ps | 37; 34; 31; 29; 19 |
-| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.2 to 88.6 / 54.0 to 65.3 ps (scheduled 82 / 61) | 75.2 to 88.6 / 54.0 to 65.3 ps (scheduled 82 / 61) | 81.7 to 93.9 / 59.1 to 69.7 ps (scheduled 82 / 61) | 75.3 to 85.0 / 60.3 to 62.3 ps | 75.0 to 84.8 / 60.1 to 62.2 ps | 37; 34; 31; 29; 19 |
-| One-cycle loops at SS, profile / CIC integrator | offset where under 10 ps | +62.5 / +70.3 ps, no offset | +62.5 / +70.3 ps, no offset | +87.3 / +49.3 ps, no offset | +50.5 / +35.6 ps, no offset | +49.3 / +35.6 ps, no offset | 37; 34; 31; 29; 19 |
-| Hold buffers | under 10% of cell area | 5.40% (unused spares left out, the 14 used ones counted) | 5.40% (spares left out) | 5.09% | 5.99% | 5.99% | 37; 34; 31; 29; 19 |
-| SLVT share of instances | at most 25% | 4.03% (likewise) | 4.03% (spares left out) | 4.91% | 3.98% | 3.99% | 37; 34; 31; 29; 19 |
-| Static IR drop per rail | 3% | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.64% on VSS | 1.90% on VDD, 1.52% on VSS | 1.88% on VDD, 1.52% on VSS | 37; 34; 31; 29; 19 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 288.3 ps (219.5 ps at TT, at the end of the mask-1 wire) | met; worst slew 288.3 ps | met; worst slew 291.1 ps | met; worst slew 277.7 ps (limit 320 ps), 252.1 ps at the new registers' scan enable | met | 37; 34; 31; 29; 19 |
-| DRC (kit deck) | no class beyond a stock block's | **180 M4.S.2 markers, all at SRAM pins (open, tool row)** | **180 M4.S.2 markers, all at SRAM pins (open, tool row)** | **168 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 (open, tool row)** | 37; 34; 31; 29; 19 |
-| LVS, routing, router markers | clean | clean, 0 markers | clean, 0 markers | clean, 0 markers | clean, 0 markers | clean, 0 markers | 37; 34; 31; 29; 19 |
-| Die area, frozen outline | 53,700 to 53,780 um2 | 47,149.1 um2 (kept) | 47,149.1 um2 (its own goal) | 47,149.1 um2 (its own goal: 47,110 to 47,190 um2) | 53,740.6 um2 (kept) | 53,740.6 um2 | 37; 34; 31; 29; 19, frozen in 14 |
-| Starting utilization, outline | 56%, 1.3:1 | (release 1.3's placement, kept) | 64.01% for the function (64.50% with the spares), core 242.7 x 186.6 um | 64.01% (its own target: 64%), core 242.7 x 186.6 um | 55.93%, core 259.3 x 199.5 um (kept) | 55.93% | 37; 34; 31; 29; 19 |
-| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 185,585 cycles | 185,585 cycles | 185,585 cycles | 185,585 cycles | 37; 34; 31; 29; 19 |
-| Instances | about 50,000 (estimate; ceiling 150,000) | 86,177 synthesized (the reference netlist), 107,404 placed (14 spares used, 1,938 left) | 86,285 synthesized, 107,404 placed (1,952 spares) | 86,285 synthesized, 104,823 placed | 86,285 synthesized, 107,431 placed | 85,765 synthesized, 106,871 placed | 37; 34; 31; 29; 19 |
-| Coverage, lines and branches | 90% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.6%, 98.0% | 37; 34; 31; 29; 19 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (and the change's 7 hand mutants, all caught) | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 37; 34; 31; 29; 19 |
-| Netlist equal to the RTL | proved | equivalent | equivalent | equivalent | equivalent | equivalent | 37; 34; 31; 29; 19 |
-| ECO: cells added, removed, resized, moved; nets rerouted | at most 650, -, -, 0; at most 1,000 (run 22) | 0, 0, 0, 0; 33 nets (its own goals: 0 and at most 33); M1, V1, M2, V2, M3 changed | (new layout, 1,952 spare cells) | (new layout) | 561, 1, 0, 0; 911 nets; placement and clock tree kept but for the removed gate and the 71 new sinks | (base) | 37; 34; 31; 29 |
-| Timing models against flat port timing | model at most 5 ps better | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +4.46 ps (model optimistic, scan_in hold in shift at SS) | largest difference -0.74 ps (model pessimistic) | largest difference -0.71 ps | 37; 34; 31; 29; 19 |
-| Power on the workload, TT | (no limit) | 89.9 mW | 89.9 mW | 89.3 mW | 89.5 mW | 89.4 mW | 37; 34; 31; 29; 19 |
+| Setup, func, SS / TT / FF | no negative slack | +27.0 / +151.6 / +210.3 ps, TNS 0 | +29.6 / +151.7 / +210.3 ps, TNS 0 | +22.7 / +141.5 / +200.1 ps, TNS 0 | +23.0 / +153.6 / +206.0 ps, TNS 0 | +24.0 / +153.3 / +205.3 ps | 39 (e450e13) and 37 (d19dd43); 34 (2df461d); 31 (08f63c8); 29 (84b1ace); 19 (9343913) |
+| Hold, func, SS / TT / FF | no negative slack | +38.7 / +23.3 / +12.6 ps | +38.7 / +23.3 / +12.6 ps | +27.9 / +16.0 / +7.5 ps | +38.7 / +22.9 / +14.1 ps | +38.7 / +22.9 / +13.9 ps | 39, 37; 34; 31; 29; 19 |
+| Setup, shift, SS / TT / FF | no negative slack | +3396.0 / +3590.9 / +3702.2 ps | +3396.1 / +3591.0 / +3702.2 ps | +3543.8 / +3684.6 / +3762.5 ps | +3410.4 / +3595.1 / +3696.8 ps | +3410.8 / +3595.4 / +3697.1 ps | 39, 37; 34; 31; 29; 19 |
+| Hold, shift, SS / TT / FF | no negative slack | +38.7 / +23.3 / +5.1 ps | +38.7 / +23.3 / +5.1 ps | +27.9 / +16.0 / +5.7 ps | +24.1 / +12.2 / +3.8 ps | +24.7 / +16.7 / +3.9 ps | 39, 37; 34; 31; 29; 19 |
+| Insertion delay of `core_clk` at SS, midway between derates | 350 ps | 337.1 ps (367.1 ps late) | 337.1 ps (367.1 ps late) | 332.1 ps (360.4 ps late) | 342.6 ps (373.5 ps late) | 342.6 ps (373.5 ps late) | 39, 37; 34; 31; 29; 19 |
+| Skew, flip-flops with no offset, SS / FF | 80 ps | 39.5 / 22.4 ps | 39.5 / 22.4 ps | 33.9 / 24.7 ps | 30.9 / 24.4 ps | 31.3 / 24.3 ps | 39, 37; 34; 31; 29; 19 |
+| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.2 to 88.6 / 54.0 to 65.3 ps (scheduled 82 / 61) | 75.2 to 88.6 / 54.0 to 65.3 ps (scheduled 82 / 61) | 81.7 to 93.9 / 59.1 to 69.7 ps (scheduled 82 / 61) | 75.3 to 85.0 / 60.3 to 62.3 ps | 75.0 to 84.8 / 60.1 to 62.2 ps | 39, 37; 34; 31; 29; 19 |
+| One-cycle loops at SS, profile / CIC integrator | offset where under 10 ps | +62.5 / +70.3 ps, no offset | +62.5 / +70.3 ps, no offset | +87.3 / +49.3 ps, no offset | +50.5 / +35.6 ps, no offset | +49.3 / +35.6 ps, no offset | 39, 37; 34; 31; 29; 19 |
+| Hold buffers | under 10% of cell area | 5.40% (unused spares left out, the 14 used ones counted) | 5.40% (spares left out) | 5.09% | 5.99% | 5.99% | 39, 37; 34; 31; 29; 19 |
+| SLVT share of instances | at most 25% | 4.03% (likewise) | 4.03% (spares left out) | 4.91% | 3.98% | 3.99% | 39, 37; 34; 31; 29; 19 |
+| Static IR drop per rail | 3% | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.64% on VSS | 1.90% on VDD, 1.52% on VSS | 1.88% on VDD, 1.52% on VSS | 39, 37; 34; 31; 29; 19 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 288.3 ps (219.5 ps at TT, at the end of the mask-1 wire) | met; worst slew 288.3 ps | met; worst slew 291.1 ps | met; worst slew 277.7 ps (limit 320 ps), 252.1 ps at the new registers' scan enable | met | 39, 37; 34; 31; 29; 19 |
+| DRC (kit deck) | no class beyond a stock block's | **180 M4.S.2 markers, all at SRAM pins (open, tool row)** | **180 M4.S.2 markers, all at SRAM pins (open, tool row)** | **168 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 (open, tool row)** | 39, 37; 34; 31; 29; 19 |
+| LVS, routing, router markers | clean | clean, 0 markers | clean, 0 markers | clean, 0 markers | clean, 0 markers | clean, 0 markers | 39, 37; 34; 31; 29; 19 |
+| Die area, frozen outline | 53,700 to 53,780 um2 | 47,149.1 um2 (kept) | 47,149.1 um2 (its own goal) | 47,149.1 um2 (its own goal: 47,110 to 47,190 um2) | 53,740.6 um2 (kept) | 53,740.6 um2 | 39, 37; 34; 31; 29; 19, frozen in 14 |
+| Starting utilization, outline | 56%, 1.3:1 | (release 1.3's placement, kept) | 64.01% for the function (64.50% with the spares), core 242.7 x 186.6 um | 64.01% (its own target: 64%), core 242.7 x 186.6 um | 55.93%, core 259.3 x 199.5 um (kept) | 55.93% | 39, 37; 34; 31; 29; 19 |
+| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 185,585 cycles | 185,585 cycles | 185,585 cycles | 185,585 cycles | 39, 37; 34; 31; 29; 19 |
+| Instances | about 50,000 (estimate; ceiling 150,000) | 86,177 synthesized (the reference netlist), 107,404 placed (14 spares used, 1,938 left) | 86,285 synthesized, 107,404 placed (1,952 spares) | 86,285 synthesized, 104,823 placed | 86,285 synthesized, 107,431 placed | 85,765 synthesized, 106,871 placed | 39, 37; 34; 31; 29; 19 |
+| Coverage, lines and branches | 90% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.6%, 98.0% | 39, 37; 34; 31; 29; 19 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (and the change's 7 hand mutants, all caught) | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 39, 37; 34; 31; 29; 19 |
+| Netlist equal to the RTL | proved | equivalent | equivalent | equivalent | equivalent | equivalent | 39, 37; 34; 31; 29; 19 |
+| ECO: cells added, removed, resized, moved; nets rerouted | at most 650, -, -, 0; at most 1,000 (run 22) | 0, 0, 0, 0; 33 nets (its own goals: 0 and at most 33); M1, V1, M2, V2, M3 changed | (new layout, 1,952 spare cells) | (new layout) | 561, 1, 0, 0; 911 nets; placement and clock tree kept but for the removed gate and the 71 new sinks | (base) | 39, 37; 34; 31; 29 |
+| Timing models against flat port timing | model at most 5 ps better | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +4.46 ps (model optimistic, scan_in hold in shift at SS) | largest difference -0.74 ps (model pessimistic) | largest difference -0.71 ps | 39, 37; 34; 31; 29; 19 |
+| Power on the workload, TT | (no limit) | 89.9 mW | 89.9 mW | 89.3 mW | 89.5 mW | 89.4 mW | 39, 37; 34; 31; 29; 19 |
 
 Figures that touch the SRAMs rest on their typical-only timing views and are
 estimates.
@@ -154,6 +161,13 @@ failed). `make ci-tests` lists them.
 | `check-placed-spares-fails` | the derivative's placement check caught on its placement with the spare cells taken out; `check-placed-dense` also counts the spares by kind, their reach (at most 20 um from any cell), ties and keep-outs |
 | `early-dense-placed` | `signoff run --early` of the derivative on its placed DEF |
 | `early-eco2` | synthesis of release 1.4's patched copy, and `signoff run --early` of its level on that netlist |
+| `gatesim-times-fails` | the gate-level time report (`make gatesim-times`, which reads a whole sign-off's logs) caught on a run without a verdict |
+
+Two tests of release 1.4's change stay outside `make ci`, because with them
+CI took 30 min 12 s alone, over the 30 minutes that it is held to (run 39):
+`make test-eco2-mutants` runs the 7 hand mutants of the end report's mask
+through both runs of the mask (all caught, 3 min), and `make
+test-eco2-old-fails` checks that both runs fail on release 1.3 (1 min).
 
 `.ci/run`, which continuous integration calls, joins its error stream to its
 output, installs the system packages and then runs `make ci` (14 minutes on a
@@ -162,7 +176,7 @@ run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
 verdicts of the sign-off command are printed in short). `make ci` on a clean clone of
 commit 8c1ea1a with an empty home folder, alone on the machine, gave 16
 passed, 0 failed in 14 minutes, with the longer bench list of release 1.1.1. With the derivative's four tests, `.ci/run` on a clean clone of commit
-1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes. With the spare cells' test, `.ci/run` on a clean clone of commit 7a5d2ed with an empty home folder gave 21 passed, 0 failed in 31 minutes, beside the rebuild and first sign-off of `make signoff`. Alone on the machine, on a clean clone of commit 2a7af30 (release 1.3's records), it gave 21 passed, 0 failed in 19 minutes. With release 1.4's function checks and early check, `.ci/run` on a clean clone of commit e0dfeb7 with an empty home folder gave 22 passed, 0 failed in 43 minutes, beside the rebuild and first sign-off of the record run and another layout build (a load of about 32 on 15 cores); its three sign-off levels took 25 minutes side by side. It was not timed alone; the later commits of release 1.4 change only documents, the record and the pending list, which CI's partial checks do not judge, and `mk/eco2.mk`'s layout target, which CI does not run.
+1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes. With the spare cells' test, `.ci/run` on a clean clone of commit 7a5d2ed with an empty home folder gave 21 passed, 0 failed in 31 minutes, beside the rebuild and first sign-off of `make signoff`. Alone on the machine, on a clean clone of commit 2a7af30 (release 1.3's records), it gave 21 passed, 0 failed in 19 minutes. With release 1.4's function checks and early check, `.ci/run` on a clean clone of commit e0dfeb7 with an empty home folder gave 22 passed, 0 failed in 43 minutes, beside the rebuild and first sign-off of the record run and another layout build (a load of about 32 on 15 cores); its three sign-off levels took 25 minutes side by side. It was not timed alone; the later commits of release 1.4 change only documents, the record and the pending list, which CI's partial checks do not judge, and `mk/eco2.mk`'s layout target, which CI does not run. With release 1.4.1's tests and the two targets above, `.ci/run` on a clean clone of commit 53bc496 with an empty home folder, alone on the machine, gave 24 passed, 0 failed in 30 min 12 s; commit e450e13 took the two targets out again (run 39).
 `make signoff` rebuilds all four levels from synthesis to GDS and runs the
 four whole sign-offs one after the other at 14 cores each, then the
 project's own checks on each layout. In run 34 it ran uninterrupted in 2 h 18
@@ -171,7 +185,10 @@ min: 16 minutes of rebuild, 44, 33 and 41 minutes of sign-off (`prach_dense`,
 processes, within the machine's 47 GB (three levels then). In run 37,
 with four levels, it ran uninterrupted in 2 h 21 min at 28.7 GB, but the new
 level failed at once on a missing prerequisite, since fixed, and took 51
-minutes by its own command after the fix. Side by side the runs had run out
+minutes by its own command after the fix. In run 39 (release 1.4.1) it ran
+uninterrupted in 3 h 3 min, alone on the machine: 16 minutes of rebuild, 34,
+51, 37 and 40 minutes of sign-off (`prach_dense`, `prach_dense_eco2`,
+`prach`, `prach_eco1`) and 5 of own checks, at most 31.1 GB. Side by side the runs had run out
 of memory (run 31). `make drc-seeds` and `make
 drc-seeds-eco` run the deck on two more draws of windows of each layout.
 
@@ -208,6 +225,77 @@ abstract, the pin positions, the straps and bumps, the scan chains, the
 offsets and the port timing against release 1.1.1; *Changes in release
 1.3* says that the outline, pins and abstract stay and gives the port
 timing against release 1.2.
+
+## Release 1.4.1, the mask's tests in runs short enough for gate level
+
+Release 1.4.1 is commit e450e13 (record e450e13; runs 38 and 39). It
+changes the tests alone: the layout, netlist, GDS and hand-off views are
+those of release 1.4 (final DEF aa95e88a...), and the views stand as
+written, since they are written from that layout and its parasitics, one
+corner in each session, and neither changed (`doc/integration.rst`,
+*Changes in release 1.4.1*).
+
+What changed: release 1.4's `end_mask` run (3.7 million cycles) gave no
+verdict on the routed netlist within the sign-off command's 20 minutes. Run
+38 found the routed netlist simulating at about a quarter of the
+synthesized netlist's rate on every level (2.0 to 2.4 against 5 to 11
+thousand cycles a second): the command's netlist reader merges the 13,663
+hold buffers and the clock-tree buffers away, but every flip-flop is a scan
+flip-flop there, and the simulator spends 74% of its time on the routed
+netlist in its active region (3% on the synthesized one), for the same
+number of evaluations per cycle. Each antenna's capture takes 200,064
+cycles, so `eco/eco2_tests.patch` now holds two runs, `end_mask` (masks
+0x1, 0x2, 0x8, 0x0, 0x4 and the zero-work 0x5 followed at once by an empty
+occasion; 1.25 million cycles) and `end_mask_reset` (the zero-work 0xF
+followed at once by 0x8, whose end report waits at a core reset, then 0x9
+and 0x0; 1.44 million cycles), with every case of release 1.4 kept, some on
+fewer antennas (`runs/38_gatesim_time.rst` maps each case to its run). The
+`sidelobe`, `masked_antenna` and `root_values` cases share one run, so the
+list stays at twelve. The bench's runs take 59 s in all alone, against the
+command's advice of 40 s (93 s at release 1.4).
+
+| Gate-level time, routed netlist, slowest of four starts | Release 1.4 (run 37) | Release 1.4.1 (run 39) |
+|---|---|---|
+| `prach_dense_eco2`, longest run | `end_mask`: no verdict in 20 min (436 s on the synthesized netlist) | `end_mask_reset`: 693 s (`end_mask` 601 s) |
+| `prach_dense`, `workload` | 1,146 s (613 s of processor time; CI beside it) | 575 s |
+| `prach`, `workload` | 583 s | 651 s |
+| `prach_eco1`, `workload` | 651 s | 653 s |
+
+Verdicts: both new runs fail on release 1.3 (6 and 3 errors, the 9 of
+release 1.4's run) and pass on release 1.4; all 7 hand mutants are caught,
+each by both runs. `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+e450e13 ran uninterrupted in 3 h 3 min at 31.1 GB: `prach_dense`,
+`prach_dense_eco2`, `prach` and `prach_eco1` each give SIGNOFF OPEN on the
+M4.S.2 `tool:` row alone, `gatesim` passes 24 of 24 items at the new level,
+and `make gatesim-times` finds no run over 15 minutes. The end_mask row is
+gone from `signoff/pending`. The release run of `prach_dense_eco2` was started in the same clone after the record (see run 39). CI alone took 30 min 12 s with
+the hand mutants and the release 1.3 check, so those stay outside `make ci`.
+
+The targets column of `prach_dense_eco2` from the new record (every figure
+equal to run 37's):
+
+| Target | `prach_dense_eco2`, run 39 |
+|---|---|
+| Setup, func, SS / TT / FF | +27.0 / +151.6 / +210.3 ps |
+| Hold, func, SS / TT / FF | +38.7 / +23.3 / +12.6 ps |
+| Setup, shift, SS / TT / FF | +3396.0 / +3590.9 / +3702.2 ps |
+| Hold, shift, SS / TT / FF | +38.7 / +23.3 / +5.1 ps |
+| Static IR drop | 2.09% on VDD, 1.65% on VSS |
+| Power on the workload, TT | 89.87 mW |
+| DRC | 180 M4.S.2 markers, all at SRAM pins (open, `tool:` row) |
+| Die, core, cell area | 47,149.1 / 45,276.1 / 15,687.3 um2 |
+| Cells | 86,177 synthesized, 107,404 placed |
+| Coverage, mutants | 99.7% and 98.4%; 30 of 30 and 18 of 20 |
+| ECO goals | 0 cells added, removed, resized or moved; 33 nets rerouted |
+
+What stays open: the M4.S.2 `tool:` row at every level, so no level is
+signed off; the hand mutants and the release 1.3 check outside CI (12 s over
+its 30 minutes with them); the cause inside the simulator of the routed
+netlist's slower rate, not traced; the bench's 59 s against 40 s; release
+1.2 not rebuilt in this release (no input of it changed); the abstract's
+pin order; the router's 10 dead-end stubs on tie nets; the reach of the
+remaining spares, reported and not enforced; no register that tells
+release 1.4 from 1.3; DRC seeds 2 and 3 not run on the ECO layout.
 
 ## Release 1.4, the antenna mask in the end report, in metal
 
@@ -282,7 +370,7 @@ pins and obstructions, with its pin blocks in another order (`make
 eco2-abstract-check`). Release 1.4 is handed off as it stands and is **not
 signed off**.
 
-What stays open at release 1.4: the gate-level time-out of `end_mask`,
+What stayed open at release 1.4 (release 1.4.1 closes the time-out, the uninterrupted `make signoff` and the CI timing; see above): the gate-level time-out of `end_mask`,
 whose run is to be split in two; the M4.S.2 `tool:` row at every level (so
 release 1.4 is **not signed off**); `make signoff` as one uninterrupted
 whole after the fix of its fourth level; CI timed alone (the aim is under
