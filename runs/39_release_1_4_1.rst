@@ -88,7 +88,25 @@ of the used spares, each with its bad inputs caught.
 Release run
 -----------
 
-``signoff run signoff/prach_dense_eco2.toml --release -j 14 --out build/signoff/release_eco2`` was started at 12:49 in the same clone, clean at e450e13, after ``make signoff`` ended; its result follows in a later commit.
+``signoff run signoff/prach_dense_eco2.toml --release -j 14 --out
+build/signoff/release_eco2`` ran in the same clone, still clean at e450e13
+(``git status`` empty; ``make signoff`` had recorded the same figures, so
+``runs/signoff.csv`` was unchanged), from 12:49 to 13:33, 43 min 40 s, with
+nothing else on the machine:
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 2604 s
+   FAIL  drc          3 of 4 items passed, 1951 s
+           fail rule/M4.S.2: 180 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL prach_dense_eco2 (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults
+
+A release run admits no open item, so it fails on the M4.S.2 ``tool:`` row
+alone. Every other check passed, and the record check found all 19 figures
+of the record within 2%. The clone was the record run's, not a second one:
+its build folder had been filled by ``make signoff`` from the committed
+files of the same commit.
 
 CI
 --

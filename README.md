@@ -35,14 +35,14 @@ SIGNOFF OPEN (runs 34 and 37). Release 1.4 failed besides on the
 gate-level run of its `end_mask` test, which ran out of the command's 20
 minutes on the routed netlist (run 37). Release 1.4.1 splits that run in two
 and changes nothing else; in one uninterrupted `make signoff` all four
-levels give SIGNOFF OPEN on that DRC row alone, and the release run of
-`prach_dense_eco2` fails on it alone (run 39). The open item is the kit's
+levels give SIGNOFF OPEN on the one DRC row described next, and the release
+run of `prach_dense_eco2` fails on it alone (run 39). The open item is the kit's
 DRC deck flagging M4 spacing (M4.S.2) at the signal pins of the SRAM macros,
 where the macros' own abstracts place each pin 24 nm from the end of a
 supply stripe, so that no wire reaching the pin can meet the rule. It is
 open at every level as a fault of the sign-off command's list of stock
 rules (the `tool:` rows in `signoff/pending`, tried again with the command's
-version 1.6d in runs 31 and 34), and the project's `scripts/check_macro_pins.py`
+version 1.6d in runs 31, 34 and 39), and the project's `scripts/check_macro_pins.py`
 stands in for it: every marker lies at such a pin. The command's DRC runs the deck on a fifth of the die's 10 um
 windows, drawn by a seed. Besides the default draw of each whole sign-off,
 the draws of `--seed 2` and `--seed 3` were run on all three layouts (`make
@@ -268,7 +268,7 @@ e450e13 ran uninterrupted in 3 h 3 min at 31.1 GB: `prach_dense`,
 `prach_dense_eco2`, `prach` and `prach_eco1` each give SIGNOFF OPEN on the
 M4.S.2 `tool:` row alone, `gatesim` passes 24 of 24 items at the new level,
 and `make gatesim-times` finds no run over 15 minutes. The end_mask row is
-gone from `signoff/pending`. The release run of `prach_dense_eco2` was started in the same clone after the record (see run 39). CI alone took 30 min 12 s with
+gone from `signoff/pending`. In the same clone, still clean at e450e13, `signoff run signoff/prach_dense_eco2.toml --release` fails on the M4.S.2 `tool:` row alone (29 passed, `gatesim` 24 of 24, the record check 19 of 19 figures within 2%), which a release run may not leave open, so release 1.4.1 is **not signed off**. CI alone took 30 min 12 s with
 the hand mutants and the release 1.3 check, so those stay outside `make ci`.
 
 The targets column of `prach_dense_eco2` from the new record (every figure
