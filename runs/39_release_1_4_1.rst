@@ -30,10 +30,9 @@ own checks                 pass at all four levels                     5
 The rebuild gave the final DEFs of the earlier releases byte for byte:
 ``prach`` a71077ec..., ``prach_eco1`` 132ae5b7..., ``prach_dense`` of
 release 1.3 ef52f201..., and ``prach_dense_eco2`` aa95e88a..., the layout of
-release 1.4. Release 1.2 with the spares off (b20cea2d...) was not rebuilt
-here; no file that its build reads changed since run 37 (``git diff
-d19dd43`` touches only the testbench patch, the cases, the make files'
-test targets, the model's case generator, scripts and documents).
+release 1.4. After the release run, ``make dense-gds DENSE_SPARES=
+DENSE=build/dense_1_2 FLOW_THREADS=8`` in the same clone rebuilt release 1.2
+with the spares off to b20cea2d... in 4 min 31 s.
 
 The new level's gate-level check passed every item, from all four starts on
 both netlists:
@@ -116,6 +115,7 @@ nothing else on the machine: 24 passed, 0 failed, in 30 min 12 s (the whole
 of ``.ci/run``, package installation included). That was with
 ``test-eco2-mutants`` and ``test-eco2-old-fails`` in ``make ci``, 12 s over
 the 30 minutes that CI is held to, so commit e450e13 took them out again;
-they remain make targets, which the README names. CI without them was not
-timed alone in this run; by the run above it is about 26 minutes (the two
-targets took 3 min 8 s and 1 min 12 s when run alone in run 38).
+they remain make targets, which the README names. Without them, ``.ci/run``
+on a clean clone of commit 81429ca (the release run's records), with an
+empty ``HOME`` and nothing else on the machine, gave 23 passed, 0 failed in
+24 min 59 s.

@@ -39,4 +39,4 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 36_eco2,partial sign-off prach_dense_eco2 (all but function checks),86177,107404,27.0,0,5.1,0,180,15687,70.56,metal-only ECO of release 1.4 on the 1.3 layout: 14 spares 44 pins 33 nets rerouted; mask list M1 V1 M2 V2 M3; frozen and routing pass; first table (10 spares) missed setup by 6.0 ps in the flow; power and ir blocked by the tests of release 1.3
 37_release_1_4,whole sign-off four levels,86177,107404,27.0,0,5.1,0,180,15687,70.56,release 1.4 at d19dd43: make signoff (clean clone of 7111a7b) 2 h 21 min 28.7 GB: prach_dense prach prach_eco1 SIGNOFF OPEN; prach_dense_eco2 failed at once (missing prerequisite; fixed 81bf537); its own run SIGNOFF FAIL on gatesim (end_mask time-out at gate level; now pending) and the M4.S.2 row
 38_gatesim_time,testbench and gate-level times,,,,,,,,,,routed netlist simulates at a quarter of the synthesized rate on every level (buffers merged away; scan flip-flops; 74% of the time in the simulator's active region); end_mask split into end_mask and end_mask_reset (1.25 M and 1.44 M cycles; 490 s and 565 s on the routed netlist alone); bench 59 s; release 1.3 fails both (6 and 3 errors); 7 of 7 hand mutants caught by both runs
-39_release_1_4_1,whole sign-off four levels,86177,107404,27.0,0,5.1,0,180,15687,70.56,release 1.4.1 at e450e13: make signoff uninterrupted 3 h 3 min 31.1 GB; prach_dense prach_dense_eco2 prach prach_eco1 SIGNOFF OPEN (M4.S.2 tool rows only); gatesim 24 of 24 at prach_dense_eco2 (longest 693 s); record unchanged; release run SIGNOFF FAIL on the M4.S.2 tool row alone (record 19 of 19); CI alone 30 min 12 s with the hand mutants (taken out of make ci)
+39_release_1_4_1,whole sign-off four levels,86177,107404,27.0,0,5.1,0,180,15687,70.56,release 1.4.1 at e450e13: make signoff uninterrupted 3 h 3 min 31.1 GB; prach_dense prach_dense_eco2 prach prach_eco1 SIGNOFF OPEN (M4.S.2 tool rows only); gatesim 24 of 24 at prach_dense_eco2 (longest 693 s); record unchanged; release run SIGNOFF FAIL on the M4.S.2 tool row alone (record 19 of 19); CI alone 30 min 12 s with the hand mutants (taken out of make ci; 24 min 59 s without them at 81429ca)

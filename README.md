@@ -176,7 +176,7 @@ run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
 verdicts of the sign-off command are printed in short). `make ci` on a clean clone of
 commit 8c1ea1a with an empty home folder, alone on the machine, gave 16
 passed, 0 failed in 14 minutes, with the longer bench list of release 1.1.1. With the derivative's four tests, `.ci/run` on a clean clone of commit
-1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes. With the spare cells' test, `.ci/run` on a clean clone of commit 7a5d2ed with an empty home folder gave 21 passed, 0 failed in 31 minutes, beside the rebuild and first sign-off of `make signoff`. Alone on the machine, on a clean clone of commit 2a7af30 (release 1.3's records), it gave 21 passed, 0 failed in 19 minutes. With release 1.4's function checks and early check, `.ci/run` on a clean clone of commit e0dfeb7 with an empty home folder gave 22 passed, 0 failed in 43 minutes, beside the rebuild and first sign-off of the record run and another layout build (a load of about 32 on 15 cores); its three sign-off levels took 25 minutes side by side. It was not timed alone; the later commits of release 1.4 change only documents, the record and the pending list, which CI's partial checks do not judge, and `mk/eco2.mk`'s layout target, which CI does not run. With release 1.4.1's tests and the two targets above, `.ci/run` on a clean clone of commit 53bc496 with an empty home folder, alone on the machine, gave 24 passed, 0 failed in 30 min 12 s; commit e450e13 took the two targets out again (run 39).
+1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes. With the spare cells' test, `.ci/run` on a clean clone of commit 7a5d2ed with an empty home folder gave 21 passed, 0 failed in 31 minutes, beside the rebuild and first sign-off of `make signoff`. Alone on the machine, on a clean clone of commit 2a7af30 (release 1.3's records), it gave 21 passed, 0 failed in 19 minutes. With release 1.4's function checks and early check, `.ci/run` on a clean clone of commit e0dfeb7 with an empty home folder gave 22 passed, 0 failed in 43 minutes, beside the rebuild and first sign-off of the record run and another layout build (a load of about 32 on 15 cores); its three sign-off levels took 25 minutes side by side. It was not timed alone; the later commits of release 1.4 change only documents, the record and the pending list, which CI's partial checks do not judge, and `mk/eco2.mk`'s layout target, which CI does not run. With release 1.4.1's tests and the two targets above, `.ci/run` on a clean clone of commit 53bc496 with an empty home folder, alone on the machine, gave 24 passed, 0 failed in 30 min 12 s; commit e450e13 took the two targets out again, and on a clean clone of commit 81429ca without them it gave 23 passed, 0 failed in 25 minutes, alone (run 39).
 `make signoff` rebuilds all four levels from synthesis to GDS and runs the
 four whole sign-offs one after the other at 14 cores each, then the
 project's own checks on each layout. In run 34 it ran uninterrupted in 2 h 18
@@ -267,9 +267,12 @@ each by both runs. `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
 e450e13 ran uninterrupted in 3 h 3 min at 31.1 GB: `prach_dense`,
 `prach_dense_eco2`, `prach` and `prach_eco1` each give SIGNOFF OPEN on the
 M4.S.2 `tool:` row alone, `gatesim` passes 24 of 24 items at the new level,
+the four layouts come out byte for byte as before (and release 1.2, rebuilt
+after the release run, as b20cea2d...),
 and `make gatesim-times` finds no run over 15 minutes. The end_mask row is
 gone from `signoff/pending`. In the same clone, still clean at e450e13, `signoff run signoff/prach_dense_eco2.toml --release` fails on the M4.S.2 `tool:` row alone (29 passed, `gatesim` 24 of 24, the record check 19 of 19 figures within 2%), which a release run may not leave open, so release 1.4.1 is **not signed off**. CI alone took 30 min 12 s with
-the hand mutants and the release 1.3 check, so those stay outside `make ci`.
+the hand mutants and the release 1.3 check, so those stay outside `make ci`;
+without them it took 25 min (commit 81429ca).
 
 The targets column of `prach_dense_eco2` from the new record (every figure
 equal to run 37's):
@@ -291,8 +294,7 @@ equal to run 37's):
 What stays open: the M4.S.2 `tool:` row at every level, so no level is
 signed off; the hand mutants and the release 1.3 check outside CI (12 s over
 its 30 minutes with them); the cause inside the simulator of the routed
-netlist's slower rate, not traced; the bench's 59 s against 40 s; release
-1.2 not rebuilt in this release (no input of it changed); the abstract's
+netlist's slower rate, not traced; the bench's 59 s against 40 s; the abstract's
 pin order; the router's 10 dead-end stubs on tie nets; the reach of the
 remaining spares, reported and not enforced; no register that tells
 release 1.4 from 1.3; DRC seeds 2 and 3 not run on the ECO layout.
