@@ -162,6 +162,7 @@ include mk/eco.mk
 # Derivative at 64% starting utilization, release 1.2
 include mk/dense.mk
 include mk/eco2.mk
+include mk/eco3.mk
 
 # Hand-off views for the top level
 # Each view has a rule of its own, and the manifest, written last, fails when a view is missing or empty.

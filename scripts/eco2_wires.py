@@ -377,7 +377,7 @@ def splice(arguments):
         block_head, elements = split_block(block)
         if name in taps:
             target = taps[name]
-        elif name.startswith("eco2_"):
+        elif name.startswith(arguments.prefix):
             target = name
         elif elements:
             fail(f"the routed scratch layout has regular wiring on {name}, a net that the change holds")
@@ -398,7 +398,7 @@ def splice(arguments):
         spliced.add(target)
         for _, layer, rest in elements:
             added[layer + (" via" if len(POINT.findall(rest)) == 1 and "RECT" not in rest else "")] += 1
-    missing = [name for name in blocks if name.startswith("eco2_") and name not in routed]
+    missing = [name for name in blocks if name.startswith(arguments.prefix) and name not in routed]
     if missing:
         fail(f"new nets without wiring: {missing}")
     print(f"spliced the wiring of {len(taps)} tap nets and {len(spliced - set(taps.values()))} new nets into {len(spliced)} nets: "
@@ -454,6 +454,8 @@ def masks(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    # The prefix of the nets that a change creates: eco2_ for release 1.4, eco3_ for release 1.5
+    parser.add_argument("--prefix", default="eco2_")
     commands = parser.add_subparsers(dest="command", required=True)
     cut_parser = commands.add_parser("cut", help="remove the wires that land on pins which left their net")
     cut_parser.add_argument("--def", dest="def_file", required=True)
