@@ -50,7 +50,7 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Asynchronous resets
-# Each reset is asserted at any time and released through its two-stage synchronizer. Its assertion, through the synchronizer clear into the domain, is bounded by the domain period.
+# Each reset pin is asserted at any time and reaches only its two-stage synchronizer: the flip-flops' asynchronous clears up to release 1.4.1, the first stage's data pin from release 1.5, which takes the assertion at a clock edge too. The path from the pin is bounded by the domain period.
 set_max_delay -ignore_clock_latency 813.8 -from [get_ports core_rst_n]
 # Hold does not apply to an asynchronous assertion.
 set_false_path -hold -from [get_ports core_rst_n]
@@ -60,11 +60,11 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Clock domain crossings
-# Ring to core: synchronizer first stages and the configuration hold register, which is stable for the request and acknowledge round trip. Bounded to one core period to keep the skew between bus bits below a sampling cycle.
+# Ring to core: synchronizer first stages and the configuration hold register, which is loaded at the edge at which the acknowledge rises and then holds for at least one ring period, longer than the acknowledge takes through its synchronizer to the core's load. Bounded to one core period to keep the skew between bus bits below a sampling cycle.
 set_max_delay -ignore_clock_latency 813.8 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Core to ring: the acknowledge request and the Gray-coded status counters, bounded to one core period so that a Gray word changes by at most one bit per sample.
+# Core to ring: the request and the Gray-coded status counters, bounded to one core period so that a Gray word changes by at most one bit per sample. A core reset clears every bit of a counter at one edge, and a read near it may return any value.
 set_max_delay -ignore_clock_latency 813.8 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
