@@ -59,12 +59,12 @@ reason = "request, acknowledge and new-set flags of the configuration transfer, 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_sync.g_counter*.gray"]
-reason = "the four event counters cross to the ring node as Gray code, one bit changing per count"
+reason = "the four event counters cross to the ring node as Gray code, one bit changing per count; a core reset clears every bit at once, and a read within 4 ring_clk cycles of either edge of a core reset may return any value"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.ring_set"]
-reason = "the hold register is stable from before the acknowledge rises until the request falls, and the core loads it only on the synchronized acknowledge"
+reason = "the hold register is loaded at the ring_clk edge at which the acknowledge rises and keeps its value for at least one ring_clk period (10 ns) after it, and the core loads it on the synchronized acknowledge within 3.3 ns of that edge; a ring reset that falls just before that edge can tear it, because the reset reaches the registers at no timed edge (mended in release 1.5)"
 
 # The chip feeds the derivative from the same bump array as release 1.0: a bump on every fourth M9 strap of each net
 # (43.2 um apart) and every 50 um along it, anchored at the die's south-west corner. The smaller die still holds six
