@@ -5,7 +5,7 @@ SIM_SEED ?= 1
 SIM_BUILD := build/extras
 SIM_FAULTS := $(SIM_BUILD)/faults
 
-.PHONY: test-root-unit test-ring-pair test-reset-x test-reset-x-eco test-faults-own sim-fault-ring-verilator sim-fault-ring-poppy sim-fault-reset sim-fault-root bench-run
+.PHONY: test-root-unit test-ring-pair test-reset-x test-reset-x-eco test-faults-own sim-fault-ring-verilator sim-fault-ring-poppy sim-fault-reset sim-fault-root bench-run test-reset-skew test-reset-skew-fails
 
 # List the sources of a tree, package first
 define sim_sources
@@ -148,3 +148,39 @@ bench-run:
 	done < $(BENCH_DIR)/runs.txt; \
 	if [ $$runs -eq 0 ]; then echo "bench: no run given"; exit 1; fi; \
 	exit $$status
+
+# Run the reset skew test in Poppy on a copy of a tree whose ring node sees its reset late on some registers. The
+# run is shown as it goes, and the target passes on the test's own pass line alone.
+SKEW_TREE ?= build/eco3/source
+SKEW_DIR ?= $(SIM_BUILD)/reset_skew
+test-reset-skew:
+	test -d $(SKEW_TREE)/rtl
+	@echo "reset skew: patching a copy of $(SKEW_TREE) in $(SKEW_DIR)"
+	rm -rf $(SKEW_DIR)
+	mkdir -p $(SKEW_DIR)/tree
+	cp -r $(SKEW_TREE)/rtl $(SKEW_TREE)/sim $(SKEW_DIR)/tree/
+	patch -d $(SKEW_DIR)/tree -p1 --quiet --no-backup-if-mismatch < tests/skew/ring_node_late_reset.patch
+	$(call sim_sources,$(SKEW_DIR)/tree,$(SKEW_DIR))
+	@echo "reset skew: Poppy, seed $(SIM_SEED)"
+	{ poppy sim -f $(SKEW_DIR)/files.f tests/reset_skew_tb.sv --top reset_skew_tb --timescale 1ns/1ps \
+	  --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) 2>&1; echo $$? > $(SKEW_DIR)/status; } \
+	  | tee $(SKEW_DIR)/poppy.log
+	grep -q '^RESET SKEW PASS' $(SKEW_DIR)/poppy.log
+	test "$$(cat $(SKEW_DIR)/status)" = 0
+
+# The same test on release 1.4, whose reset synchronizers assert at once, must fail on both cases for its own reason
+SKEW_OLD_TREE ?= build/eco2/source
+SKEW_OLD_DIR := $(SIM_BUILD)/reset_skew_old
+test-reset-skew-fails:
+	test -d $(SKEW_OLD_TREE)/rtl
+	mkdir -p $(SKEW_OLD_DIR)
+	@echo "reset skew: expecting a failure on $(SKEW_OLD_TREE)"
+	if $(MAKE) --no-print-directory -f tools/sim.mk test-reset-skew SKEW_TREE=$(SKEW_OLD_TREE) SKEW_DIR=$(SKEW_OLD_DIR)/run \
+	  SIM_THREADS=$(SIM_THREADS) SIM_SEED=$(SIM_SEED) > $(SKEW_OLD_DIR)/run.log 2>&1; then \
+	  cat $(SKEW_OLD_DIR)/run.log; echo "reset skew: the test passed on $(SKEW_OLD_TREE)"; exit 1; fi
+	grep '^RESET SKEW FAIL' $(SKEW_OLD_DIR)/run.log || { tail -30 $(SKEW_OLD_DIR)/run.log; echo "reset skew: no test failure seen"; exit 1; }
+	grep -m 4 '^ERROR.*configuration: the strobe took a torn set' $(SKEW_OLD_DIR)/run.log \
+	  || { echo "reset skew: case 1 did not fail on a torn set"; exit 1; }
+	grep -m 4 -E '^ERROR.*ring output: byte [0-9]+ of the frame is' $(SKEW_OLD_DIR)/run.log \
+	  || { echo "reset skew: case 2 did not fail on a forwarded byte"; exit 1; }
+	@echo "reset skew: caught on $(SKEW_OLD_TREE), both cases"
