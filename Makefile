@@ -34,7 +34,7 @@ SETTINGS_STAMP := $(if $(FLOW_SETTINGS),$(STAMPS)/settings)
 
 .PHONY: all readme-picture synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
 	handoff check-design-files ci ci-tests test-signoff-function test-model test-root-unit test-ring-pair test-reset-x \
-	test-faults-own test-placed-cells test-placed-scan drc-seeds clean-flow clock-tree route final gds own-checks signoff FORCE
+	test-faults-own test-reset-skew test-reset-skew-fails test-placed-cells test-placed-scan drc-seeds clean-flow clock-tree route final gds own-checks signoff FORCE
 
 all: place picture
 
@@ -198,7 +198,7 @@ $(HANDOFF)/MANIFEST.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) scripts/hando
 # Copies of the routed layout and the offset schedule
 # A layout outside the flow's folder is not built here, so a missing file of it stops the hand-off.
 $(BUILD)/final.spef: $(BUILD)/final.odb
-$(filter-out $(BUILD)/% $(ECO_FLOW)/% $(ECO2_FLOW)/%,$(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds spef)):
+$(filter-out $(BUILD)/% $(ECO_FLOW)/% $(ECO2_FLOW)/% $(ECO3_FLOW)/%,$(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds spef)):
 	@echo "views: $@ is missing, so $(HANDOFF_LAYOUT) holds no routed layout"; exit 1
 $(HANDOFF)/prach.%: $(HANDOFF_LAYOUT)/final.% $(VIEW_WORK)/folders
 	@mkdir -p $(HANDOFF)
@@ -388,14 +388,14 @@ check-placed-fails: $(BUILD)/placed.def
 # The tests that CI runs, one make target each, in order
 # Sign-off's function checks with mutants, the model's self-test, the simulation tests with their deliberate
 # bugs, the flow through placement with equivalence and the early check, the placed design's own checks, and the
-# derivative's flow through placement with its placement check and the early check on its placed DEF, and the early check on
-# the synthesized netlist of release 1.4's change.
+# derivative's flow through placement with its placement check and the early check on its placed DEF, the early check on
+# the synthesized netlist of release 1.5's change, and the reset skew test on release 1.5 and on release 1.4.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_CORES ?= 5
 CI_TESTS := test-signoff-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
   check-design-files synth place equiv-placed early check-placed check-placed-fails \
-  test-placed-cells test-placed-scan early-eco dense-place check-placed-dense check-placed-dense-fails check-placed-spares-fails early-dense-placed early-eco2 \
-  gatesim-times-fails
+  test-placed-cells test-placed-scan early-eco dense-place check-placed-dense check-placed-dense-fails check-placed-spares-fails early-dense-placed early-eco3 \
+  test-reset-skew test-reset-skew-fails gatesim-times-fails
 ci: tools-present
 	@passed=0; failed=0; \
 	for test in $(CI_TESTS); do \
@@ -407,20 +407,21 @@ ci: tools-present
 	test $$failed -eq 0
 ci-tests:
 	@echo $(CI_TESTS)
-# The three levels run side by side, each with SIGNOFF_CI_CORES, and print their reports in turn. The verdict line of
+# The three levels run side by side, each with SIGNOFF_CI_CORES, and print their reports in turn. Of the two changes of
+# the derivative, the later one runs: its patched copy holds release 1.4's patches too. The verdict line of
 # a partial run is printed in short, since its count of passed checks reads like the closing line of a test runner.
-test-signoff-function: $(ECO)/design.json $(ECO2)/design.json
+test-signoff-function: $(ECO)/design.json $(ECO3)/design.json
 	@mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) > build/signoff/ci_prach.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run signoff/prach_eco1.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
 	  --out build/signoff/prach_eco1_function > build/signoff/ci_prach_eco1.log 2>&1 & eco=$$!; \
-	$(SIGNOFF) run signoff/prach_dense_eco2.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
-	  --out build/signoff/prach_dense_eco2_function > build/signoff/ci_prach_dense_eco2.log 2>&1 & eco2=$$!; \
+	$(SIGNOFF) run signoff/prach_dense_eco3.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
+	  --out build/signoff/prach_dense_eco3_function > build/signoff/ci_prach_dense_eco3.log 2>&1 & eco3=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	wait $$eco2 || status=1; \
-	for level in prach prach_eco1 prach_dense_eco2; do \
+	wait $$eco3 || status=1; \
+	for level in prach prach_eco1 prach_dense_eco3; do \
 	  grep -v '^SIGNOFF ' build/signoff/ci_$$level.log; \
 	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/ci_$$level.log | tail -1); \
 	  echo "$$level: verdict $${verdict:-missing} on $(SIGNOFF_CI_CHECKS) alone, log build/signoff/ci_$$level.log"; \
@@ -430,13 +431,17 @@ test-model:
 	python3 model/test_model.py
 test-root-unit test-ring-pair test-reset-x test-faults-own:
 	$(MAKE) -f tools/sim.mk $@
+test-reset-skew: $(ECO3)/design.json
+	$(MAKE) -f tools/sim.mk $@
+test-reset-skew-fails: $(ECO2)/design.json
+	$(MAKE) -f tools/sim.mk $@
 test-placed-cells: $(BUILD)/placed.def
 	$(MAKE) -f mk/checks.mk check-cells check-cells-fails CHECK_LAYOUT_DEF=$(BUILD)/placed.def
 test-placed-scan: $(BUILD)/placed.v
 	$(MAKE) -f mk/checks.mk check-scan check-scan-fails CHECK_NETLIST=$(BUILD)/placed.v
 
 clean-flow:
-	rm -rf $(BUILD) $(ECO) $(DENSE) $(ECO2)
+	rm -rf $(BUILD) $(ECO) $(DENSE) $(ECO2) $(ECO3)
 
 # The project's own checks of what sign-off does not measure, on the final layout, each also on a bad input
 own-checks: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
@@ -456,16 +461,17 @@ drc-seeds: $(BUILD)/final.gds $(BUILD)/final.def
 
 # Rebuild from synthesis to GDS, then run the whole sign-off and the own checks
 # The own checks run whatever the verdict, and the target fails when either fails. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-# All four levels are built first, then signed off one after the other with SIGNOFF_CORES each. Side by side they
+# All five levels are built first, then signed off one after the other with SIGNOFF_CORES each. Side by side they
 # ran out of the machine's 47 GB: each run's own process holds 8 to 9.5 GB and each timing session up to 3.4 GB, and
 # the system stopped two of three runs at five cores each, and one of two at seven cores each.
-# SIGNOFF_ECO_FLAGS, SIGNOFF_DENSE_FLAGS and SIGNOFF_ECO2_FLAGS go to one level alone.
+# SIGNOFF_ECO_FLAGS, SIGNOFF_DENSE_FLAGS, SIGNOFF_ECO2_FLAGS and SIGNOFF_ECO3_FLAGS go to one level alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
 SIGNOFF_DENSE_FLAGS ?=
 SIGNOFF_ECO2_FLAGS ?=
+SIGNOFF_ECO3_FLAGS ?=
 SIGNOFF_CORES ?= 14
-SIGNOFF_LEVELS := prach prach_eco1 prach_dense prach_dense_eco2
+SIGNOFF_LEVELS := prach prach_eco1 prach_dense prach_dense_eco2 prach_dense_eco3
 
 # Gate-level run times of a whole sign-off, from the logs that it leaves in build/signoff/LEVEL/gatesim: cycles, wall
 # and processor seconds of every run on both netlists. It fails when a run took over GATESIM_LIMIT_S or gave no
@@ -495,9 +501,11 @@ signoff:
 	$(MAKE) eco-layout eco-gds
 	$(MAKE) dense-layout dense-gds
 	$(MAKE) eco2-layout eco2-gds
+	$(MAKE) eco3-layout eco3-gds
 	@mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/prach_dense.toml $(SIGNOFF_FLAGS) $(SIGNOFF_DENSE_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_dense.log 2>&1 || status=$$?; \
+	$(SIGNOFF) run signoff/prach_dense_eco3.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO3_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_dense_eco3.log 2>&1 || status=$$?; \
 	$(SIGNOFF) run signoff/prach_dense_eco2.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO2_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_dense_eco2.log 2>&1 || status=$$?; \
 	$(SIGNOFF) run signoff/prach.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach.log 2>&1 || status=$$?; \
 	$(SIGNOFF) run signoff/prach_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO_FLAGS) -j $(SIGNOFF_CORES) > build/signoff/prach_eco1.log 2>&1 || status=$$?; \
@@ -506,6 +514,7 @@ signoff:
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) own-checks-dense || status=1; \
 	$(MAKE) own-checks-eco2 || status=1; \
+	$(MAKE) own-checks-eco3 || status=1; \
 	exit $$status
 
 FORCE:
