@@ -50,6 +50,23 @@ prach_dense_eco2,setup_slack_ns,0.027006
 prach_dense_eco2,synth_cells,86177
 prach_dense_eco2,timed_endpoints,73194
 prach_dense_eco2,wire_length_um,804869
+prach_dense_eco3,bench_cycles,1.31414e+06
+prach_dense_eco3,bench_occasion_cycles,185585
+prach_dense_eco3,bench_points_per_cycle,2
+prach_dense_eco3,cell_area_um2,15687.3
+prach_dense_eco3,core_area_um2,45276.1
+prach_dense_eco3,die_area_um2,47149.1
+prach_dense_eco3,excepted_endpoints,840
+prach_dense_eco3,exceptions,15
+prach_dense_eco3,hold_slack_ns,0.005101
+prach_dense_eco3,max_delays_ns,10.8138
+prach_dense_eco3,occasion_cycles_at_two_points,185585
+prach_dense_eco3,period_ns,0.8138
+prach_dense_eco3,power_mw,89.8703
+prach_dense_eco3,setup_slack_ns,0.027007
+prach_dense_eco3,synth_cells,86331
+prach_dense_eco3,timed_endpoints,73190
+prach_dense_eco3,wire_length_um,804878
 prach_eco1,bench_cycles,1.31414e+06
 prach_eco1,bench_occasion_cycles,185585
 prach_eco1,bench_points_per_cycle,2
