@@ -254,6 +254,52 @@ the chip. The views need not be written again: they are written from that
 layout and its extracted parasitics, one corner in each session, and
 neither changed.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is release 1.4 with one functional change, made in metal and
+vias alone: each reset synchronizer takes the assertion of its reset at a
+clock edge as well as the release (see :doc:`interface`, *Resets*). In
+releases 1.0 to 1.4.1 the pin clears the synchronizer's two flip-flops
+directly, so the domain's reset rises as soon as the pin falls, at a moment
+unrelated to the clock, while every other register takes it as a
+synchronous reset. At the first edge after the fall each register then
+takes either its reset or its next value, independently of the others. For
+the chip this means:
+
+* ``rpt_valid`` goes to 0 just after the second ``core_clk`` edge at which
+  ``core_rst_n`` is seen low, within its output budget, so the packetizer
+  can sample it like any other output. In releases 1.0 to 1.4.1 it goes to
+  0 as soon as ``core_rst_n`` falls, not at a ``core_clk`` edge: reset the
+  packetizer's receiving stage with ``core_rst_n``, or treat that edge as
+  asynchronous.
+* ``ring_out_frame`` and ``ring_out_data`` take their reset values together,
+  at the third ``ring_clk`` edge at which ``ring_rst_n`` is seen low. In
+  releases 1.0 to 1.4.1 they take them at the first edge after the fall,
+  and in that edge's byte the frame bit and each data bit can take either
+  the reset or the next value, so that the next node can receive a byte
+  with bits cleared inside a frame.
+* A ring reset alone leaves the core's armed copy as one set, whole: the
+  old one, the one whose transfer was under way, or the reset values. In
+  releases 1.0 to 1.4.1 a ring reset that falls a fraction of a ``ring_clk``
+  period before the edge at which the acknowledge rises can arm a set that
+  is partly the committed one and partly the reset values, and no register
+  shows it. With those releases, commit the configuration again after every
+  ring reset that the core domain does not share.
+* Each domain enters its reset two edges later than before, and leaves it
+  at the same edges. The minimum low times, the first edge that takes an
+  input after the release, and what each reset alone does are unchanged.
+* The base layers, the outline, the pins, the straps, the clocks, the scan
+  chains and the offsets are those of release 1.4. No cell is added,
+  removed or moved, and no spare cell is used: the four synchronizer
+  flip-flops keep their cells, their asynchronous clears go to a tie-high
+  net, and each first stage's data pin goes to its reset pin's net. Only M1,
+  V1, M2, V2 and M3 change, on four nets.
+* The path from each reset pin now ends at the first stage's data pin
+  instead of the clears, bounded by its clock's period as before. The
+  views of release 1.5 (``make eco3-handoff``,
+  ``build/handoff_dense_eco3/``) time it so.
+
 Hand-off views
 --------------
 
@@ -407,21 +453,24 @@ need no extra hold.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain:
+Each reset pin is asynchronous and is taken by a two-stage synchronizer in
+its own domain, at clock edges:
 
-================  ==========  =======================  ======================
-Pin               Domain      Minimum low time         First edge that takes
-                                                       an input after release
-================  ==========  =======================  ======================
-``core_rst_n``    core_clk    4 ``core_clk`` cycles    third ``core_clk``
-``ring_rst_n``    ring_clk    4 ``ring_clk`` cycles    fourth ``ring_clk``
-================  ==========  =======================  ======================
+================  ==========  =======================  ======================  ======================
+Pin               Domain      Minimum low time         First edge in reset     First edge that takes
+                                                       (release 1.5)           an input after release
+================  ==========  =======================  ======================  ======================
+``core_rst_n``    core_clk    4 ``core_clk`` cycles    third ``core_clk``      third ``core_clk``
+``ring_rst_n``    ring_clk    4 ``ring_clk`` cycles    third ``ring_clk``      fourth ``ring_clk``
+================  ==========  =======================  ======================  ======================
 
-Both clocks must run during a reset. The constraints bound each reset's
-assertion to one period of its clock from the pin. A reset of one domain
-alone is allowed, and :doc:`interface` says what it does. In test mode each
-reset pin asserts its domain's reset directly.
+Both clocks must run during a reset. The edges in reset count from the first
+edge at which the pin is seen low, and :doc:`interface` (*Resets*) gives what
+happens at each. The constraints bound the path from each reset pin to its
+synchronizer to one period of its clock. A reset of one domain alone is
+allowed, and :doc:`interface` says what it does. In test mode each reset pin
+asserts its domain's reset directly. Releases 1.0 to 1.4.1 enter the reset
+at once (see *Changes in release 1.5*).
 
 Register ring
 -------------

@@ -13,7 +13,7 @@ Ports
 Port                Width  Dir  Clock       Function
 ==================  =====  ===  ==========  ==================================================
 ``core_clk``        1      in               1228.8 MHz core clock (south edge)
-``core_rst_n``      1      in               Core reset, active low, asynchronous assertion
+``core_rst_n``      1      in               Core reset, active low, asynchronous
 ``smp_i``           16     in   core_clk    Sample I, two's complement
 ``smp_q``           16     in   core_clk    Sample Q, two's complement
 ``smp_stream``      2      in   core_clk    Antenna stream of the sample
@@ -23,7 +23,7 @@ Port                Width  Dir  Clock       Function
 ``rpt_valid``       1      out  core_clk    ``rpt_data`` holds a report
 ``rpt_ready``       1      in   core_clk    The packetizer takes the report
 ``ring_clk``        1      in               100 MHz ring clock (north edge)
-``ring_rst_n``      1      in               Ring reset, active low, asynchronous assertion
+``ring_rst_n``      1      in               Ring reset, active low, asynchronous
 ``ring_in_data``    8      in   ring_clk    Ring byte from the previous node
 ``ring_in_frame``   1      in   ring_clk    ``ring_in_data`` is part of a frame
 ``ring_out_data``   8      out  ring_clk    Ring byte to the next node
@@ -37,7 +37,9 @@ Port                Width  Dir  Clock       Function
 
 Every data input is registered next to its pin, except ``rpt_ready``, which
 loads the report output stage directly. Every data output comes from a
-register. In function mode hold ``test_mode`` and ``scan_en`` at 0.
+register, except ``rpt_valid``, which is the output stage's valid register
+gated by the core reset synchronizer's output, a ``core_clk`` register too
+(see *Resets*). In function mode hold ``test_mode`` and ``scan_en`` at 0.
 
 Samples
 -------
@@ -80,8 +82,8 @@ Reports
 -------
 
 A report is transferred in a cycle in which ``rpt_valid`` and ``rpt_ready``
-are both 1. ``rpt_valid`` is 0 during a core reset and until a report is
-ready. ``rpt_data`` and ``rpt_valid`` keep their values until the transfer,
+are both 1. ``rpt_valid`` is 0 during a core reset (see *Resets* for the
+edges) and until a report is ready. ``rpt_data`` and ``rpt_valid`` keep their values until the transfer,
 and the next report, if one is queued, appears in the cycle after it. Each
 report is delivered exactly once.
 
@@ -119,7 +121,10 @@ Bits     Field
 =======  =============================================================
 
 An occasion with no enabled antenna, or with ``ROOT_COUNT`` 0, sends only its
-occasion-end report, with a count of 0.
+occasion-end report, with a count of 0. Its end report follows within 16
+cycles of the later of its capture's end and the previous occasion's end
+report, and with no enabled antenna the capture ends in the cycle after the
+strobe.
 
 From release 1.4 of the block, bits 51:48 of the occasion-end report give the
 ``ANTENNA_MASK`` bits 3:0 of the armed set that the occasion's accepted strobe
@@ -165,6 +170,9 @@ queue. Flags 61 to 59 are set by events and cleared when a report that
 carries them enters the queue, so each event is flagged in exactly one
 report (an event in the same cycle as a report entering the queue is carried
 by that report); its detection fields say nothing about which occasion the event hit.
+An ignored or dropped strobe is an event in the cycle after it is on the
+pins, and a report that enters an empty queue appears on ``rpt_data`` in the
+next cycle.
 
 Register ring
 -------------
@@ -235,8 +243,9 @@ Address    Name                    Access  Reset            Content
 The four counters are kept in the core domain, wrap at 65536 and are cleared
 by a core reset. They reach the ring as Gray code through synchronizers, so a
 read returns a value that the counter held at most 4 ``ring_clk`` cycles
-before. For 4 ``ring_clk`` cycles after a core reset ends, a read may return
-any value.
+before byte 2 of the read frame arrives at ``ring_in``. For 4 ``ring_clk``
+cycles after ``core_rst_n`` falls, and for 4 after it rises, a read may
+return any value.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -257,7 +266,8 @@ seventh byte of the commit frame arrives at ``ring_in``, allowing for a
 transfer that was already under way. A strobe that comes
 later uses the new set; one that comes earlier uses the old set or the new
 one, always whole. Until the transfer after a core reset has ended, strobes
-are ignored.
+are ignored. With ``ring_rst_n`` high, it ends at most 8 ``ring_clk`` cycles
+after ``core_rst_n`` rises.
 
 The order in which requests meet is as follows:
 
@@ -278,26 +288,56 @@ the accepted strobe until the capture ends; at all other times the engine
 owns them. A full buffer waits for
 the engine, which processes buffers in the order that they filled. The
 engine releases a buffer after the occasion-end report has entered the queue
-(or been lost). Profile words are reused by root ``r+2`` only after the
+(or been lost). A strobe from the cycle after that finds the buffer free. Profile words are reused by root ``r+2`` only after the
 detector has finished with root ``r``.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. Hold ``core_rst_n`` low for at least 4
-``core_clk`` cycles and ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles,
-with both clocks running. The length is set by the clock-gate enables, which
-must pass one clock edge to the registers behind them, and by the reset
-synchronizer; the transfer handshake does not add to it, because the core
-waits for the acknowledge to fall before it requests again.
+Each reset pin can fall and rise at any time. The first stage of a two-stage
+synchronizer in the pin's own domain samples it at every clock edge, and
+every other register of the domain takes the synchronizer's output as a
+synchronous reset, so the whole domain enters and leaves the reset at one
+edge. Hold ``core_rst_n`` low for at least 4 ``core_clk`` cycles and
+``ring_rst_n`` low for at least 4 ``ring_clk`` cycles, with both clocks
+running. The length is set by the synchronizer and by the clock-gate enables,
+which must pass one clock edge to the registers behind them. The transfer
+handshake does not add to it, because the core waits for the acknowledge to
+fall before it requests again.
+
+Count the edges of a domain's clock from the first one at which its pin is
+seen low. That is the first edge after the fall, or the next one when the
+fall comes within the first stage's setup time of it.
+
+* At the first two edges the domain works as if the pin were high. A report
+  that ``rpt_valid`` offers at them is transferred when ``rpt_ready`` is 1,
+  and ``ring_out_*`` go on sending.
+* Just after the second ``core_clk`` edge ``rpt_valid`` goes to 0, within the
+  output budget of ``core_clk``.
+* At the third edge every register of the domain takes its reset together.
+  ``ring_out_frame`` and ``ring_out_data`` go to 0 in the same edge. Samples,
+  strobes and ring bytes of the first two edges are lost with the rest of the
+  domain's state.
+
+At power-up the domain starts from an unknown state and runs on it up to the
+second edge of its first reset, so ``rpt_valid``, ``rpt_data`` and
+``ring_out_*`` are unknown until then. Keep the packetizer and the next ring
+node from taking them until the third edge, for example by holding them in
+reset as long.
 
 While ``core_rst_n`` is low, and at the first two ``core_clk`` edges after
-it rises, samples and strobes are not taken and ``rpt_valid`` is 0; a sample
-or strobe at the third edge is taken. While ``ring_rst_n`` is low, and at the
-first three ``ring_clk`` edges after it rises, ring bytes are not taken; a
-frame whose first byte arrives at the fourth edge is taken. The extra ring
-edge is the node's input register, which leaves reset with the node.
+it rises, samples and strobes are not taken and ``rpt_valid`` is 0 (from the
+second edge of the reset, as above); a sample or strobe at the third edge
+after the rise is taken. While ``ring_rst_n`` is low, and at the first three
+``ring_clk`` edges after it rises, ring bytes are not taken; a frame whose
+first byte arrives at the fourth edge is taken. The extra ring edge is the
+node's input register, which leaves reset with the node.
+
+These edges hold from release 1.5 of the block. In releases 1.0 to 1.4.1 the
+pin clears the synchronizer directly, so that ``rpt_valid`` goes to 0 as
+soon as ``core_rst_n`` falls and each register takes its reset at the first
+or the second edge after the fall (see :doc:`integration`, *Changes in
+release 1.5*). The release is the same in all releases.
 
 A core reset alone:
 
@@ -314,14 +354,15 @@ The first occasion after reset depends on neither (see ``START_OFFSET``).
 
 A ring reset alone:
 
-* stops the ring output (``ring_out_frame`` 0) for the reset; a frame in
-  flight is lost, and so is the rest of a frame that is under way on
+* stops the ring output (``ring_out_frame`` 0) from the reset's third edge; a
+  frame in flight is lost, and so is the rest of a frame that is under way on
   ``ring_in`` when the reset ends;
 * returns the staging copy, the pending set and the hold register to their
   reset values;
 * leaves the core's armed copy, its occasions and its reports as they were. A
-  transfer that is in flight when the ring reset ends delivers the reset
-  values.
+  transfer whose acknowledge rose before the reset's third edge delivers the
+  set that it holds, and one that is in flight when the ring reset ends
+  delivers the reset values. Either way the armed copy is one set, whole.
 
 With both resets, the block starts with the reset values everywhere.
 

@@ -137,6 +137,9 @@ Test                                What it shows
 ``tests/ring_pair_tb.sv``           Two blocks in series addressed by hop count (S4)
 ``tests/reset_x_tb.sv``             No unknown control output after minimum-length
                                     resets, in four states (R5)
+``tests/reset_skew_tb.sv``          From release 1.5, a ring reset that reaches
+                                    part of the ring node late leaves the armed
+                                    set whole and every forwarded byte whole
 ``scripts/scan_shift.py``           A shift through every one of the 16 chains
 ``scripts/check_clocks.py``         Insertion delay, skew and scheduled offsets,
                                     and parasitics on every clock net
@@ -309,6 +312,48 @@ Bug                                 Change                                      
 ``eco2_mask_port_narrow``           Processor's mask port three bits wide                2 errors      3 errors
 ``eco2_mask_root_slot_wire``        Detector's mask input wired to the root slot         8 errors      4 errors
 ==================================  ===================================================  ============  ==================
+
+Reset edges
+-----------
+
+From release 1.5 each reset synchronizer takes the pin at clock edges, and
+the domain enters the reset at the third edge at which the pin is seen low
+(see :doc:`interface`, *Resets*). The bench of release 1.5
+(``eco/eco3_tests.patch``) records each pin at every rising edge of its
+clock and checks the outputs against these edges:
+
+* ``rpt_valid`` is 0 from just after the second ``core_clk`` edge of a core
+  reset until the third edge after the release. Reports that ``rpt_valid``
+  offers at the first two edges are checked as the right ones, and
+  ``reset_core`` queues three end reports with ``rpt_ready`` low and resets
+  the core with ``rpt_ready`` high: exactly two are handed over, and the
+  third is lost.
+* ``ring_out_frame`` and ``ring_out_data`` are 0 from the third ``ring_clk``
+  edge of a ring reset, and a ring response that a reset cuts off is checked
+  byte by byte up to that edge.
+* A strobe that must fall inside a core reset comes at its third edge.
+
+On the bench of release 1.4 the old checks fail on release 1.5 only at these
+edges (``reset_core`` on the ring output, ``end_mask_reset`` on
+``rpt_valid``). The new checks fail on release 1.4's synchronizer and on one
+with a third stage.
+
+Zero-delay RTL simulation applies a reset to every register at the same
+edge, so no bench run can show what release 1.4 does when the reset reaches
+registers at different times. ``tests/reset_skew_tb.sv`` runs a copy of the
+RTL in which ``tests/skew/ring_node_late_reset.patch`` lets the ring reset
+reach ``ring_ack``, the upper half of the hold register (174 of its 349 bits)
+and ``ring_out_frame`` 3 ns later than the node's other registers. It drops
+``ring_rst_n`` 1 ns before the ``ring_clk`` edge at which the acknowledge
+rises, commits nothing afterwards, and checks the set that the next
+occasion's strobe takes against the old set, the new set and the reset
+values. It then drops the reset 1 ns before an edge inside a forwarded frame
+and checks every byte that leaves with ``ring_out_frame`` 1. ``make -f
+tools/sim.mk test-reset-skew`` passes on release 1.5, which takes the new
+set whole, and ``test-reset-skew-fails`` requires both cases to fail on
+release 1.4. There the strobe takes a set with the new set's upper fields and
+the reset values below them, ``THRESHOLD`` split between the two, and a
+forwarded byte reads 00 instead of f1. Both run in CI.
 
 Coverage and mutants
 --------------------
@@ -487,5 +532,15 @@ Known weaknesses
   netlist's rate (run 38), and the longest runs take about 10 minutes of the
   command's 20 on it. With the machine loaded twice over, ``workload`` on
   ``prach_dense`` took 19 minutes (run 37).
+* The reset skew test checks the armed set through a hierarchical reference,
+  not through an end report, because an occasion with a nonzero mask takes
+  about 200,000 samples per antenna to capture. The bench's ring reset sweep
+  would not see a torn set: it checks that an empty set arms.
+* The reset skew test delays one split of the ring node's registers by one
+  amount (3 ns, with the pin 1 ns before the edge). It shows the mechanism,
+  not every split, and no test skews the core domain's reset.
+* From release 1.5 the outputs are unknown at power-up up to the second
+  edge of the first reset. The four-state reset test checks them from that
+  edge on.
 * Every figure that passes through an SRAM rests on the macros' typical-only
   timing views and stated powers, and is an estimate.
