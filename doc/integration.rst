@@ -13,11 +13,11 @@ The block is not signed off. One sign-off item is open at every level (see
 tables under *Figures*, taken from the run records *Release 1.4* (run 37,
 the metal-only change of the derivative), *Release 1.3* (run 34,
 the derivative ``prach_dense`` with spare cells), *Release 1.2* (run 31) and
-*Release 1.1.1* (run 29), with those of release 1.0 (run 19) beside them.
-Release 1.2 is the same block on a smaller outline, release 1.3 adds spare
-cells to it and release 1.4 changes its metal; what changes for the chip is
-under *Changes in release 1.2*, *Changes in release 1.3* and *Changes in
-release 1.4*. The text gives limits and
+*Release 1.1.1* (run 29), with those of release 1.0 (run 19) beside them,
+and run 40 for release 1.5. Release 1.2 is the same block on a smaller
+outline, release 1.3 adds spare cells to it, and releases 1.4 and 1.5 change
+its metal; what changes for the chip is under *Changes in release 1.2* to
+*Changes in release 1.5*. The text gives limits and
 rules only, so that a later run changes those tables and nothing else.
 
 Changes in release 1.1
@@ -651,6 +651,28 @@ Static drop, worse rail (limit 3%)                    2.09% (14.6 mV)           
 Power on the workload at TT                           89.9 mW                              89.9 mW
 Wire length                                           804,869 um                           804,123 um
 Spare cells used                                      14 of 1,952                          none
+DRC markers (M4.S.2, all at SRAM pins)                180                                  180
+Timing models against flat port timing                within 1.84 ps, 1.84 ps optimistic   within 1.84 ps, 1.84 ps optimistic
+====================================================  ===================================  ===================================
+
+Figures of release 1.5 (run 40, ``prach_dense_eco3``, the metal-only
+change of release 1.4, record commit b25f444), beside release 1.4's. Every
+figure that the list leaves out is release 1.4's, because cells, placement,
+clock tree and every layer from V3 up are kept:
+
+====================================================  ===================================  ===================================
+Figure                                                Run 40, release 1.5                  Run 37, release 1.4
+====================================================  ===================================  ===================================
+Setup slack, func, SS / TT / FF                       +27.0 / +151.7 / +210.3 ps           +27.0 / +151.6 / +210.3 ps
+Hold slack, func, SS / TT / FF                        +38.7 / +23.3 / +12.6 ps             +38.7 / +23.3 / +12.6 ps
+Setup slack, shift, SS / TT / FF                      +3396.3 / +3591.2 / +3702.5 ps       +3396.0 / +3590.9 / +3702.2 ps
+Hold slack, shift, SS / TT / FF                       +38.7 / +23.3 / +5.1 ps              +38.7 / +23.3 / +5.1 ps
+``rpt_valid`` output setup at SS                      +111.6 ps, from the core reset       not read
+                                                      synchronizer
+Static drop, worse rail (limit 3%)                    2.09% (14.6 mV)                      2.09% (14.6 mV)
+Power on the workload at TT                           89.9 mW                              89.9 mW
+Wire length                                           804,878 um                           804,869 um
+Nets rerouted, cells added                            4, none                              33, none (14 spares used)
 DRC markers (M4.S.2, all at SRAM pins)                180                                  180
 Timing models against flat port timing                within 1.84 ps, 1.84 ps optimistic   within 1.84 ps, 1.84 ps optimistic
 ====================================================  ===================================  ===================================

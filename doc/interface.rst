@@ -326,8 +326,8 @@ node from taking them until the third edge, for example by holding them in
 reset as long.
 
 While ``core_rst_n`` is low, and at the first two ``core_clk`` edges after
-it rises, samples and strobes are not taken and ``rpt_valid`` is 0 (from the
-second edge of the reset, as above); a sample or strobe at the third edge
+it rises, samples and strobes are not taken and ``rpt_valid`` is 0 (from
+just after the second edge of the reset, as above); a sample or strobe at the third edge
 after the rise is taken. While ``ring_rst_n`` is low, and at the first three
 ``ring_clk`` edges after it rises, ring bytes are not taken; a frame whose
 first byte arrives at the fourth edge is taken. The extra ring edge is the
@@ -337,7 +337,7 @@ These edges hold from release 1.5 of the block. In releases 1.0 to 1.4.1 the
 pin clears the synchronizer directly, so that ``rpt_valid`` goes to 0 as
 soon as ``core_rst_n`` falls and each register takes its reset at the first
 or the second edge after the fall (see :doc:`integration`, *Changes in
-release 1.5*). The release is the same in all releases.
+release 1.5*). The edges after the pin rises are the same in every release.
 
 A core reset alone:
 

@@ -23,26 +23,37 @@ ECO layout from the released database. Release 1.1.1 buffers the scan enable
 nets that the ECO's new registers joined, and writes the hand-off views with
 each port budget counted from a register on the extracted clock tree's mean.
 
+Release 1.5 mends the resets in metal on the layout of release 1.4: each
+reset synchronizer now takes the assertion of its reset at a clock edge as
+well as the release, so that every register of the domain takes the reset
+at one timed edge. Before, a ring reset falling just before the edge at
+which the configuration's acknowledge rises could arm a torn set, and a
+byte on `ring_out` could be torn (`doc/integration.rst`, *Changes in release
+1.5*).
+
 The block is **not signed off** at any level. From a clean checkout,
-`make signoff` rebuilds all four layouts to routed, filled GDS and runs the
+`make signoff` rebuilds all five layouts to routed, filled GDS and runs the
 sign-off command on each (`prach`, release 1.0; `prach_eco1`, the ECO of
 releases 1.1 and 1.1.1; `prach_dense`, the derivative of release 1.2 on a
 12% smaller outline, which release 1.3 revises with spare cells in its base
 layers; `prach_dense_eco2`, release 1.4, a change of the derivative's metal
-that puts the occasion's antenna mask into its end report). The first
+that puts the occasion's antenna mask into its end report; `prach_dense_eco3`,
+release 1.5, a change of release 1.4's metal that takes each reset's
+assertion at a clock edge). The first
 three pass every check in both modes at SS, TT and FF but one, and give
 SIGNOFF OPEN (runs 34 and 37). Release 1.4 failed besides on the
 gate-level run of its `end_mask` test, which ran out of the command's 20
 minutes on the routed netlist (run 37). Release 1.4.1 splits that run in two
 and changes nothing else; in one uninterrupted `make signoff` all four
 levels give SIGNOFF OPEN on the one DRC row described next, and the release
-run of `prach_dense_eco2` fails on it alone (run 39). The open item is the kit's
+run of `prach_dense_eco2` fails on it alone (run 39). Release 1.5 gives
+SIGNOFF OPEN on the same row alone (run 40). The open item is the kit's
 DRC deck flagging M4 spacing (M4.S.2) at the signal pins of the SRAM macros,
 where the macros' own abstracts place each pin 24 nm from the end of a
 supply stripe, so that no wire reaching the pin can meet the rule. It is
 open at every level as a fault of the sign-off command's list of stock
 rules (the `tool:` rows in `signoff/pending`, tried again with the command's
-version 1.6d in runs 31, 34 and 39), and the project's `scripts/check_macro_pins.py`
+version 1.6d in runs 31, 34, 39 and 40), and the project's `scripts/check_macro_pins.py`
 stands in for it: every marker lies at such a pin. The command's DRC runs the deck on a fifth of the die's 10 um
 windows, drawn by a seed. Besides the default draw of each whole sign-off,
 the draws of `--seed 2` and `--seed 3` were run on all three layouts (`make
@@ -54,6 +65,12 @@ The project's own checks all pass. The RTL of release 1.0 is frozen
 (`runs/14_rtl_freeze.rst`) with a core of 259.308 x 199.530 um.
 
 ## Targets and results
+
+Release 1.5's figures are from the sign-off of its level in
+`runs/40_eco3.rst`, recorded in `runs/signoff.csv` (commit b25f444); its
+clock, loop, cell-share and utilization figures are the own checks on the
+same layout in that run, and its model figure is from `make eco3-handoff`
+on the same DEF.
 
 Release 1.4.1's whole sign-off (`runs/39_release_1_4_1.rst`, `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of commit e450e13) gave every
@@ -94,32 +111,32 @@ on the same layout in that run. Release 1.0's figures are kept as the record
 of the base (run 19, commit 9343913). Run 29 rebuilt it to the same DEF and
 gave the same figures.
 
-| Target | Limit | Releases 1.4 and 1.4.1, `prach_dense_eco2` (metal-only change) | Release 1.3, `prach_dense` with spares | Release 1.2, `prach_dense` | Release 1.1.1, ECO layout | Release 1.0 | Run (commit) |
-|---|---|---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | no negative slack | +27.0 / +151.6 / +210.3 ps, TNS 0 | +29.6 / +151.7 / +210.3 ps, TNS 0 | +22.7 / +141.5 / +200.1 ps, TNS 0 | +23.0 / +153.6 / +206.0 ps, TNS 0 | +24.0 / +153.3 / +205.3 ps | 39 (e450e13) and 37 (d19dd43); 34 (2df461d); 31 (08f63c8); 29 (84b1ace); 19 (9343913) |
-| Hold, func, SS / TT / FF | no negative slack | +38.7 / +23.3 / +12.6 ps | +38.7 / +23.3 / +12.6 ps | +27.9 / +16.0 / +7.5 ps | +38.7 / +22.9 / +14.1 ps | +38.7 / +22.9 / +13.9 ps | 39, 37; 34; 31; 29; 19 |
-| Setup, shift, SS / TT / FF | no negative slack | +3396.0 / +3590.9 / +3702.2 ps | +3396.1 / +3591.0 / +3702.2 ps | +3543.8 / +3684.6 / +3762.5 ps | +3410.4 / +3595.1 / +3696.8 ps | +3410.8 / +3595.4 / +3697.1 ps | 39, 37; 34; 31; 29; 19 |
-| Hold, shift, SS / TT / FF | no negative slack | +38.7 / +23.3 / +5.1 ps | +38.7 / +23.3 / +5.1 ps | +27.9 / +16.0 / +5.7 ps | +24.1 / +12.2 / +3.8 ps | +24.7 / +16.7 / +3.9 ps | 39, 37; 34; 31; 29; 19 |
-| Insertion delay of `core_clk` at SS, midway between derates | 350 ps | 337.1 ps (367.1 ps late) | 337.1 ps (367.1 ps late) | 332.1 ps (360.4 ps late) | 342.6 ps (373.5 ps late) | 342.6 ps (373.5 ps late) | 39, 37; 34; 31; 29; 19 |
-| Skew, flip-flops with no offset, SS / FF | 80 ps | 39.5 / 22.4 ps | 39.5 / 22.4 ps | 33.9 / 24.7 ps | 30.9 / 24.4 ps | 31.3 / 24.3 ps | 39, 37; 34; 31; 29; 19 |
-| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.2 to 88.6 / 54.0 to 65.3 ps (scheduled 82 / 61) | 75.2 to 88.6 / 54.0 to 65.3 ps (scheduled 82 / 61) | 81.7 to 93.9 / 59.1 to 69.7 ps (scheduled 82 / 61) | 75.3 to 85.0 / 60.3 to 62.3 ps | 75.0 to 84.8 / 60.1 to 62.2 ps | 39, 37; 34; 31; 29; 19 |
-| One-cycle loops at SS, profile / CIC integrator | offset where under 10 ps | +62.5 / +70.3 ps, no offset | +62.5 / +70.3 ps, no offset | +87.3 / +49.3 ps, no offset | +50.5 / +35.6 ps, no offset | +49.3 / +35.6 ps, no offset | 39, 37; 34; 31; 29; 19 |
-| Hold buffers | under 10% of cell area | 5.40% (unused spares left out, the 14 used ones counted) | 5.40% (spares left out) | 5.09% | 5.99% | 5.99% | 39, 37; 34; 31; 29; 19 |
-| SLVT share of instances | at most 25% | 4.03% (likewise) | 4.03% (spares left out) | 4.91% | 3.98% | 3.99% | 39, 37; 34; 31; 29; 19 |
-| Static IR drop per rail | 3% | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.64% on VSS | 1.90% on VDD, 1.52% on VSS | 1.88% on VDD, 1.52% on VSS | 39, 37; 34; 31; 29; 19 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 288.3 ps (219.5 ps at TT, at the end of the mask-1 wire) | met; worst slew 288.3 ps | met; worst slew 291.1 ps | met; worst slew 277.7 ps (limit 320 ps), 252.1 ps at the new registers' scan enable | met | 39, 37; 34; 31; 29; 19 |
-| DRC (kit deck) | no class beyond a stock block's | **180 M4.S.2 markers, all at SRAM pins (open, tool row)** | **180 M4.S.2 markers, all at SRAM pins (open, tool row)** | **168 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 (open, tool row)** | 39, 37; 34; 31; 29; 19 |
-| LVS, routing, router markers | clean | clean, 0 markers | clean, 0 markers | clean, 0 markers | clean, 0 markers | clean, 0 markers | 39, 37; 34; 31; 29; 19 |
-| Die area, frozen outline | 53,700 to 53,780 um2 | 47,149.1 um2 (kept) | 47,149.1 um2 (its own goal) | 47,149.1 um2 (its own goal: 47,110 to 47,190 um2) | 53,740.6 um2 (kept) | 53,740.6 um2 | 39, 37; 34; 31; 29; 19, frozen in 14 |
-| Starting utilization, outline | 56%, 1.3:1 | (release 1.3's placement, kept) | 64.01% for the function (64.50% with the spares), core 242.7 x 186.6 um | 64.01% (its own target: 64%), core 242.7 x 186.6 um | 55.93%, core 259.3 x 199.5 um (kept) | 55.93% | 39, 37; 34; 31; 29; 19 |
-| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 185,585 cycles | 185,585 cycles | 185,585 cycles | 185,585 cycles | 39, 37; 34; 31; 29; 19 |
-| Instances | about 50,000 (estimate; ceiling 150,000) | 86,177 synthesized (the reference netlist), 107,404 placed (14 spares used, 1,938 left) | 86,285 synthesized, 107,404 placed (1,952 spares) | 86,285 synthesized, 104,823 placed | 86,285 synthesized, 107,431 placed | 85,765 synthesized, 106,871 placed | 39, 37; 34; 31; 29; 19 |
-| Coverage, lines and branches | 90% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.6%, 98.0% | 39, 37; 34; 31; 29; 19 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (and the change's 7 hand mutants, all caught) | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 39, 37; 34; 31; 29; 19 |
-| Netlist equal to the RTL | proved | equivalent | equivalent | equivalent | equivalent | equivalent | 39, 37; 34; 31; 29; 19 |
-| ECO: cells added, removed, resized, moved; nets rerouted | at most 650, -, -, 0; at most 1,000 (run 22) | 0, 0, 0, 0; 33 nets (its own goals: 0 and at most 33); M1, V1, M2, V2, M3 changed | (new layout, 1,952 spare cells) | (new layout) | 561, 1, 0, 0; 911 nets; placement and clock tree kept but for the removed gate and the 71 new sinks | (base) | 39, 37; 34; 31; 29 |
-| Timing models against flat port timing | model at most 5 ps better | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +4.46 ps (model optimistic, scan_in hold in shift at SS) | largest difference -0.74 ps (model pessimistic) | largest difference -0.71 ps | 39, 37; 34; 31; 29; 19 |
-| Power on the workload, TT | (no limit) | 89.9 mW | 89.9 mW | 89.3 mW | 89.5 mW | 89.4 mW | 39, 37; 34; 31; 29; 19 |
+| Target | Limit | Release 1.5, `prach_dense_eco3` (metal-only change of the resets) | Releases 1.4 and 1.4.1, `prach_dense_eco2` (metal-only change) | Release 1.3, `prach_dense` with spares | Release 1.2, `prach_dense` | Release 1.1.1, ECO layout | Release 1.0 | Run (commit) |
+|---|---|---|---|---|---|---|---|---|
+| Setup, func, SS / TT / FF | no negative slack | +27.0 / +151.7 / +210.3 ps, TNS 0 | +27.0 / +151.6 / +210.3 ps, TNS 0 | +29.6 / +151.7 / +210.3 ps, TNS 0 | +22.7 / +141.5 / +200.1 ps, TNS 0 | +23.0 / +153.6 / +206.0 ps, TNS 0 | +24.0 / +153.3 / +205.3 ps | 40 (b25f444); 39 (e450e13) and 37 (d19dd43); 34 (2df461d); 31 (08f63c8); 29 (84b1ace); 19 (9343913) |
+| Hold, func, SS / TT / FF | no negative slack | +38.7 / +23.3 / +12.6 ps | +38.7 / +23.3 / +12.6 ps | +38.7 / +23.3 / +12.6 ps | +27.9 / +16.0 / +7.5 ps | +38.7 / +22.9 / +14.1 ps | +38.7 / +22.9 / +13.9 ps | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Setup, shift, SS / TT / FF | no negative slack | +3396.3 / +3591.2 / +3702.5 ps | +3396.0 / +3590.9 / +3702.2 ps | +3396.1 / +3591.0 / +3702.2 ps | +3543.8 / +3684.6 / +3762.5 ps | +3410.4 / +3595.1 / +3696.8 ps | +3410.8 / +3595.4 / +3697.1 ps | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Hold, shift, SS / TT / FF | no negative slack | +38.7 / +23.3 / +5.1 ps | +38.7 / +23.3 / +5.1 ps | +38.7 / +23.3 / +5.1 ps | +27.9 / +16.0 / +5.7 ps | +24.1 / +12.2 / +3.8 ps | +24.7 / +16.7 / +3.9 ps | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Insertion delay of `core_clk` at SS, midway between derates | 350 ps | 337.1 ps (367.1 ps late) | 337.1 ps (367.1 ps late) | 337.1 ps (367.1 ps late) | 332.1 ps (360.4 ps late) | 342.6 ps (373.5 ps late) | 342.6 ps (373.5 ps late) | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Skew, flip-flops with no offset, SS / FF | 80 ps | 39.5 / 22.4 ps | 39.5 / 22.4 ps | 39.5 / 22.4 ps | 33.9 / 24.7 ps | 30.9 / 24.4 ps | 31.3 / 24.3 ps | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| SRAM offsets, SS / FF (scheduled 82 / 55) | within 15 ps, at most 100 | 75.2 to 88.6 / 54.0 to 65.3 ps (scheduled 82 / 61) | 75.2 to 88.6 / 54.0 to 65.3 ps (scheduled 82 / 61) | 75.2 to 88.6 / 54.0 to 65.3 ps (scheduled 82 / 61) | 81.7 to 93.9 / 59.1 to 69.7 ps (scheduled 82 / 61) | 75.3 to 85.0 / 60.3 to 62.3 ps | 75.0 to 84.8 / 60.1 to 62.2 ps | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| One-cycle loops at SS, profile / CIC integrator | offset where under 10 ps | +62.5 / +70.3 ps, no offset | +62.5 / +70.3 ps, no offset | +62.5 / +70.3 ps, no offset | +87.3 / +49.3 ps, no offset | +50.5 / +35.6 ps, no offset | +49.3 / +35.6 ps, no offset | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Hold buffers | under 10% of cell area | 5.40% (as release 1.4) | 5.40% (unused spares left out, the 14 used ones counted) | 5.40% (spares left out) | 5.09% | 5.99% | 5.99% | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| SLVT share of instances | at most 25% | 4.03% (as release 1.4) | 4.03% (likewise) | 4.03% (spares left out) | 4.91% | 3.98% | 3.99% | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Static IR drop per rail | 3% | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.64% on VSS | 1.90% on VDD, 1.52% on VSS | 1.88% on VDD, 1.52% on VSS | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 288.3 ps | met; worst slew 288.3 ps (219.5 ps at TT, at the end of the mask-1 wire) | met; worst slew 288.3 ps | met; worst slew 291.1 ps | met; worst slew 277.7 ps (limit 320 ps), 252.1 ps at the new registers' scan enable | met | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| DRC (kit deck) | no class beyond a stock block's | **180 M4.S.2 markers, all at SRAM pins (open, tool row)** | **180 M4.S.2 markers, all at SRAM pins (open, tool row)** | **180 M4.S.2 markers, all at SRAM pins (open, tool row)** | **168 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 M4.S.2 markers, all at SRAM pins (open, tool row)** | **102 (open, tool row)** | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| LVS, routing, router markers | clean | clean, 0 markers (the router's own check: 29 dead ends, 19 of them stubs of the two reset nets, which sign-off does not count) | clean, 0 markers | clean, 0 markers | clean, 0 markers | clean, 0 markers | clean, 0 markers | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Die area, frozen outline | 53,700 to 53,780 um2 | 47,149.1 um2 (kept) | 47,149.1 um2 (kept) | 47,149.1 um2 (its own goal) | 47,149.1 um2 (its own goal: 47,110 to 47,190 um2) | 53,740.6 um2 (kept) | 53,740.6 um2 | 40 (b25f444); 39, 37; 34; 31; 29; 19, frozen in 14 |
+| Starting utilization, outline | 56%, 1.3:1 | (release 1.3's placement, kept) | (release 1.3's placement, kept) | 64.01% for the function (64.50% with the spares), core 242.7 x 186.6 um | 64.01% (its own target: 64%), core 242.7 x 186.6 um | 55.93%, core 259.3 x 199.5 um (kept) | 55.93% | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Occasion, 4 antennas and 16 roots | 480,000 cycles at P = 2 | 185,585 cycles | 185,585 cycles | 185,585 cycles | 185,585 cycles | 185,585 cycles | 185,585 cycles | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Instances | about 50,000 (estimate; ceiling 150,000) | 86,331 synthesized (the reference netlist), 107,404 placed (no spare used by the change) | 86,177 synthesized (the reference netlist), 107,404 placed (14 spares used, 1,938 left) | 86,285 synthesized, 107,404 placed (1,952 spares) | 86,285 synthesized, 104,823 placed | 86,285 synthesized, 107,431 placed | 85,765 synthesized, 106,871 placed | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Coverage, lines and branches | 90% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.6%, 98.0% | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 (and the change's 7 hand mutants, all caught) | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Netlist equal to the RTL | proved | equivalent | equivalent | equivalent | equivalent | equivalent | equivalent | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| ECO: cells added, removed, resized, moved; nets rerouted | at most 650, -, -, 0; at most 1,000 (run 22) | 0, 0, 0, 0; 4 nets (its own goals: 0 and at most 4); M1, V1, M2, V2, M3 changed | 0, 0, 0, 0; 33 nets (its own goals: 0 and at most 33); M1, V1, M2, V2, M3 changed | (new layout, 1,952 spare cells) | (new layout) | 561, 1, 0, 0; 911 nets; placement and clock tree kept but for the removed gate and the 71 new sinks | (base) | 40 (b25f444); 39, 37; 34; 31; 29 |
+| Timing models against flat port timing | model at most 5 ps better | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +4.46 ps (model optimistic, scan_in hold in shift at SS) | largest difference -0.74 ps (model pessimistic) | largest difference -0.71 ps | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Power on the workload, TT | (no limit) | 89.9 mW | 89.9 mW | 89.9 mW | 89.3 mW | 89.5 mW | 89.4 mW | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
 
 Figures that touch the SRAMs rest on their typical-only timing views and are
 estimates.
@@ -146,7 +163,7 @@ failed). `make ci-tests` lists them.
 
 | Test | What it runs |
 |---|---|
-| `test-signoff-function` | sign-off command's lock, design, bench, coverage and mutant checks at three levels, side by side (release 1.0 on `rtl/`, the ECO of release 1.1 and the change of release 1.4 each on its patched copy) |
+| `test-signoff-function` | sign-off command's lock, design, bench, coverage and mutant checks at three levels, side by side (release 1.0 on `rtl/`, the ECO of release 1.1 and the change of release 1.5 each on its patched copy; release 1.5's copy holds release 1.4's patches too) |
 | `test-model` | reference model's self-test |
 | `test-root-unit` | root parameter unit against the root spectrum, every root |
 | `test-ring-pair`, `test-reset-x`, `test-faults-own` | ring-pair and four-state reset tests, and each of them and the root unit test with its deliberate bug |
@@ -160,7 +177,8 @@ failed). `make ci-tests` lists them.
 | `dense-place`, `check-placed-dense`, `check-placed-dense-fails` | the derivative's flow through placement, its floorplan targets (64%, die area, pin sides, macros, chains, layers), and release 1.0's outline caught against them |
 | `check-placed-spares-fails` | the derivative's placement check caught on its placement with the spare cells taken out; `check-placed-dense` also counts the spares by kind, their reach (at most 20 um from any cell), ties and keep-outs |
 | `early-dense-placed` | `signoff run --early` of the derivative on its placed DEF |
-| `early-eco2` | synthesis of release 1.4's patched copy, and `signoff run --early` of its level on that netlist |
+| `early-eco3` | synthesis of release 1.5's patched copy, and `signoff run --early` of its level on that netlist |
+| `test-reset-skew`, `test-reset-skew-fails` | release 1.5's copy with the ring reset reaching part of the ring node 3 ns late: the armed set and every forwarded byte stay whole, and on release 1.4 both fail |
 | `gatesim-times-fails` | the gate-level time report (`make gatesim-times`, which reads a whole sign-off's logs) caught on a run without a verdict |
 
 Two tests of release 1.4's change stay outside `make ci`, because with them
@@ -176,9 +194,9 @@ run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
 verdicts of the sign-off command are printed in short). `make ci` on a clean clone of
 commit 8c1ea1a with an empty home folder, alone on the machine, gave 16
 passed, 0 failed in 14 minutes, with the longer bench list of release 1.1.1. With the derivative's four tests, `.ci/run` on a clean clone of commit
-1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes. With the spare cells' test, `.ci/run` on a clean clone of commit 7a5d2ed with an empty home folder gave 21 passed, 0 failed in 31 minutes, beside the rebuild and first sign-off of `make signoff`. Alone on the machine, on a clean clone of commit 2a7af30 (release 1.3's records), it gave 21 passed, 0 failed in 19 minutes. With release 1.4's function checks and early check, `.ci/run` on a clean clone of commit e0dfeb7 with an empty home folder gave 22 passed, 0 failed in 43 minutes, beside the rebuild and first sign-off of the record run and another layout build (a load of about 32 on 15 cores); its three sign-off levels took 25 minutes side by side. It was not timed alone; the later commits of release 1.4 change only documents, the record and the pending list, which CI's partial checks do not judge, and `mk/eco2.mk`'s layout target, which CI does not run. With release 1.4.1's tests and the two targets above, `.ci/run` on a clean clone of commit 53bc496 with an empty home folder, alone on the machine, gave 24 passed, 0 failed in 30 min 12 s; commit e450e13 took the two targets out again, and on a clean clone of commit 81429ca without them it gave 23 passed, 0 failed in 25 minutes, alone (run 39).
-`make signoff` rebuilds all four levels from synthesis to GDS and runs the
-four whole sign-offs one after the other at 14 cores each, then the
+1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes. With the spare cells' test, `.ci/run` on a clean clone of commit 7a5d2ed with an empty home folder gave 21 passed, 0 failed in 31 minutes, beside the rebuild and first sign-off of `make signoff`. Alone on the machine, on a clean clone of commit 2a7af30 (release 1.3's records), it gave 21 passed, 0 failed in 19 minutes. With release 1.4's function checks and early check, `.ci/run` on a clean clone of commit e0dfeb7 with an empty home folder gave 22 passed, 0 failed in 43 minutes, beside the rebuild and first sign-off of the record run and another layout build (a load of about 32 on 15 cores); its three sign-off levels took 25 minutes side by side. It was not timed alone; the later commits of release 1.4 change only documents, the record and the pending list, which CI's partial checks do not judge, and `mk/eco2.mk`'s layout target, which CI does not run. With release 1.4.1's tests and the two targets above, `.ci/run` on a clean clone of commit 53bc496 with an empty home folder, alone on the machine, gave 24 passed, 0 failed in 30 min 12 s; commit e450e13 took the two targets out again, and on a clean clone of commit 81429ca without them it gave 23 passed, 0 failed in 25 minutes, alone (run 39). With release 1.5's function checks, early check and reset skew tests in place of release 1.4's function and early checks, `.ci/run` on a clean clone of commit 571ccf9 with an empty home folder, alone on the machine, gave 25 passed, 0 failed in 25 min 43 s (run 40).
+`make signoff` rebuilds all five levels from synthesis to GDS and runs the
+five whole sign-offs one after the other at 14 cores each, then the
 project's own checks on each layout. In run 34 it ran uninterrupted in 2 h 18
 min: 16 minutes of rebuild, 44, 33 and 41 minutes of sign-off (`prach_dense`,
 `prach`, `prach_eco1`) and 4 of own checks, with at most 28.5 GB held by its
@@ -188,7 +206,8 @@ level failed at once on a missing prerequisite, since fixed, and took 51
 minutes by its own command after the fix. In run 39 (release 1.4.1) it ran
 uninterrupted in 3 h 3 min, alone on the machine: 16 minutes of rebuild, 34,
 51, 37 and 40 minutes of sign-off (`prach_dense`, `prach_dense_eco2`,
-`prach`, `prach_eco1`) and 5 of own checks, at most 31.1 GB. Side by side the runs had run out
+`prach`, `prach_eco1`) and 5 of own checks, at most 31.1 GB. The fifth level, release 1.5's, was added in run 40 and signed off by its own command (about 41 minutes);
+`make signoff` with all five levels was not run as one whole. Side by side the runs had run out
 of memory (run 31). `make drc-seeds` and `make
 drc-seeds-eco` run the deck on two more draws of windows of each layout.
 
@@ -217,6 +236,8 @@ release 1.0's:
 
     make handoff view-check HANDOFF_LAYOUT=build/flow HANDOFF=build/handoff_1.0 VIEW_WORK=build/views_1.0
 
+`make eco3-handoff` writes and checks the views of release 1.5 in
+`build/handoff_dense_eco3/`, and `make eco2-handoff` those of release 1.4.
 `make dense-handoff` writes and checks the views of the derivative in
 `build/handoff_dense/` from its layout (release 1.3; `DENSE_SPARES=` and
 another `DENSE` folder give those of release 1.2). `doc/integration.rst`,
@@ -225,6 +246,50 @@ abstract, the pin positions, the straps and bumps, the scan chains, the
 offsets and the port timing against release 1.1.1; *Changes in release
 1.3* says that the outline, pins and abstract stay and gives the port
 timing against release 1.2.
+
+## Release 1.5, each reset taken at a clock edge
+
+Release 1.5 is commit 571ccf9 (record b25f444; run 40). In releases 1.0
+to 1.4.1 each reset synchronizer clears its two flip-flops straight from the
+pin, so the domain's reset rises at a moment unrelated to the clock while
+every other register takes it as a synchronous reset. At the first edge
+after the fall each register took its reset or its next value on its own,
+and where a value crossed to the other domain or left the block in that
+cycle the torn state was used: a ring reset just before the edge at which
+the configuration's acknowledge rises could arm a set that is partly new
+and partly reset values, and a byte on `ring_out` could carry cleared bits
+inside a frame. Release 1.5 makes the first stage sample the pin
+(`eco/eco3_rtl.patch`), so that each domain enters the reset at the third
+edge at which its pin is seen low, all registers together, and leaves it at
+the same edges as before (`doc/interface.rst`, *Resets*).
+
+The change is made in metal on the routed layout of release 1.4, without a
+cell: the four synchronizer flip-flops keep their cells, their asynchronous
+clears go to a tie-high net and each first stage's data pin to its reset
+pin's net (`eco/eco3_pins.tsv`, six pins on four nets, M1 to M3). `make
+eco3-layout eco3-gds` builds it from the layout that `make eco2-layout`
+builds, by the stages of release 1.4's change (`mk/eco3.mk`); `make
+eco3-source`, `eco3-synth`, `early-eco3`, `equiv-eco3`, `eco3-handoff` and
+`own-checks-eco3` do the rest. The level `prach_dense_eco3` keeps every layer
+from V3 up, the placement and the clock tree of release 1.4 (its `[frozen]`
+table), with 0 cells added, removed, resized or moved and 4 nets rerouted.
+
+The sign-off of `prach_dense_eco3` gave SIGNOFF OPEN: 28 checks passed and
+`drc` is open on the M4.S.2 `tool:` row alone, with release 1.4's 180
+markers (run 40). The bench of release 1.5 checks the new reset edges, and
+`make test-reset-skew` shows the mend: with the ring reset reaching the
+acknowledge, half of the hold register and `ring_out_frame` 3 ns late and
+the pin falling 1 ns before the acknowledge's edge, release 1.5 arms the new
+set whole and forwards every byte whole, where release 1.4 arms a torn set
+and forwards a byte 00 for f1 (`make test-reset-skew-fails`, in CI). The
+hand-off views of `make eco3-handoff` read every interface within 1.84 ps of
+flat timing, and now carry a setup arc from each reset pin.
+
+What stays open: the M4.S.2 row; the 19 dead ends that the cut left on the
+two reset nets under their M4 wires (the router's own check, which sign-off
+does not count); the reset skew test's one split and delay, in the ring
+domain alone; outputs unknown at power-up up to the second edge of the first
+reset; and what was already open for release 1.4.
 
 ## Release 1.4.1, the mask's tests in runs short enough for gate level
 
