@@ -131,3 +131,8 @@ own-checks-eco3: $(ECO3_FLOW)/final.odb $(ECO3_FLOW)/final.def $(ECO3_FLOW)/fina
 	  CHECK_SCHEDULE=constraints/clock_offsets_dense.rst LOOP_PARASITICS=build/signoff/prach_dense_eco3/parasitics \
 	  CHECK_VIOLATIONS=build/signoff/prach_dense_eco3/drc/violations.txt MACRO_PIN_DRC=build/signoff/prach_dense_eco3/drc
 	$(MAKE) -f tools/sim.mk test-reset-x-eco ECO_TREE=$(ECO3_SOURCE) SIM_BUILD=build/extras/eco3
+
+# The ECO's abstract against release 1.4's, pin by pin
+.PHONY: eco3-abstract-check
+eco3-abstract-check:
+	python3 scripts/compare_abstracts.py $(ECO2_HANDOFF)/prach.lef $(ECO3_HANDOFF)/prach.lef
