@@ -122,7 +122,14 @@ Minimum reset length
 --------------------
 
 A synchronous reset needs clock edges, so every clock-gate wrapper ORs its
-domain's synchronized reset into the gate's enable. The reset synchronizer
-asserts its output at once and holds it for two edges after the pin rises,
-so each register behind a gate sees at least two edges in reset. Hold each
-reset pin low for at least 4 cycles of its clock (see :doc:`interface`).
+domain's synchronized reset into the gate's enable. From release 1.5 the
+reset synchronizer raises its output after the second edge at which the pin
+is seen low and drops it after the second edge at which the pin is seen
+high, so the output is high for as many edges as the pin is seen low. The
+gate's latch passes the raised enable before the next edge, so a register
+behind a gate takes the reset at the same edges as one without. A pin held
+low for 4 cycles of its clock, the minimum (see :doc:`interface`), gives
+every register 4 edges in reset, or 3 where the fall and the rise come
+within the first stage's setup time of an edge. In releases 1.0 to
+1.4.1 the synchronizer asserts its output at once and holds it for two
+edges after the pin rises.

@@ -442,6 +442,15 @@ from a register close to the east edge. Time the real ports at the chip with
 the Liberty views, which hold the block's own delays, rather than with the
 budgets.
 
+``rpt_valid`` is the output stage's valid register gated by the core reset
+synchronizer, and from release 1.5 both are ``core_clk`` registers inside its
+budget, so it falls at a ``core_clk`` edge at a reset too. In releases 1.0 to
+1.4.1 it goes to 0 as soon as ``core_rst_n`` falls, not at a ``core_clk``
+edge, so reset the packetizer's receiving stage with ``core_rst_n`` or treat
+that edge as asynchronous. ``ring_out_*`` take their reset values at a
+``ring_clk`` edge in every release (see *Changes in release 1.5* for the
+edge).
+
 The views of releases 1.0 and 1.1 read -3.88 ps of hold in scan shift at
 FF from ``smp_q[15]`` into ``u_ingress.sample_q[15]``, because their
 stand-alone SDC and shift models count the tester inputs from a register
