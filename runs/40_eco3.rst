@@ -176,11 +176,19 @@ and +70.3 ps, the scan shift through all 16 chains, the used spares of
 release 1.4 against their table, and the macro pins (180 markers, 99 of 99
 pins marked). The four-state reset test passed on the patched copy.
 
+The seven hand mutants of release 1.4's mask were run through the two runs
+of the mask on the bench of release 1.5 (``make test-eco2-mutants
+ECO2_SOURCE=build/eco3/source ECO2_MUTANT_DIR=build/eco3_mutants
+ECO2_MUTANT_JOBS=4``): 7 caught, each by both runs, with the unchanged copy
+passing first.
+
 ``make eco3-handoff`` wrote and checked the views of release 1.5: every
 stand-alone constraint file read back within 0.165 ps, and the models read
 every interface within 1.84 ps of flat timing (scan input hold in shift at
 SS, as in release 1.4). The function models now carry a setup arc from
-each reset pin to its clock.
+each reset pin to its clock. With the views of release 1.4 written by
+``make eco2-handoff``, ``make eco3-abstract-check`` found the 161 pins and
+the obstructions of the two abstracts equal, in the same order.
 
 Record run
 ----------
@@ -232,7 +240,3 @@ What was not run
   sign-off command's ``equiv`` and ``rtl`` checks proved the netlist.
 * The DRC draws of seeds 2 and 3 were not run on this layout. Its M4 and
   above are those of release 1.4, whose draws were not run either.
-* The seven hand mutants of release 1.4's mask were not run on the bench of
-  release 1.5.
-* The views of release 1.4 were not written in this run, so the abstract of
-  release 1.5 was not compared with release 1.4's pin by pin.

@@ -283,7 +283,10 @@ the pin falling 1 ns before the acknowledge's edge, release 1.5 arms the new
 set whole and forwards every byte whole, where release 1.4 arms a torn set
 and forwards a byte 00 for f1 (`make test-reset-skew-fails`, in CI). The
 hand-off views of `make eco3-handoff` read every interface within 1.84 ps of
-flat timing, and now carry a setup arc from each reset pin.
+flat timing, and now carry a setup arc from each reset pin. Their abstract
+holds release 1.4's 161 pins and obstructions in the same order (`make
+eco3-abstract-check`), and the bench of release 1.5 catches all 7 hand
+mutants of release 1.4's mask (run 40).
 
 What stays open: the M4.S.2 row; the 19 dead ends that the cut left on the
 two reset nets under their M4 wires (the router's own check, which sign-off
