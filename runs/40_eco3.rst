@@ -235,8 +235,18 @@ What was not run
 * ``make signoff`` with all five levels was not run as one whole. The four
   earlier levels were not signed off again: their layouts rebuilt byte for
   byte, and only their constraint comments and crossing reasons changed.
-* ``make equiv-eco3`` was stopped after 15 minutes of search, before the
-  RTL's assertions changed, to leave the machine to the sign-off; the
-  sign-off command's ``equiv`` and ``rtl`` checks proved the netlist.
+* ``make equiv-eco3``, the project's own equivalence run of the final
+  netlist against the patched RTL, gave no proof. A first run was stopped
+  after 15 minutes of search, before the RTL's assertions changed, to leave
+  the machine to the sign-off. The second ended INCONCLUSIVE (exit 2, which
+  the target fails) after 2,395 s, its search budget used up. Its diagnosis
+  names 15 points at the data of ``u_ring_node.ring_set`` bits (170, 246,
+  276, 284 and 11 more), with registers paired by name or behaviour, and
+  378 registers without a partner; it looked only near those points. It is
+  not a pass. The sign-off command's ``equiv`` check proved every one of the
+  17,477 registers' next state, clock and reset against the resynthesized
+  RTL, and its ``rtl`` check all but the 50 multiplier points that rest on
+  random runs, in both sign-off runs. Why the equivalence checker found no
+  relation here was not traced.
 * The DRC draws of seeds 2 and 3 were not run on this layout. Its M4 and
   above are those of release 1.4, whose draws were not run either.
