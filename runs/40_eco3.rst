@@ -221,6 +221,24 @@ Its 17 recorded figures equal those of the first run to the last digit, so
 the longest gate-level run was ``end_mask_reset`` at 653 s (``make
 gatesim-times``, 0 runs over 900 s).
 
+Release run
+-----------
+
+``signoff run signoff/prach_dense_eco3.toml --release -j 11 --out
+build/signoff/release_eco3`` ran in the same clone after the record run,
+with the project's equivalence trials below beside it on 4 cores, in 52 min
+21 s. It gave SIGNOFF FAIL on the M4.S.2 ``tool:`` row alone, which a
+release run may not leave open: 29 passed, the record check among them with
+19 of 19 figures within 2%, and every gate-level run gave its verdict
+within 900 s.
+
+::
+
+   FAIL  drc          3 of 4 items passed, 2585 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL prach_dense_eco3 (not signed off): 29 passed; failed: drc;
+   not applicable: antenna, rebuilt, levels, faults
+
 CI
 --
 
@@ -246,7 +264,12 @@ What was not run
   not a pass. The sign-off command's ``equiv`` check proved every one of the
   17,477 registers' next state, clock and reset against the resynthesized
   RTL, and its ``rtl`` check all but the 50 multiplier points that rest on
-  random runs, in both sign-off runs. Why the equivalence checker found no
-  relation here was not traced.
+  random runs, in all three sign-off runs. With the same inputs, release
+  1.4's netlist was proved equal to its RTL in about a minute (``make
+  equiv-eco2``, exit 0), where the checker started both from the resets
+  held at 0. A trial with the reset held for 8 ticks instead of 4 also ended
+  inconclusive (957 s of a 1,200 s budget). The cause is not traced; a
+  likely one is the job's start from the reset, which release 1.5's
+  synchronizers no longer take without clock ticks.
 * The DRC draws of seeds 2 and 3 were not run on this layout. Its M4 and
   above are those of release 1.4, whose draws were not run either.

@@ -47,7 +47,8 @@ minutes on the routed netlist (run 37). Release 1.4.1 splits that run in two
 and changes nothing else; in one uninterrupted `make signoff` all four
 levels give SIGNOFF OPEN on the one DRC row described next, and the release
 run of `prach_dense_eco2` fails on it alone (run 39). Release 1.5 gives
-SIGNOFF OPEN on the same row alone (run 40). The open item is the kit's
+SIGNOFF OPEN on the same row alone, and its release run fails on it alone
+(run 40). The open item is the kit's
 DRC deck flagging M4 spacing (M4.S.2) at the signal pins of the SRAM macros,
 where the macros' own abstracts place each pin 24 nm from the end of a
 supply stripe, so that no wire reaching the pin can meet the rule. It is
@@ -276,7 +277,8 @@ table), with 0 cells added, removed, resized or moved and 4 nets rerouted.
 
 The sign-off of `prach_dense_eco3` gave SIGNOFF OPEN: 28 checks passed and
 `drc` is open on the M4.S.2 `tool:` row alone, with release 1.4's 180
-markers (run 40). The bench of release 1.5 checks the new reset edges, and
+markers, and its release run fails on that row alone (29 passed, record 19
+of 19; run 40). The bench of release 1.5 checks the new reset edges, and
 `make test-reset-skew` shows the mend: with the ring reset reaching the
 acknowledge, half of the hold register and `ring_out_frame` 3 ns late and
 the pin falling 1 ns before the acknowledge's edge, release 1.5 arms the new
