@@ -315,9 +315,10 @@ fall comes within the first stage's setup time of it.
 * Just after the second ``core_clk`` edge ``rpt_valid`` goes to 0, within the
   output budget of ``core_clk``.
 * At the third edge every register of the domain takes its reset together.
-  ``ring_out_frame`` and ``ring_out_data`` go to 0 in the same edge. Samples,
-  strobes and ring bytes of the first two edges are lost with the rest of the
-  domain's state.
+  ``ring_out_frame`` and ``ring_out_data`` go to 0 in the same edge.
+  Samples and strobes of the first two edges are lost with the rest of the
+  domain's state. A ring byte that arrives at the first edge is still
+  forwarded at the second, and one that arrives at the second is lost.
 
 At power-up the domain starts from an unknown state and runs on it up to the
 second edge of its first reset, so ``rpt_valid``, ``rpt_data`` and
@@ -325,11 +326,12 @@ second edge of its first reset, so ``rpt_valid``, ``rpt_data`` and
 node from taking them until the third edge, for example by holding them in
 reset as long.
 
-While ``core_rst_n`` is low, and at the first two ``core_clk`` edges after
-it rises, samples and strobes are not taken and ``rpt_valid`` is 0 (from
-just after the second edge of the reset, as above); a sample or strobe at the third edge
-after the rise is taken. While ``ring_rst_n`` is low, and at the first three
-``ring_clk`` edges after it rises, ring bytes are not taken; a frame whose
+From the third edge that sees ``core_rst_n`` low, and at the first two
+``core_clk`` edges after it rises, samples and strobes are not taken and
+``rpt_valid`` is 0 (from just after the second edge of the reset, as above);
+a sample or strobe at the third edge after the rise is taken. From the third
+edge that sees ``ring_rst_n`` low, and at the first three ``ring_clk`` edges
+after it rises, ring bytes are not taken; a frame whose
 first byte arrives at the fourth edge is taken. The extra ring edge is the
 node's input register, which leaves reset with the node.
 

@@ -542,5 +542,9 @@ Known weaknesses
 * From release 1.5 the outputs are unknown at power-up up to the second
   edge of the first reset. The four-state reset test checks them from that
   edge on.
+* The bench of release 1.5 checks a ring response cut by a reset byte by
+  byte and the ring output from the third edge, but it accepts a cut frame
+  that ends one byte early. No test requires the ring byte that arrives at
+  the first edge of a ring reset to be forwarded at the second.
 * Every figure that passes through an SRAM rests on the macros' typical-only
   timing views and stated powers, and is an estimate.

@@ -247,6 +247,32 @@ alone on the machine, gave 25 passed, 0 failed in 25 min 43 s. CI now runs
 the function checks and the early check of release 1.5 in place of release
 1.4's, and the reset skew test with its failure on release 1.4.
 
+Ring bytes at the first edges
+-----------------------------
+
+The first description of release 1.5 said in *Resets* that the ring bytes
+of the first two edges of a ring reset are lost, and also that the domain
+works as if the pin were high at those edges. The node's input register
+and its output register take their reset from the synchronizer at the
+third edge, so a byte that arrives at the first edge is forwarded at the
+second, and only the byte of the second edge is lost. A short simulation of
+the patched ring node and its synchronizer, with a 12-byte frame for
+another node (hop count 7) and ``ring_rst_n`` low for 4 cycles from the
+cycle that carries byte ``30``, showed it (scratch testbench, not kept):
+
+::
+
+   first edge that sees the pin low:   out frame=1 data=20
+   second edge:                        out frame=1 data=30
+   third edge and after:               out frame=0 data=00
+
+With the fall one cycle later the output was ``30``, ``40`` and then 0.
+:doc:`../doc/interface` (*Resets*) now says this, and the paragraph on the
+edges at which inputs are not taken counts from the third edge that sees
+each pin low. No layout or sign-off figure changes. The bench accepts a cut
+frame one byte shorter, so no test holds the block to the forwarded byte
+(see :doc:`../doc/verification`, *Known weaknesses*).
+
 What was not run
 ----------------
 
