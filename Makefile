@@ -399,9 +399,9 @@ CI_TESTS := test-signoff-function test-model test-root-unit test-ring-pair test-
 ci: tools-present
 	@passed=0; failed=0; \
 	for test in $(CI_TESTS); do \
-	  echo "ci: test $$test"; \
-	  if $(MAKE) --no-print-directory $$test; then passed=$$((passed + 1)); echo "ci: $$test passed"; \
-	  else failed=$$((failed + 1)); echo "ci: $$test FAILED"; fi; \
+	  echo "ci: test $$test"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$test; then passed=$$((passed + 1)); echo "ci: $$test passed in $$(($$(date +%s) - start)) s"; \
+	  else failed=$$((failed + 1)); echo "ci: $$test FAILED in $$(($$(date +%s) - start)) s"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
