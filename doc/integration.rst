@@ -576,8 +576,9 @@ passes only when every marker lies between an SRAM signal pin and the end of
 its row's supply stripe. The sign-off deck runs on a fifth of the block's
 10 um windows, drawn by a seed. In the default draw and the draws of seeds 2
 and 3, every connected pin of that kind that a window held whole carried a
-marker, on all three layouts (``scripts/macro_pin_windows.py``, runs 18 and 19
-for release 1.0, run 29 for the ECO layout, runs 30 and 31 for release 1.2).
+marker, on every layout but release 1.4's (``scripts/macro_pin_windows.py``,
+runs 18 and 19 for release 1.0, run 29 for the ECO layout, runs 30 and 31 for
+release 1.2, run 34 for release 1.3, run 40 for release 1.5).
 
 Expect the same markers in the chip's DRC at the SRAM pins of both copies,
 and judge them the same way. A marker belongs to this item only where it lies

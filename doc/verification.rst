@@ -491,7 +491,8 @@ Known weaknesses
 * The inverted ``SCALE`` condition is caught only by the root unit's
   testbench (``make test-root-unit``, in CI), not by the sign-off's benches.
 * The DRC deck of the sign-off command runs on a fifth of the windows in each
-  draw. Three draws were run on each released layout, not every window.
+  draw. Three draws were run on each released layout but release 1.4's,
+  not every window.
 * The Liberty models are compared with flat timing in the function mode at
   SS, TT and FF and in scan shift at SS and FF. No shift model is written at
   TT.

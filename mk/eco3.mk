@@ -132,6 +132,15 @@ own-checks-eco3: $(ECO3_FLOW)/final.odb $(ECO3_FLOW)/final.def $(ECO3_FLOW)/fina
 	  CHECK_VIOLATIONS=build/signoff/prach_dense_eco3/drc/violations.txt MACRO_PIN_DRC=build/signoff/prach_dense_eco3/drc
 	$(MAKE) -f tools/sim.mk test-reset-x-eco ECO_TREE=$(ECO3_SOURCE) SIM_BUILD=build/extras/eco3
 
+# Two more draws of the sign-off DRC windows, with the macro pin checks on each
+.PHONY: drc-seeds-eco3
+drc-seeds-eco3: $(ECO3_FLOW)/final.gds $(ECO3_FLOW)/final.def $(ECO3)/design.json
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/prach_dense_eco3.toml --only drc --seed $$seed -j $(DRC_CORES) --out build/signoff/drc_dense_eco3_seed$$seed; \
+	  $(MAKE) -f mk/checks.mk check-macro-pins macro-pin-windows CHECK_VIOLATIONS=build/signoff/drc_dense_eco3_seed$$seed/drc/violations.txt \
+	    MACRO_PIN_DRC=build/signoff/drc_dense_eco3_seed$$seed/drc CHECK_LAYOUT_DEF=$(ECO3_FLOW)/final.def || exit 1; \
+	done
+
 # The ECO's abstract against release 1.4's, pin by pin
 .PHONY: eco3-abstract-check
 eco3-abstract-check:

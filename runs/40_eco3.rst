@@ -273,6 +273,32 @@ each pin low. No layout or sign-off figure changes. The bench accepts a cut
 frame one byte shorter, so no test holds the block to the forwarded byte
 (see :doc:`../doc/verification`, *Known weaknesses*).
 
+DRC draws
+---------
+
+The ``tool:`` row of M4.S.2 was tried again after the release, with the
+command's version 1.6d, in its default draw (``signoff run
+signoff/prach_dense_eco3.toml --only drc``, 706 s), and the draws of seeds 2
+and 3 were run for the first time on a layout of the ECO levels, as ``make
+drc-seeds-eco3`` does. Every draw is open on M4.S.2 alone, with release
+1.3's counts, and both own checks pass on each:
+
+=======  ========  ====================================  ======================
+Draw     Markers   ``check_macro_pins.py``               Pins seen whole, marked
+=======  ========  ====================================  ======================
+default  180       pass, every marker at such a pin      99 of 99
+seed 2   76        pass                                  42 of 42
+seed 3   86        pass                                  49 of 49
+=======  ========  ====================================  ======================
+
+::
+
+   OPEN  drc          3 of 4 items passed, 1114 s
+           fail rule/M4.S.2: 76 of 'Min. horizontal spacing between M4 : 40nm' ...
+   macro_pin_windows: PASS, every connected pin that a window held whole carries a M4.S.2 marker
+
+The pending row of the level gives the three draws.
+
 What was not run
 ----------------
 
@@ -297,5 +323,4 @@ What was not run
   inconclusive (957 s of a 1,200 s budget). The cause is not traced; a
   likely one is the job's start from the reset, which release 1.5's
   synchronizers no longer take without clock ticks.
-* The DRC draws of seeds 2 and 3 were not run on this layout. Its M4 and
-  above are those of release 1.4, whose draws were not run either.
+* The DRC draws of seeds 2 and 3 were not run on release 1.4's layout.

@@ -57,10 +57,11 @@ rules (the `tool:` rows in `signoff/pending`, tried again with the command's
 version 1.6d in runs 31, 34, 39 and 40), and the project's `scripts/check_macro_pins.py`
 stands in for it: every marker lies at such a pin. The command's DRC runs the deck on a fifth of the die's 10 um
 windows, drawn by a seed. Besides the default draw of each whole sign-off,
-the draws of `--seed 2` and `--seed 3` were run on all three layouts (`make
-drc-seeds`, `drc-seeds-eco`, `drc-seeds-dense`), and in all three every
-connected pin of that kind that a window held whole carries a marker
-(`scripts/macro_pin_windows.py`, runs 19, 29, 31 and 34). The verdict is therefore
+the draws of `--seed 2` and `--seed 3` were run on every layout but release
+1.4's (`make drc-seeds`, `drc-seeds-eco`, `drc-seeds-dense`,
+`drc-seeds-eco3`), and in each every connected pin of that kind that a
+window held whole carries a marker (`scripts/macro_pin_windows.py`, runs 19,
+29, 31, 34 and 40). The verdict is therefore
 SIGNOFF OPEN, not SIGNOFF PASS, and the release run fails on that row alone.
 The project's own checks all pass. The RTL of release 1.0 is frozen
 (`runs/14_rtl_freeze.rst`) with a core of 259.308 x 199.530 um.
