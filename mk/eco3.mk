@@ -44,10 +44,30 @@ $(ECO3_NETLIST): $(ECO3_STAMPS)/synth.sha
 early-eco3: $(ECO3_NETLIST) $(ECO3)/design.json
 	$(call signoff_logged,signoff/prach_dense_eco3.toml --early $(ECO3_NETLIST),build/signoff/early_prach_dense_eco3.log)
 
-# Equivalence of the ECO layout's netlist with the changed RTL
+# Equivalence of the ECO layout's netlist with the changed RTL, in two steps
+# A direct run of the routed netlist against the RTL ends with no answer, its search for a register relation out
+# of budget. The synthesized netlist of the changed RTL is proved against the RTL first, and the routed netlist
+# against that netlist; each step claims that every behaviour of its candidate is one of its golden, so the two
+# together claim it of the routed netlist against the RTL. The reset is held for 6 ticks: the synchronizer takes
+# the pins at the first two, and the 4 after them are the 4 ticks of reset of the runs of earlier releases.
 ECO3_EQUIV_NETLIST ?= $(ECO3_FLOW)/final.v
+ECO3_EQUIV_ENV = RTL_FILES="$(ECO3_RTL)" LIBERTY="$(SYNTH_REF_LIBS)" EQUIV_RESET_CYCLES=6
 equiv-eco3: $(ECO3_NETLIST)
-	@RTL_FILES="$(ECO3_RTL)" LIBERTY="$(SYNTH_REF_LIBS)" $(EQUIV) $(ECO3)/equiv $(ECO3_EQUIV_NETLIST) $(ECO3)/synth scan
+	@$(ECO3_EQUIV_ENV) $(EQUIV) $(ECO3)/equiv_synth $(ECO3_NETLIST) $(ECO3)/synth
+	@$(ECO3_EQUIV_ENV) EQUIV_GOLDEN=$(ECO3_NETLIST) $(EQUIV) $(ECO3)/equiv $(ECO3_EQUIV_NETLIST) $(ECO3)/synth scan
+
+# The second step on a copy whose ring synchronizer samples the tie-high net again, as in release 1.4
+.PHONY: equiv-eco3-fails
+equiv-eco3-fails: $(ECO3_NETLIST)
+	@mkdir -p $(ECO3)/equiv_bad
+	sed '/u_ring_reset_sync\.stages\[0\]/,/;/ s/\.D(net6088)/.D(net6053)/' $(ECO3_EQUIV_NETLIST) > $(ECO3)/equiv_bad/prach.v
+	@test "$$(cmp -l $(ECO3_EQUIV_NETLIST) $(ECO3)/equiv_bad/prach.v | wc -l)" -gt 0 || { echo "equiv-eco3-fails: the copy is unchanged"; exit 1; }
+	@status=0; $(ECO3_EQUIV_ENV) EQUIV_GOLDEN=$(ECO3_NETLIST) $(EQUIV) $(ECO3)/equiv_bad/work $(ECO3)/equiv_bad/prach.v \
+	  $(ECO3)/synth scan > $(ECO3)/equiv_bad/run.log 2>&1 || status=$$?; \
+	tail -3 $(ECO3)/equiv_bad/run.log | cut -c1-300; \
+	if [ $$status -ne 1 ] || ! grep -q '^eqcheck: FAILED with exit 1 ' $(ECO3)/equiv_bad/run.log; then \
+	  echo "equiv-eco3-fails: the changed synchronizer was not found unequal"; exit 1; fi; \
+	echo "equiv-eco3-fails: caught"
 
 # Layout stages on the routed layout of release 1.4, each from the output of the one before
 # Each stage is redone when its inputs' content changes. The stages are those of release 1.4 (mk/eco2.mk) with the

@@ -299,28 +299,51 @@ seed 3   86        pass                                  49 of 49
 
 The pending row of the level gives the three draws.
 
+Own equivalence run
+-------------------
+
+The project's own equivalence run of the final netlist against the patched
+RTL first gave no proof. A first run was stopped after 15 minutes of
+search, before the RTL's assertions changed, to leave the machine to the
+sign-off. The second ended INCONCLUSIVE (exit 2, which the target fails)
+after 2,395 s, its search budget used up, with 378 registers without a
+partner and 15 suspect points at the data of ``u_ring_node.ring_set`` and
+the report queue. A trial with the reset held for 8 ticks instead of 4 ended
+inconclusive too (957 s of a 1,200 s budget). With the same job, release
+1.4's netlist was proved equal to its RTL in about a minute (``make
+equiv-eco2``).
+
+After the release, three more direct runs gave no answer either: the reset
+held for 6 ticks (1,400 s), and the same in the checker's mode that compares
+both designs after the reset (1,026 s), with the four synchronizer
+flip-flops of a copy of the netlist made plain flip-flops (stopped after
+3 minutes). Six ticks give release 1.5 the same reset as the 4 ticks of the
+earlier runs, because its synchronizers take the pins at the first two: with
+6 ticks the job's reset sets 5,841 registers of release 1.5's RTL, and
+5,270 with 4, against 5,839 of release 1.4's RTL with 4. The same job then proved, with the
+reset held for 6 ticks:
+
+=========================================  ===========================  ==========
+Candidate                                  Golden                       Time
+=========================================  ===========================  ==========
+synthesized netlist of release 1.5's RTL   release 1.5's RTL            about 45 s
+routed netlist of release 1.5              that synthesized netlist     about 10 s
+=========================================  ===========================  ==========
+
+Each step claims that every behaviour of its candidate from the reset is one
+of its golden's, so together they claim it of the routed netlist against the
+RTL. ``make equiv-eco3`` now runs the two steps, and passes (exit 0 in
+both). ``make equiv-eco3-fails`` runs the second step on a copy whose ring
+synchronizer's first stage samples the tie-high net again, as in release
+1.4, and requires exit 1 (``Verdict: NOT-EQUIVALENT``), which it gives.
+Why the direct run finds no relation is not traced. The sign-off command's
+``equiv`` check proved every one of the 17,477 registers' next state, clock
+and reset against the resynthesized RTL in all three sign-off runs.
+
 What was not run
 ----------------
 
 * ``make signoff`` with all five levels was not run as one whole. The four
   earlier levels were not signed off again: their layouts rebuilt byte for
   byte, and only their constraint comments and crossing reasons changed.
-* ``make equiv-eco3``, the project's own equivalence run of the final
-  netlist against the patched RTL, gave no proof. A first run was stopped
-  after 15 minutes of search, before the RTL's assertions changed, to leave
-  the machine to the sign-off. The second ended INCONCLUSIVE (exit 2, which
-  the target fails) after 2,395 s, its search budget used up. Its diagnosis
-  names 15 points at the data of ``u_ring_node.ring_set`` bits (170, 246,
-  276, 284 and 11 more), with registers paired by name or behaviour, and
-  378 registers without a partner; it looked only near those points. It is
-  not a pass. The sign-off command's ``equiv`` check proved every one of the
-  17,477 registers' next state, clock and reset against the resynthesized
-  RTL, and its ``rtl`` check all but the 50 multiplier points that rest on
-  random runs, in all three sign-off runs. With the same inputs, release
-  1.4's netlist was proved equal to its RTL in about a minute (``make
-  equiv-eco2``, exit 0), where the checker started both from the resets
-  held at 0. A trial with the reset held for 8 ticks instead of 4 also ended
-  inconclusive (957 s of a 1,200 s budget). The cause is not traced; a
-  likely one is the job's start from the reset, which release 1.5's
-  synchronizers no longer take without clock ticks.
 * The DRC draws of seeds 2 and 3 were not run on release 1.4's layout.

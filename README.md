@@ -135,7 +135,7 @@ gave the same figures.
 | Instances | about 50,000 (estimate; ceiling 150,000) | 86,331 synthesized (the reference netlist), 107,404 placed (no spare used by the change) | 86,177 synthesized (the reference netlist), 107,404 placed (14 spares used, 1,938 left) | 86,285 synthesized, 107,404 placed (1,952 spares) | 86,285 synthesized, 104,823 placed | 86,285 synthesized, 107,431 placed | 85,765 synthesized, 106,871 placed | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
 | Coverage, lines and branches | 90% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.7%, 98.4% | 99.6%, 98.0% | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 (and the change's 7 hand mutants, all caught) | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
-| Netlist equal to the RTL | proved | equivalent by sign-off's `equiv` and `rtl` checks; the project's own run (`make equiv-eco3`) gave no proof within its budget | equivalent | equivalent | equivalent | equivalent | equivalent | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
+| Netlist equal to the RTL | proved | equivalent by sign-off's `equiv` and `rtl` checks, and by the project's own run in two steps, through the synthesized netlist (`make equiv-eco3`, after the release) | equivalent | equivalent | equivalent | equivalent | equivalent | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
 | ECO: cells added, removed, resized, moved; nets rerouted | at most 650, -, -, 0; at most 1,000 (run 22) | 0, 0, 0, 0; 4 nets (its own goals: 0 and at most 4); M1, V1, M2, V2, M3 changed | 0, 0, 0, 0; 33 nets (its own goals: 0 and at most 33); M1, V1, M2, V2, M3 changed | (new layout, 1,952 spare cells) | (new layout) | 561, 1, 0, 0; 911 nets; placement and clock tree kept but for the removed gate and the 71 new sinks | (base) | 40 (b25f444); 39, 37; 34; 31; 29 |
 | Timing models against flat port timing | model at most 5 ps better | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +1.84 ps (model optimistic, scan_in hold in shift at SS) | largest difference +4.46 ps (model optimistic, scan_in hold in shift at SS) | largest difference -0.74 ps (model pessimistic) | largest difference -0.71 ps | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
 | Power on the workload, TT | (no limit) | 89.9 mW | 89.9 mW | 89.9 mW | 89.3 mW | 89.5 mW | 89.4 mW | 40 (b25f444); 39, 37; 34; 31; 29; 19 |
@@ -291,10 +291,13 @@ holds release 1.4's 161 pins and obstructions in the same order (`make
 eco3-abstract-check`), and the bench of release 1.5 catches all 7 hand
 mutants of release 1.4's mask (run 40).
 
-What stays open: the M4.S.2 row; the project's own equivalence run of the
-final netlist (`make equiv-eco3`), which ended inconclusive after 40 minutes
-with its budget used up, while the sign-off command's `equiv` and `rtl`
-checks proved the netlist; the 19 dead ends that the cut left on the
+The project's own equivalence run of the final netlist against the RTL
+ended inconclusive at first, with its budget used up; after the release it
+was proved in two steps, the synthesized netlist of the changed RTL against
+the RTL and the routed netlist against that netlist (`make equiv-eco3`, run
+40).
+
+What stays open: the M4.S.2 row; the 19 dead ends that the cut left on the
 two reset nets under their M4 wires (the router's own check, which sign-off
 does not count); the reset skew test's one split and delay, in the ring
 domain alone; outputs unknown at power-up up to the second edge of the first
