@@ -385,46 +385,82 @@ check-placed-fails: $(BUILD)/placed.def
 	grep 'FAIL macro cap_mem_b0p0 is N' $(BUILD)/turned_macro.log
 	@echo "check_placed caught the turned macro"
 
-# The tests that CI runs, one make target each, in order
-# Sign-off's function checks with mutants, the model's self-test, the simulation tests with their deliberate
-# bugs, the flow through placement with equivalence and the early check, the placed design's own checks, and the
-# derivative's flow through placement with its placement check and the early check on its placed DEF, the early check on
-# the synthesized netlist of release 1.5's change, and the reset skew test on release 1.5 and on release 1.4.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-SIGNOFF_CI_CORES ?= 5
-CI_TESTS := test-signoff-function test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
-  check-design-files synth place equiv-placed early check-placed check-placed-fails \
-  test-placed-cells test-placed-scan early-eco dense-place check-placed-dense check-placed-dense-fails check-placed-spares-fails early-dense-placed early-eco3 \
-  test-reset-skew test-reset-skew-fails gatesim-times-fails
+# The tests that CI runs, one make target each, in three lanes side by side
+# Sign-off's function checks, the model's self-test, the simulation tests with their deliberate bugs, the flow
+# through placement with equivalence and the early check, the placed design's own checks, the derivative's flow
+# through placement with its placement check and the early check on its placed DEF, the early check on the
+# synthesized netlist of release 1.5's change, and the reset skew test on release 1.5 and on release 1.4.
+# The lanes share no build folder, and the patched copies that two of them read are made before they start.
+CI_LANE_FUNCTION := test-signoff-function
+CI_LANE_FLOW := test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
+  check-design-files synth place equiv-placed early check-placed check-placed-fails test-placed-cells test-placed-scan
+CI_LANE_ECO := early-eco dense-place check-placed-dense check-placed-dense-fails check-placed-spares-fails \
+  early-dense-placed early-eco3 test-reset-skew test-reset-skew-fails gatesim-times-fails
+CI_TESTS := $(CI_LANE_FUNCTION) $(CI_LANE_FLOW) $(CI_LANE_ECO)
+CI_LOGS := build/ci
+
+# Run one lane's tests in turn, each into its own log with its exit status and time
+define ci_lane
+for test in $(1); do \
+  start=$$(date +%s); status=0; \
+  $(MAKE) --no-print-directory $$test > $(CI_LOGS)/$$test.log 2>&1 || status=$$?; \
+  seconds=$$(($$(date +%s) - start)); \
+  echo "$$status $$seconds" > $(CI_LOGS)/$$test.status; \
+  echo "ci: $$test finished, exit $$status, $$seconds s"; \
+done
+endef
+
+# Print every test's log in the order of CI_TESTS, and the count last
 ci: tools-present
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory $(ECO)/design.json $(ECO2)/design.json $(ECO3)/design.json > $(CI_LOGS)/sources.log 2>&1 \
+	  || { cat $(CI_LOGS)/sources.log; echo "ci: the patched copies were not made"; exit 1; }
+	@echo "ci: $(words $(CI_TESTS)) tests in three lanes of $(words $(CI_LANE_FUNCTION)), $(words $(CI_LANE_FLOW)) and $(words $(CI_LANE_ECO))"
+	@( $(call ci_lane,$(CI_LANE_FUNCTION)) ) & function=$$!; \
+	( $(call ci_lane,$(CI_LANE_FLOW)) ) & flow=$$!; \
+	( $(call ci_lane,$(CI_LANE_ECO)) ) & eco=$$!; \
+	wait $$function; wait $$flow; wait $$eco; \
+	passed=0; failed=0; \
 	for test in $(CI_TESTS); do \
-	  echo "ci: test $$test"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$test; then passed=$$((passed + 1)); echo "ci: $$test passed in $$(($$(date +%s) - start)) s"; \
-	  else failed=$$((failed + 1)); echo "ci: $$test FAILED in $$(($$(date +%s) - start)) s"; fi; \
+	  echo "ci: test $$test"; \
+	  cat $(CI_LOGS)/$$test.log 2>/dev/null || echo "ci: no log of $$test"; \
+	  status=missing; seconds=0; \
+	  if [ -f $(CI_LOGS)/$$test.status ]; then read status seconds < $(CI_LOGS)/$$test.status; fi; \
+	  if [ "$$status" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$test passed in $$seconds s"; \
+	  else failed=$$((failed + 1)); echo "ci: $$test FAILED (exit $$status) in $$seconds s"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 ci-tests:
 	@echo $(CI_TESTS)
-# The three levels run side by side, each with SIGNOFF_CI_CORES, and print their reports in turn. Of the two changes of
-# the derivative, the later one runs: its patched copy holds release 1.4's patches too. The verdict line of
-# a partial run is printed in short, since its count of passed checks reads like the closing line of a test runner.
+
+# Sign-off's function checks on three levels side by side, each into its own folder, with their reports in turn
+# The mutants run at the newest level alone, which holds every release's RTL change and the newest bench, and take
+# most of the cores; make signoff runs them at every level. Of the two changes of the derivative, the later one
+# runs, since its patched copy holds release 1.4's patches too. The verdict line of a partial run is printed in
+# short, since its count of passed checks reads like the closing line of a test runner.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage
+SIGNOFF_CI_NEWEST_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_CORES ?= 2
+SIGNOFF_CI_NEWEST_CORES ?= 9
 test-signoff-function: $(ECO)/design.json $(ECO3)/design.json
 	@mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) > build/signoff/ci_prach.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/prach.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
+	  --out build/signoff/prach_function > build/signoff/ci_prach.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run signoff/prach_eco1.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
 	  --out build/signoff/prach_eco1_function > build/signoff/ci_prach_eco1.log 2>&1 & eco=$$!; \
-	$(SIGNOFF) run signoff/prach_dense_eco3.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) \
+	$(SIGNOFF) run signoff/prach_dense_eco3.toml --only $(SIGNOFF_CI_NEWEST_CHECKS) -j $(SIGNOFF_CI_NEWEST_CORES) \
 	  --out build/signoff/prach_dense_eco3_function > build/signoff/ci_prach_dense_eco3.log 2>&1 & eco3=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	wait $$eco3 || status=1; \
 	for level in prach prach_eco1 prach_dense_eco3; do \
+	  checks=$(SIGNOFF_CI_CHECKS); \
+	  if [ $$level = prach_dense_eco3 ]; then checks=$(SIGNOFF_CI_NEWEST_CHECKS); fi; \
 	  grep -v '^SIGNOFF ' build/signoff/ci_$$level.log; \
 	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/ci_$$level.log | tail -1); \
-	  echo "$$level: verdict $${verdict:-missing} on $(SIGNOFF_CI_CHECKS) alone, log build/signoff/ci_$$level.log"; \
+	  echo "$$level: verdict $${verdict:-missing} on $$checks alone, log build/signoff/ci_$$level.log"; \
 	done; \
 	exit $$status
 test-model:
