@@ -5,7 +5,7 @@ SIM_SEED ?= 1
 SIM_BUILD := build/extras
 SIM_FAULTS := $(SIM_BUILD)/faults
 
-.PHONY: test-root-unit test-ring-pair test-reset-x test-reset-x-eco test-faults-own sim-fault-ring-verilator sim-fault-ring-poppy sim-fault-reset sim-fault-root bench-run test-reset-skew test-reset-skew-fails
+.PHONY: test-root-unit test-ring-pair test-reset-x test-reset-x-eco test-faults-own sim-fault-ring-verilator sim-fault-ring-poppy sim-fault-reset sim-fault-root bench-run test-reset-skew test-reset-skew-fails test-ring-reset-cut test-ring-reset-cut-fails
 
 # List the sources of a tree, package first
 define sim_sources
@@ -184,3 +184,31 @@ test-reset-skew-fails:
 	grep -m 4 -E '^ERROR.*ring output: byte [0-9]+ of the frame is' $(SKEW_OLD_DIR)/run.log \
 	  || { echo "reset skew: case 2 did not fail on a forwarded byte"; exit 1; }
 	@echo "reset skew: caught on $(SKEW_OLD_TREE), both cases"
+
+# Run the ring cut test in Poppy on a tree's ring node and reset synchronizer, shown as it goes
+CUT_TREE ?= build/eco3/source
+CUT_DIR ?= $(SIM_BUILD)/ring_reset_cut
+test-ring-reset-cut:
+	test -d $(CUT_TREE)/rtl
+	$(call sim_sources,$(CUT_TREE),$(CUT_DIR))
+	@echo "ring cut: Poppy on $(CUT_TREE), seed $(SIM_SEED)"
+	{ poppy sim -f $(CUT_DIR)/files.f tests/ring_reset_cut_tb.sv --top ring_reset_cut_tb --timescale 1ns/1ps \
+	  --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) 2>&1; echo $$? > $(CUT_DIR)/status; } \
+	  | tee $(CUT_DIR)/poppy.log
+	grep -q '^RING CUT PASS' $(CUT_DIR)/poppy.log
+	test "$$(cat $(CUT_DIR)/status)" = 0
+
+# The same test on release 1.4, whose node takes the reset at the first edge, must fail on the bytes forwarded
+CUT_OLD_TREE ?= build/eco2/source
+CUT_OLD_DIR := $(SIM_BUILD)/ring_reset_cut_old
+test-ring-reset-cut-fails:
+	test -d $(CUT_OLD_TREE)/rtl
+	mkdir -p $(CUT_OLD_DIR)
+	@echo "ring cut: expecting a failure on $(CUT_OLD_TREE)"
+	if $(MAKE) --no-print-directory -f tools/sim.mk test-ring-reset-cut CUT_TREE=$(CUT_OLD_TREE) CUT_DIR=$(CUT_OLD_DIR)/run \
+	  SIM_THREADS=$(SIM_THREADS) SIM_SEED=$(SIM_SEED) > $(CUT_OLD_DIR)/run.log 2>&1; then \
+	  cat $(CUT_OLD_DIR)/run.log; echo "ring cut: the test passed on $(CUT_OLD_TREE)"; exit 1; fi
+	grep '^RING CUT FAIL' $(CUT_OLD_DIR)/run.log || { tail -30 $(CUT_OLD_DIR)/run.log; echo "ring cut: no test failure seen"; exit 1; }
+	grep -m 4 -E '^ERROR .*: pin low at byte [0-9]+: [0-9]+ bytes forwarded, expected' $(CUT_OLD_DIR)/run.log \
+	  || { echo "ring cut: no cut frame of the wrong length"; exit 1; }
+	@echo "ring cut: caught on $(CUT_OLD_TREE)"
