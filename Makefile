@@ -34,7 +34,7 @@ SETTINGS_STAMP := $(if $(FLOW_SETTINGS),$(STAMPS)/settings)
 
 .PHONY: all readme-picture synth floorplan place picture equiv-synth equiv-placed equiv-final early check-placed check-placed-fails \
 	handoff check-design-files ci ci-tests test-signoff-function test-model test-root-unit test-ring-pair test-reset-x \
-	test-faults-own test-reset-skew test-reset-skew-fails test-placed-cells test-placed-scan drc-seeds clean-flow clock-tree route final gds own-checks signoff FORCE
+	test-faults-own test-reset-skew test-reset-skew-fails test-ring-reset-cut test-ring-reset-cut-fails test-placed-cells test-placed-scan drc-seeds clean-flow clock-tree route final gds own-checks signoff FORCE
 
 all: place picture
 
@@ -389,13 +389,14 @@ check-placed-fails: $(BUILD)/placed.def
 # Sign-off's function checks, the model's self-test, the simulation tests with their deliberate bugs, the flow
 # through placement with equivalence and the early check, the placed design's own checks, the derivative's flow
 # through placement with its placement check and the early check on its placed DEF, the early check on the
-# synthesized netlist of release 1.5's change, and the reset skew test on release 1.5 and on release 1.4.
+# synthesized netlist of release 1.5's change, and the reset skew and ring cut tests on release 1.5 and on 1.4.
 # The lanes share no build folder, and the patched copies that two of them read are made before they start.
 CI_LANE_FUNCTION := test-signoff-function
 CI_LANE_FLOW := test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
   check-design-files synth place equiv-placed early check-placed check-placed-fails test-placed-cells test-placed-scan
 CI_LANE_ECO := early-eco dense-place check-placed-dense check-placed-dense-fails check-placed-spares-fails \
-  early-dense-placed early-eco3 test-reset-skew test-reset-skew-fails gatesim-times-fails
+  early-dense-placed early-eco3 test-reset-skew test-reset-skew-fails test-ring-reset-cut test-ring-reset-cut-fails \
+  gatesim-times-fails
 CI_TESTS := $(CI_LANE_FUNCTION) $(CI_LANE_FLOW) $(CI_LANE_ECO)
 CI_LOGS := build/ci
 
@@ -470,6 +471,10 @@ test-root-unit test-ring-pair test-reset-x test-faults-own:
 test-reset-skew: $(ECO3)/design.json
 	$(MAKE) -f tools/sim.mk $@
 test-reset-skew-fails: $(ECO2)/design.json
+	$(MAKE) -f tools/sim.mk $@
+test-ring-reset-cut: $(ECO3)/design.json
+	$(MAKE) -f tools/sim.mk $@
+test-ring-reset-cut-fails: $(ECO2)/design.json
 	$(MAKE) -f tools/sim.mk $@
 test-placed-cells: $(BUILD)/placed.def
 	$(MAKE) -f mk/checks.mk check-cells check-cells-fails CHECK_LAYOUT_DEF=$(BUILD)/placed.def

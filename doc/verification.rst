@@ -333,6 +333,15 @@ clock and checks the outputs against these edges:
   byte by byte up to that edge.
 * A strobe that must fall inside a core reset comes at its third edge.
 
+The ring cut test (``tests/ring_reset_cut_tb.sv``, ``make
+test-ring-reset-cut``) runs the ring node of release 1.5 with its reset
+synchronizer alone. It sends a 12-byte frame for another node and drops
+``ring_rst_n`` for 4 cycles from the cycle of byte 1, 2 and so on up to byte
+10, and requires the node to forward exactly the bytes up to the one that
+arrived at the first edge that saw the pin low, each as it should be, and
+the next frame whole. ``make test-ring-reset-cut-fails`` requires it to fail
+on release 1.4, whose node forwards two bytes fewer.
+
 On the bench of release 1.4 the old checks fail on release 1.5 only at these
 edges (``reset_core`` on the ring output, ``end_mask_reset`` on
 ``rpt_valid``). The new checks fail on release 1.4's synchronizer and on one
@@ -545,7 +554,8 @@ Known weaknesses
   edge on.
 * The bench of release 1.5 checks a ring response cut by a reset byte by
   byte and the ring output from the third edge, but it accepts a cut frame
-  that ends one byte early. No test requires the ring byte that arrives at
-  the first edge of a ring reset to be forwarded at the second.
+  that ends one byte early. Only the ring cut test, on the ring node and its
+  synchronizer alone, requires the byte that arrives at the first edge of a
+  ring reset to be forwarded.
 * Every figure that passes through an SRAM rests on the macros' typical-only
   timing views and stated powers, and is an estimate.

@@ -270,8 +270,12 @@ With the fall one cycle later the output was ``30``, ``40`` and then 0.
 :doc:`../doc/interface` (*Resets*) now says this, and the paragraph on the
 edges at which inputs are not taken counts from the third edge that sees
 each pin low. No layout or sign-off figure changes. The bench accepts a cut
-frame one byte shorter, so no test holds the block to the forwarded byte
-(see :doc:`../doc/verification`, *Known weaknesses*).
+frame one byte shorter, so the scratch run was made a test of its own
+(``tests/ring_reset_cut_tb.sv``, in CI): with the pin dropped in the cycle
+of each of bytes 1 to 10, release 1.5 forwards exactly the bytes up to that
+one and then the next frame whole (``ring cut: 10 cuts, 185 bytes checked, 0
+errors``), and release 1.4 forwards two bytes fewer each time (``pin low at
+byte 1: 0 bytes forwarded, expected 2``, 10 errors).
 
 DRC draws
 ---------

@@ -181,6 +181,7 @@ failed). `make ci-tests` lists them.
 | `early-dense-placed` | `signoff run --early` of the derivative on its placed DEF |
 | `early-eco3` | synthesis of release 1.5's patched copy, and `signoff run --early` of its level on that netlist |
 | `test-reset-skew`, `test-reset-skew-fails` | release 1.5's copy with the ring reset reaching part of the ring node 3 ns late: the armed set and every forwarded byte stay whole, and on release 1.4 both fail |
+| `test-ring-reset-cut`, `test-ring-reset-cut-fails` | release 1.5's ring node and reset synchronizer with a frame cut by a ring reset at each of bytes 1 to 10: the bytes up to the one at the first edge that sees the pin low are forwarded, then the next frame whole; release 1.4 forwards two bytes fewer and fails |
 | `gatesim-times-fails` | the gate-level time report (`make gatesim-times`, which reads a whole sign-off's logs) caught on a run without a verdict |
 
 Two tests of release 1.4's change stay outside `make ci`, because with them
