@@ -389,11 +389,13 @@ check-placed-fails: $(BUILD)/placed.def
 # Sign-off's function checks, the model's self-test, the simulation tests with their deliberate bugs, the flow
 # through placement with equivalence and the early check, the placed design's own checks, the derivative's flow
 # through placement with its placement check and the early check on its placed DEF, the early check on the
-# synthesized netlist of release 1.5's change, and the reset skew and ring cut tests on release 1.5 and on 1.4.
+# synthesized netlist of release 1.5's change, the reset skew and ring cut tests on release 1.5 and on 1.4, and
+# release 1.4's runs of the end report's mask on release 1.3 and on its 7 hand mutants.
 # The lanes share no build folder, and the patched copies that two of them read are made before they start.
 CI_LANE_FUNCTION := test-signoff-function
 CI_LANE_FLOW := test-model test-root-unit test-ring-pair test-reset-x test-faults-own \
-  check-design-files synth place equiv-placed early check-placed check-placed-fails test-placed-cells test-placed-scan
+  check-design-files synth place equiv-placed early check-placed check-placed-fails test-placed-cells test-placed-scan \
+  test-eco2-old-fails test-eco2-mutants
 CI_LANE_ECO := early-eco dense-place check-placed-dense check-placed-dense-fails check-placed-spares-fails \
   early-dense-placed early-eco3 test-reset-skew test-reset-skew-fails test-ring-reset-cut test-ring-reset-cut-fails \
   gatesim-times-fails
