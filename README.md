@@ -158,14 +158,20 @@ The test command is
 
     make ci
 
-It checks that every tool command is installed, then runs each test below as
-a make target of its own, prints `ci: TEST passed` or `ci: TEST FAILED` after
-each, and ends with the line `ci: N passed, N failed` (exit status 1 when any
-failed). `make ci-tests` lists them.
+It checks that every tool command is installed, makes the patched copies of
+the ECO levels, and then runs the tests below in three lanes side by side:
+the sign-off command's function checks; the simulation tests, the flow
+through placement and release 1.4's mask runs; and the ECO levels' flows,
+early checks and reset tests. Each test is a make target of its own with its
+own log in `build/ci`. A line `ci: TEST finished` follows each as it ends,
+and at the end every log is printed in the order below, each followed by
+`ci: TEST passed` or `ci: TEST FAILED`, and the line `ci: N passed, N
+failed` comes last (exit status 1 when any failed). `make ci-tests` lists
+them.
 
 | Test | What it runs |
 |---|---|
-| `test-signoff-function` | sign-off command's lock, design, bench, coverage and mutant checks at three levels, side by side (release 1.0 on `rtl/`, the ECO of release 1.1 and the change of release 1.5 each on its patched copy; release 1.5's copy holds release 1.4's patches too) |
+| `test-signoff-function` | sign-off command's lock, design, bench and coverage checks at three levels, side by side (release 1.0 on `rtl/`, the ECO of release 1.1 and the change of release 1.5 each on its patched copy; release 1.5's copy holds release 1.4's patches too), and its mutant check at release 1.5's level, which holds every release's RTL change; `make signoff` runs the mutants at every level |
 | `test-model` | reference model's self-test |
 | `test-root-unit` | root parameter unit against the root spectrum, every root |
 | `test-ring-pair`, `test-reset-x`, `test-faults-own` | ring-pair and four-state reset tests, and each of them and the root unit test with its deliberate bug |
@@ -175,6 +181,7 @@ failed). `make ci-tests` lists them.
 | `early` | `signoff run --early` on the placed DEF |
 | `check-placed`, `check-placed-fails` | floorplan, pin-side, macro and scan targets, and a turned macro caught |
 | `test-placed-cells`, `test-placed-scan` | cell shares and the scan shift through every chain, each also on a bad input |
+| `test-eco2-old-fails`, `test-eco2-mutants` | release 1.4's two runs of the end report's mask: each fails on release 1.3, and each of the 7 hand mutants of the mask is caught |
 | `early-eco` | synthesis of the patched copy, and `signoff run --early` of the ECO level on that netlist |
 | `dense-place`, `check-placed-dense`, `check-placed-dense-fails` | the derivative's flow through placement, its floorplan targets (64%, die area, pin sides, macros, chains, layers), and release 1.0's outline caught against them |
 | `check-placed-spares-fails` | the derivative's placement check caught on its placement with the spare cells taken out; `check-placed-dense` also counts the spares by kind, their reach (at most 20 um from any cell), ties and keep-outs |
@@ -184,20 +191,18 @@ failed). `make ci-tests` lists them.
 | `test-ring-reset-cut`, `test-ring-reset-cut-fails` | release 1.5's ring node and reset synchronizer with a frame cut by a ring reset at each of bytes 1 to 10: the bytes up to the one at the first edge that sees the pin low are forwarded, then the next frame whole; release 1.4 forwards two bytes fewer and fails |
 | `gatesim-times-fails` | the gate-level time report (`make gatesim-times`, which reads a whole sign-off's logs) caught on a run without a verdict |
 
-Two tests of release 1.4's change stay outside `make ci`, because with them
-CI took 30 min 12 s alone, over the 30 minutes that it is held to (run 39):
-`make test-eco2-mutants` runs the 7 hand mutants of the end report's mask
-through both runs of the mask (all caught, 3 min), and `make
-test-eco2-old-fails` checks that both runs fail on release 1.3 (1 min).
-
 `.ci/run`, which continuous integration calls, joins its error stream to its
-output, installs the system packages and then runs `make ci` (14 minutes on a
-clean clone of commit 4a265e6 with an empty home folder, beside a sign-off
-run: 16 passed, 0 failed; `runs/24_ci_output.rst` says why the partial
-verdicts of the sign-off command are printed in short). `make ci` on a clean clone of
-commit 8c1ea1a with an empty home folder, alone on the machine, gave 16
-passed, 0 failed in 14 minutes, with the longer bench list of release 1.1.1. With the derivative's four tests, `.ci/run` on a clean clone of commit
-1c43b11 with an empty home folder gave 20 passed, 0 failed in 20 minutes, and on a clean clone of commit 819a63f (release 1.2's records) 20 passed, 0 failed in 19 minutes. With the spare cells' test, `.ci/run` on a clean clone of commit 7a5d2ed with an empty home folder gave 21 passed, 0 failed in 31 minutes, beside the rebuild and first sign-off of `make signoff`. Alone on the machine, on a clean clone of commit 2a7af30 (release 1.3's records), it gave 21 passed, 0 failed in 19 minutes. With release 1.4's function checks and early check, `.ci/run` on a clean clone of commit e0dfeb7 with an empty home folder gave 22 passed, 0 failed in 43 minutes, beside the rebuild and first sign-off of the record run and another layout build (a load of about 32 on 15 cores); its three sign-off levels took 25 minutes side by side. It was not timed alone; the later commits of release 1.4 change only documents, the record and the pending list, which CI's partial checks do not judge, and `mk/eco2.mk`'s layout target, which CI does not run. With release 1.4.1's tests and the two targets above, `.ci/run` on a clean clone of commit 53bc496 with an empty home folder, alone on the machine, gave 24 passed, 0 failed in 30 min 12 s; commit e450e13 took the two targets out again, and on a clean clone of commit 81429ca without them it gave 23 passed, 0 failed in 25 minutes, alone (run 39). With release 1.5's function checks, early check and reset skew tests in place of release 1.4's function and early checks, `.ci/run` on a clean clone of commit 571ccf9 with an empty home folder, alone on the machine, gave 25 passed, 0 failed in 25 min 43 s (run 40).
+output, installs the system packages and then runs `make ci`. In one lane,
+with mutants at all three levels and without release 1.4's mask runs, a
+clean clone of commit b60b5c6 with an empty home folder, alone on the
+machine, gave 25 passed, 0 failed in 30 min 51 s, of which the function
+checks took 858 s. In three lanes, with mutants at release 1.5's level
+alone, a clean clone of commit 74b72a3 gave 25 passed, 0 failed in 10 min
+58 s (function checks 636 s, the longest lane), and with the ring cut test
+and release 1.4's mask runs back in CI, a clean clone of commit 067929f
+gave 29 passed, 0 failed in 13 min 0 s (run 41). `runs/24_ci_output.rst`
+says why the partial verdicts of the sign-off command are printed in short.
+
 `make signoff` rebuilds all five levels from synthesis to GDS and runs the
 five whole sign-offs one after the other at 14 cores each, then the
 project's own checks on each layout. In run 34 it ran uninterrupted in 2 h 18
