@@ -296,10 +296,8 @@ report left, and the run fails on its timing check.
 Seven deliberate bugs of the new logic, under ``tests/faults/eco2_*.patch``,
 each give a release 1.4 copy that ``make test-eco2-mutants`` runs through
 both runs. The unchanged copy must pass first, and the target fails unless
-every bug is caught. With it and ``make test-eco2-old-fails``, CI took 30
-min 12 s on a clean clone with nothing else on the machine, 12 s over the
-30 minutes that it is held to, so both stay outside ``make ci`` as targets
-of their own (run 39). Each bug is caught by both runs (run 38):
+every bug is caught. Both it and ``make test-eco2-old-fails`` run in CI
+(run 41). Each bug is caught by both runs (run 38):
 
 ==================================  ===================================================  ============  ==================
 Bug                                 Change                                               ``end_mask``  ``end_mask_reset``
