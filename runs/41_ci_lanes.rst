@@ -59,6 +59,11 @@ Whole run                      30 min 51 s   10 min 58 s   13 min 0 s
    eco2 mutants: 7 caught, 0 not caught
    ci: 29 passed, 0 failed
 
+A clean clone of commit 5de8d2b, run as CI runs it (an environment with
+only ``PATH`` and ``CI=true``, an empty home folder, standard input from
+``/dev/null``), gave 29 passed, 0 failed in 12 min 43 s, the function checks
+591 s.
+
 The bench and coverage checks of the two older levels took 121 to 139 s
 each at 2 cores, against 70 to 99 s at 5, and the mutant check at release
 1.5's level 622 to 634 s at 9 cores, against 856 s at 5.
