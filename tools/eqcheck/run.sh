@@ -11,7 +11,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 # Stage the inputs one folder below the real work folder
 mkdir -p "$work"
 work=$(cd "$work" && pwd -P)
-rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/status"
 mkdir -p "$work/in"
 cp -r "$synth_dir/stages" "$work/in/stages"
 cp "$synth_dir/reference.v.boxes" "$work/in/reference.v.boxes"
@@ -65,6 +65,7 @@ cd "$work"
 echo "eqcheck: $netlist against ${golden:-the RTL}"
 status=0
 timeout 3900 eqcheck --config job.yaml > run.log 2>&1 || status=$?
+echo "$status" > status
 tail -5 run.log
 if [ "$status" -ne 0 ]; then
   echo "eqcheck: FAILED with exit $status (0 is the only pass)"
