@@ -65,7 +65,7 @@ equiv-eco3-fails: $(ECO3_NETLIST)
 	@status=0; $(ECO3_EQUIV_ENV) EQUIV_GOLDEN=$(ECO3_NETLIST) $(EQUIV) $(ECO3)/equiv_bad/work $(ECO3)/equiv_bad/prach.v \
 	  $(ECO3)/synth scan > $(ECO3)/equiv_bad/run.log 2>&1 || status=$$?; \
 	tail -3 $(ECO3)/equiv_bad/run.log | cut -c1-300; \
-	if [ $$status -ne 1 ] || ! grep -q '^eqcheck: FAILED with exit 1 ' $(ECO3)/equiv_bad/run.log; then \
+	if [ $$status -eq 0 ] || [ "$$(cat $(ECO3)/equiv_bad/work/status 2>/dev/null)" != 1 ]; then \
 	  echo "equiv-eco3-fails: the changed synchronizer was not found unequal"; exit 1; fi; \
 	echo "equiv-eco3-fails: caught"
 
