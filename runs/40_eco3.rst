@@ -309,7 +309,7 @@ Own equivalence run
 The project's own equivalence run of the final netlist against the patched
 RTL first gave no proof. A first run was stopped after 15 minutes of
 search, before the RTL's assertions changed, to leave the machine to the
-sign-off. The second ended INCONCLUSIVE (exit 2, which the target fails)
+sign-off. The second ended with no answer (exit 2, which the target fails)
 after 2,395 s, its search budget used up, with 378 registers without a
 partner and 15 suspect points at the data of ``u_ring_node.ring_set`` and
 the report queue. A trial with the reset held for 8 ticks instead of 4 ended
@@ -318,14 +318,14 @@ inconclusive too (957 s of a 1,200 s budget). With the same job, release
 equiv-eco2``).
 
 After the release, three more direct runs gave no answer either: the reset
-held for 6 ticks (1,400 s), and the same in the checker's mode that compares
-both designs after the reset (1,026 s), with the four synchronizer
-flip-flops of a copy of the netlist made plain flip-flops (stopped after
-3 minutes). Six ticks give release 1.5 the same reset as the 4 ticks of the
+held for 6 ticks (1,400 s), the same in the checker's mode that compares
+both designs after the reset (1,026 s), and the same on a copy of the
+netlist whose four synchronizer flip-flops were made plain flip-flops
+(stopped after 3 minutes). Six ticks give release 1.5 the same reset as the 4 ticks of the
 earlier runs, because its synchronizers take the pins at the first two: with
 6 ticks the job's reset sets 5,841 registers of release 1.5's RTL, and
-5,270 with 4, against 5,839 of release 1.4's RTL with 4. The same job then proved, with the
-reset held for 6 ticks:
+5,270 with 4, against 5,839 of release 1.4's RTL with 4. The same job then
+proved, with the reset held for 6 ticks:
 
 =========================================  ===========================  ==========
 Candidate                                  Golden                       Time
@@ -339,7 +339,7 @@ of its golden's, so together they claim it of the routed netlist against the
 RTL. ``make equiv-eco3`` now runs the two steps, and passes (exit 0 in
 both). ``make equiv-eco3-fails`` runs the second step on a copy whose ring
 synchronizer's first stage samples the tie-high net again, as in release
-1.4, and requires exit 1 (``Verdict: NOT-EQUIVALENT``), which it gives.
+1.4, and requires exit 1, a difference found, which it gives.
 Why the direct run finds no relation is not traced. The sign-off command's
 ``equiv`` check proved every one of the 17,477 registers' next state, clock
 and reset against the resynthesized RTL in all three sign-off runs.
