@@ -301,7 +301,11 @@ seed 3   86        pass                                  49 of 49
            fail rule/M4.S.2: 76 of 'Min. horizontal spacing between M4 : 40nm' ...
    macro_pin_windows: PASS, every connected pin that a window held whole carries a M4.S.2 marker
 
-The pending row of the level gives the three draws.
+The pending row of the level gives the three draws. The default draw was
+tried once more later, on the layout rebuilt byte for byte (DEF
+``5784beec...``) on a machine just started, with the same version at 8
+cores (``--out build/signoff/drc_eco3_retry17``, 493 s): again 180
+markers, all of M4.S.2, and the row stays open.
 
 Own equivalence run
 -------------------

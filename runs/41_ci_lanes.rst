@@ -62,7 +62,9 @@ Whole run                      30 min 51 s   10 min 58 s   13 min 0 s
 A clean clone of commit 5de8d2b, run as CI runs it (an environment with
 only ``PATH`` and ``CI=true``, an empty home folder, standard input from
 ``/dev/null``), gave 29 passed, 0 failed in 12 min 43 s, the function checks
-591 s.
+591 s. A clean clone of commit e9b6663, run the same way on a machine just
+started, with an empty build cache and nothing else running, gave 29 passed,
+0 failed in 8 min 51 s, the function checks 480 s.
 
 The bench and coverage checks of the two older levels took 121 to 139 s
 each at 2 cores, against 70 to 99 s at 5, and the mutant check at release

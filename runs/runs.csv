@@ -41,4 +41,4 @@ run,stage reached,synthesized cells,placed cells,WNS core_clk (ps),TNS (ps),hold
 38_gatesim_time,testbench and gate-level times,,,,,,,,,,routed netlist simulates at a quarter of the synthesized rate on every level (buffers merged away; scan flip-flops; 74% of the time in the simulator's active region); end_mask split into end_mask and end_mask_reset (1.25 M and 1.44 M cycles; 490 s and 565 s on the routed netlist alone); bench 59 s; release 1.3 fails both (6 and 3 errors); 7 of 7 hand mutants caught by both runs
 39_release_1_4_1,whole sign-off four levels,86177,107404,27.0,0,5.1,0,180,15687,70.56,release 1.4.1 at e450e13: make signoff uninterrupted 3 h 3 min 31.1 GB; prach_dense prach_dense_eco2 prach prach_eco1 SIGNOFF OPEN (M4.S.2 tool rows only); gatesim 24 of 24 at prach_dense_eco2 (longest 693 s); record unchanged; release run SIGNOFF FAIL on the M4.S.2 tool row alone (record 19 of 19); CI alone 30 min 12 s with the hand mutants (taken out of make ci; 24 min 59 s without them at 81429ca)
 40_eco3,sign-off of the new level,86331,107404,27.0,0,5.1,0,180,15687,70.56,release 1.5 (reset assertion at a clock edge) as a metal-only change of release 1.4: 6 pins on 4 nets; M1 to M3; no cell; record run in a clean clone of 571ccf9 SIGNOFF OPEN (M4.S.2 tool row alone) 49 min 19 s; five layouts rebuilt byte for byte; reset skew test passes on 1.5 and fails on 1.4; release run SIGNOFF FAIL on the M4.S.2 tool row alone (record 19 of 19); own equivalence run inconclusive at first, then proved in two steps through the synthesized netlist (sign-off equiv and rtl proved); CI alone 25 passed in 25 min 43 s
-41_ci_lanes,CI,,,,,,,,,,three lanes side by side; mutants at the newest level alone (9 cores); 25 passed in 30 min 51 s in one lane (b60b5c6) and in 10 min 58 s in three (74b72a3); 29 passed in 13 min 0 s with the ring cut test and release 1.4 mask runs back in CI (067929f)
+41_ci_lanes,CI,,,,,,,,,,three lanes side by side; mutants at the newest level alone (9 cores); 25 passed in 30 min 51 s in one lane (b60b5c6) and in 10 min 58 s in three (74b72a3); 29 passed in 13 min 0 s with the ring cut test and release 1.4 mask runs back in CI (067929f); 29 passed in 8 min 51 s as CI runs it (e9b6663)

@@ -200,8 +200,9 @@ checks took 858 s. In three lanes, with mutants at release 1.5's level
 alone, a clean clone of commit 74b72a3 gave 25 passed, 0 failed in 10 min
 58 s (function checks 636 s, the longest lane), and with the ring cut test
 and release 1.4's mask runs back in CI, a clean clone of commit 067929f
-gave 29 passed, 0 failed in 13 min 0 s, and one of commit 5de8d2b in 12 min
-43 s with only `PATH` and `CI=true` set (run 41). `runs/24_ci_output.rst`
+gave 29 passed, 0 failed in 13 min 0 s, one of commit 5de8d2b in 12 min
+43 s with only `PATH` and `CI=true` set, and one of commit e9b6663, run the
+same way, in 8 min 51 s (function checks 480 s; run 41). `runs/24_ci_output.rst`
 says why the partial verdicts of the sign-off command are printed in short.
 
 `make signoff` rebuilds all five levels from synthesis to GDS and runs the
